@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// clock_mux.sv
+// Two-input clock select on one kit cell
+// ----------------------------------------------------------------------
+module clock_mux (
+  input  logic clk_a,
+  input  logic clk_b,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  // The select changes only while both clocks are held low, so the
+  // AND-OR cell cannot glitch and its output pin can carry a clock.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A (select),
+    .Y (select_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_cell (
+    .A1 (clk_a),
+    .A2 (select_n),
+    .B1 (clk_b),
+    .B2 (select),
+    .Y  (clk_out)
+  );
+
+endmodule

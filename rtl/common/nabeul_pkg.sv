@@ -1,0 +1,14 @@
+// ----------------------------------------------------------------------
+// nabeul_pkg.sv
+// Shared constants of the monitor
+// ----------------------------------------------------------------------
+package nabeul_pkg;
+
+  // Record timing in clk_half cycles
+  localparam int unsigned RECORD_INTERVAL    = 16;
+  localparam int unsigned BUFFER_READ_CYCLES = 20;
+
+  // Window limits
+  localparam int unsigned MIN_RECORDS = 3;
+
+endpackage

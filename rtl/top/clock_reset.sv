@@ -1,0 +1,209 @@
+// ----------------------------------------------------------------------
+// clock_reset.sv
+// Clock divider, scan bypass and reset sequencing
+// ----------------------------------------------------------------------
+module clock_reset (
+  input  logic clk_fast,
+  input  logic scan_clk,
+  input  logic scan_en,
+  input  logic scan_mode,
+  input  logic rst_n,
+
+  input  logic soft_capture,
+  input  logic soft_transform,
+  input  logic soft_fit,
+
+  output logic clk_fast_root,
+  output logic clk_half,
+  output logic clk_quarter,
+  output logic half_phase,
+  output logic quarter_phase,
+
+  output logic rst_port_fast_n,
+  output logic rst_port_quarter_n,
+  output logic rst_capture_fast_n,
+  output logic rst_transform_fast_n,
+  output logic rst_transform_half_n,
+  output logic rst_fit_quarter_n,
+  output logic fit_soft_reset
+);
+
+  logic scan_select;
+  logic divider_half_q;
+  logic divider_quarter_q;
+  logic divider_half_next;
+  logic divider_quarter_next;
+  logic half_divided;
+  logic quarter_divided;
+  logic rst_early_n;
+  logic rst_half_first_n;
+  logic rst_half_sync_n;
+  logic rst_quarter_sync_n;
+  logic rst_late_n;
+
+  // ----------------------------------------------------------------------
+  // Root clock and scan bypass
+  // ----------------------------------------------------------------------
+  assign scan_select = scan_mode & scan_en;
+
+  clock_mux u_fast_mux (
+    .clk_a   (clk_fast),
+    .clk_b   (scan_clk),
+    .select  (scan_select),
+    .clk_out (clk_fast_root)
+  );
+
+  // ----------------------------------------------------------------------
+  // Divider
+  // ----------------------------------------------------------------------
+  // The two flops hold the divided clocks themselves (half = ~count[0],
+  // quarter = ~count[1]). Reset and shift hold the count at 3, where both
+  // clocks are low, so the first edge after either makes both rise together.
+  always_comb begin
+    if (!rst_early_n || scan_en) begin
+      divider_half_next    = 1'b0;
+      divider_quarter_next = 1'b0;
+    end else begin
+      divider_half_next    = ~divider_half_q;
+      divider_quarter_next = ~(divider_quarter_q ^ divider_half_q);
+    end
+  end
+
+  always_ff @(posedge clk_fast_root) begin
+    divider_half_q    <= divider_half_next;
+    divider_quarter_q <= divider_quarter_next;
+  end
+
+  // Phase enables for the clk_fast domain
+  always_ff @(posedge clk_fast_root) begin
+    half_phase    <= ~divider_half_next;
+    quarter_phase <= ~divider_half_next & ~divider_quarter_next;
+  end
+
+  clock_buffer u_half_buf (
+    .clk_in  (divider_half_q),
+    .clk_out (half_divided)
+  );
+
+  clock_buffer u_quarter_buf (
+    .clk_in  (divider_quarter_q),
+    .clk_out (quarter_divided)
+  );
+
+  clock_mux u_half_mux (
+    .clk_a   (half_divided),
+    .clk_b   (scan_clk),
+    .select  (scan_select),
+    .clk_out (clk_half)
+  );
+
+  clock_mux u_quarter_mux (
+    .clk_a   (quarter_divided),
+    .clk_b   (scan_clk),
+    .select  (scan_select),
+    .clk_out (clk_quarter)
+  );
+
+  // ----------------------------------------------------------------------
+  // Reset synchronizers
+  // ----------------------------------------------------------------------
+  // Release runs early fast, half, quarter, late fast. The divided domains
+  // count their own edges after the divider starts, so their registers
+  // have been clocked in reset before the fast side can load from them.
+  reset_sync u_fast_early_sync (
+    .clk         (clk_fast_root),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .release_in  (1'b1),
+    .rst_sync_n  (rst_early_n)
+  );
+
+  reset_sync u_half_first_sync (
+    .clk         (clk_half),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .release_in  (1'b1),
+    .rst_sync_n  (rst_half_first_n)
+  );
+
+  reset_sync u_half_sync (
+    .clk         (clk_half),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .release_in  (rst_half_first_n),
+    .rst_sync_n  (rst_half_sync_n)
+  );
+
+  reset_sync u_quarter_sync (
+    .clk         (clk_quarter),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .release_in  (rst_half_sync_n),
+    .rst_sync_n  (rst_quarter_sync_n)
+  );
+
+  reset_sync u_fast_late_sync (
+    .clk         (clk_fast_root),
+    .rst_async_n (rst_n),
+    .scan_mode   (scan_mode),
+    .release_in  (rst_quarter_sync_n),
+    .rst_sync_n  (rst_late_n)
+  );
+
+  // ----------------------------------------------------------------------
+  // Path resets, clk_fast
+  // ----------------------------------------------------------------------
+  logic soft_capture_fast;
+  logic soft_transform_fast;
+
+  always_ff @(posedge clk_fast_root) begin
+    soft_capture_fast    <= rst_late_n & soft_capture;
+    soft_transform_fast  <= rst_late_n & soft_transform;
+    rst_port_fast_n      <= rst_late_n;
+    rst_capture_fast_n   <= rst_late_n & ~soft_capture_fast;
+    rst_transform_fast_n <= rst_late_n & ~soft_transform_fast;
+  end
+
+  // ----------------------------------------------------------------------
+  // Path resets, clk_half
+  // ----------------------------------------------------------------------
+  logic soft_transform_half;
+
+  always_ff @(posedge clk_half) begin
+    soft_transform_half  <= rst_half_sync_n & soft_transform;
+    rst_transform_half_n <= rst_half_sync_n & ~soft_transform_half;
+  end
+
+  // ----------------------------------------------------------------------
+  // Path resets, clk_quarter
+  // ----------------------------------------------------------------------
+  always_ff @(posedge clk_quarter) begin
+    fit_soft_reset     <= rst_quarter_sync_n & soft_fit;
+    rst_port_quarter_n <= rst_quarter_sync_n;
+    rst_fit_quarter_n  <= rst_quarter_sync_n & ~fit_soft_reset;
+  end
+
+  // ----------------------------------------------------------------------
+  // Phase alignment checks
+  // ----------------------------------------------------------------------
+  // Every divided rising edge ends a cycle in which its phase is high
+  half_phase_at_edge : assert property (
+    @(posedge clk_half) disable iff (scan_mode) half_phase);
+
+  quarter_phase_at_edge : assert property (
+    @(posedge clk_quarter) disable iff (scan_mode) quarter_phase);
+
+  // Every cycle with the phase high ends on that divided edge
+  half_phase_has_edge : assert property (
+    @(posedge clk_fast_root)
+      rst_early_n && !scan_en && half_phase |=> scan_en || $rose(divider_half_q));
+
+  quarter_phase_has_edge : assert property (
+    @(posedge clk_fast_root)
+      rst_early_n && !scan_en && quarter_phase |=> scan_en || $rose(divider_quarter_q));
+
+  // Shift holds both divided clocks low
+  divider_held_in_shift : assert property (
+    @(posedge clk_fast_root) scan_en |=> !divider_half_q && !divider_quarter_q);
+
+endmodule
