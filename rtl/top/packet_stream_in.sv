@@ -1,0 +1,161 @@
+// ----------------------------------------------------------------------
+// packet_stream_in.sv
+// Configuration stream registers and fast-to-quarter buffer
+// ----------------------------------------------------------------------
+module packet_stream_in (
+  input  logic        clk_fast,
+  input  logic        clk_quarter,
+  input  logic        rst_port_fast_n,
+  input  logic        rst_port_quarter_n,
+  input  logic        quarter_phase,
+  input  logic        cfg_valid,
+  input  logic [31:0] cfg_data,
+  output logic        cfg_ready,
+  output logic        word_valid,
+  output logic [31:0] word_data,
+  input  logic        word_pop
+);
+
+  localparam int FAST_DEPTH    = 2;
+  localparam int LANDING_DEPTH = 3;
+
+  // ======================================================================
+  // clk_fast side
+  // ======================================================================
+  logic        input_valid;
+  logic [31:0] input_data;
+  logic        ready_seen;
+  logic        accepted;
+
+  logic [31:0] fast_entry [FAST_DEPTH];
+  logic        fast_read;
+  logic        fast_write;
+  logic  [1:0] fast_count;
+  logic  [1:0] fast_count_next;
+  logic        fast_pop;
+
+  logic  [1:0] credits;
+  logic        credit_returned;
+  logic        launch;
+
+  logic        cross_valid;
+  logic [31:0] cross_data;
+  logic        pop_flag;
+
+  // Stream input registers
+  always_ff @(posedge clk_fast) begin
+    if (!rst_port_fast_n) begin
+      input_valid <= 1'b0;
+      ready_seen  <= 1'b0;
+    end else begin
+      input_valid <= cfg_valid;
+      ready_seen  <= cfg_ready;
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    input_data <= cfg_data;
+  end
+
+  // A word was taken on the last edge if ready was offered then
+  assign accepted = input_valid && ready_seen;
+
+  // Launch one word a clk_quarter cycle while the landing buffer has room
+  assign credit_returned = pop_flag;
+  assign launch          = quarter_phase && (fast_count != 2'd0) && ((credits != 2'd0) || credit_returned);
+  assign fast_pop        = launch;
+  assign fast_count_next = fast_count + {1'b0, accepted} - {1'b0, fast_pop};
+
+  always_ff @(posedge clk_fast) begin
+    if (!rst_port_fast_n) begin
+      fast_read  <= 1'b0;
+      fast_write <= 1'b0;
+      fast_count <= 2'd0;
+      cfg_ready  <= 1'b0;
+    end else begin
+      if (accepted) begin
+        fast_write <= !fast_write;
+      end
+      if (fast_pop) begin
+        fast_read <= !fast_read;
+      end
+      fast_count <= fast_count_next;
+      // Room for the word that may move on this edge and one more. A word
+      // leaving on this edge is not counted, to keep the clock phase out
+      // of the path.
+      cfg_ready <= ({1'b0, fast_count} + {2'b00, accepted} + {2'b00, cfg_ready}) < 3'(FAST_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (accepted) begin
+      fast_entry[fast_write] <= input_data;
+    end
+  end
+
+  // Crossing register and credits, changed only in the quarter_phase cycle
+  always_ff @(posedge clk_fast) begin
+    if (!rst_port_fast_n) begin
+      cross_valid <= 1'b0;
+      credits     <= 2'(LANDING_DEPTH);
+    end else if (quarter_phase) begin
+      cross_valid <= launch;
+      credits     <= credits + {1'b0, credit_returned} - {1'b0, launch};
+    end
+  end
+
+  always_ff @(posedge clk_fast) begin
+    if (launch) begin
+      cross_data <= fast_entry[fast_read];
+    end
+  end
+
+  // The clk_fast to clk_quarter paths from cross_valid and cross_data, and
+  // the clk_quarter to clk_fast path from pop_flag into credits, are
+  // multicycle (setup 4, hold 3) because both ends move only on the
+  // aligned edge.
+  launch_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                     !quarter_phase |=> $stable({cross_valid, cross_data, credits}));
+
+  // ======================================================================
+  // clk_quarter side
+  // ======================================================================
+  logic [31:0] landing_entry [LANDING_DEPTH];
+  logic  [1:0] landing_read;
+  logic  [1:0] landing_write;
+  logic  [1:0] landing_count;
+
+  always_ff @(posedge clk_quarter) begin
+    if (!rst_port_quarter_n) begin
+      landing_read  <= 2'd0;
+      landing_write <= 2'd0;
+      landing_count <= 2'd0;
+      pop_flag      <= 1'b0;
+    end else begin
+      if (cross_valid) begin
+        landing_write <= (landing_write == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_write + 2'd1;
+      end
+      if (word_pop) begin
+        landing_read <= (landing_read == 2'(LANDING_DEPTH - 1)) ? 2'd0 : landing_read + 2'd1;
+      end
+      landing_count <= landing_count + {1'b0, cross_valid} - {1'b0, word_pop};
+      pop_flag      <= word_pop;
+    end
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (cross_valid) begin
+      landing_entry[landing_write] <= cross_data;
+    end
+  end
+
+  assign word_valid = (landing_count != 2'd0);
+  assign word_data  = landing_entry[landing_read];
+
+  pop_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)
+                                  !quarter_phase |=> $stable(pop_flag));
+
+  landing_no_overflow : assert property (@(posedge clk_quarter) disable iff (!rst_port_quarter_n)
+                                         cross_valid |-> (landing_count != 2'(LANDING_DEPTH)) || word_pop);
+
+endmodule
