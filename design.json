@@ -1,0 +1,105 @@
+{
+  "top": "nabeul_fem",
+  "files": [
+    "rtl/common/nabeul_pkg.sv",
+    "rtl/common/bank_sram.sv",
+    "rtl/common/clock_buffer.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/tributary/fft_butterfly.sv",
+    "rtl/tributary/fft_commutator.sv",
+    "rtl/tributary/fft_eighth_twiddle.sv",
+    "rtl/tributary/fft_reorder.sv",
+    "rtl/tributary/fft_split.sv",
+    "rtl/tributary/fft_twiddle.sv",
+    "rtl/tributary/moment_accumulator.sv",
+    "rtl/tributary/real_fft.sv",
+    "rtl/tributary/record_buffer.sv",
+    "rtl/tributary/tributary.sv",
+    "rtl/top/clock_reset.sv",
+    "rtl/top/cross_power.sv",
+    "rtl/top/cross_product.sv",
+    "rtl/top/fit_cordic.sv",
+    "rtl/top/fit_divider.sv",
+    "rtl/top/fit_engine.sv",
+    "rtl/top/fit_multiplier.sv",
+    "rtl/top/fit_sqrt.sv",
+    "rtl/top/fit_sums.sv",
+    "rtl/top/nabeul_fem.sv",
+    "rtl/top/packet_decoder.sv",
+    "rtl/top/packet_port.sv",
+    "rtl/top/packet_registers.sv",
+    "rtl/top/packet_report.sv",
+    "rtl/top/packet_stream_in.sv",
+    "rtl/top/packet_stream_out.sv",
+    "rtl/top/record_scheduler.sv",
+    "rtl/top/scheduler_capture.sv",
+    "rtl/top/scheduler_transform.sv",
+    "rtl/top/tap_capture.sv",
+    "macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_fast",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "nabeul_fem_tb",
+    "files": [
+      "tb/nabeul_fem_tb_pkg.sv",
+      "tb/stream_checker.sv",
+      "tb/tap_monitor.sv",
+      "tb/nabeul_fem_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_port",
+      "+test=reset_capture",
+      "+test=reset_transform",
+      "+test=reset_fit",
+      "+test=windows",
+      "+test=arithmetic",
+      "+test=ports"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/nabeul_model.py",
+  "macros": [
+    "fakeram7_2p_64x64",
+    "tributary"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nabeul_fem/config.mk",
+    "sdc": [
+      "constraints/nabeul_fem.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "record_samples",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
