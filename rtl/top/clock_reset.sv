@@ -18,6 +18,8 @@ module clock_reset (
   output logic clk_quarter,
   output logic half_phase,
   output logic quarter_phase,
+  output logic half_early,
+  output logic quarter_early,
 
   output logic rst_port_fast_n,
   output logic rst_port_quarter_n,
@@ -78,6 +80,15 @@ module clock_reset (
   always_ff @(posedge clk_fast_root) begin
     half_phase    <= ~divider_half_next;
     quarter_phase <= ~divider_half_next & ~divider_quarter_next;
+  end
+
+  // Load enables of clk_fast registers that divided logic reads. Such a
+  // register must not change on a divided edge, because zero-delay
+  // simulation would sample its new value there and silicon its old one.
+  // Loading one clk_fast cycle ahead of the edge keeps both the same.
+  always_ff @(posedge clk_fast_root) begin
+    half_early    <= divider_half_next;
+    quarter_early <= divider_half_next & ~divider_quarter_next;
   end
 
   clock_buffer u_half_buf (
@@ -201,6 +212,19 @@ module clock_reset (
   quarter_phase_has_edge : assert property (
     @(posedge clk_fast_root)
       rst_early_n && !scan_en && quarter_phase |=> scan_en || $rose(divider_quarter_q));
+
+  // Every early cycle is followed by its phase cycle
+  half_early_leads : assert property (
+    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+      half_early |=> half_phase);
+
+  quarter_early_leads : assert property (
+    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+      quarter_early |=> quarter_phase);
+
+  half_early_alternates : assert property (
+    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+      half_early == !half_phase);
 
   // Shift holds both divided clocks low
   divider_held_in_shift : assert property (

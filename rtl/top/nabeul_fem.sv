@@ -23,7 +23,10 @@ module nabeul_fem (
   input  logic        scan_clk,
   input  logic        scan_en,
   input  logic        scan_mode,
+  // scan_in[7:0] feed the top's own chains, which the layout flow stitches
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [39:0] scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [39:0] scan_out
 );
 
@@ -35,6 +38,8 @@ module nabeul_fem (
   logic clk_quarter;
   logic half_phase;
   logic quarter_phase;
+  logic half_early;
+  logic quarter_early;
   logic rst_port_fast_n;
   logic rst_port_quarter_n;
   logic rst_capture_fast_n;
@@ -63,6 +68,8 @@ module nabeul_fem (
     .clk_quarter          (clk_quarter),
     .half_phase           (half_phase),
     .quarter_phase        (quarter_phase),
+    .half_early           (half_early),
+    .quarter_early        (quarter_early),
     .rst_port_fast_n      (rst_port_fast_n),
     .rst_port_quarter_n   (rst_port_quarter_n),
     .rst_capture_fast_n   (rst_capture_fast_n),
@@ -133,6 +140,7 @@ module nabeul_fem (
     .rst_transform_fast_n (rst_transform_fast_n),
     .rst_transform_half_n (rst_transform_half_n),
     .half_phase           (half_phase),
+    .half_early           (half_early),
     .record_start         (record_start),
     .control_run          (control_run),
     .control_calibration  (control_calibration),
@@ -464,6 +472,7 @@ module nabeul_fem (
     .rst_port_quarter_n (rst_port_quarter_n),
     .fit_soft_reset     (fit_soft_reset),
     .quarter_phase      (quarter_phase),
+    .quarter_early      (quarter_early),
     .cfg_valid          (cfg_valid),
     .cfg_data           (cfg_data),
     .cfg_ready          (cfg_ready),

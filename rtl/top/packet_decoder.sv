@@ -35,6 +35,7 @@ module packet_decoder (
 
   logic     [7:0] header_type;
   logic     [7:0] header_length;
+  logic           known_type;
 
   assign header_type   = word_data[31:24];
   assign header_length = word_data[23:16];
@@ -45,8 +46,8 @@ module packet_decoder (
   assign write_enable  = word_pop && (state == STATE_WRITE);
   assign write_address = address;
   assign write_fields  = {word_data[27:24], word_data[19:16], word_data[11:0]};
-  assign bad_packet    = word_pop && (state == STATE_HEADER) &&
-                         !((header_type == TYPE_WRITE) || ((header_type == TYPE_READ) && (header_length == 8'd1)));
+  assign known_type    = (header_type == TYPE_WRITE) || (header_type == TYPE_READ);
+  assign bad_packet    = word_pop && (state == STATE_HEADER) && !(known_type && (header_length != 8'd0));
   assign read_start    = address;
 
   always_ff @(posedge clk_quarter) begin
@@ -60,14 +61,14 @@ module packet_decoder (
           if (word_pop) begin
             address   <= word_data[15:0];
             remaining <= header_length;
-            if (header_type == TYPE_WRITE) begin
-              if (header_length != 8'd0) begin
+            if (header_length != 8'd0) begin
+              if (header_type == TYPE_WRITE) begin
                 state <= STATE_WRITE;
+              end else if (header_type == TYPE_READ) begin
+                state <= STATE_READ_COUNT;
+              end else begin
+                state <= STATE_DISCARD;
               end
-            end else if ((header_type == TYPE_READ) && (header_length == 8'd1)) begin
-              state <= STATE_READ_COUNT;
-            end else if (header_length != 8'd0) begin
-              state <= STATE_DISCARD;
             end
           end
         end
@@ -86,14 +87,16 @@ module packet_decoder (
           if (word_pop) begin
             read_count   <= (word_data[7:0] == 8'd0) ? 8'd1 : word_data[7:0];
             read_request <= 1'b1;
+            remaining    <= remaining - 8'd1;
             state        <= STATE_READ_WAIT;
           end
         end
 
+        // Payload words after a READ's first are consumed once it is answered
         STATE_READ_WAIT: begin
           if (read_done) begin
             read_request <= 1'b0;
-            state        <= STATE_HEADER;
+            state        <= (remaining == 8'd0) ? STATE_HEADER : STATE_DISCARD;
           end
         end
 

@@ -9,6 +9,7 @@ module packet_port (
   input  logic         rst_port_quarter_n,
   input  logic         fit_soft_reset,
   input  logic         quarter_phase,
+  input  logic         quarter_early,
   input  logic         cfg_valid,
   input  logic  [31:0] cfg_data,
   output logic         cfg_ready,
@@ -64,7 +65,7 @@ module packet_port (
     .clk_quarter        (clk_quarter),
     .rst_port_fast_n    (rst_port_fast_n),
     .rst_port_quarter_n (rst_port_quarter_n),
-    .quarter_phase      (quarter_phase),
+    .quarter_early      (quarter_early),
     .cfg_valid          (cfg_valid),
     .cfg_data           (cfg_data),
     .cfg_ready          (cfg_ready),
@@ -79,6 +80,7 @@ module packet_port (
     .rst_port_fast_n    (rst_port_fast_n),
     .rst_port_quarter_n (rst_port_quarter_n),
     .quarter_phase      (quarter_phase),
+    .quarter_early      (quarter_early),
     .word_valid         (out_valid),
     .word_data          (out_data),
     .word_ready         (out_ready),
@@ -90,18 +92,18 @@ module packet_port (
   // ======================================================================
   // Dropped record-start count
   // ======================================================================
-  // Sampled in the quarter_phase cycle so that STATUS reads it as a
-  // multicycle path (setup 4, hold 3) from clk_fast.
+  // Loaded one clk_fast cycle before the quarter edge, so STATUS never
+  // reads it while it changes
   always_ff @(posedge clk_fast) begin
     if (!rst_port_fast_n) begin
       dropped_sample <= 16'd0;
-    end else if (quarter_phase) begin
+    end else if (quarter_early) begin
       dropped_sample <= dropped_count;
     end
   end
 
-  sample_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
-                                     !quarter_phase |=> $stable(dropped_sample));
+  sample_early : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                  !quarter_early |=> $stable(dropped_sample));
 
   // ======================================================================
   // Decoder, registers and report builder

@@ -7,7 +7,7 @@ module packet_stream_in (
   input  logic        clk_quarter,
   input  logic        rst_port_fast_n,
   input  logic        rst_port_quarter_n,
-  input  logic        quarter_phase,
+  input  logic        quarter_early,
   input  logic        cfg_valid,
   input  logic [31:0] cfg_data,
   output logic        cfg_ready,
@@ -62,7 +62,7 @@ module packet_stream_in (
 
   // Launch one word a clk_quarter cycle while the landing buffer has room
   assign credit_returned = pop_flag;
-  assign launch          = quarter_phase && (fast_count != 2'd0) && ((credits != 2'd0) || credit_returned);
+  assign launch          = quarter_early && (fast_count != 2'd0) && ((credits != 2'd0) || credit_returned);
   assign fast_pop        = launch;
   assign fast_count_next = fast_count + {1'b0, accepted} - {1'b0, fast_pop};
 
@@ -93,12 +93,14 @@ module packet_stream_in (
     end
   end
 
-  // Crossing register and credits, changed only in the quarter_phase cycle
+  // Crossing register and credits, loaded one clk_fast cycle before the
+  // clk_quarter edge that samples them. pop_flag is read at that same
+  // load, so each of its values is counted once.
   always_ff @(posedge clk_fast) begin
     if (!rst_port_fast_n) begin
       cross_valid <= 1'b0;
       credits     <= 2'(LANDING_DEPTH);
-    end else if (quarter_phase) begin
+    end else if (quarter_early) begin
       cross_valid <= launch;
       credits     <= credits + {1'b0, credit_returned} - {1'b0, launch};
     end
@@ -110,12 +112,9 @@ module packet_stream_in (
     end
   end
 
-  // The clk_fast to clk_quarter paths from cross_valid and cross_data, and
-  // the clk_quarter to clk_fast path from pop_flag into credits, are
-  // multicycle (setup 4, hold 3) because both ends move only on the
-  // aligned edge.
-  launch_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
-                                     !quarter_phase |=> $stable({cross_valid, cross_data, credits}));
+  // Crossing registers stable except after a quarter_early cycle
+  launch_early : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                  !quarter_early |=> $stable({cross_valid, cross_data, credits}));
 
   // ======================================================================
   // clk_quarter side
@@ -152,8 +151,9 @@ module packet_stream_in (
   assign word_valid = (landing_count != 2'd0);
   assign word_data  = landing_entry[landing_read];
 
-  pop_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)
-                                  !quarter_phase |=> $stable(pop_flag));
+  // clk_quarter registers change only on the quarter edge
+  pop_on_edge : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)
+                                 quarter_early |=> $stable(pop_flag));
 
   landing_no_overflow : assert property (@(posedge clk_quarter) disable iff (!rst_port_quarter_n)
                                          cross_valid |-> (landing_count != 2'(LANDING_DEPTH)) || word_pop);

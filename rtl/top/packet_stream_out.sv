@@ -8,6 +8,7 @@ module packet_stream_out (
   input  logic        rst_port_fast_n,
   input  logic        rst_port_quarter_n,
   input  logic        quarter_phase,
+  input  logic        quarter_early,
   input  logic        word_valid,
   input  logic [31:0] word_data,
   output logic        word_ready,
@@ -86,7 +87,7 @@ module packet_stream_out (
       end
       rpt_valid <= hold || (fast_count != 2'd0);
       fast_count <= fast_count + {1'b0, push} - {1'b0, pop};
-      if (quarter_phase) begin
+      if (quarter_early) begin
         returned <= pops + {1'b0, pop};
         pops     <= 2'd0;
       end else begin
@@ -104,15 +105,18 @@ module packet_stream_out (
     end
   end
 
-  // The clk_quarter to clk_fast paths from cross_valid and cross_data into
-  // the buffer, and the clk_fast to clk_quarter path from returned into
-  // credits, are multicycle (setup 4, hold 3) because the clk_fast end
-  // loads or launches only on the aligned edge.
-  capture_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
-                                      !quarter_phase |=> $stable({fast_write, returned}));
+  // The buffer takes cross_valid and cross_data on the quarter edge, where
+  // they still hold the words launched one clk_quarter cycle before.
+  // returned is loaded one clk_fast cycle before the quarter edge that
+  // reads it.
+  capture_on_edge : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                     !quarter_phase |=> $stable(fast_write));
 
-  launch_in_phase : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)
-                                     !quarter_phase |=> $stable({cross_valid, cross_data}));
+  returned_early : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                    !quarter_early |=> $stable(returned));
+
+  launch_on_edge : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)
+                                    !quarter_phase |=> $stable({cross_valid, cross_data}));
 
   buffer_no_overflow : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
                                         push |-> (fast_count != 2'(FAST_DEPTH)) || pop);

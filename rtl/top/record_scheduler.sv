@@ -10,6 +10,7 @@ module record_scheduler (
   input  logic        rst_transform_fast_n,
   input  logic        rst_transform_half_n,
   input  logic        half_phase,
+  input  logic        half_early,
 
   input  logic        record_start,
   input  logic        control_run,
@@ -57,6 +58,7 @@ module record_scheduler (
     .rst_capture_fast_n   (rst_capture_fast_n),
     .rst_transform_fast_n (rst_transform_fast_n),
     .half_phase           (half_phase),
+    .half_early           (half_early),
     .record_start         (record_start),
     .control_run          (control_run),
     .buffer_busy          (buffer_busy),

@@ -8,6 +8,7 @@ module scheduler_capture (
   input  logic        rst_capture_fast_n,
   input  logic        rst_transform_fast_n,
   input  logic        half_phase,
+  input  logic        half_early,
 
   input  logic        record_start,
   input  logic        control_run,
@@ -24,6 +25,9 @@ module scheduler_capture (
 
   logic       run;
   logic [1:0] busy_seen;
+  logic [1:0] full;
+  logic [1:0] full_next;
+  logic       hold_seen;
   logic [2:0] transform_settle;
   logic       transform_ready;
   logic       next_buffer;
@@ -50,10 +54,15 @@ module scheduler_capture (
   // ----------------------------------------------------------------------
   // Acceptance
   // ----------------------------------------------------------------------
-  assign free[0] = ~buffer_full[0] & ~busy_seen[0];
-  assign free[1] = ~buffer_full[1] & ~busy_seen[1];
+  // tap_hold as the DSP saw it in the record-start's own cycle
+  always_ff @(posedge clk_fast) begin
+    hold_seen <= tap_hold;
+  end
+
+  assign free[0] = ~full[0] & ~busy_seen[0];
+  assign free[1] = ~full[1] & ~busy_seen[1];
   assign pick    = free[next_buffer] ? next_buffer : ~next_buffer;
-  assign accept  = record_start & run & rst_capture_fast_n & transform_ready & ~tap_write & free[pick];
+  assign accept  = record_start & ~hold_seen & run & rst_capture_fast_n & transform_ready & ~tap_write & free[pick];
 
   // ----------------------------------------------------------------------
   // Word sequence
@@ -62,39 +71,67 @@ module scheduler_capture (
   // record stores take that reset and would hold a partial record.
   always_ff @(posedge clk_fast) begin
     if (!rst_capture_fast_n) begin
-      tap_write   <= 1'b0;
-      tap_buffer  <= 1'b0;
-      tap_word    <= 3'd0;
-      next_buffer <= 1'b0;
+      tap_write  <= 1'b0;
+      tap_buffer <= 1'b0;
+      tap_word   <= 3'd0;
     end else if (accept) begin
-      tap_write   <= 1'b1;
-      tap_buffer  <= pick;
-      tap_word    <= 3'd0;
+      tap_write  <= 1'b1;
+      tap_buffer <= pick;
+      tap_word   <= 3'd0;
     end else if (tap_write && !rst_transform_fast_n) begin
-      tap_write   <= 1'b0;
+      tap_write  <= 1'b0;
     end else if (tap_write) begin
-      tap_word    <= tap_word + 3'd1;
+      tap_word   <= tap_word + 3'd1;
       if (tap_word == 3'd7) begin
-        tap_write   <= 1'b0;
-        next_buffer <= ~tap_buffer;
+        tap_write <= 1'b0;
       end
+    end
+  end
+
+  // Both sides restart at buffer 0 after a transform reset
+  always_ff @(posedge clk_fast) begin
+    if (!rst_capture_fast_n || !rst_transform_fast_n) begin
+      next_buffer <= 1'b0;
+    end else if (tap_write && tap_word == 3'd7) begin
+      next_buffer <= ~tap_buffer;
     end
   end
 
   // ----------------------------------------------------------------------
   // Buffer handshake
   // ----------------------------------------------------------------------
+  // A transform reset discards captured records as well as the capture
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    always_ff @(posedge clk_fast) begin
-      if (!rst_capture_fast_n) begin
-        buffer_full[b] <= 1'b0;
+    always_comb begin
+      if (!rst_capture_fast_n || !rst_transform_fast_n) begin
+        full_next[b] = 1'b0;
       end else if (busy_seen[b]) begin
-        buffer_full[b] <= 1'b0;
-      end else if (tap_write && rst_transform_fast_n && tap_word == 3'd7 && tap_buffer == b) begin
-        buffer_full[b] <= 1'b1;
+        full_next[b] = 1'b0;
+      end else if (tap_write && tap_word == 3'd7 && tap_buffer == b) begin
+        full_next[b] = 1'b1;
+      end else begin
+        full_next[b] = full[b];
       end
     end
   end
+
+  always_ff @(posedge clk_fast) begin
+    full <= full_next;
+  end
+
+  // The clk_half side reads this copy. It loads only at the edge one
+  // clk_fast cycle before a clk_half edge, so it never changes on one.
+  always_ff @(posedge clk_fast) begin
+    if (half_early) begin
+      buffer_full <= full_next;
+    end
+  end
+
+  full_copy_early : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                     !half_early |=> $stable(buffer_full));
+
+  full_copy_follows : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
+                                       half_early |=> buffer_full == full);
 
   // ----------------------------------------------------------------------
   // Tap hold and dropped count

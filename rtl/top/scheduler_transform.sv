@@ -252,11 +252,13 @@ module scheduler_transform
   // ----------------------------------------------------------------------
   // Checks
   // ----------------------------------------------------------------------
+  /* verilator lint_off TICKCOUNT */
   for (genvar k = 1; k < RECORD_INTERVAL; k++) begin : g_spacing_check
     record_spacing : assert property (
       @(posedge clk_half) disable iff (!rst_transform_half_n)
         record_go |-> !$past(record_go, k));
   end
+  /* verilator lint_on TICKCOUNT */
 
   last_waits_for_fit : assert property (
     @(posedge clk_half) disable iff (!rst_transform_half_n)
