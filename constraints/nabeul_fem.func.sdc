@@ -100,24 +100,10 @@ set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------
-# Packet port crossings, clk_fast and clk_quarter
+# Crossings among clk_fast, clk_half and clk_quarter
 # ----------------------------------------------------------------------
 
-# Each stream buffer moves a word only on the clk_fast edge that ends the
-# quarter_phase cycle, which is also a clk_quarter edge. The crossing
-# registers on the clk_fast side (stream_in's cross_valid and cross_data,
-# stream_out's returned) load only on that edge, so their value is stable
-# for four clk_fast cycles before clk_quarter samples it.
-set fast_to_quarter [get_cells {u_packet_port.u_stream_in.cross_* u_packet_port.u_stream_out.returned*}]
-set_multicycle_path -setup 4 -start -from $fast_to_quarter -to [get_clocks clk_quarter]
-# Same paths: the hold check returns to the shared edge
-set_multicycle_path -hold 3 -start -from $fast_to_quarter -to [get_clocks clk_quarter]
-
-# The clk_quarter registers read on the clk_fast side (stream_in's
-# pop_flag, stream_out's cross_valid and cross_data) are used only through
-# enables that quarter_phase qualifies, so clk_fast samples them on the
-# edge that ends the quarter_phase cycle, four clk_fast cycles after launch.
-set quarter_to_fast [get_cells {u_packet_port.u_stream_in.pop_flag* u_packet_port.u_stream_out.cross_*}]
-set_multicycle_path -setup 4 -end -from $quarter_to_fast -to [get_clocks clk_fast]
-# Same paths: the hold check returns to the shared edge
-set_multicycle_path -hold 3 -end -from $quarter_to_fast -to [get_clocks clk_fast]
+# None needs an exception. A clk_fast register read by divided logic loads
+# one clk_fast cycle before the divided edge, and divided registers read on
+# the clk_fast side are sampled on the next clk_fast edge, so every
+# crossing is a single clk_fast cycle as the waveforms give it.

@@ -115,11 +115,5 @@ set_output_delay {*}$fast_reference -min 0   [get_ports scan_out*]
 # Record store to FFT crossing, clk_fast to clk_half
 # ----------------------------------------------------------------------
 
-# The read register (clk_fast) loads only in the half_phase cycle, which
-# ends on a clk_half edge, so its word is stable for two clk_fast cycles
-# before real_fft samples it.
-set_multicycle_path -setup 2 -start \
-    -from [get_cells u_record_buffer.read_data*] -to [get_clocks clk_half]
-# Same path: the hold check returns to the shared edge
-set_multicycle_path -hold 1 -start \
-    -from [get_cells u_record_buffer.read_data*] -to [get_clocks clk_half]
+# No exception. The read register loads one clk_fast cycle before each
+# clk_half edge and holds across it, so the crossing is one clk_fast cycle.

@@ -501,18 +501,22 @@ def ports():
     bad = [[0x00000000],
            [0x03020001, header(TYPE_WRITE, 1, ADDRESS_CONTROL), CONTROL_RUN],
            [0xFF010000, 0x02010000],
-           [header(TYPE_READ, 2, ADDRESS_ID), 1, 1],
            [header(TYPE_WRITE, 0, ADDRESS_CONTROL)]]
     for count, packet in enumerate(bad, 1):
         case.send(packet)
         case.read(ADDRESS_STATUS, 1, [count << 16])
+
+    # A READ with two payload words is answered from the first and is not bad
+    case.send([header(TYPE_READ, 2, ADDRESS_ID), 1, 2])
+    case.op("READ_EXPECT", 2, [read_data_packet(ADDRESS_ID, [0])[0], ALL, ID_VALUE, ALL])
+    case.read(ADDRESS_STATUS, 1, [len(bad) << 16])
     case.read(ADDRESS_CONTROL, 2, [0, window.register()])
 
     # Record-start while run is 0
     case.op("WAIT_HOLD", 20)
     case.op("JUNK", 1)
     case.op("WAIT_CYCLES", 20)
-    case.read(ADDRESS_STATUS, 1, [(5 << 16) | 1])
+    case.read(ADDRESS_STATUS, 1, [(len(bad) << 16) | 1])
     case.op("HOLD_EXPECT", 0)
 
     # Record-starts inside the answer and during the capture
@@ -533,7 +537,7 @@ def ports():
     case.op("READY", READY_HIGH)
     case.op("WAIT_REPORTS", 4)
     case.op("WAIT_CYCLES", 200)
-    case.read(ADDRESS_STATUS, 2, [(5 << 16) | 8, 4])
+    case.read(ADDRESS_STATUS, 2, [(len(bad) << 16) | 8, 4])
     case.op("END", 4)
 
     entries = [case.entry(span(k * 5, 5), window) for k in range(4)]

@@ -23,7 +23,9 @@ module nabeul_fem_tb;
   string folder;
 
   logic        clk_fast = 1'b0;
-  logic        rst_n    = 1'b0;
+  // High until the first RESET operation, so that the synchronizers' clear
+  // sees a falling edge: a low level from time zero starts no event.
+  logic        rst_n    = 1'b1;
   logic [63:0] tap_xi;
   logic [63:0] tap_xq;
   logic [63:0] tap_yi;
