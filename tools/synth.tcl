@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Synthesis of one level for the gatesyn tool
+# ----------------------------------------------------------------------
+
+set top     $env(SYNTH_TOP)
+set out_dir $env(SYNTH_OUT_DIR)
+file mkdir $out_dir/reports
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+foreach lef $env(SYNTH_LEFS) {
+    read_lef $lef
+}
+
+# DFFHQx4 has no scan twin, so every register must map to DFFHQN, which
+# the floorplan step swaps for SDFH. Scan cells and clock gates come only
+# from the scan step and the RTL wrappers.
+set_dont_use $env(SYNTH_DONT_USE)
+
+set_thread_count $env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------
+
+# Registers keep their names and values, so that the RTL check of the
+# sign-off and the equivalence check pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity -keep_macros
+
+# ----------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------
+
+set rtl_options [list -top $top]
+foreach dir $env(SYNTH_INCLUDE_DIRS) {
+    lappend rtl_options -include $dir
+}
+foreach box $env(SYNTH_BLACKBOXES) {
+    lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}$env(SYNTH_SOURCES)
+
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+
+synthesize -effort high -stages $out_dir/stages
+
+report_results                > $out_dir/reports/synth_results.txt
+report_cell_usage -flat       > $out_dir/reports/synth_cells.txt
+report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
+report_checks -path_count 20  > $out_dir/reports/synth_checks.txt
+
+write_netlist $out_dir/synth.v

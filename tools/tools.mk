@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Commands of the synthesis, layout and proof tools
+# ----------------------------------------------------------------------
+
+THREADS       ?= 8
+
+SYNTH          = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
+LAYOUT         = laypnr -exit -no_splash -threads $(THREADS)
+EQUIV          = tools/equiv.sh
+SIMULATE       = poppy sim
+
+TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
