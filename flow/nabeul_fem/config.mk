@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------
+# config.mk
+# Sources and views of the nabeul_fem top
+# ----------------------------------------------------------------------
+
+nabeul_fem_TOP           = nabeul_fem
+nabeul_fem_RTL           = $(wildcard rtl/common/*.sv) $(wildcard rtl/tributary/*.sv) $(wildcard rtl/top/*.sv)
+nabeul_fem_SDC           = constraints/nabeul_fem.func.sdc
+nabeul_fem_CLOCKS        = clk_fast scan_clk
+nabeul_fem_BLACKBOXES    = tributary
+nabeul_fem_MACRO_LEFS    = build/tributary/tributary.lef $(BANK_VIEWS)/fakeram7_2p_64x64.lef
+nabeul_fem_MACRO_LIBS    = build/tributary/tributary_ss.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ss.lib
+nabeul_fem_DEPENDS       = build/tributary/tributary.lef build/tributary/tributary_ss.lib $(BANK_FILES)
+nabeul_fem_PLACE_DENSITY = 0.65

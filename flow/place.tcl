@@ -1,0 +1,74 @@
+# ----------------------------------------------------------------------
+# place.tcl
+# Global placement, scan stitching and detailed placement
+# ----------------------------------------------------------------------
+
+set ::env(START_DB) $::env(BUILD_DIR)/floorplan.odb
+source $::env(FLOW_DIR)/read_design.tcl
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Macros and supply
+# ----------------------------------------------------------------------
+
+check_macros $block
+check_supply $block
+
+# ----------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------
+
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -skip_io
+
+# The regions have drawn their modules into the west channel and the south
+# band. They go now, because port, repair and scan cells join no group and
+# would be kept out of them, far from the cells they serve.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# ----------------------------------------------------------------------
+# Scan chains and port buffers
+# ----------------------------------------------------------------------
+
+scan_stitch $block $plan_scan_chains $plan_scan_in $plan_scan_out $::env(BUILD_DIR)/scan_chains.json
+buffer_ports -inputs -outputs
+global_connect
+global_placement -density $::env(PLACE_DENSITY) -incremental -skip_io
+
+# Scan inputs are open until the chains are stitched, so the constraints
+# are checked only here.
+check_constraints $::env(BUILD_DIR)/reports/check_setup.txt
+
+# ----------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supply $block
+
+# ----------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report_timing.tcl
+report_level_timing $::env(BUILD_DIR)/reports/place_timing.txt
+
+# ----------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------
+
+write_db $::env(BUILD_DIR)/place.odb
+write_def $::env(BUILD_DIR)/place.def
+write_verilog $::env(BUILD_DIR)/place.v

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------
+# read_design.tcl
+# Kit views, design and constraints of one level
+# ----------------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/checks.tcl
+
+# ----------------------------------------------------------------------
+# Views and design
+# ----------------------------------------------------------------------
+
+if {[info exists ::env(START_DB)]} {
+    read_db $::env(START_DB)
+} else {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+# One corner a session: slow unless a view of another corner is written
+set corner_libs $::env(SLOW_LIBS)
+if {[info exists ::env(CORNER_LIBS)]} {
+    set corner_libs $::env(CORNER_LIBS)
+}
+foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+if {![info exists ::env(START_DB)]} {
+    read_verilog $::env(NETLIST)
+    link_design $::env(TOP)
+}
+
+source $::env(PLAN_TCL)
+
+# ----------------------------------------------------------------------
+# Wires and cells
+# ----------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The kit leaves M8 and M9 without resistance, which stops the drop analysis.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
+
+set_dont_use $::env(DONT_USE)
+if {[info exists ::env(START_DB)]} {
+    set_routing_layers -signal $plan_signal_layers -clock $plan_signal_layers
+}
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# Exceptions name registers, so the floorplan reads the constraints only
+# once the scan swap has rebuilt them.
+proc read_constraints {} {
+    read_sdc_strict $::env(FLOW_SDC)
+}
+if {[info exists ::env(START_DB)]} {
+    read_constraints
+}

@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------
+# report_timing.tcl
+# Setup slack by clock, with the worst paths
+# ----------------------------------------------------------------------
+
+proc report_level_timing {file} {
+    set out [open $file w]
+    puts $out [format "%-14s %10s %12s %10s" clock wns_ps tns_ps failing]
+    set summary {}
+    set clocks {}
+    foreach clock [all_clocks] {
+        lappend clocks [get_name $clock]
+    }
+    foreach clock [lsort $clocks] {
+        set ends [find_timing_paths -path_group $clock -group_path_count 100000 -sort_by_slack]
+        if {$ends eq {}} {
+            continue
+        }
+        set worst [get_property [lindex $ends 0] slack]
+        set total 0.0
+        set failing 0
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+        }
+        puts $out [format "%-14s %10.1f %12.1f %10d" $clock $worst $total $failing]
+        lappend summary $clock
+    }
+    puts $out ""
+    close $out
+    foreach clock $summary {
+        report_checks -path_group $clock -group_path_count 5 -format end >> $file
+        report_checks -path_group $clock -group_path_count 5 -fields {fanout} -digits 1 >> $file
+    }
+    report_tns >> $file
+    report_wns >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    puts [exec head -[expr {[llength $summary] + 1}] $file]
+}

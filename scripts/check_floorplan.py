@@ -1,0 +1,489 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_floorplan.py
+# Placed design held to the floorplan and scan targets
+# ----------------------------------------------------------------------
+
+import argparse
+import json
+import re
+import sys
+import tomllib
+
+# Targets of the specification, by kind of level
+TARGETS = {
+    "partition": {
+        "aspect": 2.0,
+        "utilization": 0.58,
+        "top_signal_layer": "M5",
+        "pin_layer": "M4",
+        "supply_layers": {"M1", "M2", "M5"},
+        "supply_straps": {"M5"},
+        "max_chain": 1000,
+        "chains": 8,
+    },
+    "top": {
+        "utilization": 0.58,
+        "top_signal_layer": "M7",
+        "pin_layer": "M4",
+        "supply_layers": {"M1", "M2", "M5", "M8", "M9"},
+        "supply_straps": {"M8", "M9"},
+        "max_channel": 12.0,
+        "west_channel": 10.0,
+        "max_chain": 1000,
+        "chains": 8,
+    },
+}
+
+TOLERANCE = 0.005
+
+
+# ----------------------------------------------------------------------
+# Reading
+# ----------------------------------------------------------------------
+
+def statements(text, section):
+    """The ';'-ended statements of one DEF section."""
+    found = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
+    if not found:
+        return None
+    return [s.strip() for s in found.group(1).split(";") if s.strip().startswith("-")]
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    design = {"units": 1000.0, "die": None, "pins": {}, "components": {}, "nets": {}, "special": {}}
+    found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if found:
+        design["units"] = float(found.group(1))
+    units = design["units"]
+    found = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    if found:
+        design["die"] = [int(v) / units for v in found.groups()]
+
+    for statement in statements(text, "PINS") or []:
+        name = statement.split()[1]
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        net = re.search(r"\+ NET (\S+)", statement)
+        design["pins"][name] = {
+            "layer": layer.group(1) if layer else None,
+            "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+            "net": net.group(1) if net else name,
+        }
+
+    for statement in statements(text, "COMPONENTS") or []:
+        words = statement.split()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        design["components"][words[1]] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "at": (int(place.group(2)) / units, int(place.group(3)) / units) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    for statement in statements(text, "NETS") or []:
+        name = statement.split()[1]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+
+    for statement in statements(text, "SPECIALNETS") or []:
+        name = statement.split()[1]
+        wires = re.findall(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(?:STRIPE|FOLLOWPIN|RING)"
+                           r"\s+\(\s*-?\d+\s+-?\d+\s*\)\s+\(", statement)
+        design["special"][name] = {layer for layer, width in wires if int(width) > 0}
+    return design
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    classes = {}
+    outputs = {}
+    for path in paths:
+        name = None
+        pin = None
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    outputs[name] = set()
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[name].add(pin)
+                elif name and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "CLASS":
+                    classes[name] = words[1]
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return sizes, classes, outputs
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def matches(name, pattern):
+    expression = "^" + ".*".join(re.escape(part) for part in pattern.split("*")) + "$"
+    return re.match(expression, name) is not None
+
+
+def layer_number(layer):
+    return int(layer[1:]) if layer and layer[0] == "M" else 0
+
+
+# ----------------------------------------------------------------------
+# Rules
+# ----------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.passes = []
+
+    def check(self, rule, good, text):
+        (self.passes if good else self.failures).append(f"{rule}: {text}")
+
+
+def side_of(point, die):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def rule_pins(report, config, design, targets, plan):
+    die = design["die"]
+    sides = {}
+    for side, patterns in config["pins"].items():
+        for pattern in patterns:
+            sides[pattern] = "west" if side == "west_centre" else side
+    if plan is not None:
+        for entry in plan["pins"]:
+            sides.setdefault(entry["ports"], entry["side"])
+    # Stretches of an edge that the plan gives a group, such as a tap bus
+    # facing its partition
+    stretches = []
+    if plan is not None:
+        for entry in plan["pins"]:
+            found = re.match(r"\w+:(-?[\d.]+)-(-?[\d.]+)$", entry["region"])
+            if found:
+                stretches.append((entry["ports"], float(found.group(1)), float(found.group(2))))
+
+    def spans(name):
+        return [(low, high) for pattern, low, high in stretches if matches(name, pattern)]
+
+    wrong = []
+    unmatched = []
+    for name, pin in design["pins"].items():
+        if pin["net"] in ("VDD", "VSS") or name in ("VDD", "VSS"):
+            continue
+        wanted = [side for pattern, side in sides.items() if matches(plain(name), pattern)]
+        if not wanted:
+            unmatched.append(name)
+            continue
+        side = side_of(pin["at"], die)
+        if side != wanted[0]:
+            wrong.append(f"{name} on {side}, wanted {wanted[0]}")
+        for low, high in spans(plain(name)):
+            along = pin["at"][1] if side in ("west", "east") else pin["at"][0]
+            if not low - 0.05 <= along <= high + 0.05:
+                wrong.append(f"{name} at {along:.2f}, outside {low:.2f} to {high:.2f}")
+        layer = pin["layer"]
+        if side in ("west", "east") and layer != targets["pin_layer"]:
+            wrong.append(f"{name} on {layer}, wanted {targets['pin_layer']}")
+    report.check("pins", not wrong and not unmatched,
+                 f"{len(design['pins'])} pins by side" if not wrong and not unmatched
+                 else "; ".join(wrong[:10] + [f"{n} has no side" for n in unmatched[:10]]))
+
+
+def rule_die(report, config, design, plan, targets):
+    die = design["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    same = all(abs(a - b) < 0.002 for a, b in zip(die, plan["die"]))
+    report.check("die", same, f"{width:.3f} x {height:.3f} um as planned" if same
+                 else f"{die} differs from the plan {plan['die']}")
+    if "aspect" in targets:
+        ratio = width / height
+        good = abs(ratio - targets["aspect"]) / targets["aspect"] < 0.02
+        report.check("aspect", good and width > height, f"width over height {ratio:.3f}")
+
+
+def inside(point, box):
+    return box[0] <= point[0] < box[2] and box[1] <= point[1] < box[3]
+
+
+def cell_area(design, sizes, classes, boxes=None):
+    """Area of standard cells, taps included, whose origin lies in the boxes."""
+    area = 0.0
+    for component in design["components"].values():
+        master = component["master"]
+        if classes.get(master) not in ("CORE", None) or master not in sizes:
+            continue
+        if boxes is not None and not any(inside(component["at"], box) for box in boxes):
+            continue
+        w, h = sizes[master]
+        area += w * h
+    return area
+
+
+def rule_utilization(report, config, design, plan, targets, sizes, classes):
+    missing = {c["master"] for c in design["components"].values() if c["master"] not in sizes}
+    if missing:
+        report.check("utilization", False, f"no LEF for {' '.join(sorted(missing)[:5])}")
+        return
+    # At the top only the east strip and the south band count
+    boxes = None
+    if "east_strip" in plan:
+        boxes = [plan["east_strip"]] + [r["box"] for r in plan["regions"] if r["name"] == "south_band"]
+    area = cell_area(design, sizes, classes, boxes)
+    utilization = area / plan["placement_area"]
+    good = utilization <= targets["utilization"] + TOLERANCE and config["utilization"] <= targets["utilization"]
+    report.check("utilization", good,
+                 f"{100 * utilization:.1f}% of {plan['placement_area']:.0f} um2 (target {100 * targets['utilization']:.0f}%)")
+
+
+def rule_regions(report, design, plan):
+    """Registers of each region's modules lie in its box."""
+    problems = []
+    counts = []
+    for region in plan["regions"]:
+        prefixes = [module + "." for module in region["modules"]]
+        total = 0
+        outside = 0
+        for name, component in design["components"].items():
+            name = plain(name)
+            if not component["master"].startswith("SDFH") or not any(name.startswith(p) for p in prefixes):
+                continue
+            total += 1
+            if not inside(component["at"], region["box"]):
+                outside += 1
+        counts.append(f"{region['name']} {total - outside}/{total}")
+        if total == 0 or outside > 0.05 * total:
+            problems.append(f"{outside} of {total} registers outside {region['name']}")
+    if not plan["regions"]:
+        report.check("regions", True, "no regions planned")
+        return
+    report.check("regions", not problems, ", ".join(counts) + " registers inside" if not problems
+                 else "; ".join(problems))
+
+
+def boxes_overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def rule_keepouts(report, design, plan, sizes, classes):
+    keepouts = [m["box"] for m in plan["macros"]]
+    halo = plan.get("halo", 0.0)
+    keepouts = [[b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo] for b in keepouts] + plan["blockages"]
+    inside = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        if classes.get(master) != "CORE" or component["at"] is None:
+            continue
+        x, y = component["at"]
+        w, h = sizes[master]
+        box = [x + 0.001, y + 0.001, x + w - 0.001, y + h - 0.001]
+        if any(boxes_overlap(box, keepout) for keepout in keepouts):
+            inside.append(plain(name))
+    report.check("keepouts", not inside, f"{len(keepouts)} keep-outs clear" if not inside
+                 else f"{len(inside)} cells inside keep-outs, such as {' '.join(inside[:5])}")
+
+
+def rule_macros(report, config, design, plan, targets):
+    problems = []
+    for macro in plan["macros"]:
+        found = [n for n, c in design["components"].items()
+                 if c["master"] == macro["master"] and plain(n).startswith(macro["instance"])]
+        if len(found) != 1:
+            problems.append(f"{macro['instance']} found {len(found)} times")
+            continue
+        component = design["components"][found[0]]
+        if component["status"] not in ("FIXED", "FIRM", "PLACED"):
+            problems.append(f"{macro['instance']} is {component['status']}")
+        if component["orient"] != {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S",
+                                   "R90": "W", "R270": "E"}[macro["orient"]]:
+            problems.append(f"{macro['instance']} turned {component['orient']}")
+        x, y = component["at"]
+        if abs(x - macro["x"]) > 0.002 or abs(y - macro["y"]) > 0.002:
+            problems.append(f"{macro['instance']} at {x} {y}, planned {macro['x']} {macro['y']}")
+    partitions = [m for m in plan["macros"] if m["master"] == config.get("partition_master")]
+    if partitions:
+        orients = {m["orient"] for m in partitions}
+        if len(orients) != 1:
+            problems.append(f"partitions in {len(orients)} orientations")
+        ordered = sorted(partitions, key=lambda m: -m["y"])
+        if [m["instance"] for m in ordered] != config["partitions"]:
+            problems.append("partitions out of order north to south")
+        for upper, lower in zip(ordered, ordered[1:]):
+            gap = upper["box"][1] - lower["box"][3]
+            if gap > targets["max_channel"] + TOLERANCE:
+                problems.append(f"channel of {gap:.2f} um under {upper['instance']}")
+        west = min(m["box"][0] for m in partitions) - plan["core"][0]
+        if abs(west - targets["west_channel"]) > 2.0:
+            problems.append(f"west channel of {west:.2f} um")
+    report.check("macros", not problems, f"{len(plan['macros'])} macros as planned" if not problems
+                 else "; ".join(problems))
+
+
+def rule_layers(report, config, design, targets):
+    problems = []
+    top = config["signal_layers"][1]
+    if layer_number(top) > layer_number(targets["top_signal_layer"]):
+        problems.append(f"signals routed up to {top}")
+    for net in ("VDD", "VSS"):
+        layers = design["special"].get(net)
+        if not layers:
+            problems.append(f"{net} has no straps")
+            continue
+        extra = layers - targets["supply_layers"]
+        if extra:
+            problems.append(f"{net} on {' '.join(sorted(extra))}")
+        if not targets["supply_straps"] <= layers:
+            problems.append(f"{net} lacks straps on {' '.join(sorted(targets['supply_straps'] - layers))}")
+    report.check("layers", not problems,
+                 f"signals to {top}, supply on {' '.join(sorted(targets['supply_layers']))}" if not problems
+                 else "; ".join(problems))
+
+
+def rule_chains(report, config, design, chains, targets, outputs):
+    problems = []
+    scan = config["scan"]
+    listed = chains["chains"]
+    if len(listed) != targets["chains"] or scan["chains"] != targets["chains"]:
+        problems.append(f"{len(listed)} chains, wanted {targets['chains']}")
+
+    # Each net traced back through repair buffers to the net that feeds them
+    masters = {plain(n): c["master"] for n, c in design["components"].items()}
+    driver_of = {}
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            inst = plain(inst)
+            net_of[(inst, pin)] = net
+            if inst != "PIN" and pin in outputs.get(masters.get(inst), ()):
+                driver_of[net] = inst
+
+    # Repair may put buffers or inverter pairs into a chain net
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            inst = driver_of.get(net)
+            if inst is None or not re.match(r"(BUF|HB|INV)", masters[inst]):
+                break
+            inverted ^= masters[inst].startswith("INV")
+            net = net_of.get((inst, "A"))
+        return net, inverted
+
+    port_net = {plain(name): pin["net"] for name, pin in design["pins"].items()}
+
+    flops = {plain(n) for n, c in design["components"].items() if c["master"].startswith("SDFH")}
+    seen = set()
+    for index, chain in enumerate(listed):
+        elements = chain["elements"]
+        count = sum(1 for e in elements if e["kind"] == "flop")
+        if count > targets["max_chain"]:
+            problems.append(f"chain {index} holds {count} flops")
+        if chain["scan_in"] != scan["scan_in"] % index or chain["scan_out"] != scan["scan_out"] % index:
+            problems.append(f"chain {index} on {chain['scan_in']} and {chain['scan_out']}")
+        previous_net = port_net.get(chain["scan_in"])
+        previous_branch = None
+        for element in elements:
+            name = element["name"]
+            if any(matches(name, pattern) for pattern in scan["synchronizers"]):
+                problems.append(f"chain {index} holds synchronizer {name}")
+            if element["kind"] == "flop":
+                if name in seen:
+                    problems.append(f"{name} in two chains")
+                seen.add(name)
+                if previous_branch is not None and element["branch"] != previous_branch:
+                    problems.append(f"chain {index} changes branch at {name} without a lockup latch")
+                if source(net_of.get((name, "SI"))) != source(previous_net):
+                    problems.append(f"chain {index} is broken at {name}")
+                previous_net = net_of.get((name, "QN"))
+                previous_branch = element["branch"]
+            else:
+                if source(net_of.get((name, "D"))) != source(previous_net):
+                    problems.append(f"chain {index} is broken at {name}")
+                previous_net = net_of.get((name, "Q"))
+                previous_branch = None
+        if source(port_net.get(chain["scan_out"])) != source(previous_net):
+            problems.append(f"chain {index} does not reach {chain['scan_out']}")
+    left_out = flops - seen
+    if left_out:
+        problems.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[0]}")
+    report.check("chains", not problems,
+                 f"{len(listed)} chains of up to {max(c['length'] for c in listed)} flops" if not problems
+                 else "; ".join(problems[:10]))
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+RULES = ["die", "utilization", "keepouts", "regions", "pins", "macros", "layers", "chains"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--plan")
+    parser.add_argument("--chains")
+    parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--only", nargs="*", choices=RULES, default=RULES)
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="pass only if some rule fails, for a known bad input")
+    args = parser.parse_args()
+
+    with open(args.config, "rb") as file:
+        config = tomllib.load(file)
+    targets = TARGETS[config["kind"]]
+    design = read_def(args.def_file)
+    plan = json.load(open(args.plan)) if args.plan else None
+    chains = json.load(open(args.chains)) if args.chains else None
+    sizes, classes, outputs = read_lef_sizes(args.lef)
+
+    report = Report()
+    for rule in args.only:
+        needs_plan = rule in ("die", "utilization", "keepouts", "regions", "macros")
+        if design["die"] is None:
+            report.check(rule, False, "the DEF has no die area")
+        elif needs_plan and plan is None:
+            report.check(rule, False, "no plan given")
+        elif rule == "chains" and chains is None:
+            report.check(rule, False, "no chain list given")
+        elif rule == "pins":
+            rule_pins(report, config, design, targets, plan)
+        elif rule == "die":
+            rule_die(report, config, design, plan, targets)
+        elif rule == "utilization":
+            rule_utilization(report, config, design, plan, targets, sizes, classes)
+        elif rule == "regions":
+            rule_regions(report, design, plan)
+        elif rule == "keepouts":
+            rule_keepouts(report, design, plan, sizes, classes)
+        elif rule == "macros":
+            rule_macros(report, config, design, plan, targets)
+        elif rule == "layers":
+            rule_layers(report, config, design, targets)
+        elif rule == "chains":
+            rule_chains(report, config, design, chains, targets, outputs)
+
+    for line in report.passes:
+        print("pass  " + line)
+    for line in report.failures:
+        print("FAIL  " + line)
+    failed = bool(report.failures)
+    if args.expect_fail:
+        print(f"{args.def_file}: " + ("rejected as expected" if failed else "NOT rejected"))
+        return 0 if failed else 1
+    print(f"{config['top']}: {len(report.passes)} passed, {len(report.failures)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
