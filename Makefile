@@ -93,7 +93,7 @@ equiv-$(1): build/$(1)/place.v
 
 # Constraints and taps of the placed level
 early-$(1): build/$(1)/place.def
-	signoff run signoff/$(1).toml --early build/$(1)/place.def
+	signoff run signoff/$(1).toml --early build/$(1)/place.def --out build/signoff/$(1).early
 
 check-floorplan-$(1): build/$(1)/place.def
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/floorplan.toml \
@@ -134,11 +134,19 @@ check-flow-faults: build/nabeul_fem/floorplan.odb tests/cases/flow_faults.tcl fl
 	    || (tail -20 build/nabeul_fem/logs/flow_faults.log; false)
 	@grep -h "refused" build/nabeul_fem/logs/flow_faults.log
 
-signoff-function:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --only lock,design,bench &&) true
+# Function checks of each level, each in its own output folder
+signoff-function: $(foreach level,$(LEVELS),signoff-function-$(level))
+
+signoff-function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
+
+# The test command: every step runs, and any failure fails the whole
+CI_STEPS = signoff-function place-tributary equiv-tributary check-floorplan-tributary \
+           early-tributary abstract place-nabeul_fem check-floorplan-nabeul_fem \
+           early-nabeul_fem check-floorplan check-flow-faults
 
 ci:
-	bash .ci/run
+	$(MAKE) --no-print-directory -k THREADS=8 $(CI_STEPS)
 
 versions:
 	@$(TOOL_VERSIONS)
