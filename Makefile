@@ -153,3 +153,12 @@ versions:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
+
+# Small layout picture of a level, from its latest layout
+PICTURE_RESOLUTION ?= 0.5
+picture-%:
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($*_MACRO_LEFS)" \
+	PICTURE_DEF=$(firstword $(wildcard build/$*/final.def) build/$*/place.def) \
+	PICTURE_FILE=doc/layout_$*.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/layout_picture.tcl > build/$*/logs/picture.log 2>&1 \
+	    || (tail -20 build/$*/logs/picture.log; false)
