@@ -15,9 +15,11 @@ and ideal clocks, from ``build/LEVEL/reports/place_timing.txt``. Hold is not
 judged before the clock tree.
 
 The partition synthesized to 23,227 cells (3,467 um2, 5,122 registers) at
-P = 4, against the plan's 26,000. P = 2 was not synthesized. It carries half
-the samples a cycle through the same arithmetic, so it cannot come out larger,
-and it would lie further below 26,000; P stays at 4. The top's
+P = 4, against the plan's 26,000. The P = 2 build synthesized to 23,308 cells.
+It keeps the P = 4 butterfly and twiddle datapath and only serializes the split
+stage's output over 32 cycles, so its count says nothing about a single-path
+P = 2 structure, which was not built. P stays at 4, the plan's value, which
+meets the throughput goal with the smallest record interval. The top's
 own logic came to 20,044 placed cells against the plan's 16,000, mostly
 because the fit engine holds about 8,800 cells where the plan had 5,500.
 

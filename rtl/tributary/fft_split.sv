@@ -54,43 +54,43 @@ module fft_split #(
     if (LANE == 0) begin : g_odd_bins
       always_ff @(posedge clk) begin
         case (step)
-          4'd0:    begin twiddle_re <=   -16'sd1606; twiddle_im <=  -16'sd16305; end
-          4'd1:    begin twiddle_re <=   -16'sd4756; twiddle_im <=  -16'sd15679; end
-          4'd2:    begin twiddle_re <=   -16'sd7723; twiddle_im <=  -16'sd14449; end
-          4'd3:    begin twiddle_re <=  -16'sd10394; twiddle_im <=  -16'sd12665; end
-          4'd4:    begin twiddle_re <=  -16'sd12665; twiddle_im <=  -16'sd10394; end
-          4'd5:    begin twiddle_re <=  -16'sd14449; twiddle_im <=   -16'sd7723; end
-          4'd6:    begin twiddle_re <=  -16'sd15679; twiddle_im <=   -16'sd4756; end
-          4'd7:    begin twiddle_re <=  -16'sd16305; twiddle_im <=   -16'sd1606; end
-          4'd8:    begin twiddle_re <=  -16'sd16305; twiddle_im <=    16'sd1606; end
-          4'd9:    begin twiddle_re <=  -16'sd15679; twiddle_im <=    16'sd4756; end
-          4'd10:   begin twiddle_re <=  -16'sd14449; twiddle_im <=    16'sd7723; end
-          4'd11:   begin twiddle_re <=  -16'sd12665; twiddle_im <=   16'sd10394; end
-          4'd12:   begin twiddle_re <=  -16'sd10394; twiddle_im <=   16'sd12665; end
-          4'd13:   begin twiddle_re <=   -16'sd7723; twiddle_im <=   16'sd14449; end
-          4'd14:   begin twiddle_re <=   -16'sd4756; twiddle_im <=   16'sd15679; end
-          default: begin twiddle_re <=   -16'sd1606; twiddle_im <=   16'sd16305; end
+          4'd0:    begin twiddle_re <= -16'sd1606;   twiddle_im <= -16'sd16305;  end
+          4'd1:    begin twiddle_re <= -16'sd4756;   twiddle_im <= -16'sd15679;  end
+          4'd2:    begin twiddle_re <= -16'sd7723;   twiddle_im <= -16'sd14449;  end
+          4'd3:    begin twiddle_re <= -16'sd10394;  twiddle_im <= -16'sd12665;  end
+          4'd4:    begin twiddle_re <= -16'sd12665;  twiddle_im <= -16'sd10394;  end
+          4'd5:    begin twiddle_re <= -16'sd14449;  twiddle_im <= -16'sd7723;   end
+          4'd6:    begin twiddle_re <= -16'sd15679;  twiddle_im <= -16'sd4756;   end
+          4'd7:    begin twiddle_re <= -16'sd16305;  twiddle_im <= -16'sd1606;   end
+          4'd8:    begin twiddle_re <= -16'sd16305;  twiddle_im <= 16'sd1606;    end
+          4'd9:    begin twiddle_re <= -16'sd15679;  twiddle_im <= 16'sd4756;    end
+          4'd10:   begin twiddle_re <= -16'sd14449;  twiddle_im <= 16'sd7723;    end
+          4'd11:   begin twiddle_re <= -16'sd12665;  twiddle_im <= 16'sd10394;   end
+          4'd12:   begin twiddle_re <= -16'sd10394;  twiddle_im <= 16'sd12665;   end
+          4'd13:   begin twiddle_re <= -16'sd7723;   twiddle_im <= 16'sd14449;   end
+          4'd14:   begin twiddle_re <= -16'sd4756;   twiddle_im <= 16'sd15679;   end
+          default: begin twiddle_re <= -16'sd1606;   twiddle_im <= 16'sd16305;   end
         endcase
       end
     end else begin : g_even_bins
       always_ff @(posedge clk) begin
         case (step)
-          4'd0:    begin twiddle_re <=   -16'sd3196; twiddle_im <=  -16'sd16069; end
-          4'd1:    begin twiddle_re <=   -16'sd6270; twiddle_im <=  -16'sd15137; end
-          4'd2:    begin twiddle_re <=   -16'sd9102; twiddle_im <=  -16'sd13623; end
-          4'd3:    begin twiddle_re <=  -16'sd11585; twiddle_im <=  -16'sd11585; end
-          4'd4:    begin twiddle_re <=  -16'sd13623; twiddle_im <=   -16'sd9102; end
-          4'd5:    begin twiddle_re <=  -16'sd15137; twiddle_im <=   -16'sd6270; end
-          4'd6:    begin twiddle_re <=  -16'sd16069; twiddle_im <=   -16'sd3196; end
-          4'd7:    begin twiddle_re <=  -16'sd16384; twiddle_im <=       16'sd0; end
-          4'd8:    begin twiddle_re <=  -16'sd16069; twiddle_im <=    16'sd3196; end
-          4'd9:    begin twiddle_re <=  -16'sd15137; twiddle_im <=    16'sd6270; end
-          4'd10:   begin twiddle_re <=  -16'sd13623; twiddle_im <=    16'sd9102; end
-          4'd11:   begin twiddle_re <=  -16'sd11585; twiddle_im <=   16'sd11585; end
-          4'd12:   begin twiddle_re <=   -16'sd9102; twiddle_im <=   16'sd13623; end
-          4'd13:   begin twiddle_re <=   -16'sd6270; twiddle_im <=   16'sd15137; end
-          4'd14:   begin twiddle_re <=   -16'sd3196; twiddle_im <=   16'sd16069; end
-          default: begin twiddle_re <=       16'sd0; twiddle_im <=   16'sd16384; end
+          4'd0:    begin twiddle_re <= -16'sd3196;   twiddle_im <= -16'sd16069;  end
+          4'd1:    begin twiddle_re <= -16'sd6270;   twiddle_im <= -16'sd15137;  end
+          4'd2:    begin twiddle_re <= -16'sd9102;   twiddle_im <= -16'sd13623;  end
+          4'd3:    begin twiddle_re <= -16'sd11585;  twiddle_im <= -16'sd11585;  end
+          4'd4:    begin twiddle_re <= -16'sd13623;  twiddle_im <= -16'sd9102;   end
+          4'd5:    begin twiddle_re <= -16'sd15137;  twiddle_im <= -16'sd6270;   end
+          4'd6:    begin twiddle_re <= -16'sd16069;  twiddle_im <= -16'sd3196;   end
+          4'd7:    begin twiddle_re <= -16'sd16384;  twiddle_im <= 16'sd0;       end
+          4'd8:    begin twiddle_re <= -16'sd16069;  twiddle_im <= 16'sd3196;    end
+          4'd9:    begin twiddle_re <= -16'sd15137;  twiddle_im <= 16'sd6270;    end
+          4'd10:   begin twiddle_re <= -16'sd13623;  twiddle_im <= 16'sd9102;    end
+          4'd11:   begin twiddle_re <= -16'sd11585;  twiddle_im <= 16'sd11585;   end
+          4'd12:   begin twiddle_re <= -16'sd9102;   twiddle_im <= 16'sd13623;   end
+          4'd13:   begin twiddle_re <= -16'sd6270;   twiddle_im <= 16'sd15137;   end
+          4'd14:   begin twiddle_re <= -16'sd3196;   twiddle_im <= 16'sd16069;   end
+          default: begin twiddle_re <= 16'sd0;       twiddle_im <= 16'sd16384;   end
         endcase
       end
     end

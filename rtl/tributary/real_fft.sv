@@ -26,7 +26,9 @@ module real_fft #(
   localparam int READ_START  = 39;
   localparam int OUT_START   = 43;
   localparam int LAST_STEP   = (FFT_LANES == 4) ? 15 : 31;
-  localparam int BUSY_CYCLES = (FFT_LANES == 4) ? 68 : 84;
+
+  // From record_go through the last bin, with a few cycles to spare
+  localparam int BUSY_CYCLES = OUT_START + LAST_STEP + 10;
 
   // ----------------------------------------------------------------------
   // Clock gate

@@ -61,8 +61,8 @@ module tributary #(
   logic [2:0]  tap_word_q;
   logic        half_phase_q;
 
-  // Writes are not qualified by the transform reset: a capture that is
-  // under way when it starts belongs to the capture path and must land.
+  // Writes ignore the transform reset, because a capture that is under way
+  // when it starts belongs to the capture path and must land.
   always_ff @(posedge clk_fast) begin
     tap_data_q   <= tap_data;
     tap_write_q  <= tap_write;
@@ -84,7 +84,7 @@ module tributary #(
   logic [4:0] record_tag;
 
   // record_go_q takes no reset, so that a command in the first cycle after
-  // rst_half_n rises reaches the sequencers as they leave reset
+  // rst_half_n rises reaches the sequencers as they leave reset.
   always_ff @(posedge clk_half) begin
     record_go_q     <= record_go;
     record_buffer_q <= record_buffer;
