@@ -51,6 +51,7 @@ module record_scheduler (
 
   logic [1:0] buffer_full;
   logic [1:0] buffer_busy;
+  logic       read_pointer;
 
   scheduler_capture u_capture (
     .clk_fast             (clk_fast),
@@ -62,6 +63,7 @@ module record_scheduler (
     .record_start         (record_start),
     .control_run          (control_run),
     .buffer_busy          (buffer_busy),
+    .read_pointer         (read_pointer),
     .buffer_full          (buffer_full),
     .tap_write            (tap_write),
     .tap_buffer           (tap_buffer),
@@ -76,6 +78,7 @@ module record_scheduler (
     .rst_transform_half_n (rst_transform_half_n),
     .buffer_full          (buffer_full),
     .buffer_busy          (buffer_busy),
+    .read_pointer         (read_pointer),
     .control_calibration  (control_calibration),
     .window_records       (window_records),
     .window_shift         (window_shift),

@@ -13,6 +13,7 @@ module scheduler_capture (
   input  logic        record_start,
   input  logic        control_run,
   input  logic [1:0]  buffer_busy,
+  input  logic        read_pointer,
   output logic [1:0]  buffer_full,
 
   output logic        tap_write,
@@ -88,10 +89,14 @@ module scheduler_capture (
     end
   end
 
-  // Both sides restart at buffer 0 after a transform reset
+  // Both sides restart at buffer 0 after a transform reset. A capture
+  // reset alone follows the transform side's read pointer instead, so that
+  // records are still taken in the order they were captured.
   always_ff @(posedge clk_fast) begin
-    if (!rst_capture_fast_n || !rst_transform_fast_n) begin
+    if (!rst_transform_fast_n) begin
       next_buffer <= 1'b0;
+    end else if (!rst_capture_fast_n) begin
+      next_buffer <= read_pointer;
     end else if (tap_write && tap_word == 3'd7) begin
       next_buffer <= ~tap_buffer;
     end

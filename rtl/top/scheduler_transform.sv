@@ -10,6 +10,7 @@ module scheduler_transform
 
   input  logic [1:0]  buffer_full,
   output logic [1:0]  buffer_busy,
+  output logic        read_pointer,
 
   input  logic        control_calibration,
   input  logic [11:0] window_records,
@@ -64,7 +65,6 @@ module scheduler_transform
   // ----------------------------------------------------------------------
   // Issue decision
   // ----------------------------------------------------------------------
-  logic        read_pointer;
   logic [3:0]  spacing;
   logic        issuing;
   logic [11:0] index;
