@@ -8,8 +8,9 @@ Nabeul-FEM design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and who reported faults only with a failing case
 worked through it. A second review of the record and window protocol added
-the cases C1 to C4. Each finding, its fix in the plan and the test or run
-that covers it are listed in the following table. Severity is serious where
+the cases C1 to C4, and the implementation added I1 and I2. Each finding, its
+fix and the test or run that covers it are listed in the following table.
+Bench runs are named by their test argument. Severity is serious where
 the block would give wrong results, hang or miss a target, and minor
 otherwise.
 
@@ -30,8 +31,9 @@ otherwise.
      - Soft resets are synchronous qualifiers in their own domain. The
        counter, synchronizers, stream registers, stream buffers, decoder and
        registers take rst_n alone.
-     - bench run test=resets (each soft reset alone in mid-traffic, then a
-       packet in the first cycle after it ends)
+     - bench runs test=reset_capture, test=reset_transform and
+       test=reset_fit (each soft reset alone in mid-traffic, with packets
+       during and after it)
    * - R2
      - With a short window, the next window reused the set that the fit
        engine was still reading (about 400 clk_quarter cycles for a
@@ -43,8 +45,9 @@ otherwise.
        high once the buffers fill. The specification gives the fit's cycle
        count (about 2,200 clk_quarter cycles for a calibration window on the
        RTL) and the shortest gap-free window.
-     - bench run test=windows (shortest window back to back, rpt_ready held
-       low), assertion in cross_power (no write to an owned set)
+     - bench run test=windows (three-record windows back to back with
+       rpt_ready low), assertions open_set_not_owned and last_waits_for_fit
+       in scheduler_transform and fit_reads_idle_set in cross_power
    * - R3
      - The four partitions are one netlist with the same inputs, so a
        partition could not tell which records count for its power or where a
@@ -54,8 +57,8 @@ otherwise.
      - record_go carries set, first and last, and the scheduler drives
        record_power per partition. Bins return with their slot, set, first
        and last.
-     - bench run test=review (model compare on windows of several lengths,
-       back to back)
+     - bench run test=windows (model compare on windows of 3, 5, 7, 4 and 6
+       records back to back)
    * - R4
      - Entering or leaving shift switched the divided muxes between a running
        divider and scan_clk, which gave a spurious rising edge on divided
@@ -65,7 +68,8 @@ otherwise.
      - The counter is held where both divided clocks are low while scan_en is
        high, and the clocks are stopped low while scan_en changes.
      - scan shift simulation (divider state and no divided edge at the mode
-       change)
+       change), open. The assertion divider_held_in_shift in clock_reset is
+       written for it.
    * - R5
      - A fit reset while rpt_ready was low either cut a report short, so the
        framing of every later report was lost, or withdrew a word already
@@ -74,8 +78,8 @@ otherwise.
      - The report builder takes the fit reset only between packets. A report
        in flight ends with an abort status word. The stream registers take
        rst_n only.
-     - bench run test=resets (fit reset under back-pressure, with the stream
-       checker on framing and valid/ready rules)
+     - bench run test=reset_fit (fit reset under back-pressure, with the
+       stream checker on framing and valid/ready rules)
    * - R6
      - rho was built from bank words shifted by the product shift while the
        powers were not, so with shift 2 a true 3.0 degree quadrature error
@@ -83,7 +87,7 @@ otherwise.
      - serious
      - rho is scaled back by 2^shift, and the product shift rounds to
        nearest.
-     - bench run test=review (nonzero product shift)
+     - bench run test=arithmetic (product shifts up to 15)
    * - R7
      - Bin 32 is always real, so its phase is 0 where the line expects
        pi times the skew, which pulled a 0.25-sample skew 13 to 16% low.
@@ -93,14 +97,15 @@ otherwise.
      - Bin 32 is left out of the line and kept in rho. Bins below a
        programmable fraction of the peak get no weight and are skipped by the
        unwrap.
-     - bench run test=review (flat calibration signal, tones on every fourth
-       bin)
+     - bench run test=arithmetic (calibration signals, one with tones on
+       every fourth bin)
    * - R8
      - At P = 2 one bin comes a cycle, and a 4-bit bin_index could not name
        32 bins or the bank parity.
      - minor
      - bin_index is 5 bits and defined for both values of P.
-     - bench run test=lanes2 (FFT_LANES = 2)
+     - not yet covered by a committed run. P = 2 elaborates and was
+       bit-exact in a unit run. Open.
    * - R9
      - All 1,024 record store flops of a partition launched the fast-to-half
        crossing. Delaying them to meet 100 ps of crossing skew moved the
@@ -108,11 +113,12 @@ otherwise.
        divided registers. With the counter clocked ahead of the padding, OCV
        on the non-common path added about 67 ps.
      - serious
-     - A 32-bit read register loaded under half_phase launches the crossing
-       (setup 2, hold 1). The few crossing registers are delayed, the divided
-       ones use an early tap, and the counter is clocked after the padding.
-     - crossing report, flat insertion and skew script, assertion in
-       record_buffer (half_phase load)
+     - A 32-bit read register launches the crossing. It loads one clk_fast
+       cycle before the clk_half edge and holds across it (I1). The few
+       crossing registers are delayed, the divided ones use an early tap, and
+       the counter is clocked after the padding.
+     - assertion read_data_stable in record_buffer. The crossing report and
+       the flat insertion and skew measurement are open.
    * - R10
      - Synchronous resets entering on partition pins put every partition
        register on a port path, so the whole partition tree, clock gates and
@@ -121,22 +127,24 @@ otherwise.
      - Every partition input is registered at the boundary and every output
        comes from a register. Each reset enters through one register per
        domain.
-     - partition sign-off clock checks, floorplan rule check (partition port
-       registers)
+     - partition sign-off clock checks, open until the clock tree. A rule
+       check of the boundary registers is open.
    * - R11
      - The top's free area is mostly channels, so 58% over the whole free
        core could never be met (about 15%).
      - minor
      - The top's logic is planned at 58% of the regions it is placed in, the
        east strip and the south band.
-     - utilization script
+     - floorplan and scan rule check (utilization of the east strip and south
+       band), run 002 (38.9%, see I2)
    * - R12
      - 102 x 51 um gave 58% before scan, tree and repair growth, and the
        routed partition would have landed at 66 to 76%.
      - minor
-     - The partition is sized as scan area x 1.15 / 0.58, about 112 x 56 um,
-       and the south band is planned from the start.
-     - utilization script on the first placed partition
+     - The partition is sized as scan area x 1.15 / 0.58, and the south band
+       is planned from the start.
+     - floorplan and scan rule check on the placed partition, run 001
+       (126.90 x 63.45 um at 52.1%)
    * - C1
      - While window n was being fitted, the last record of window n+1 copied
        its moments into the partitions' holding registers, so window n
@@ -145,8 +153,9 @@ otherwise.
      - The fit engine copies the moments and window values when it takes the
        window. The last record of a window is started only when no earlier
        window is closing, waiting for the fit engine or owned by it.
-     - bench run test=windows, bench run test=review (back-to-back windows
-       against the model)
+     - bench run test=windows (three-record windows back to back with
+       rpt_ready low, then windows of 3, 5, 7, 4 and 6 records), assertion
+       last_waits_for_fit in scheduler_transform
    * - C2
      - A path reset cleared one side of a buffer or set hand-over while the
        other side still held it, so a buffer or set stayed taken and the block
@@ -155,22 +164,50 @@ otherwise.
      - Buffers and sets pass by level handshakes (full and busy, close
        request and fit ownership), and each path reset clears only its own
        side, which the other side then sees.
-     - bench run test=resets (each reset alone in mid-traffic, an access in
-       the first cycle after it)
+     - bench runs test=reset_capture, test=reset_transform and test=reset_fit
+       (each path reset alone in mid-traffic)
    * - C3
      - The window closed when its last record was started, and the fit engine
        read the set before that record's bins had reached the banks.
      - serious
      - The window closes on cross_power's done pulse after the final write of
        the record with bin_last, and the moments are copied by then.
-     - assertion in cross_power (no fit read before window done), bench run
-       test=review (windows of 3 records)
+     - bench runs test=windows and test=reset_port (each with a window of
+       4 records)
    * - C4
      - After rst_n the clk_fast side left reset while the divided clocks had
        not yet run, and loaded busy flags and fit ownership that had never
        been reset.
      - serious
-     - The synchronizers release in the order fast early, half, quarter, fast
-       late, so every divided register sees two edges in reset first.
-     - four-state simulation, bench run test=resets (access in the first
-       cycle after rst_n)
+     - The synchronizers release in the order fast early, half (two chained
+       synchronizers), quarter, fast late, so every divided register sees two
+       edges in reset first.
+     - bench run test=reset_port (rst_n with a report in flight and a record
+       in capture, then a junk record-start and a packet in the first cycle
+       after)
+   * - I1
+     - Zero-delay simulation, at RTL and gate level alike, samples a clk_fast
+       register that changes on an edge shared with clk_half or clk_quarter
+       at its new value, and silicon samples its old value. The read register
+       of R9, the stream crossing registers, the dropped count and the
+       scheduler's full flags changed on the divided edge, so the simulated
+       block and the built one took different words.
+     - serious
+     - Every clk_fast register that divided logic reads loads one clk_fast
+       cycle earlier, under half_early or quarter_early from clock_reset, and
+       holds across the divided edge. Every crossing is timed as one cycle of
+       the faster clock, and the constraints hold no exception.
+     - assertions read_data_stable in record_buffer, half_early_leads,
+       quarter_early_leads and half_early_alternates in clock_reset,
+       sample_early in packet_port, launch_early and returned_early in its
+       stream modules, full_copy_early and full_copy_follows in
+       scheduler_capture, and all eight bench runs, which failed before the
+       fix
+   * - I2
+     - The top's own logic fills 38.9% of the east strip and south band,
+       against the 58% planned.
+     - minor
+     - None in this outline. The strip's width is set by the bank column and
+       its height by the partition stack, and the south band is at its least
+       height.
+     - run 002

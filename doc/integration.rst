@@ -7,7 +7,7 @@ Nabeul-FEM chip integration
 
 Nabeul-FEM is delivered as one hard block, ``nabeul_fem``, in ASAP7. It
 contains four copies of the hardened partition ``tributary`` and four
-64 x 64 two-port bank SRAMs. Its first size estimate is about 150 x 290 um,
+64 x 64 two-port bank SRAMs. It measures 158.71 x 312.66 um as first placed,
 with the tap on the west edge, the packet streams on the south edge and the
 test pins on the north edge. Its ports and behaviour are specified in
 Nabeul-FEM ports, registers and arithmetic, and its floorplan and clocks in
@@ -99,8 +99,9 @@ installed tools. The views are listed in the following table.
        timing of the two levels together.
    * - SDC
      - The constraints of the func and shift modes, with the clocks, the
-       generated clocks on the divider outputs, the multicycles of the clock
-       ratio with their reasons, and the port budgets of section 3.
+       generated clocks on the divider outputs and the port budgets of
+       section 3. They hold no exception between the clocks, because every
+       crossing is a single cycle of the faster clock.
 
 The crossing report, which gives each clock pair's worst setup slack, worst
 hold slack and clock arrival difference for each mode and corner, is handed
@@ -142,11 +143,10 @@ Some of what is handed over rests on estimates and is marked so in the runs.
   FF and a behavioural model. Its timing and its 2 mW of power are estimates,
   and DRC and LVS treat it as a black box. Timing and power that include a
   bank path must be checked again with the production SRAM's views.
-* The die size is a first estimate and is sized again from the first
-  synthesis.
-* The fit engine's cycle count is measured on its own testbench. The
-  shortest window that runs without a gap adds an estimate of the FFT and
-  report latencies, until the whole block is measured.
+* The die size is that of the first placement and is confirmed only when the
+  block is routed.
+* The shortest window that runs without a gap is computed from the RTL's
+  cycle counts, not measured on a run at that length.
 * The partition's insertion delay is carried in its timing views, and the
   flat timing of the two levels together is the reference for the crossing
   report.

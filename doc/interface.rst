@@ -336,22 +336,24 @@ and its remaining records arrive.
 
 At the FFT rate a window of N records spans 16 N clk_half cycles, and the
 last record of window n+1 is due 16 N cycles after the last record of window
-n. The fit and the report of window n must be over by then, or that record
-waits and tap_hold rises. A sequence of windows therefore runs without a gap
-when::
+n. By then the fit engine must have taken window n, fitted it and released
+its set, or that record waits and tap_hold rises. A sequence of windows
+therefore runs without a gap when::
 
-   L + T_fit + T_report <= 16 N      (clk_half cycles)
+   L + 2 F + 36 <= 16 N      (clk_half cycles)
 
-where L is the latency from the last record's command to the window close,
-T_fit the fit time from taking the window to its result (two clk_half cycles
-for each clk_quarter cycle), and T_report the
-time to pass the report to the report stream. Measured on the fit engine's
-RTL, T_fit is 2,163 to 2,214 clk_quarter cycles for a calibration window and
-345 to 373 for other windows, depending on the data. With about 80 clk_half
-cycles estimated for L and T_report together, the shortest gap-free window is
-282 records for calibration windows and 52 records for other windows.
-Shorter windows give the same results, and the block holds tap_hold high
-while the fit engine is busy.
+where F is the fit cycle count in clk_quarter cycles (section 14) and L is the
+latency from the last record_go of a window to its close request. L is
+68 clk_half cycles, made of the partition's 47 cycles to the first bin,
+15 more to the last bin and 6 through cross_power's pipeline, its final bank
+write and the close request. The 36 cycles cover the release of the set after
+the result (section 14) and the hand-overs between the scheduler and the fit
+engine.
+
+Computed from the RTL's cycle counts, the shortest gap-free window is about
+280 records for calibration windows (277 to 284 over the range of F) and
+about 50 for plain windows (50 to 54). Shorter windows give the same results,
+and the block holds tap_hold high while the fit engine is busy.
 
 6 Partition ports
 =================
@@ -518,9 +520,10 @@ writes the same words in the same cycles into all four partitions. A buffer is
 never written between its record_go and the end of its read.
 
 half_phase is high in the clk_fast cycle before the one that ends on a rising
-edge of clk_half. After the partition's boundary register it marks the cycle
-that ends on that edge, which is the only cycle in which the record store's
-read register is loaded.
+edge of clk_half. After the partition's boundary register it is high in the
+cycle that ends on that edge. The record store's read register is loaded
+while the registered half_phase is low, which is one clk_fast cycle before
+the clk_half edge, and holds across that edge, where the FFT samples it.
 
 6.2 Record commands
 -------------------
@@ -536,11 +539,11 @@ written again. The partition returns nothing about buffers.
 --------------------
 
 A record's bins appear in 16 consecutive clk_half cycles with bin_valid high,
-at a fixed latency from its record_go. The latency is the same in the four
-partitions, so they deliver a record's bins in the same cycle. In cycle j
-(j = 0 to 15) bin_index is 2j and bin_data holds bins 2j+1 and 2j+2
-(section 7.2). bin_slot, bin_set, bin_first and bin_last repeat the record's
-command on every bin cycle.
+at a fixed latency from its record_go (section 14). The latency is the same
+in the four partitions, so they deliver a record's bins in the same cycle.
+In cycle j (j = 0 to 15) bin_index is 2j and bin_data holds bins 2j+1 and
+2j+2 (section 7.2). bin_slot, bin_set, bin_first and bin_last repeat the
+record's command on every bin cycle.
 
 moment_dc and moment_power hold the sums of the last window that ended in this
 partition (section 8). They change no later than the cycle in which the last
@@ -1170,7 +1173,7 @@ the following table.
    * - Case
      - Outcome
    * - Record-start while tap_hold is high
-     - Ignored and counted in STATUS.dropped.
+     - Ignored and counted (section 4.2).
    * - Record-start in the two cycles after an accepted record-start
      - Ignored and counted, because that capture is in progress.
    * - Record-start in the three cycles before tap_hold rises for a run change
@@ -1330,16 +1333,15 @@ effect.
 ==========
 
 The latencies and rates that a testbench checks are listed in the following
-table. A row marked "to be measured on the RTL" waits for the partition's
-RTL.
+table, each with where it comes from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 32 34
+   :widths: 30 34 36
 
    * - Figure
      - Value
-     - Note
+     - Source
    * - tap_hold answer to an accepted record-start
      - 3 clk_fast cycles at most
      - section 4.2
@@ -1347,17 +1349,24 @@ RTL.
      - 16 clk_half cycles (P = 4)
      - the sustained workload prints record_cycles and fft_lanes
    * - record_go to first bin
-     - fixed, the same in the four partitions
-     - to be measured on the RTL
+     - 47 clk_half cycles, the same in the four partitions
+     - measured on the RTL, from record_go at the partition port to the first
+       bin_valid
+   * - record_go to moment copy
+     - about 22 clk_half cycles
+     - measured on the RTL, for the last record of a window
+   * - Fit cycle count, plain window
+     - 345 + 2 x product_shift clk_quarter cycles
+     - measured on the RTL, from taking a request to result_valid
    * - Fit cycle count, calibration window
-     - 2,163 to 2,214 clk_quarter cycles
-     - fit engine testbench, 29 windows, from take to result
-   * - Fit cycle count, other windows
-     - 345 to 373 clk_quarter cycles
-     - fit engine testbench, 25 windows, from take to result
-   * - Shortest gap-free window
-     - 282 records for calibration windows, 52 for others
-     - section 5.5, with L and T_report estimated at 80 clk_half cycles
+     - 2,163 + 2 x product_shift + 7 n clk_quarter cycles, up to 2,214
+     - as above, with n (0 to 3) the slots whose bin 31 passes the threshold
+   * - Release of the set after the result
+     - about 16 clk_quarter cycles
+     - measured on the RTL, with rpt_ready high
+   * - Window report after its last record-start
+     - about 8,960 clk_fast cycles for a calibration window
+     - bench run test=workload
    * - rst_n release to cfg_ready
      - 128 clk_fast cycles at most
      - section 13.3

@@ -17,8 +17,7 @@ The block has two levels. The partition ``tributary`` is hardened once and
 placed four times as ``u_tributary_xi``, ``u_tributary_xq``,
 ``u_tributary_yi`` and ``u_tributary_yq``. The top ``nabeul_fem`` holds the
 rest, with four 64 x 64 two-port bank SRAMs. The units are listed in the
-following table with their clocks. Their planned sizes are given in
-section 12.
+following table with their clocks. Their sizes are given in section 12.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +70,8 @@ section 12.
 
 The FFT parallelism P sets most of the area. It is 4 samples a clk_half
 cycle, so one record per tributary is transformed every 64/4 = 16 clk_half
-cycles (28.4 ns), which is 35.2 million records a second per tributary. P = 2
-is elaborated and simulated once and is not built.
+cycles (28.4 ns), which is 35.2 million records a second per tributary. The
+P = 2 build is no smaller (section 12), so P stays 4.
 
 2 Clocks
 ========
@@ -127,25 +126,42 @@ divided clocks themselves. Each leaves through a kit buffer (``u_half_buf``,
 and clk_quarter (divide by 4) are defined with master clk_fast. Both rise
 together on the count from 3 to 0, and clk_half also rises on the count from 1
 to 2, so every clk_quarter edge coincides with a clk_half edge and a clk_fast
-edge.
+edge. The counter is held at 3, where both divided clocks are low, while the
+early fast synchronizer holds reset (section 3.2) and while scan_en is high.
+The first edge after either makes both divided clocks rise together.
 
-The counter also drives two clk_fast registers. half_phase is high in the
-clk_fast cycle that ends on a clk_half rising edge, and quarter_phase in the
-cycle that ends on a clk_quarter rising edge. They enable the registers of the
-multicycle crossings in section 5. The partitions receive clk_fast, clk_half
-and a registered copy of half_phase at their west pins, so all five clk_half
-domains share one phase.
+The counter also drives four clk_fast registers, which are listed in the
+following table. The early registers serve the crossings of section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - High in the clk_fast cycle that
+   * - half_phase
+     - ends on a clk_half rising edge
+   * - quarter_phase
+     - ends on a clk_quarter rising edge
+   * - half_early
+     - ends one clk_fast cycle before a clk_half rising edge, so it is the
+       inverse of half_phase
+   * - quarter_early
+     - comes just before a quarter_phase cycle
+
+The partitions receive clk_fast, clk_half and a copy of half_phase delayed by
+one clk_fast cycle at their west pins. Their boundary register brings it back
+in line with half_phase, so all five clk_half domains share one phase.
 
 2.2 Scan bypass
 ---------------
 
 Three muxes form the scan bypass. ``u_fast_mux`` selects the root, and
 ``u_half_mux`` and ``u_quarter_mux`` select each divided branch, taking
-scan_clk when scan_mode and scan_en are both 1. While scan_en is high the
-counter is held at 3, where both divided clocks are low. The test program
-stops scan_clk and clk_fast low while scan_en changes, so no rising edge
-appears on a divided branch when the muxes switch, and the first functional
-edge after shift makes both divided clocks rise together at a known phase.
+scan_clk when scan_mode and scan_en are both 1. The counter is held while
+scan_en is high (section 2.1). The test program stops scan_clk and clk_fast
+low while scan_en changes, so no rising edge appears on a divided branch when
+the muxes switch.
 
 3 Resets
 ========
@@ -191,11 +207,11 @@ ports is specified in Nabeul-FEM ports, registers and arithmetic, section 13.
 3.2 Release order
 -----------------
 
-The divided clocks stop while rst_n is low, so a divided-domain register can
-only be reset by edges that come after the counter starts. The synchronizers
-therefore release in the order given in the following table, and the clk_fast
-logic that loads divided-domain state (busy flags, fit ownership) leaves reset
-last.
+The divided clocks stay low until the early fast synchronizer releases the
+counter, so a divided-domain register can only be reset by edges that come
+after the counter starts. The synchronizers therefore release in the order
+given in the following table, and the clk_fast logic that loads
+divided-domain state (busy flags, fit ownership) leaves reset last.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +225,8 @@ last.
      - two clk_fast edges after rst_n rises, starting the counter and the
        phase registers
    * - 2
-     - half
-     - after at least four clk_half edges of the running divider
+     - half, two chained synchronizers
+     - four clk_half edges after the counter starts
    * - 3
      - quarter
      - two clk_quarter edges after the half release
@@ -257,66 +273,70 @@ synchronizers held released, and is timed by the func constraints.
 
 The three functional clocks come from one source and are timed together, with
 no clock groups and no false paths between them. Every crossing is timed as
-one cycle of the faster clock, which is what the waveforms give. A multicycle
-is used only where the ratio implies it, because the launching register loads
-only in a phase cycle or the capturing register samples only on the aligned
-edge. It has -setup N and -hold N-1 in cycles of clk_fast, a written reason
-in the constraints, and a testbench assertion that its enable is aligned.
-The crossings are listed in the following table.
+one cycle of the faster clock, as the waveforms give it, and the constraints
+hold no exception for any of them.
+
+Zero-delay simulation, at RTL and at gate level alike, samples a clk_fast
+register that changes on an edge shared with clk_half or clk_quarter at its
+new value. Silicon, with the clocks balanced by the tree and timed by STA,
+samples its old value. Every clk_fast register that divided logic reads is
+therefore loaded one clk_fast cycle before the divided edge, under half_early
+or quarter_early (section 2.1), and holds across that edge, so both see the
+same word. An assertion on each of these registers checks that it is stable
+across the divided edge. A divided register read by clk_fast logic needs
+nothing, because the clk_fast register samples its old value in both.
+
+The record store's read register is loaded while the partition's registered
+half_phase is low, which is one clk_fast cycle before the clk_half edge.
+real_fft samples it one clk_fast cycle after the load, so this crossing is a
+single clk_fast cycle too. The crossings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 14 40
+   :widths: 16 34 26 24
 
    * - Launch to capture
      - Path
-     - Exception
-     - Reason
+     - Launching register loads
+     - Assertion
    * - fast to half
      - record store read register to real_fft, in each partition
-     - setup 2, hold 1
-     - The read register loads only at the clk_fast edge that coincides with
-       a clk_half edge, so its word is stable for two clk_fast cycles before
-       real_fft samples it.
+     - while registered half_phase is low
+     - read_data_stable
    * - fast to half
-     - scheduler full flags
-     - none
-     -
+     - scheduler's copy of the buffer full flags
+     - under half_early
+     - full_copy_early
    * - half to fast
-     - scheduler busy flags, record store read address
-     - none
+     - scheduler busy flags and read pointer, record store read address
+     - on any clk_half edge
      -
    * - fast to quarter
-     - clk_fast registers of the two stream buffers (configuration word and
-       valid, report return flag)
-     - setup 4, hold 3
-     - They load only on the clk_fast edge that ends the quarter_phase cycle,
-       which is a clk_quarter edge, so their value is stable for four
-       clk_fast cycles before clk_quarter samples it.
-   * - quarter to fast
-     - clk_quarter registers of the two stream buffers (configuration pop
-       flag, report word and valid)
-     - setup 4, hold 3
-     - The clk_fast side uses them only through enables that quarter_phase
-       qualifies, so it samples them on the edge that ends the quarter_phase
-       cycle, four clk_fast cycles after the launch.
-   * - quarter to fast
-     - run and soft reset bits
-     - none
-     -
+     - configuration stream crossing registers (word, valid and credits)
+     - under quarter_early
+     - launch_early
    * - fast to quarter
-     - dropped count to STATUS
-     - none
+     - report stream return count
+     - under quarter_early
+     - returned_early
+   * - fast to quarter
+     - dropped count sample to STATUS
+     - under quarter_early
+     - sample_early
+   * - quarter to fast
+     - report stream crossing registers (word and valid), configuration pop
+       flag, run and soft reset bits
+     - on any clk_quarter edge
      -
    * - quarter to half
      - window parameters to the scheduler and cross_power, fit ownership,
        fit read address and enable to the banks
-     - none
+     - on any clk_quarter edge
      -
    * - half to quarter
      - bank read data, moments, close request and window values to the fit
        engine, window state to STATUS
-     - none
+     - on any clk_half edge
      -
 
 A project script reports, for each mode and corner, the worst setup slack,
@@ -460,12 +480,13 @@ pins hang on the clk_half tree.
 The divider adds about 115 ps (clock-to-output, buffer and mux), which is the
 difference between the two targets and already more than the 100 ps allowed at
 a crossing. The few clk_fast registers of fast-to-divided crossings (the 32
-read register flops of each partition, the scheduler flags and the stream
-buffers) are therefore delayed by buffers on their leaf nets after the tree,
-to about 650 ps. The divided registers of those crossings are fed from an
-early tap of their tree, at about 650 to 670 ps. The nominal difference is
-then below 20 ps, and the 5% derate on roughly 250 ps of non-common tree on
-each side adds about 25 ps, well inside the 100 ps. These registers are few
+read register flops of each partition, the scheduler's full copy, the stream
+crossing registers and the dropped count sample) are therefore delayed by
+buffers on their leaf nets after the tree, to about 650 ps. The divided
+registers of those crossings are fed from an early tap of their tree, at about
+650 to 670 ps. The nominal difference is then below 20 ps, and the 5% derate
+on roughly 250 ps of non-common tree on each side adds about 25 ps, well
+inside the 100 ps. These registers are few
 against about 1,100 clk_fast registers in each partition, so the domain means
 move by a few picoseconds only. Their hold and setup against ordinary clk_fast
 registers are repaired in the normal way.
@@ -494,22 +515,21 @@ enable is scan_en.
 
 The partition is a 2:1 rectangle lying wide, at 58% utilization. Its core
 area is the scan netlist's cell area times 1.15 for tree and repair growth,
-over 0.58. With the planned 26,000 cells at about 0.122 um\ :sup:`2` a cell,
-the scan netlist is about 3,160 um\ :sup:`2`, the core
-3,160 x 1.15 / 0.58 = 6,270 um\ :sup:`2`, and the rectangle
-112 x 56 um. The size is redone from the first synthesis with the same rule.
+over 0.58. Sized by this rule from the first synthesis (23,227 cells,
+section 12), the outline is 126.90 x 63.45 um, and placement fills 52.1% of
+it before the tree and repair.
 
 Its clock and tap pins (72) are on the west side and its reset, record, bin,
 moment and scan pins (159) on the east side, all on M4. The east side then
-has a pin every 0.35 um. The partition routes on M1 to M5.
+has a pin every 0.40 um. The partition routes on M1 to M5.
 
 8.2 Top
 -------
 
 The four partitions are stacked from north to south as XI, XQ, YI and YQ,
-all in the same orientation, with 10 um channels between them (the
-specification allows at most 12 um). The stack is 4 x 56 + 3 x 10 = 254 um
-tall.
+all in the same orientation, with 9.99 um channels between them (the
+specification allows at most 12 um). The stack is
+4 x 63.45 + 3 x 9.99 = 283.77 um tall.
 
 A west channel of 10 um between the die edge and the partitions holds
 tap_capture, clock_reset and the clk_fast root. Each tap bus runs straight
@@ -517,52 +537,50 @@ from its pins to its partition's west pins, so the 284 ps tap budget is spent
 on one short wire.
 
 The top's logic is placed in two regions, planned at 58% utilization of their
-own area with the channels left out. The east strip, 28 um wide, holds
-cross_power, the scheduler's clk_half side and the banks at the middle of the
-stack's height, where the four bin buses (224 bits of bins and 260 bits of
-moments) converge. The rest of the strip carries those buses north and south.
-The south band holds fit_engine and packet_port, with the stream pins on the
-south edge. The region sizes are derived in the following table from the
-planned cells at the partition's cell area and growth.
+own area with the channels left out. The east strip holds cross_power, the
+scheduler's clk_half side and the banks at the middle of the stack's height,
+where the four bin buses (224 bits of bins and 260 bits of moments) converge.
+The rest of the strip carries those buses north and south. The south band
+holds fit_engine and packet_port, with the stream pins on the south edge. The
+regions as placed are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 14 36
+   :widths: 18 34 48
 
    * - Region
      - Content
-     - Cells
-     - Area at 58%
+     - Size
    * - east strip
-     - cross_power, scheduler clk_half side
-     - 6,800
-     - 1,650 um\ :sup:`2` of logic, about 16 x 103 um, beside the banks
-   * - east strip
-     - four banks
-     -
-     - 4 x 12 x 20 um, stacked on the east edge, about 86 um tall
+     - cross_power, scheduler clk_half side, four banks
+     - 18.52 x 288.36 um, its width a bank, the bank's halos and 4.32 um of
+       logic
    * - south band
      - fit_engine, packet_port
-     - 8,000
-     - 1,940 um\ :sup:`2`, about 14 um tall across the die
+     - 156.55 x 21.06 um, across the core
    * - west channel
-     - tap_capture, clock_reset
-     - 1,200
-     - about 170 um\ :sup:`2` in a channel of 2,540 um\ :sup:`2`, not counted
-       in the 58%
+     - tap_capture, clock_reset, scheduler clk_fast side
+     - 10.04 um from the core edge to the partitions, not counted in the
+       58%
 
-The die is therefore first estimated at 10 + 112 + 28 = 150 um wide. The
-stack, the channel above the south band and the band take 254 + 10 + 14 =
-278 um, which with the edge margins makes the die about 290 um tall. It is
-sized again from the first synthesis.
+The die is 10.04 + 126.90 + 1.08 + 18.52 = 156.55 um wide in the core and
+158.71 um with its edge margins of 1.08 um. The south band (21.06 um), a
+1.08 um halo, the stack and 4.59 um at the north edge make 310.50 um of core
+height, and the die is 312.66 um tall.
+
+The top's own logic fills 38.9% of the east strip and south band, against the
+58% planned. The strip's width is set by the bank column and its height by
+the partition stack, and the south band is already at its least height, so
+no change of this outline reaches 58% (finding I2 of Nabeul-FEM design
+review).
 
 8.3 Banks
 ---------
 
-Each bank is about 12 x 20 um and is placed with its long edge facing
-cross_power, where its pins are on M4. The four banks sit in one column on
-the east edge of the strip, all in the same orientation, with a keep-out halo
-around each.
+Each bank is 12 x 21.6 um in its generated abstract and is placed with its
+long edge facing cross_power, where its pins are on M4. The four banks sit in
+one column on the east edge of the strip, all in the same orientation, with a
+keep-out halo around each.
 
 8.4 Pins and layers
 -------------------
@@ -632,7 +650,8 @@ The strap pitch is set by the grid script to meet these shares.
 
 SLVT cells make up at most 32% of the cells of each level and of the whole
 block. They are used where the clk_fast paths need them, and the share is
-counted by a project script on the routed netlist of each level.
+counted by a project script on the routed netlist of each level. After
+placement it is 1.6% in the partition and 5.5% in the top.
 
 11 Scan
 =======
@@ -642,7 +661,8 @@ the reset synchronizers. Each partition has eight chains on its own scan
 ports, and the top has eight chains of its own on scan_in[7:0] and
 scan_out[7:0], which makes 40 chains at the top's pins. A chain holds at most
 about 1,000 flops, so a level can hold up to 8,000 scan flops, and a full
-shift takes 1,000 scan_clk cycles (4 us).
+shift takes 1,000 scan_clk cycles (4 us). The partition has 5,122 scan flops,
+about 640 a chain, and the synthesized top 3,321, about 415 a chain.
 
 Flops are swapped to scan flops after the floorplan and chains are stitched
 by location after the first global placement, each chain kept on one clock
@@ -654,8 +674,11 @@ simulation checks that no control output is unknown after reset.
 12 Sizes
 ========
 
-The planned cell counts are given in the following table. The synthesized
-column is filled from the first synthesis of each level.
+The cell counts are given in the following table, planned and as built. The
+partition's figures are synthesized at P = 4, and its units come from a
+synthesis that keeps the hierarchy, which gives 24,235 cells for the
+partition against 23,227 flat. The top's figures are placed cells, rounded
+for the units. Both are recorded in Run 001 and 002: first placement.
 
 .. list-table::
    :header-rows: 1
@@ -664,60 +687,66 @@ column is filled from the first synthesis of each level.
    * - Unit
      - Level
      - Planned cells
-     - Synthesized cells
+     - Cells as built
    * - record_buffer
      - tributary
      - 3,000
-     - pending first synthesis
+     - 3,766 synthesized
    * - moment_accumulator
      - tributary
      - 2,500
-     - pending first synthesis
+     - 1,590 synthesized
    * - real_fft
      - tributary
      - 20,500
-     - pending first synthesis
+     - 18,498 synthesized
    * - tributary
      - total
      - 26,000
-     - pending first synthesis
+     - 23,227 synthesized, 5,122 of them registers
    * - tap_capture
      - top
      - 1,000
-     - pending first synthesis
+     - about 1,030 placed
    * - record_scheduler
      - top
      - 800
-     - pending first synthesis
+     - about 560 placed
    * - cross_power
      - top
      - 6,000
-     - pending first synthesis
+     - about 6,500 placed
    * - fit_engine
      - top
      - 5,500
-     - pending first synthesis
+     - about 8,800 placed
    * - packet_port
      - top
      - 2,500
-     - pending first synthesis
+     - about 2,150 placed
    * - clock_reset
      - top
      - 200
-     - pending first synthesis
+     - about 70 placed
    * - nabeul_fem own logic
      - total
      - 16,000
-     - pending first synthesis
+     - 20,044 placed
    * - block, 4 partitions and top
      - total
      - 120,000 and 4 banks
-     - pending first synthesis
+     - 4 x 24,407 + 20,044 = 117,672 placed, and 4 banks
+
+The P = 2 build synthesized to 23,308 cells. It keeps the P = 4 butterfly and
+twiddle datapath and serializes only the split stage's output, so it is no
+smaller than P = 4. A single-path P = 2 structure was not built, and P stays
+4, which meets the throughput goal with the shortest record interval.
 
 The specification's planned sizes for sign-off are 52,000 cells for the
 partition and 32,000 for the top's own logic, and a synthesized netlist may
-hold at most 1.5 times those. The estimates above are half of them, so the
-floorplan, and not the sign-off size, is what the first synthesis can
+hold at most 1.5 times those. The partition came to 23,227 cells and the
+top's own logic to 20,044, under half and under two thirds of those, so the
+floorplan, and not the sign-off size, is what a change of the design can
 outgrow. A partition keeps its 2:1 shape as it grows, so its sides grow with
 the square root of its area. At the sign-off size of 52,000 cells it would be
-about 158 x 79 um, and the stack 347 um tall.
+about 190 x 95 um, and the stack 410 um tall.

@@ -61,8 +61,6 @@ module tributary #(
   logic [2:0]  tap_word_q;
   logic        half_phase_q;
 
-  // Writes ignore the transform reset, because a capture that is under way
-  // when it starts belongs to the capture path and must land.
   always_ff @(posedge clk_fast) begin
     tap_data_q   <= tap_data;
     tap_write_q  <= tap_write;
@@ -107,6 +105,10 @@ module tributary #(
   // ----------------------------------------------------------------------
   logic [31:0] read_data;
   logic        read_first;
+  logic        store_write;
+
+  // The transform path's reset also stops writes into the stores
+  assign store_write = tap_write_q & rst_fast_q;
 
   record_buffer u_record_buffer (
     .clk_fast      (clk_fast),
@@ -114,7 +116,7 @@ module tributary #(
     .rst_fast_n    (rst_fast_q),
     .rst_half_n    (rst_half_q),
     .tap_data      (tap_data_q),
-    .tap_write     (tap_write_q),
+    .tap_write     (store_write),
     .tap_buffer    (tap_buffer_q),
     .tap_word      (tap_word_q),
     .half_phase    (half_phase_q),
