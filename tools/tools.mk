@@ -9,5 +9,6 @@ SYNTH          = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 LAYOUT         = laypnr -exit -no_splash -threads $(THREADS)
 EQUIV          = tools/equiv.sh
 SIMULATE       = poppy sim
+SIMULATE_SCRIPT = tools/simulate.sh
 
 TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
