@@ -79,7 +79,14 @@
     "instance": "dut.u_tributary_xi",
     "seconds": 1,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_port",
+      "+test=reset_capture",
+      "+test=reset_transform",
+      "+test=reset_fit",
+      "+test=windows",
+      "+test=arithmetic",
+      "+test=ports"
     ]
   },
   "spec": "doc/interface.rst",

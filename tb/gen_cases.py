@@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT))
 from model import (ABORT_STATUS, ADDRESS_CONTROL, ADDRESS_ID, ADDRESS_STATUS,  # noqa: E402
                    ADDRESS_WINDOW, ADDRESS_WINDOWS, CONTROL_CALIBRATION, CONTROL_CAPTURE_RESET,
                    CONTROL_FIT_RESET, CONTROL_RUN, CONTROL_TRANSFORM_RESET, EVERY_FOURTH_BIN,
-                   FULL_BAND, ID_VALUE, TYPE_READ, TYPE_WRITE, WINDOW_RESET, calibration_records,
-                   header, imbalance_records, read_data_packet, read_packet, tap_words,
+                   FULL_BAND, ID_VALUE, SLOT_PAIRS, TYPE_READ, TYPE_WRITE, WINDOW_RESET,
+                   calibration_records, header, imbalance_records, read_data_packet, read_packet, tap_words,
                    window_report, write_packet)
 
 CASES = ROOT / "tests" / "cases"
@@ -207,6 +207,45 @@ def saturating(count, seed):
     square = [127 if n % 2 == 0 else -127 for n in range(64)]
     others = imbalance(count, seed=seed)
     return [(square, square, record[2], record[3]) for record in others]
+
+
+def rounding_ties(windows, records):
+    """Impulses of amplitude 26, whose 32-point twiddle products sit next to a rounding tie.
+
+    26 x 16069 / 16384 is 25.5002, two units of 2^-14 above the tie. Each pattern holds one
+    impulse for each odd n3, and the 16 patterns take every such position with both signs.
+    They go first to the tributaries that the record's slot multiplies."""
+    patterns = []
+    for number in range(16):
+        samples = [0] * 64
+        for lane, n3 in enumerate((1, 3, 5, 7)):
+            positions = [n for n in range(64) if (n // 2) % 8 == n3]
+            samples[positions[(number + 2 * lane) % 8]] = 26 if (number // 8 + lane) % 2 == 0 else -26
+        patterns.append(samples)
+
+    result = []
+    taken = 0
+    for _ in range(windows):
+        for index in range(records):
+            pair = SLOT_PAIRS[index % 3]
+            record = []
+            for tributary in range(4):
+                if tributary in pair:
+                    record.append(patterns[taken % 16])
+                    taken += 1
+                else:
+                    record.append(patterns[(taken + 8) % 16])
+            result.append(tuple(record))
+    return result
+
+
+def range_limits(count, small=20, large=100):
+    """Impulses at sample 0, whose bins are exact: XQ at four times XI takes alpha_x to its
+    limit, and YQ = -YI takes sin_theta_y to -1."""
+    def impulse(amplitude):
+        return [amplitude] + [0] * 63
+
+    return [(impulse(small), impulse(4 * small), impulse(large), impulse(-large))] * count
 
 
 def control(calibration_window=False, extra=0):
@@ -438,9 +477,10 @@ def windows():
 
 
 def arithmetic():
-    """Product shifts, bank saturation and skew fits on calibration signals."""
+    """Product shifts, bank saturation, skew fits on calibration signals, rounding ties and range limits."""
     case = Case("arithmetic")
     three_degrees = math.sin(math.radians(3.0))
+    ties = rounding_ties(2, 4)
     sequence = [
         (Window(6, product_shift=2), False,
          imbalance(6, seed=61, alpha=(1.05, 0.97), sin_theta=(three_degrees, -three_degrees))),
@@ -451,6 +491,9 @@ def arithmetic():
         (Window(6, threshold_shift=4), True, calibration(6, seed=65, delays=(0.0, 0.25, 0.1, -0.2), nyquist=1.0)),
         (Window(99), False, saturating(99, seed=67)),
         (Window(6, product_shift=15, threshold_shift=0), True, calibration(6, seed=66, delays=(0.0, -0.5, 0.3, 0.9))),
+        (Window(4), False, ties[:4]),
+        (Window(4), True, ties[4:]),
+        (Window(3), True, range_limits(3)),
     ]
     case.start(sequence[0][0], control(sequence[0][1]))
     plan = []

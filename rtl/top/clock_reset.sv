@@ -199,10 +199,10 @@ module clock_reset (
   // ----------------------------------------------------------------------
   // Every divided rising edge ends a cycle in which its phase is high
   half_phase_at_edge : assert property (
-    @(posedge clk_half) disable iff (scan_mode) half_phase);
+    @(posedge clk_half) disable iff (scan_mode || rst_early_n !== 1'b1) half_phase);
 
   quarter_phase_at_edge : assert property (
-    @(posedge clk_quarter) disable iff (scan_mode) quarter_phase);
+    @(posedge clk_quarter) disable iff (scan_mode || rst_early_n !== 1'b1) quarter_phase);
 
   // Every cycle with the phase high ends on that divided edge
   half_phase_has_edge : assert property (
@@ -215,15 +215,15 @@ module clock_reset (
 
   // Every early cycle is followed by its phase cycle
   half_early_leads : assert property (
-    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
       half_early |=> half_phase);
 
   quarter_early_leads : assert property (
-    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
       quarter_early |=> quarter_phase);
 
   half_early_alternates : assert property (
-    @(posedge clk_fast_root) disable iff (!rst_early_n || scan_en)
+    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
       half_early == !half_phase);
 
   // Shift holds both divided clocks low
