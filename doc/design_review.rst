@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst
+   Review findings, fixes and their coverage
+   ----------------------------------------------------------------------
+
 ========================
 Nabeul-FEM design review
 ========================

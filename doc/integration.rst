@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   integration.rst
+   Notes for chip integration and hand-off views
+   ----------------------------------------------------------------------
+
 ===========================
 Nabeul-FEM chip integration
 ===========================

@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   interface.rst
+   Ports, registers, packets and arithmetic
+   ----------------------------------------------------------------------
+
 ==========================================
 Nabeul-FEM ports, registers and arithmetic
 ==========================================

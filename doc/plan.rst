@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------
+   plan.rst
+   Specification with floorplan and clocking
+   ----------------------------------------------------------------------
+
 ==============================================
 Nabeul-FEM specification, floorplan and clocks
 ==============================================
