@@ -23,8 +23,9 @@ module nabeul_fem_tb;
   string folder;
 
   logic        clk_fast = 1'b0;
-  // High until the first RESET operation, so that the synchronizers' clear
-  // sees a falling edge: a low level from time zero starts no event.
+  // Falls before the first clock edge, so that the synchronizers' clear sees
+  // an event and no edge samples the power-up state out of reset: a low
+  // level from time zero starts no event in simulation.
   logic        rst_n    = 1'b1;
   logic [63:0] tap_xi;
   logic [63:0] tap_xq;
@@ -45,6 +46,10 @@ module nabeul_fem_tb;
     void'($value$plusargs("test=%s", test));
     folder = {"tests/cases/", test, "/"};
     forever #(period_ns / 2.0) clk_fast = ~clk_fast;
+  end
+
+  initial begin
+    #(period_ns / 4.0) rst_n = 1'b0;
   end
 
   nabeul_fem dut (

@@ -178,7 +178,7 @@ module nabeul_fem (
   // The partitions' read register loads on their registered copy of this
   // phase, so it must lead clock_reset's half_phase by one clk_fast cycle
   tributary_phase_leads : assert property (
-    @(posedge clk_fast_root) disable iff (scan_mode || rst_capture_fast_n !== 1'b1)
+    @(posedge clk_fast_root) disable iff (scan_mode || rst_n !== 1'b1 || rst_capture_fast_n !== 1'b1)
       !$past(scan_en) |-> tributary_half_phase == !half_phase);
 
   // ----------------------------------------------------------------------
