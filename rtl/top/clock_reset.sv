@@ -162,37 +162,35 @@ module clock_reset (
   );
 
   // ----------------------------------------------------------------------
-  // Path resets, clk_fast
+  // Path resets
   // ----------------------------------------------------------------------
+  // Each path reset is its domain's synchronizer output, qualified by the
+  // soft reset registered in that domain. Taking the synchronizer output
+  // itself, rather than a copy, asserts every path reset together with
+  // rst_n, even before the domain's clock runs.
   logic soft_capture_fast;
   logic soft_transform_fast;
-
-  always_ff @(posedge clk_fast_root) begin
-    soft_capture_fast    <= rst_late_n & soft_capture;
-    soft_transform_fast  <= rst_late_n & soft_transform;
-    rst_port_fast_n      <= rst_late_n;
-    rst_capture_fast_n   <= rst_late_n & ~soft_capture_fast;
-    rst_transform_fast_n <= rst_late_n & ~soft_transform_fast;
-  end
-
-  // ----------------------------------------------------------------------
-  // Path resets, clk_half
-  // ----------------------------------------------------------------------
   logic soft_transform_half;
 
-  always_ff @(posedge clk_half) begin
-    soft_transform_half  <= rst_half_sync_n & soft_transform;
-    rst_transform_half_n <= rst_half_sync_n & ~soft_transform_half;
+  always_ff @(posedge clk_fast_root) begin
+    soft_capture_fast   <= soft_capture;
+    soft_transform_fast <= soft_transform;
   end
 
-  // ----------------------------------------------------------------------
-  // Path resets, clk_quarter
-  // ----------------------------------------------------------------------
-  always_ff @(posedge clk_quarter) begin
-    fit_soft_reset     <= rst_quarter_sync_n & soft_fit;
-    rst_port_quarter_n <= rst_quarter_sync_n;
-    rst_fit_quarter_n  <= rst_quarter_sync_n & ~fit_soft_reset;
+  always_ff @(posedge clk_half) begin
+    soft_transform_half <= soft_transform;
   end
+
+  always_ff @(posedge clk_quarter) begin
+    fit_soft_reset <= soft_fit;
+  end
+
+  assign rst_port_fast_n      = rst_late_n;
+  assign rst_capture_fast_n   = rst_late_n & ~soft_capture_fast;
+  assign rst_transform_fast_n = rst_late_n & ~soft_transform_fast;
+  assign rst_transform_half_n = rst_half_sync_n & ~soft_transform_half;
+  assign rst_port_quarter_n   = rst_quarter_sync_n;
+  assign rst_fit_quarter_n    = rst_quarter_sync_n & ~fit_soft_reset;
 
   // ----------------------------------------------------------------------
   // Phase alignment checks
