@@ -756,3 +756,17 @@ floorplan, and not the sign-off size, is what a change of the design can
 outgrow. A partition keeps its 2:1 shape as it grows, so its sides grow with
 the square root of its area. At the sign-off size of 52,000 cells it would be
 about 190 x 95 um, and the stack 410 um tall.
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit 23e6192. From there on an RTL change needs a
+reason from a report, a review or a failing test, and coverage runs with the
+function checks of every landing.
+
+The outlines that 58% partition utilization gives at the freeze follow from
+sections 8.1 and 8.2. The partition's core is its scan netlist's cell area
+times 1.15 over 0.58, in a 2:1 rectangle, which gives a die of
+126.90 x 63.45 um (core 124.74 x 61.29 um, with 1.08 um edge margins). The
+top's die is 158.71 x 312.66 um (core 156.55 x 310.50 um), set by the
+partition stack, the west channel, the bank column and the south band.
