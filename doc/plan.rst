@@ -404,6 +404,11 @@ outside share. The scan budgets are the project's own, as the
 specification's limits set none. rst_n reaches only the clear pins of the
 reset synchronizers and is bounded by an 800 ps maximum delay.
 
+The constraints of both levels drive every input, clocks included, from a
+BUFx4_ASAP7_75t_R cell and load every output with 10 fF. The views of the
+partition are written without the driving cell, so that the top's own drivers
+are not counted twice.
+
 6.2 Partition
 -------------
 
