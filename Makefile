@@ -18,9 +18,9 @@ LEVELS  = tributary nabeul_fem
 PYTHON ?= python3
 
 export FLOW_DIR = flow
-export THREADS TECH_LEF CELL_LEFS SLOW_LIBS DONT_USE
+export THREADS TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS DONT_USE
 
-.PHONY: all synth floorplan place abstract equiv early check-floorplan check-flow-faults \
+.PHONY: all synth floorplan place abstract views equiv early check-floorplan check-flow-faults \
         signoff-function ci clean versions
 all: place
 
@@ -29,6 +29,7 @@ floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place:     $(foreach level,$(LEVELS),place-$(level))
 early:     $(foreach level,$(LEVELS),early-$(level))
 abstract:  build/tributary/tributary.lef $(foreach corner,ss tt ff,build/tributary/tributary_$(corner).lib)
+views:     abstract
 
 # ----------------------------------------------------------------------
 # One level
@@ -44,6 +45,12 @@ build/$(1)/%: export PLAN_TCL      = build/$(1)/plan.tcl
 build/$(1)/%: export MACRO_LEFS    = $$($(1)_MACRO_LEFS)
 build/$(1)/%: export MACRO_LIBS    = $$($(1)_MACRO_LIBS)
 build/$(1)/%: export PLACE_DENSITY = $$($(1)_PLACE_DENSITY)
+build/$(1)/%: export MACRO_LIBS_SLOW = $$($(1)_MACRO_LIBS)
+build/$(1)/%: export MACRO_LIBS_FAST = $$($(1)_MACRO_LIBS_FAST)
+build/$(1)/%: export SETUP_MARGIN  = $$($(1)_SETUP_MARGIN)
+build/$(1)/%: export HOLD_MARGIN   = $$($(1)_HOLD_MARGIN)
+build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
+build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1)
 synth-$(1):     build/$(1)/synth.v
@@ -83,6 +90,52 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floor
 	@grep -h "^check_\|^scan_stitch:" build/$(1)/logs/place.log
 	@sed '/^$$$$/q' build/$(1)/reports/place_timing.txt
 
+# Clock tree and repair at the slow and fast corners
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl \
+                    $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl)
+	@echo "clock tree of $(1)"
+	@CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > build/$(1)/logs/cts.log 2>&1 || (tail -20 build/$(1)/logs/cts.log; false)
+	@if [ -f flow/$(1)/cts_shift.tcl ]; then \
+	    FLOW_SDC=$$($(1)_SHIFT_SDC) $(LAYOUT) flow/$(1)/cts_shift.tcl > build/$(1)/logs/cts_shift.log 2>&1 \
+	        || (tail -20 build/$(1)/logs/cts_shift.log; false); \
+	    grep -h "^cts_shift:" build/$(1)/logs/cts_shift.log; fi
+	@sed '/^$$$$/q' build/$(1)/reports/cts_timing.txt
+
+# Global route and repair on its estimates
+build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/$(1)/config.mk
+	@echo "global route of $(1)"
+	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
+	@grep -h "GRT-0096\|overflow" build/$(1)/logs/grt.log | tail -3
+
+# Detailed route
+build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl
+	@echo "detailed route of $(1)"
+	@CORNERS="slow fast" $(LAYOUT) flow/detail_route.tcl > build/$(1)/logs/route.log 2>&1 || (tail -20 build/$(1)/logs/route.log; false)
+	@grep -h "DRT-0199\|violations" build/$(1)/logs/route.log | tail -2
+
+# Fill, extraction and final reports
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl
+	@echo "final layout of $(1)"
+	@CORNERS="slow fast" $(LAYOUT) flow/final.tcl > build/$(1)/logs/final.log 2>&1 || (tail -20 build/$(1)/logs/final.log; false)
+	@cat build/$(1)/reports/final_timing.txt | sed '/^$$$$/q'
+
+# GDS with the cells' and blocks' layouts
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+	@$$(PYTHON_EXE) flow/gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $$($(1)_TOP) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) \
+	    --gds $(CELL_GDS) $$($(1)_MACRO_GDS) --black-box $$($(1)_MACRO_BLACK_BOXES) --out $$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; false)
+	@tail -1 build/$(1)/logs/gds.log
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1)
+cts-$(1):   build/$(1)/cts.odb
+grt-$(1):   build/$(1)/grt.odb
+route-$(1): build/$(1)/route.odb
+final-$(1): build/$(1)/final.gds
+
+# Whole sign-off run of the level
+signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
+	signoff run signoff/$(1).toml --out build/signoff/$(1)
+
 # Placed netlist against the RTL
 equiv-$(1): build/$(1)/place.v
 	@echo "equivalence of $(1)"
@@ -107,15 +160,19 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Partition views for the top
 # ----------------------------------------------------------------------
 
-# Each corner's view is written in a session of its own
-build/tributary/tributary.lef build/tributary/tributary_ss.lib &: build/tributary/place.odb flow/abstract.tcl
+# Each corner's view is written in a session of its own, from the routed
+# and extracted partition
+build/tributary/tributary.lef build/tributary/tributary_ss.lib &: build/tributary/final.odb \
+                          build/tributary/final.spef flow/abstract.tcl
 	@VIEW_CORNER=ss $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ss.log 2>&1
 
-build/tributary/tributary_tt.lib: build/tributary/place.odb flow/abstract.tcl
-	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_tt.log 2>&1
+build/tributary/tributary_tt.lib: build/tributary/final.odb build/tributary/final.spef flow/abstract.tcl
+	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" CORNER_MACRO_LIBS= \
+	    $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_tt.log 2>&1
 
-build/tributary/tributary_ff.lib: build/tributary/place.odb flow/abstract.tcl
-	@VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ff.log 2>&1
+build/tributary/tributary_ff.lib: build/tributary/final.odb build/tributary/final.spef flow/abstract.tcl
+	@VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" CORNER_MACRO_LIBS= \
+	    $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ff.log 2>&1
 
 # ----------------------------------------------------------------------
 # Checks
@@ -138,7 +195,7 @@ check-flow-faults: build/nabeul_fem/floorplan.odb tests/cases/flow_faults.tcl fl
 signoff-function: $(foreach level,$(LEVELS),signoff-function-$(level))
 
 signoff-function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.function
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out build/signoff/$*.function
 
 # The test command: every step runs, and any failure fails the whole
 CI_STEPS = signoff-function place-tributary equiv-tributary check-floorplan-tributary \
@@ -162,3 +219,112 @@ picture-%:
 	PICTURE_FILE=doc/layout_$*.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/layout_picture.tcl > build/$*/logs/picture.log 2>&1 \
 	    || (tail -20 build/$*/logs/picture.log; false)
+
+# ----------------------------------------------------------------------
+# Scan shift, reset and two-lane simulations
+# ----------------------------------------------------------------------
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+BANK_MODEL  = macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv
+export SIMULATE_SCRIPT
+
+SCAN_SHIFT_tributary  = $(PYTHON) scripts/scan_shift.py --level tributary --netlist build/tributary/place.v \
+                            --chains build/tributary/scan_chains.json --cell-models $(CELL_MODELS)
+SCAN_SHIFT_nabeul_fem = $(PYTHON) scripts/scan_shift.py --level nabeul_fem --netlist build/nabeul_fem/place.v \
+                            --chains build/nabeul_fem/scan_chains.json --partition-netlist build/tributary/place.v \
+                            --partition-chains build/tributary/scan_chains.json --macro-model $(BANK_MODEL) \
+                            --cell-models $(CELL_MODELS)
+RESET_XCHECK_tributary  = $(PYTHON) scripts/reset_xcheck.py --level tributary --cell-models $(CELL_MODELS)
+RESET_XCHECK_nabeul_fem = $(PYTHON) scripts/reset_xcheck.py --level nabeul_fem --macro-model $(BANK_MODEL) \
+                              --cell-models $(CELL_MODELS)
+RESET_NETLIST_tributary  = --netlist build/tributary/place.v
+RESET_NETLIST_nabeul_fem = --netlist build/nabeul_fem/place.v --partition-netlist build/tributary/place.v
+
+# A planted fault must fail its check (exit 1), not merely stop it
+expect_fault = rc=0; $(1) || rc=$$?; test $$rc -eq 1 || (echo "planted fault not refused: $(1)"; false)
+
+.PHONY: scan-shift reset-xcheck check-sim-faults bench-lanes2
+scan-shift:   $(foreach level,$(LEVELS),scan-shift-$(level))
+reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-$(level))
+
+scan-shift-tributary:   build/tributary/place.v
+scan-shift-nabeul_fem:  build/nabeul_fem/place.v build/tributary/place.v
+reset-xcheck-tributary:  build/tributary/place.v
+reset-xcheck-nabeul_fem: build/nabeul_fem/place.v build/tributary/place.v
+
+scan-shift-%:
+	@$(SCAN_SHIFT_$*) --work build/$*/scan_shift
+
+# The placed netlist and the RTL, each from X
+reset-xcheck-%:
+	@$(RESET_XCHECK_$*) $(RESET_NETLIST_$*) --work build/$*/reset_xcheck
+	@$(RESET_XCHECK_$*) --rtl $($*_RTL) --work build/$*/reset_xcheck_rtl
+
+check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v
+	@$(call expect_fault,$(SCAN_SHIFT_tributary) --work build/tributary/scan_fault --fault 2:300)
+	@$(call expect_fault,$(SCAN_SHIFT_nabeul_fem) --work build/nabeul_fem/scan_fault --fault 4:200)
+	@$(call expect_fault,$(SCAN_SHIFT_nabeul_fem) --work build/nabeul_fem/divider_fault --fault divider)
+	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) $(RESET_NETLIST_nabeul_fem) --work build/nabeul_fem/reset_fault --fault cfg_ready)
+	@$(call expect_fault,$(RESET_XCHECK_tributary) $(RESET_NETLIST_tributary) --work build/tributary/reset_fault --fault bin_valid)
+	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) --rtl $(nabeul_fem_RTL) --work build/nabeul_fem/reset_skip --skip-reset)
+
+bench-lanes2:
+	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work build/sim/lanes2
+
+# ----------------------------------------------------------------------
+# Flat timing, crossings, clock insertion and utilization
+# ----------------------------------------------------------------------
+
+# Each takes the latest layout of both levels: sign-off's extraction, the
+# final layout, or else the furthest database with estimated wires. A
+# whole sign-off run elsewhere is named as LEVEL=FOLDER in SIGNOFF_RESULTS,
+# and LEVEL=STAGE in LAYOUT_STAGES holds a level to one stage.
+flat-timing crossing-report clock-insertion check-report-scripts: THREADS = 4
+
+SIGNOFF_RESULTS ?=
+LAYOUT_STAGES   ?=
+FLAT_ARGS = --timer "$(LAYOUT)" --libs SS="$(SLOW_LIBS)" --libs FF="$(FAST_LIBS)" \
+            --macro-libs SS=$(BANK_VIEWS)/fakeram7_2p_64x64_ss.lib \
+            --macro-libs FF=$(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib \
+            $(addprefix --partition-libs SS=,$(wildcard build/tributary/tributary_ss.lib)) \
+            $(addprefix --results ,$(SIGNOFF_RESULTS)) $(addprefix --stage ,$(LAYOUT_STAGES))
+
+.PHONY: flat-timing crossing-report clock-insertion utilization-report reports check-report-scripts
+
+# Every report runs, and any miss fails the whole
+reports:
+	@status=0; for report in flat-timing crossing-report clock-insertion utilization-report; do \
+	    $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
+
+flat-timing: $(BANK_FILES)
+	@$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS)
+
+crossing-report: $(BANK_FILES)
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS)
+
+clock-insertion: $(BANK_FILES)
+	@$(PYTHON) scripts/clock_insertion.py $(FLAT_ARGS)
+
+utilization-report: $(BANK_FILES)
+	@$(PYTHON) scripts/utilization.py --lef $(TECH_LEF) $(CELL_LEFS) $(BANK_VIEWS)/fakeram7_2p_64x64.lef \
+	    $(wildcard build/tributary/tributary.lef) $(addprefix --results ,$(SIGNOFF_RESULTS)) \
+	    $(addprefix --stage ,$(LAYOUT_STAGES))
+
+# Each report refuses a known bad input: a cut clock period, a corrupted
+# partition SPEF, late clocks and a crowded partition
+REFUSED = build/reports/checks
+check-report-scripts: $(BANK_FILES)
+	@$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
+	    --sdc func=tests/cases/cut_period.func.sdc --work $(REFUSED)/cut_period \
+	    --report checks/flat_timing_cut_period.txt | tail -1
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
+	    --sdc func=tests/cases/cut_period.func.sdc --work $(REFUSED)/cut_period_crossings \
+	    --report checks/crossing_report_cut_period.txt | tail -1
+	@mkdir -p $(REFUSED); status=0; $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --modes func --corners SS \
+	    --spef tributary=tests/cases/corrupt_partition.spef --work $(REFUSED)/corrupt_spef \
+	    --report checks/flat_timing_corrupt_spef.txt > /dev/null 2> $(REFUSED)/corrupt_spef.log || status=$$?; \
+	    cat $(REFUSED)/corrupt_spef.log; test $$status -eq 2 && echo "flat timing: corrupted SPEF refused as expected"
+	@$(PYTHON) scripts/clock_insertion.py $(FLAT_ARGS) --expect-fail \
+	    --sdc func=tests/cases/late_clock.func.sdc --work $(REFUSED)/late_clock \
+	    --report checks/clock_insertion_late_clock.txt | tail -1
+	@$(PYTHON) scripts/utilization.py --lef $(TECH_LEF) $(CELL_LEFS) --levels tributary --expect-fail \
+	    --def tributary=tests/cases/crowded_tributary.def --report checks/utilization_crowded.txt | tail -1

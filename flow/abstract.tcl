@@ -3,14 +3,20 @@
 # Partition LEF and timing view of one corner
 # ----------------------------------------------------------------------
 
-# The constraints leave out the port drivers while views are written,
-# because the view writer would add the driving cell to every arc.
-set ::writing_views 1
+# The view writer would count the port drivers into every arc, so the
+# constraints are read without their set_driving_cell lines.
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {}
 
-set ::env(START_DB) $::env(BUILD_DIR)/place.odb
+set ::clock_tree_built 1
+set ::env(START_DB) $::env(BUILD_DIR)/final.odb
 source $::env(FLOW_DIR)/read_design.tcl
 
-estimate_parasitics -placement
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+
+# Extracted wires of the routed partition
+read_spef $::env(BUILD_DIR)/final.spef
 
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(TOP)_$corner $::env(BUILD_DIR)/$::env(TOP)_$corner.lib

@@ -39,12 +39,16 @@ foreach entry $plan_macros {
         error "floorplan: [llength $found] instances of $master match $name"
     }
     set inst [lindex $found 0]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+    # The placer moves the macro by up to a track, so that its pins lie on
+    # the routing tracks of their layers.
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     $inst setPlacementStatus FIRM
     set halo [expr {round($plan_halo * $dbu)}]
     odb::dbBox_create $inst $halo $halo $halo $halo
-    puts "floorplan: $master [$inst getName] at $x $y $orient"
+    lassign [$inst getLocation] placed_x placed_y
+    puts [format "floorplan: %s %s at %.3f %.3f %s" $master [$inst getName] \
+        [expr {double($placed_x) / $dbu}] [expr {double($placed_y) / $dbu}] $orient]
 }
 
 # Channels between partitions keep no rows, so they hold no cells or taps

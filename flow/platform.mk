@@ -31,3 +31,6 @@ CELL_LEFS     = $(foreach vt,$(VT_TAGS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 
 export FLOW_HOME PLATFORM_DIR
+
+# Cell layouts for the GDS merge
+CELL_GDS      = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

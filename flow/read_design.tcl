@@ -18,13 +18,26 @@ if {[info exists ::env(START_DB)]} {
         read_lef $lef
     }
 }
-# One corner a session: slow unless a view of another corner is written
-set corner_libs $::env(SLOW_LIBS)
-if {[info exists ::env(CORNER_LIBS)]} {
-    set corner_libs $::env(CORNER_LIBS)
-}
-foreach lib [concat $corner_libs $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# Repair sessions load the slow and fast corners together. Every other
+# session loads one corner: slow unless a view of another is written.
+if {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        set upper [string toupper $corner]
+        foreach lib [concat $::env(${upper}_LIBS) $::env(MACRO_LIBS_$upper)] {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    set corner_libs $::env(SLOW_LIBS)
+    set macro_libs  $::env(MACRO_LIBS)
+    if {[info exists ::env(CORNER_LIBS)]} {
+        set corner_libs $::env(CORNER_LIBS)
+        set macro_libs  $::env(CORNER_MACRO_LIBS)
+    }
+    foreach lib [concat $corner_libs $macro_libs] {
+        read_liberty $lib
+    }
 }
 if {![info exists ::env(START_DB)]} {
     read_verilog $::env(NETLIST)

@@ -40,3 +40,38 @@ proc report_level_timing {file} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
     puts [exec head -[expr {[llength $summary] + 1}] $file]
 }
+
+# Worst setup and hold slack of each loaded corner
+proc report_level_corners {file} {
+    set out [open $file a]
+    puts $out [format "%-10s %10s %10s" corner setup_ps hold_ps]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
+        set hold  [sta::format_time [sta::worst_slack_scene $scene min] 1]
+        puts $out [format "%-10s %10s %10s" $corner $setup $hold]
+    }
+    puts $out ""
+    close $out
+}
+
+# Mean, earliest and latest clock arrival at the registers of each clock
+proc report_level_clocks {file} {
+    set out [open $file w]
+    puts $out [format "%-12s %-8s %8s %10s %10s %10s %10s" clock corner sinks mean_ps min_ps max_ps spread_ps]
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+        dict for {corner pins} [::clock_arrival::sinks $clock] {
+            set times [dict values $pins]
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $out [format "%-12s %-8s %8d %10.1f %10.1f %10.1f %10.1f" $clock $corner \
+                [llength $times] $mean $low $high [expr {$high - $low}]]
+        }
+    }
+    puts $out ""
+    close $out
+    report_clock_skew -setup >> $file
+    report_clock_skew -hold >> $file
+    puts [exec cat $file]
+}

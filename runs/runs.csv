@@ -1,3 +1,14 @@
 run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization_pct,note
 001,2026-12-20,ad4db45,tributary,placement,82.8,0.0,,,,24407,52.1,first full-size placement at 888.9 ps; SS with 5% derates; ideal clocks; hold not judged before the tree
 002,2026-12-20,ad4db45,nabeul_fem,placement,116.9,0.0,,,,20044,38.9,first top placement with the placed partition's views; utilization over the east strip and south band
+003,2026-12-20,3d23353,tributary,clock tree,-115.7,-704.6,12.0,,,,,first tree; gated clk_half tree 174 ps behind clk_fast; scan_out ports against the clk_fast mean
+004,2026-12-20,3d23353,tributary,final,49.8,0.0,10.9,0,0,25850,53.9,six BUFx4 at the clk_fast root; router clean; extracted; flow's own report
+005,2026-12-20,3d23353,tributary,sign-off,49.2,0.0,-14.7,0,0,25850,53.9,whole run; hold in shift at SS on 36 tap inputs; clk_fast registers 34 ps behind the scan_clk mean
+006,2026-12-20,3d23353,tributary,final,39.3,0.0,20.0,0,0,26216,54.2,five root buffers; hold margin 20 ps; repair on extracted wires after routing; capacity cut 0.2
+007,2026-12-20,3d23353,tributary,sign-off,39.9,0.0,15.2,0,0,26216,54.2,whole run with --record; layout and timing checks pass; bench build broken by uncommitted top assertions
+008,2026-12-20,3d23353,nabeul_fem,clock tree,-59.4,-226.9,-413.2,,,,,divider on an early tap; reset synchronizer to divider and divider to phase registers span the tree; 3132 hold buffers
+009,2026-12-20,3d23353,nabeul_fem,global route,-113.4,-1991.3,-15.7,14347,,,,east strip 4.3 um beside the banks; 5408 repair buffers; incremental reroute after repair
+010,2026-12-20,3d23353,nabeul_fem,final,0.5,0.0,8.3,0,0,27998,68.3,24 um strip; macros on tracks; early synchronizer on the divider leaf; repair on extracted wires
+011,2026-12-20,3d23353,nabeul_fem,sign-off,3.8,0.0,-298.7,0,425,27998,68.3,whole run; hold and port skew in shift; VDD drop 3.30%; M4.S.2 at bank pins and M6.W.2 at M5-M8 stacks
+012,2026-12-20,aa25d74,nabeul_fem,final,8.3,0.0,10.9,0,0,29046,68.5,scan_clk delay chains ahead of the divided bypass muxes; M8 and M9 at 8.64 um; M5-M8 stacks at three cut rows
+013,2026-12-20,aa25d74,nabeul_fem,sign-off,14.3,0.0,-152.8,0,206,29046,68.5,whole run with --record; func met at SS TT FF; shift hold -152.8 ps on 292 ends; M4.S.2 at bank pins; bank clock slew 343 ps; drop 1.45%

@@ -12,3 +12,15 @@ nabeul_fem_MACRO_LEFS    = build/tributary/tributary.lef $(BANK_VIEWS)/fakeram7_
 nabeul_fem_MACRO_LIBS    = build/tributary/tributary_ss.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ss.lib
 nabeul_fem_DEPENDS       = build/tributary/tributary.lef build/tributary/tributary_ss.lib $(BANK_FILES)
 nabeul_fem_PLACE_DENSITY = 0.65
+nabeul_fem_MACRO_LIBS_FAST = build/tributary/tributary_ff.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib
+nabeul_fem_MACRO_GDS       = build/tributary/final.gds
+
+# Repair margins in ps, global route capacity cuts
+nabeul_fem_SETUP_MARGIN            = 15
+nabeul_fem_HOLD_MARGIN             = 5
+nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
+nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
+
+# The banks have no layout of their own
+nabeul_fem_MACRO_BLACK_BOXES = fakeram7_2p_64x64
+nabeul_fem_SHIFT_SDC       = constraints/nabeul_fem.shift.sdc

@@ -12,3 +12,12 @@ tributary_MACRO_LEFS    =
 tributary_MACRO_LIBS    =
 tributary_DEPENDS       =
 tributary_PLACE_DENSITY = 0.65
+tributary_MACRO_LIBS_FAST =
+tributary_MACRO_GDS       =
+tributary_MACRO_BLACK_BOXES =
+
+# Repair margins in ps, global route capacity cuts
+tributary_SETUP_MARGIN            = 15
+tributary_HOLD_MARGIN             = 20
+tributary_ROUTE_ADJUSTMENT        = 0.2
+tributary_ROUTE_ADJUSTMENT_BOTTOM = 0.5
