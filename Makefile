@@ -51,6 +51,8 @@ build/$(1)/%: export SETUP_MARGIN  = $$($(1)_SETUP_MARGIN)
 build/$(1)/%: export HOLD_MARGIN   = $$($(1)_HOLD_MARGIN)
 build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
 build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
+build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
+build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1)
 synth-$(1):     build/$(1)/synth.v
@@ -108,7 +110,7 @@ build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/$(1)/config.mk
 	@grep -h "GRT-0096\|overflow" build/$(1)/logs/grt.log | tail -3
 
 # Detailed route
-build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl
+build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl $$($(1)_SHIFT_SDC)
 	@echo "detailed route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/detail_route.tcl > build/$(1)/logs/route.log 2>&1 || (tail -20 build/$(1)/logs/route.log; false)
 	@grep -h "DRT-0199\|violations" build/$(1)/logs/route.log | tail -2
@@ -328,3 +330,11 @@ check-report-scripts: $(BANK_FILES)
 	    --report checks/clock_insertion_late_clock.txt | tail -1
 	@$(PYTHON) scripts/utilization.py --lef $(TECH_LEF) $(CELL_LEFS) --levels tributary --expect-fail \
 	    --def tributary=tests/cases/crowded_tributary.def --report checks/utilization_crowded.txt | tail -1
+
+# ----------------------------------------------------------------------
+# Whole sign-off of every level, then the project's own checks
+# ----------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
+	    scan-shift reset-xcheck check-sim-faults reports check-report-scripts check-floorplan

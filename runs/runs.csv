@@ -12,3 +12,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 011,2026-12-20,3d23353,nabeul_fem,sign-off,3.8,0.0,-298.7,0,425,27998,68.3,whole run; hold and port skew in shift; VDD drop 3.30%; M4.S.2 at bank pins and M6.W.2 at M5-M8 stacks
 012,2026-12-20,aa25d74,nabeul_fem,final,8.3,0.0,10.9,0,0,29046,68.5,scan_clk delay chains ahead of the divided bypass muxes; M8 and M9 at 8.64 um; M5-M8 stacks at three cut rows
 013,2026-12-20,aa25d74,nabeul_fem,sign-off,14.3,0.0,-152.8,0,206,29046,68.5,whole run with --record; func met at SS TT FF; shift hold -152.8 ps on 292 ends; M4.S.2 at bank pins; bank clock slew 343 ps; drop 1.45%
+014,2026-12-20,a73d948,tributary,sign-off,39.9,0.0,15.2,0,0,26216,54.2,whole run: SIGNOFF PASS

@@ -15,6 +15,8 @@ nabeul_fem,setup_slack_ns,0.014278
 nabeul_fem,synth_cells,17925
 nabeul_fem,timed_endpoints,14777
 nabeul_fem,wire_length_um,244862
+tributary,bench_fft_lanes,4
+tributary,bench_record_cycles,16
 tributary,cell_area_um2,4119.01
 tributary,core_area_um2,7645.31
 tributary,die_area_um2,8051.81
