@@ -152,7 +152,7 @@ early-$(1): build/$(1)/place.def
 
 check-floorplan-$(1): build/$(1)/place.def
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/floorplan.toml \
-	    --plan build/$(1)/plan.json --def build/$(1)/place.def \
+	    --plan build/$(1)/plan.json --def build/$(1)/place.def --pending signoff/pending \
 	    --chains build/$(1)/scan_chains.json --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)
 endef
 

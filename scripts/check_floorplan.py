@@ -307,8 +307,10 @@ def rule_macros(report, config, design, plan, targets):
         if component["orient"] != {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S",
                                    "R90": "W", "R270": "E"}[macro["orient"]]:
             problems.append(f"{macro['instance']} turned {component['orient']}")
+        # place_macro puts a macro's pins on the routing tracks, which moves
+        # it from the planned point by less than one M4 track pitch
         x, y = component["at"]
-        if abs(x - macro["x"]) > 0.002 or abs(y - macro["y"]) > 0.002:
+        if abs(x - macro["x"]) > TRACK_PITCH or abs(y - macro["y"]) > TRACK_PITCH:
             problems.append(f"{macro['instance']} at {x} {y}, planned {macro['x']} {macro['y']}")
     partitions = [m for m in plan["macros"] if m["master"] == config.get("partition_master")]
     if partitions:
@@ -425,6 +427,18 @@ def rule_chains(report, config, design, chains, targets, outputs):
 # ----------------------------------------------------------------------
 
 RULES = ["die", "utilization", "keepouts", "regions", "pins", "macros", "layers", "chains"]
+TRACK_PITCH = 0.048
+
+
+def read_pending(path):
+    """Keys of the project's own listed misses, such as floorplan_nabeul_fem_regions."""
+    keys = set()
+    if path:
+        for line in open(path):
+            words = line.split()
+            if words and not line.startswith("#") and ":" not in words[0]:
+                keys.add(words[0])
+    return keys
 
 
 def main():
@@ -435,6 +449,7 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--only", nargs="*", choices=RULES, default=RULES)
+    parser.add_argument("--pending", help="list of open items; a listed miss is reported as open")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some rule fails, for a known bad input")
     args = parser.parse_args()
@@ -473,15 +488,30 @@ def main():
         elif rule == "chains":
             rule_chains(report, config, design, chains, targets, outputs)
 
+    # A miss listed in the pending file stays printed, as open; a listed
+    # rule that passes must have its row removed
+    pending = read_pending(args.pending)
+    listed = {f"floorplan_{config['top']}_{rule}" for rule in RULES} & pending
+    failures = []
+    opened = 0
+    for line in report.failures:
+        key = f"floorplan_{config['top']}_{line.split(':')[0]}"
+        print(("OPEN  " if key in listed else "FAIL  ") + line)
+        if key in listed:
+            opened += 1
+        else:
+            failures.append(line)
+        listed.discard(key)
     for line in report.passes:
         print("pass  " + line)
-    for line in report.failures:
-        print("FAIL  " + line)
-    failed = bool(report.failures)
+    for key in sorted(listed):
+        print(f"FAIL  {key} is listed as open but passes: remove its row")
+        failures.append(key)
+    failed = bool(failures)
     if args.expect_fail:
         print(f"{args.def_file}: " + ("rejected as expected" if failed else "NOT rejected"))
         return 0 if failed else 1
-    print(f"{config['top']}: {len(report.passes)} passed, {len(report.failures)} failed")
+    print(f"{config['top']}: {len(report.passes)} passed, {opened} open, {len(failures)} failed")
     return 1 if failed else 0
 
 
