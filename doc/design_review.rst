@@ -73,9 +73,9 @@ otherwise.
      - serious
      - The counter is held where both divided clocks are low while scan_en is
        high, and the clocks are stopped low while scan_en changes.
-     - scan shift simulation (divider state and no divided edge at the mode
-       change), open. The assertion divider_held_in_shift in clock_reset is
-       written for it.
+     - scan shift simulation ``make scan-shift`` through all 40 chains of
+       the placed top, with the divider's held state and no divided edge at
+       the mode change checked; a planted divider fault fails it
    * - R5
      - A fit reset while rpt_ready was low either cut a report short, so the
        framing of every later report was lost, or withdrew a word already
@@ -123,8 +123,10 @@ otherwise.
        cycle before the clk_half edge and holds across it (I1). The few
        crossing registers are delayed, the divided ones use an early tap, and
        the counter is clocked after the padding.
-     - assertion read_data_stable in record_buffer. The crossing report and
-       the flat insertion and skew measurement are open.
+     - assertion read_data_stable in record_buffer, the crossing report and
+       the flat insertion and skew script (``make reports``). The crossing
+       arrival differences and the insertion targets are still missed at the
+       top, and stand in the pending list.
    * - R10
      - Synchronous resets entering on partition pins put every partition
        register on a port path, so the whole partition tree, clock gates and
@@ -133,8 +135,9 @@ otherwise.
      - Every partition input is registered at the boundary and every output
        comes from a register. Each reset enters through one register per
        domain.
-     - partition sign-off clock checks, open until the clock tree. A rule
-       check of the boundary registers is open.
+     - the partition's whole sign-off run (run 014), whose clocks check
+       holds the port registers within its window. A rule check that lists
+       the boundary registers is open.
    * - R11
      - The top's free area is mostly channels, so 58% over the whole free
        core could never be met (about 15%).
