@@ -26,9 +26,32 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(BUILD_DIR)/route.spef
 }
 
+# Where a level has a shift mode, its hold is repaired in the same pass,
+# so that the padding in one mode is timed in the other. Naming the first
+# mode drops the constraints read so far, so they are read again.
+if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
+    set_mode func
+    read_constraints
+    read_spef -name routed $::env(BUILD_DIR)/route.spef
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS_SLOW)] -spef routed
+    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] -spef routed
+    read_sdc_strict $::env(SHIFT_SDC)
+    set_mode func
+}
+
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin 0
+
+# A level whose routed wires break a slew limit, as the top's scan_en
+# tree did, has its drivers repaired once more on the extracted wires.
+# Timing gives a net held by case analysis no slew, so scan_en is freed
+# for this repair. Nothing is timed after it in this session.
+if {[info exists ::env(ROUTE_SLEW_MARGIN)] && $::env(ROUTE_SLEW_MARGIN) ne {}} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD_DIR)/reports/route_drc.rpt {*}$route_options

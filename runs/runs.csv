@@ -13,3 +13,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 012,2026-12-20,aa25d74,nabeul_fem,final,8.3,0.0,10.9,0,0,29046,68.5,scan_clk delay chains ahead of the divided bypass muxes; M8 and M9 at 8.64 um; M5-M8 stacks at three cut rows
 013,2026-12-20,aa25d74,nabeul_fem,sign-off,14.3,0.0,-152.8,0,206,29046,68.5,whole run with --record; func met at SS TT FF; shift hold -152.8 ps on 292 ends; M4.S.2 at bank pins; bank clock slew 343 ps; drop 1.45%
 014,2026-12-20,a73d948,tributary,sign-off,39.9,0.0,15.2,0,0,26216,54.2,whole run: SIGNOFF PASS
+015,2026-12-20,a73d948+,nabeul_fem,final,3.2,0.0,13.4,1,0,28025,68.6,bank straps 72 nm from the pins; a clock buffer for each bank; scan_clk chains kept out of repair; routed hold repair in func and shift
+016,2026-12-20,a73d948+,nabeul_fem,sign-off,,,,1,,28025,68.6,whole run stopped after slack and electrical; shift hold and bank clock slew pass; scan_en tree 327.8 ps against 320 on 39 pins
+017,2026-12-20,a73d948+,nabeul_fem,final,3.2,0.0,13.3,1,0,28073,68.6,routed slew repair with scan_en freed from case analysis (48 buffers); no slew or load misses at SS and FF
+018,2026-12-20,a73d948+,nabeul_fem,sign-off,12.1,0.0,12.9,1,0,28046,68.3,whole run; every check passes on its items; shift hold +19.4 ps at SS; no M4.S.2; FAIL only on stale pending rows (drc slack electrical levels) and the record figures

@@ -20,6 +20,7 @@ nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
+nabeul_fem_ROUTE_SLEW_MARGIN       = 5
 
 # The banks have no layout of their own
 nabeul_fem_MACRO_BLACK_BOXES = fakeram7_2p_64x64

@@ -13,7 +13,7 @@ source $::env(LEVEL_DIR)/clock_head.tcl
 # The tree builder would put the banks on a macro tree of their own,
 # clocked well ahead of the registers around them. Their clock pins are
 # taken off before the tree and joined afterwards to the nearest leaf of
-# the ungated clk_half tree.
+# the ungated clk_half tree, each through a buffer of its own.
 set ::bank_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_2p_64x64"} {
@@ -65,6 +65,8 @@ proc join_divider_leaf {block} {
     puts "cts: $moved clock_reset registers on the divider leaf [$leaf getName]"
 }
 
+set ::bank_clock_buffer BUFx8_ASAP7_75t_R
+
 proc level_after_tree {block} {
     join_divider_leaf $block
     foreach entry $::bank_clock_pins {
@@ -96,18 +98,29 @@ proc level_after_tree {block} {
             error "cts: no ungated leaf behind $root for [$bank getName]"
         }
 
-        # The bank's 50 ps of hold on every input would take several
-        # buffers a pin at the leaf, so the bank joins the net one buffer
-        # ahead of it and sees its clock that much earlier.
+        # Each bank gets a clock buffer of its own beside the leaf buffer,
+        # fed from the leaf buffer's input, so that it sees its clock with
+        # the leaf's registers. Joined to that net directly, its 20 fF pin
+        # at the end of the wire slowed the net past the bank's 320 ps limit.
+        set source $best
         foreach term [$best getITerms] {
             if {[$term isOutputSignal]} {
                 set leaf_buffer [$term getInst]
                 if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
-                    set best [[$leaf_buffer findITerm A] getNet]
+                    set source [[$leaf_buffer findITerm A] getNet]
                 }
             }
         }
+        set name [string map {. _} [$bank getName]]_clock
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::bank_clock_buffer] ${name}_buffer]
+        set best [odb::dbNet_create $block ${name}_net]
+        $best setSigType CLOCK
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $best
         [$bank findITerm clk] connect $best
+        lassign [$leaf_buffer getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         puts "cts: [$bank getName] clock on [$best getName]"
     }
 }

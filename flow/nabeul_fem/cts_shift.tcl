@@ -16,7 +16,8 @@ source $::env(LEVEL_DIR)/clock_head.tcl
 
 set block [ord::get_db_block]
 
-# Mean arrival at SS of the ungated registers behind each bypass mux
+# Mean arrival at SS of the registers behind each bypass mux, the gated
+# and ungated ones apart
 proc branch_means {block} {
     estimate_parasitics -placement
     set arrivals [lindex [::clock_arrival::sinks scan_clk] 1]
@@ -26,22 +27,48 @@ proc branch_means {block} {
         if {$term eq "NULL"} {
             continue
         }
-        set head [clock_head [$term getNet]]
-        dict lappend sums $head $time
+        set branch [clock_branch [$term getNet]]
+        if {$branch ne {}} {
+            dict lappend sums $branch $time
+        }
     }
     set means {}
-    dict for {head times} $sums {
-        dict set means $head [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {branch times} $sums {
+        dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     }
     return $means
 }
 
+# Earliest of the gated and ungated means behind a mux
+proc earliest_mean {means mux} {
+    set earliest {}
+    foreach gated {0 1} {
+        if {[dict exists $means [list $mux $gated]]} {
+            set mean [dict get $means [list $mux $gated]]
+            if {$earliest eq {} || $mean < $earliest} {
+                set earliest $mean
+            }
+        }
+    }
+    return $earliest
+}
+
+# Shift hold missed into the fit engine's registers, which sit behind a
+# clock gate on the clk_quarter branch. Each divided branch is therefore
+# brought up to the clk_fast branch by the earlier of its gated and
+# ungated groups, not by the ungated group alone.
 set fast_mux u_clock_reset.u_fast_mux.u_cell
 foreach mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell} {
     set added 0
     while {$added < 40} {
         set means [branch_means $block]
-        set gap [expr {[dict get $means $fast_mux] - [dict get $means $mux]}]
+        foreach gated {0 1} {
+            if {[dict exists $means [list $mux $gated]]} {
+                puts [format "cts_shift: %s %s registers at %.1f ps" $mux [expr {$gated ? "gated" : "ungated"}] \
+                          [dict get $means [list $mux $gated]]]
+            }
+        }
+        set gap [expr {[dict get $means [list $fast_mux 0]] - [earliest_mean $means $mux]}]
         puts [format "cts_shift: %s lies %.1f ps ahead of the clk_fast branch" $mux $gap]
         if {$gap < 20} {
             break
@@ -55,6 +82,35 @@ foreach mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell}
     }
     puts "cts_shift: $added delay buffers ahead of $mux"
 }
+
+# ----------------------------------------------------------------------
+# Chains kept out of repair
+# ----------------------------------------------------------------------
+
+# In functional mode scan_clk is a plain net, so the later repairs would
+# buffer it and the chains again and undo the balance (250 ps on the
+# clk_quarter chain). The nets and buffers from the port to each mux are
+# left as they are.
+set kept 0
+foreach mux [list $fast_mux u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell] {
+    set net [[[$block findInst $mux] findITerm B1] getNet]
+    while {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr kept
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        $driver setDoNotTouch 1
+        set net [[$driver findITerm A] getNet]
+    }
+}
+puts "cts_shift: $kept scan_clk nets kept out of repair"
 
 detailed_placement
 check_placement -verbose

@@ -29,10 +29,14 @@ PIN_DEPTH = 0.024
 PIN_WIDTH = 0.024
 FIRST_SLOT = 1
 
-# Supply straps on M4 across the macro, as in the kit's fakeram7 views
+# Supply straps on M4 across the macro, as in the kit's fakeram7 views.
+# The straps are wider than 25 nm, so the tech LEF's spacing table asks
+# 72 nm of M4 between them and the signal pins, and they start that far
+# east of the pins rather than at the kit's 48 nm.
 STRAP_WIDTH = 0.096
 STRAP_PITCH = 0.768
-STRAP_INSET = 0.048
+WIDE_SPACING = 0.072
+STRAP_INSET = PIN_DEPTH + WIDE_SPACING
 
 OBSTRUCTED = ["M1", "M2", "M3", "M4"]
 
