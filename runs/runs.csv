@@ -17,3 +17,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 016,2026-12-20,a73d948+,nabeul_fem,sign-off,,,,1,,28025,68.6,whole run stopped after slack and electrical; shift hold and bank clock slew pass; scan_en tree 327.8 ps against 320 on 39 pins
 017,2026-12-20,a73d948+,nabeul_fem,final,3.2,0.0,13.3,1,0,28073,68.6,routed slew repair with scan_en freed from case analysis (48 buffers); no slew or load misses at SS and FF
 018,2026-12-20,a73d948+,nabeul_fem,sign-off,12.1,0.0,12.9,1,0,28046,68.3,whole run; every check passes on its items; shift hold +19.4 ps at SS; no M4.S.2; FAIL only on stale pending rows (drc slack electrical levels) and the record figures
+019,2026-12-20,082cfbe,nabeul_fem,sign-off,12.1,0.0,12.9,1,0,28046,68.3,whole run with --record: SIGNOFF PASS; record written
