@@ -585,6 +585,12 @@ the partition stack, and the south band is already at its least height, so
 no change of this outline reaches 58% (finding I2 of Nabeul-FEM design
 review).
 
+The routed top differs from this first outline in one place. With the strip
+only 4.3 um wider than the bank column, every wire between the stack and the
+banks crossed a 6.5 um channel, and global routing overflowed after repair.
+The strip beside the banks was widened to 24 um, which gives a die of
+178.36 x 310.23 um and leaves the top's own logic at 26.2% of its regions.
+
 8.3 Banks
 ---------
 
