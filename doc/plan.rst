@@ -779,5 +779,6 @@ The outlines that 58% partition utilization gives at the freeze follow from
 sections 8.1 and 8.2. The partition's core is its scan netlist's cell area
 times 1.15 over 0.58, in a 2:1 rectangle, which gives a die of
 126.90 x 63.45 um (core 124.74 x 61.29 um, with 1.08 um edge margins). The
-top's die is 158.71 x 312.66 um (core 156.55 x 310.50 um), set by the
-partition stack, the west channel, the bank column and the south band.
+top's die was first 158.71 x 312.66 um, set by the partition stack, the
+west channel, the bank column and the south band, and is 178.36 x 310.23 um
+as routed, with the strip beside the banks widened to route (section 8.2).
