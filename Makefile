@@ -337,4 +337,38 @@ check-report-scripts: $(BANK_FILES)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck check-sim-faults reports check-report-scripts check-floorplan
+	    scan-shift reset-xcheck check-sim-faults reports check-report-scripts check-floorplan handoff
+
+# ----------------------------------------------------------------------
+# Hand-off views of the top
+# ----------------------------------------------------------------------
+# LEF and each corner's Liberty come from the routed, extracted top, one
+# corner a session as for the partition; GDS, netlist, parasitics and the
+# constraints of both modes are gathered beside them.
+build/nabeul_fem/nabeul_fem.lef build/nabeul_fem/nabeul_fem_ss.lib &: build/nabeul_fem/final.odb \
+                          build/nabeul_fem/final.spef flow/abstract.tcl
+	@VIEW_CORNER=ss $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_ss.log 2>&1 \
+	    || (tail -20 build/nabeul_fem/logs/abstract_ss.log; false)
+
+build/nabeul_fem/nabeul_fem_tt.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef flow/abstract.tcl
+	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" \
+	 CORNER_MACRO_LIBS="build/tributary/tributary_tt.lib $(BANK_VIEWS)/fakeram7_2p_64x64_tt.lib" \
+	    $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_tt.log 2>&1 \
+	    || (tail -20 build/nabeul_fem/logs/abstract_tt.log; false)
+
+build/nabeul_fem/nabeul_fem_ff.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef flow/abstract.tcl
+	@VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" \
+	 CORNER_MACRO_LIBS="build/tributary/tributary_ff.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib" \
+	    $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_ff.log 2>&1 \
+	    || (tail -20 build/nabeul_fem/logs/abstract_ff.log; false)
+
+HANDOFF_FILES = build/nabeul_fem/final.gds build/nabeul_fem/nabeul_fem.lef \
+                $(foreach corner,ss tt ff,build/nabeul_fem/nabeul_fem_$(corner).lib) \
+                build/nabeul_fem/final.v build/nabeul_fem/final.spef \
+                constraints/nabeul_fem.func.sdc constraints/nabeul_fem.shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@mkdir -p build/handoff
+	cp $(HANDOFF_FILES) build/handoff/
+	@ls build/handoff
