@@ -74,6 +74,16 @@ input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
 # ----------------------------------------------------------------------
+# Outline at the RTL freeze
+# ----------------------------------------------------------------------
+
+# The partition stack at 58%, the west channel and channels, and the own
+# logic and banks at 58% of an east strip as tall as the stack
+[[goal]]
+figure = "die_area_um2"
+max    = 48000.0
+
+# ----------------------------------------------------------------------
 # Throughput
 # ----------------------------------------------------------------------
 

@@ -47,3 +47,12 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 4.0
 uncertainty_ns = [0.008, 0.12]
+
+# ----------------------------------------------------------------------
+# Outline at the RTL freeze
+# ----------------------------------------------------------------------
+
+# 58% of the routed cell area as a 2:1 core, with 1.08 um edge margins
+[[goal]]
+figure = "die_area_um2"
+max    = 7500.0
