@@ -31,10 +31,12 @@ module clock_reset (
 );
 
   logic scan_select;
+  logic count_half_q;
+  logic count_quarter_q;
+  logic count_half_next;
+  logic count_quarter_next;
   logic divider_half_q;
   logic divider_quarter_q;
-  logic divider_half_next;
-  logic divider_quarter_next;
   logic half_divided;
   logic quarter_divided;
   logic rst_early_n;
@@ -58,28 +60,37 @@ module clock_reset (
   // ----------------------------------------------------------------------
   // Divider
   // ----------------------------------------------------------------------
-  // The two flops hold the divided clocks themselves (half = ~count[0],
-  // quarter = ~count[1]). Reset and shift hold the count at 3, where both
-  // clocks are low, so the first edge after either makes both rise together.
+  // The count flops and the divider flops both hold the divided clocks
+  // (half = ~count[0], quarter = ~count[1]). Reset and shift hold the count
+  // at 3, where both clocks are low, so the first edge after either makes
+  // both rise together.
   always_comb begin
     if (!rst_early_n || scan_en) begin
-      divider_half_next    = 1'b0;
-      divider_quarter_next = 1'b0;
+      count_half_next    = 1'b0;
+      count_quarter_next = 1'b0;
     end else begin
-      divider_half_next    = ~divider_half_q;
-      divider_quarter_next = ~(divider_quarter_q ^ divider_half_q);
+      count_half_next    = ~count_half_q;
+      count_quarter_next = ~(count_quarter_q ^ count_half_q);
     end
   end
 
   always_ff @(posedge clk_fast_root) begin
-    divider_half_q    <= divider_half_next;
-    divider_quarter_q <= divider_quarter_next;
+    count_half_q    <= count_half_next;
+    count_quarter_q <= count_quarter_next;
+  end
+
+  // The divider flops take the count's next state and drive the clock
+  // buffers alone. They are clocked from the trunk well ahead of the other
+  // clk_fast registers, so a data path from them would need large hold repair.
+  always_ff @(posedge clk_fast_root) begin
+    divider_half_q    <= count_half_next;
+    divider_quarter_q <= count_quarter_next;
   end
 
   // Phase enables for the clk_fast domain
   always_ff @(posedge clk_fast_root) begin
-    half_phase    <= ~divider_half_next;
-    quarter_phase <= ~divider_half_next & ~divider_quarter_next;
+    half_phase    <= ~count_half_next;
+    quarter_phase <= ~count_half_next & ~count_quarter_next;
   end
 
   // Load enables of clk_fast registers that divided logic reads. Such a
@@ -87,8 +98,8 @@ module clock_reset (
   // simulation would sample its new value there and silicon its old one.
   // Loading one clk_fast cycle ahead of the edge keeps both the same.
   always_ff @(posedge clk_fast_root) begin
-    half_early    <= divider_half_next;
-    quarter_early <= divider_half_next & ~divider_quarter_next;
+    half_early    <= count_half_next;
+    quarter_early <= count_half_next & ~count_quarter_next;
   end
 
   clock_buffer u_half_buf (
@@ -227,5 +238,22 @@ module clock_reset (
   // Shift holds both divided clocks low
   divider_held_in_shift : assert property (
     @(posedge clk_fast_root) scan_en |=> !divider_half_q && !divider_quarter_q);
+
+  // Reset holds both divided clocks low
+  divider_held_in_reset : assert property (
+    @(posedge clk_fast_root) disable iff (scan_mode)
+      !rst_early_n |=> !divider_half_q && !divider_quarter_q);
+
+  // After every release, the first one included, both phases are high in
+  // the cycle that ends on the first edge of both divided clocks
+  phases_at_release : assert property (
+    @(posedge clk_fast_root) disable iff (scan_mode || scan_en)
+      $rose(rst_early_n) |=>
+        $past(half_phase && quarter_phase) && $rose(divider_half_q) && $rose(divider_quarter_q));
+
+  // From the first edge on, the count matches the divider flops, X included
+  count_matches_divider : assert property (
+    @(posedge clk_fast_root) disable iff (scan_mode)
+      1'b1 |=> {count_half_q, count_quarter_q} === {divider_half_q, divider_quarter_q});
 
 endmodule
