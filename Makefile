@@ -54,7 +54,7 @@ build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
 build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-utilization-$(1)
 synth-$(1):     build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1):     build/$(1)/place.odb
@@ -128,6 +128,13 @@ build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
 	    --gds $(CELL_GDS) $$($(1)_MACRO_GDS) --black-box $$($(1)_MACRO_BLACK_BOXES) --out $$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; false)
 	@tail -1 build/$(1)/logs/gds.log
 
+# Scratch session on the level's views, for trials: make build/LEVEL/scratch/NAME.done SCRIPT=...
+build/$(1)/scratch/%.done: FORCE
+	@mkdir -p build/$(1)/scratch
+	@CORNERS="$$$${SCRATCH_CORNERS-slow fast}" $(LAYOUT) $$(SCRIPT) > build/$(1)/scratch/$$*.log 2>&1 \
+	    || (tail -20 build/$(1)/scratch/$$*.log; false)
+	@touch $$@
+
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1)
 cts-$(1):   build/$(1)/cts.odb
 grt-$(1):   build/$(1)/grt.odb
@@ -154,6 +161,12 @@ check-floorplan-$(1): build/$(1)/place.def
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/floorplan.toml \
 	    --plan build/$(1)/plan.json --def build/$(1)/place.def --pending signoff/pending \
 	    --chains build/$(1)/scan_chains.json --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)
+
+# Utilization of the routed layout against the planned target
+check-utilization-$(1): build/$(1)/final.def
+	@$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/floorplan.toml --routed --only utilization \
+	    --plan build/$(1)/plan.json --def build/$(1)/final.def --pending signoff/pending \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -372,3 +385,6 @@ handoff: $(HANDOFF_FILES)
 	@mkdir -p build/handoff
 	cp $(HANDOFF_FILES) build/handoff/
 	@ls build/handoff
+
+.PHONY: FORCE
+FORCE:

@@ -184,7 +184,14 @@ def cell_areas(instances, modules, areas, scan_exclude):
 
 def plan_partition(config, by_module):
     cell_area = sum(by_module.values())
-    core_area = cell_area * config["growth"] / config["utilization"]
+    # The core is sized from the routed cell area of a full layout, since
+    # utilization is judged on the routed layout; the scan netlist's area
+    # only serves until a layout exists.
+    routed = config.get("routed_cell_area")
+    if routed:
+        core_area = routed / config["utilization"]
+    else:
+        core_area = cell_area * config["growth"] / config["utilization"]
     margin = config["core_margin"]
     aspect = config["aspect"]
 
@@ -193,7 +200,8 @@ def plan_partition(config, by_module):
     b = -2 * margin * (aspect + 1)
     c = 4 * margin * margin - core_area
     die_height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    height = snap(die_height - 2 * margin, ROW_HEIGHT)
+    # Rounded down to whole rows, so that the die stays within the area
+    height = round(math.floor((die_height - 2 * margin) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT, 3)
     die_height = round(height + 2 * margin, 3)
     die_width = round(aspect * die_height, 3)
     width = math.floor((die_width - 2 * margin) / SITE_WIDTH) * SITE_WIDTH
@@ -254,34 +262,35 @@ def plan_top(config, by_module, macros, gates):
     bank = macros[config["bank_master"]]
     bank_width, bank_height = bank["size"]
 
+    netlist_area = sum(by_module.values())
     west_area = sum(a for m, a in by_module.items() if within(m, config["west_modules"]))
     south_area = sum(a for m, a in by_module.items() if within(m, config["south_modules"]))
-    east_area = sum(by_module.values()) - west_area - south_area
+    east_area = netlist_area - west_area
 
-    # Partition stack, XI at the north
+    # The strip's own logic, at its routed size where one is given
+    routed = config.get("routed_cell_area")
+    scale = routed / netlist_area if routed else growth
+    strip_logic = east_area * scale
+
+    # Partition stack, XI at the north, as tall as the core
     count = len(config["partitions"])
     channel = config["channel"]
     stack_height = count * part_height + (count - 1) * channel
+    north_gap = snap(config["north_gap"], ROW_HEIGHT)
+    south_gap = snap(config["south_gap"], ROW_HEIGHT)
+    core_height = snap(south_gap + stack_height + north_gap, ROW_HEIGHT)
 
-    # East strip beside the stack, holding the banks at its east edge
+    # East strip beside the stack, as tall as the core, holding the banks
+    # at its east edge and the strip's logic at the planned utilization
     bank_count = config["bank_count"]
     bank_gap = config["bank_gap"]
     bank_column = bank_count * bank_height + (bank_count - 1) * bank_gap
-    # The bank column sets the least width: banks, their halos and a few
-    # rows of cross_power beside them.
     bank_area = bank_count * (bank_width + 2 * halo) * (bank_height + 2 * halo)
-    east_width = (east_area * growth / util + bank_area) / stack_height
+    east_width = (strip_logic / util + bank_area) / core_height
     east_width = max(east_width, bank_width + 2 * halo + config["bank_logic_width"])
     east_width = snap(east_width, SITE_WIDTH)
 
     core_width = snap(config["west_channel"] + part_width + halo + east_width, SITE_WIDTH)
-
-    # South band under the stack, as wide as the core
-    south_height = snap(south_area * growth / util / core_width, ROW_HEIGHT)
-    south_height = max(south_height, snap(config["south_band_min"], ROW_HEIGHT))
-    north_gap = snap(config["north_gap"], ROW_HEIGHT)
-    core_height = snap(south_height + halo + stack_height + north_gap, ROW_HEIGHT)
-
     die_width = round(core_width + 2 * margin, 3)
     die_height = round(core_height + 2 * margin, 3)
     core = [margin, margin, round(margin + core_width, 3), round(margin + core_height, 3)]
@@ -303,7 +312,7 @@ def plan_top(config, by_module, macros, gates):
     edge = pin_edge(bank)
     orient = {"west": "R0", "east": "MY", "south": "R90", "north": "R270"}[edge]
     bank_x = snap(core[2] - bank_width - halo, SITE_WIDTH) - SITE_WIDTH
-    middle = (stack_low + stack_high) / 2
+    middle = (stack_low + stack_high) / 2 + config.get("bank_offset", 0.0)
     bank_y = middle + bank_column / 2 - bank_height
     banks = []
     for index, name in enumerate(config["banks"]):
@@ -318,18 +327,22 @@ def plan_top(config, by_module, macros, gates):
     for upper, lower in zip(placed, placed[1:]):
         blockages.append([part_x - halo, lower["box"][3], part_x + part_width + halo, upper["box"][1]])
 
-    # Regions of the west channel and the south band
+    # Regions: the west channel, and the south end of the strip for the
+    # modules that feed the stream pins
+    strip_x = round(part_x + part_width + halo, 3)
+    south_height = snap(south_area * scale / util / east_width, ROW_HEIGHT)
     west_box = [core[0], stack_low, part_x - halo, stack_high]
-    south_box = [core[0], core[1], core[2], round(core[1] + south_height, 3)]
-    east_box = [round(part_x + part_width + halo, 3), round(core[1] + south_height + halo, 3), core[2], core[3]]
+    south_box = [strip_x, core[1], core[2], round(core[1] + south_height, 3)]
+    east_box = [strip_x, core[1], core[2], core[3]]
     regions = [
         {"name": "west_channel", "box": west_box, "modules": config["west_modules"],
          "gates": [g for g, m in gates if within(m, config["west_modules"])]},
-        {"name": "south_band", "box": south_box, "modules": config["south_modules"],
+        {"name": "south_end", "box": south_box, "modules": config["south_modules"],
          "gates": [g for g, m in gates if within(m, config["south_modules"])]},
     ]
 
-    # Pins: each tap bus faces its partition, the rest by edge
+    # Pins: each tap bus faces its partition, the streams leave below the
+    # strip, the rest by edge
     pins = []
     for bus, name in config["tap_buses"].items():
         box = next(p["box"] for p in placed if p["instance"] == name)
@@ -338,18 +351,18 @@ def plan_top(config, by_module, macros, gates):
     span = config["west_centre_span"] / 2
     for pattern in config["pins"]["west_centre"]:
         pins.append({"ports": pattern, "side": "west", "region": f"left:{centre - span:.3f}-{centre + span:.3f}"})
-    for side in ("south", "north", "east"):
-        edge = {"east": "right", "north": "top", "south": "bottom"}[side]
+    for pattern in config["pins"].get("south", []):
+        pins.append({"ports": pattern, "side": "south", "region": f"bottom:{strip_x:.3f}-{core[2]:.3f}"})
+    for side in ("north", "east"):
+        edge = {"east": "right", "north": "top"}[side]
         for pattern in config["pins"].get(side, []):
             pins.append({"ports": pattern, "side": side, "region": f"{edge}:*"})
 
-    placement_area = (east_box[2] - east_box[0]) * (east_box[3] - east_box[1]) \
-        + (south_box[2] - south_box[0]) * (south_box[3] - south_box[1]) \
-        - bank_area
+    placement_area = (east_box[2] - east_box[0]) * (east_box[3] - east_box[1]) - bank_area
 
     return {
         "level": config["top"],
-        "cell_area": round(sum(by_module.values()), 3),
+        "cell_area": round(netlist_area, 3),
         "module_areas": module_totals(by_module),
         "die": [0, 0, die_width, die_height],
         "core": core,
@@ -386,6 +399,7 @@ def write_tcl(plan, config, path):
         f"set plan_scan_out      {{{config['scan']['scan_out']}}}",
         f"set plan_scan_enable   {config['scan']['enable']}",
         f"set plan_scan_exclude  {tcl_list(config['scan']['exclude'])}",
+        f"set plan_scan_tail     {{{config['scan'].get('tail', '')}}}",
         "",
         "set plan_pins {",
     ]

@@ -51,7 +51,7 @@ proc scan_serpentine {flops band} {
     return $ordered
 }
 
-proc scan_stitch {block chain_count scan_in_format scan_out_format list_file} {
+proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {offset {}} {tail {}}} {
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
@@ -60,7 +60,15 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file} {
     set branches [dict create]
     foreach inst [$block getInsts] {
         if {[regexp {^SDFHx} [[$inst getMaster] getName]]} {
-            dict lappend branches [scan_clock_root [$inst findITerm CLK]] $inst
+            # Registers that the tree will clock on offset taps form a
+            # branch of their own, so that a lockup latch stands at each
+            # hop between them and the balanced leaves.
+            set root [scan_clock_root [$inst findITerm CLK]]
+            set name [string map {\\ {}} [$inst getName]]
+            if {[dict exists $offset $name]} {
+                append root ":offset"
+            }
+            dict lappend branches $root $inst
         }
     }
     set order {}
@@ -74,6 +82,37 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file} {
     set total [llength $order]
     if {$total < $chain_count} {
         error "scan_stitch: $total scan flops for $chain_count chains"
+    }
+
+    # With a tail branch, every chain takes an equal piece of each branch
+    # and begins and ends on the tail branch, so that its scan ports meet
+    # registers of that clock in functional mode.
+    set pieces {}
+    if {$tail ne {}} {
+        if {![dict exists $branches $tail]} {
+            error "scan_stitch: no branch $tail for the chain tails"
+        }
+        set roots [lsort [dict keys $branches]]
+        set roots [concat [lsearch -all -inline -not -exact $roots $tail] [list $tail]]
+        for {set chain 0} {$chain < $chain_count} {incr chain} {
+            dict set pieces $chain {}
+        }
+        foreach root $roots {
+            set flops [scan_serpentine [dict get $branches $root] [expr {round(2.7 * $dbu)}]]
+            set count [llength $flops]
+            for {set chain 0} {$chain < $chain_count} {incr chain} {
+                set first [expr {$chain * $count / $chain_count}]
+                set last [expr {($chain + 1) * $count / $chain_count - 1}]
+                set piece [lmap flop [lrange $flops $first $last] {list $flop $root}]
+                if {$root eq $tail} {
+                    set half [expr {[llength $piece] / 2}]
+                    dict set pieces $chain [concat [lrange $piece 0 [expr {$half - 1}]] \
+                        [dict get $pieces $chain] [lrange $piece $half end]]
+                } else {
+                    dict set pieces $chain [concat [dict get $pieces $chain] $piece]
+                }
+            }
+        }
     }
 
     # Equal pieces of the order, one a chain
@@ -90,14 +129,21 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file} {
             error "scan_stitch: port $in_port or $out_port is missing"
         }
 
+        if {$tail ne {}} {
+            set members [dict get $pieces $chain]
+            set first 0
+            set last [expr {[llength $members] - 1}]
+        } else {
+            set members [lrange $order $first $last]
+        }
+
         # The chain ends at the flop nearer its scan output port
-        set members [lrange $order $first $last]
         set port_box [$out_term getBBox]
         set head_box [[lindex $members 0 0] getBBox]
         set tail_box [[lindex $members end 0] getBBox]
         set head_distance [expr {abs([$head_box xMin] - [$port_box xMin]) + abs([$head_box yMin] - [$port_box yMin])}]
         set tail_distance [expr {abs([$tail_box xMin] - [$port_box xMin]) + abs([$tail_box yMin] - [$port_box yMin])}]
-        if {$head_distance < $tail_distance} {
+        if {$tail eq {} && $head_distance < $tail_distance} {
             set members [lreverse $members]
         }
 

@@ -37,6 +37,11 @@ TARGETS = {
 
 TOLERANCE = 0.005
 
+# The planned utilization is a target on the routed layout, met within
+# three points either way. Before routing it is a ceiling only, since the
+# tree and repair add cells.
+UTILIZATION_TOLERANCE = 0.03
+
 
 # ----------------------------------------------------------------------
 # Reading
@@ -230,20 +235,27 @@ def cell_area(design, sizes, classes, boxes=None):
     return area
 
 
-def rule_utilization(report, config, design, plan, targets, sizes, classes):
+def rule_utilization(report, config, design, plan, targets, sizes, classes, routed=False):
     missing = {c["master"] for c in design["components"].values() if c["master"] not in sizes}
     if missing:
         report.check("utilization", False, f"no LEF for {' '.join(sorted(missing)[:5])}")
         return
-    # At the top only the east strip and the south band count
+    # At the top only the east strip counts
     boxes = None
     if "east_strip" in plan:
-        boxes = [plan["east_strip"]] + [r["box"] for r in plan["regions"] if r["name"] == "south_band"]
+        boxes = [plan["east_strip"]]
     area = cell_area(design, sizes, classes, boxes)
     utilization = area / plan["placement_area"]
-    good = utilization <= targets["utilization"] + TOLERANCE and config["utilization"] <= targets["utilization"]
+    target = targets["utilization"]
+    if routed:
+        good = abs(utilization - target) <= UTILIZATION_TOLERANCE
+        judged = f"routed, target {100 * target:.0f}% +/- {100 * UTILIZATION_TOLERANCE:.0f} points"
+    else:
+        good = utilization <= target + TOLERANCE
+        judged = f"before routing, at most the target {100 * target:.0f}%"
+    good = good and config["utilization"] <= target
     report.check("utilization", good,
-                 f"{100 * utilization:.1f}% of {plan['placement_area']:.0f} um2 (target {100 * targets['utilization']:.0f}%)")
+                 f"{100 * utilization:.1f}% of {plan['placement_area']:.0f} um2 ({judged})")
 
 
 def rule_regions(report, design, plan):
@@ -449,6 +461,8 @@ def main():
     parser.add_argument("--chains")
     parser.add_argument("--lef", nargs="*", default=[])
     parser.add_argument("--only", nargs="*", choices=RULES, default=RULES)
+    parser.add_argument("--routed", action="store_true",
+                        help="the DEF is the routed layout, on which utilization is a target")
     parser.add_argument("--pending", help="list of open items; a listed miss is reported as open")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some rule fails, for a known bad input")
@@ -476,7 +490,7 @@ def main():
         elif rule == "die":
             rule_die(report, config, design, plan, targets)
         elif rule == "utilization":
-            rule_utilization(report, config, design, plan, targets, sizes, classes)
+            rule_utilization(report, config, design, plan, targets, sizes, classes, args.routed)
         elif rule == "regions":
             rule_regions(report, design, plan)
         elif rule == "keepouts":

@@ -15,6 +15,7 @@ tributary_PLACE_DENSITY = 0.65
 tributary_MACRO_LIBS_FAST =
 tributary_MACRO_GDS       =
 tributary_MACRO_BLACK_BOXES =
+tributary_SHIFT_SDC       = constraints/tributary.shift.sdc
 
 # Repair margins in ps, global route capacity cuts
 tributary_SETUP_MARGIN            = 15

@@ -6,31 +6,43 @@
 # One tree for each clock port. The clock gates of real_fft and
 # moment_accumulator are balanced against the free branches.
 set cts_extra_args {}
+source $::env(FLOW_DIR)/clock_taps.tcl
 
 # ----------------------------------------------------------------------
-# Root delay of clk_fast
+# Crossing leaves
 # ----------------------------------------------------------------------
 
-# The gated clk_half tree is about twice as deep as the clk_fast tree.
-# Crossing registers and the scan outputs, which the last clk_half flops
-# of the chains drive against clk_fast, need both clocks at one arrival,
-# so a buffer chain at the clk_fast root makes up the difference.
+# The partition's insertions are fixed by its trees (about 140 ps on
+# clk_fast and 300 ps on clk_half at SS, placed) and the top delivers its
+# pins so that the registers land at 595 and 710 ps. Registers on paths
+# between the two clocks, launching or capturing, are moved to offset
+# taps so that both ends of a crossing meet near 650 to 660 ps flat:
+# clk_fast ones 55 ps after the clk_fast mean, clk_half ones 50 ps ahead
+# of the clk_half mean.
+set ::tap_offsets {clk_fast 55.0 clk_half -50.0}
+
 proc level_after_tree {block} {
     set ::clock_tree_built 1
-    set root_net [get_nets -of_objects [get_ports clk_fast]]
-    set added 0
-    while {$added < 16} {
-        estimate_parasitics -placement
-        set gap [expr {[mean_clock_arrival clk_half slow] - [mean_clock_arrival clk_fast slow]}]
-        puts [format "cts: clk_half lies %.1f ps after clk_fast" $gap]
-        # Routed wires later add about 20 ps to the clk_fast root chain
-        if {$gap < 20} {
-            break
+    estimate_parasitics -placement
+    set crossing [crossing_registers {clk_fast clk_half}]
+    set means {}
+    foreach clock {clk_fast clk_half} {
+        dict set means $clock [mean_clock_arrival $clock slow]
+    }
+    set groups {}
+    dict for {name clock} $crossing {
+        set inst [$block findInst $name]
+        set head [[lindex [tap_upstream $inst] end] getName]
+        dict lappend groups [list $clock $head] $inst
+    }
+    set index 0
+    dict for {key insts} $groups {
+        lassign $key clock head
+        set target [expr {[dict get $means $clock] + [dict get $::tap_offsets $clock]}]
+        foreach cluster [tap_clusters $insts] {
+            tap_group $block crossing_tap_$index $cluster $clock $target
+            incr index
         }
-        insert_buffer -net [get_name $root_net] -buffer_cell BUFx4_ASAP7_75t_R \
-            -buffer_name clk_fast_delay_$added -net_name clk_fast_delay_net_$added
-        incr added
     }
     set ::clock_tree_built 0
-    puts "cts: $added delay buffers at the clk_fast root"
 }

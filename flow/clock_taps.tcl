@@ -1,0 +1,267 @@
+# ----------------------------------------------------------------------
+# clock_taps.tcl
+# Offset clock taps for crossing registers
+# ----------------------------------------------------------------------
+
+# Stage delays at SS measured on the placed trees with the M5 clock wire
+# estimate: a BUFx4 in a chain and a BUFx8 driving one group of registers.
+set ::tap_stage_delay 40.0
+set ::tap_last_delay  45.0
+set ::tap_stage_cell  BUFx4_ASAP7_75t_R
+set ::tap_last_cell   BUFx8_ASAP7_75t_R
+set ::tap_group_size  24
+
+# ----------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------
+
+# Mean of early and late clock arrival at a pin at the slow corner, from
+# the clock's rising edge
+proc tap_arrival {pin_name clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin_name]]
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "clock_taps: no $clock arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Edge-triggered registers on timed register-to-register paths between
+# two different clocks, launching or capturing, as {instance clock}
+proc crossing_registers {clocks} {
+    set found [dict create]
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch eq $capture} {
+                continue
+            }
+            set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 \
+                -unique_paths_to_endpoint]
+            foreach path $paths {
+                if {[get_property [get_property $path startpoint] is_port]
+                    || [get_property [get_property $path endpoint] is_port]} {
+                    continue
+                }
+                foreach {role clock} [list startpoint $launch endpoint $capture] {
+                    set pin [get_property $path $role]
+                    set cell [$pin instance]
+                    set master [get_full_name [get_property $cell liberty_cell]]
+                    if {![string match *DF* $master]} {
+                        continue
+                    }
+                    dict set found [get_full_name $cell] $clock
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Driver term of a net, or empty for a port net
+proc tap_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return {}
+}
+
+# Clock nets from a register's leaf up through tree buffers, as far as a
+# clock gate, mux or port
+proc tap_upstream {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set nets [list $net]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [tap_driver $net]
+        if {$driver eq {}} {
+            break
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match CLKBUF* $master]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend nets $net
+    }
+    return $nets
+}
+
+# Arrival at a net's sinks, taken at its driver's output or at the port
+proc tap_net_arrival {net clock} {
+    set driver [tap_driver $net]
+    if {$driver eq {}} {
+        set port [lindex [$net getBTerms] 0]
+        return [tap_arrival_port [$port getName] $clock]
+    }
+    return [tap_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" $clock]
+}
+
+proc tap_arrival_port {port clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_ports $port]]
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return 0.0
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Mean clock arrival of a group of registers at SS
+proc tap_mean {insts clock} {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [tap_arrival "[$inst getName]/CLK" $clock]}]
+    }
+    return [expr {$sum / [llength $insts]}]
+}
+
+# ----------------------------------------------------------------------
+# Building
+# ----------------------------------------------------------------------
+
+# A chain of stage buffers from a tree net to a last buffer that drives
+# the group; returns the chain's instances
+proc tap_build {block name source insts stages} {
+    set db [ord::get_db]
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+
+    # The chain starts beside the source's driver, so that the tree above
+    # sees one short stub, and steps towards the group.
+    set driver [tap_driver $source]
+    if {$driver ne {}} {
+        lassign [[$driver getInst] getLocation] start_x start_y
+    } else {
+        set start_x $x
+        set start_y $y
+        set pin [lindex [[lindex [$source getBTerms] 0] getBPins] 0]
+        if {$pin ne {}} {
+            set box [$pin getBBox]
+            set start_x [$box xMin]
+            set start_y [$box yMin]
+        }
+    }
+    set final_x $x
+    set final_y $y
+
+    set net $source
+    set built {}
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set share [expr {$stages == 0 ? 1.0 : double($stage) / $stages}]
+        set x [expr {round($start_x + $share * ($final_x - $start_x))}]
+        set y [expr {round($start_y + $share * ($final_y - $start_y))}]
+        set cell [expr {$stage == $stages ? $::tap_last_cell : $::tap_stage_cell}]
+        set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_$stage]
+        set out [odb::dbNet_create $block ${name}_net_$stage]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend built $buffer
+        set net $out
+    }
+    foreach inst $insts {
+        set term [$inst findITerm CLK]
+        $term disconnect
+        $term connect $net
+    }
+    return $built
+}
+
+# Take the chain off again and return the registers to a net
+proc tap_remove {built insts net} {
+    foreach inst $insts {
+        set term [$inst findITerm CLK]
+        $term disconnect
+        $term connect $net
+    }
+    foreach buffer [lreverse $built] {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+}
+
+# Registers of one clock moved to a tap that reaches them at the target
+# arrival at SS. The source is the tree net, common to the whole group,
+# from which a chain of stage buffers comes closest to the target; the
+# chain is corrected once by a stage from the arrival it gives.
+proc tap_group {block name insts clock target} {
+    set common {}
+    foreach inst $insts {
+        set nets [lmap net [tap_upstream $inst] {$net getName}]
+        if {$common eq {}} {
+            set common $nets
+        } else {
+            set common [lmap net $common {expr {$net in $nets ? $net : [continue]}}]
+        }
+    }
+    if {$common eq {}} {
+        error "clock_taps: $name has no common clock net"
+    }
+
+    set best {}
+    foreach net_name $common {
+        set net [$block findNet $net_name]
+        set arrival [tap_net_arrival $net $clock]
+        set stages [expr {max(0, round(($target - $arrival - $::tap_last_delay) / $::tap_stage_delay))}]
+        set error [expr {abs($arrival + $stages * $::tap_stage_delay + $::tap_last_delay - $target)}]
+        if {$best eq {} || $error < [lindex $best 0]} {
+            set best [list $error $net $stages $arrival]
+        }
+    }
+    lassign $best error source stages arrival
+    set homes [lmap inst $insts {[$inst findITerm CLK] getNet}]
+
+    set built [tap_build $block $name $source $insts $stages]
+    estimate_parasitics -placement
+    set mean [tap_mean $insts $clock]
+    set step [expr {round(($target - $mean) / $::tap_stage_delay)}]
+    if {$step != 0 && $stages + $step >= 0} {
+        foreach inst $insts home $homes {
+            set term [$inst findITerm CLK]
+            $term disconnect
+            $term connect $home
+        }
+        foreach buffer [lreverse $built] {
+            set out [[$buffer findITerm Y] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $out
+        }
+        incr stages $step
+        set built [tap_build $block $name $source $insts $stages]
+        estimate_parasitics -placement
+        set mean [tap_mean $insts $clock]
+    }
+    puts [format "clock_taps: %-28s %3d registers on %s at %.1f ps + %d stages: %.1f ps (target %.1f)" \
+        $name [llength $insts] [$source getName] $arrival $stages $mean $target]
+    return $mean
+}
+
+# Registers split into groups of neighbours of at most the group size
+proc tap_clusters {insts} {
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend keyed [list $x $y $inst]
+    }
+    set sorted [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    set groups {}
+    set count [expr {int(ceil([llength $sorted] / double($::tap_group_size)))}]
+    set size [expr {int(ceil([llength $sorted] / double(max(1, $count))))}]
+    for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        lappend groups [lrange $sorted $start [expr {$start + $size - 1}]]
+    }
+    return $groups
+}
