@@ -53,6 +53,7 @@ build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
 build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
 build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
+build/$(1)/%: export PARTITION_CLOCKS  = $$($(1)_PARTITION_CLOCKS)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-utilization-$(1)
 synth-$(1):     build/$(1)/synth.v
@@ -93,8 +94,8 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floor
 	@sed '/^$$$$/q' build/$(1)/reports/place_timing.txt
 
 # Clock tree and repair at the slow and fast corners
-build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl \
-                    $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl)
+build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl flow/clock_taps.tcl \
+                    $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl) $$($(1)_PARTITION_CLOCKS)
 	@echo "clock tree of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > build/$(1)/logs/cts.log 2>&1 || (tail -20 build/$(1)/logs/cts.log; false)
 	@if [ -f flow/$(1)/cts_shift.tcl ]; then \

@@ -265,3 +265,134 @@ proc tap_clusters {insts} {
     }
     return $groups
 }
+
+# ----------------------------------------------------------------------
+# Trunks
+# ----------------------------------------------------------------------
+
+# Driver location of a net, or its first port pin
+proc tap_source_point {net} {
+    set driver [tap_driver $net]
+    if {$driver ne {}} {
+        return [[$driver getInst] getLocation]
+    }
+    set pin [lindex [[lindex [$net getBTerms] 0] getBPins] 0]
+    set box [$pin getBBox]
+    return [list [$box xMin] [$box yMin]]
+}
+
+# Centre of a list of instance terms
+proc tap_centre {terms} {
+    set x 0
+    set y 0
+    foreach term $terms {
+        set box [$term getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {$x / [llength $terms]}] [expr {$y / [llength $terms]}]]
+}
+
+# A chain of stage buffers from a net to a last buffer that drives the
+# given terms, stepping from the source towards the terms' centre
+proc tap_chain {block name source terms stages {last_cell {}}} {
+    set db [ord::get_db]
+    if {$last_cell eq {}} {
+        set last_cell $::tap_last_cell
+    }
+    lassign [tap_source_point $source] start_x start_y
+    lassign [tap_centre $terms] final_x final_y
+    set net $source
+    set built {}
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set share [expr {$stages == 0 ? 1.0 : double($stage) / $stages}]
+        set cell [expr {$stage == $stages ? $last_cell : $::tap_stage_cell}]
+        set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_$stage]
+        set out [odb::dbNet_create $block ${name}_net_$stage]
+        $out setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        $buffer setLocation [expr {round($start_x + $share * ($final_x - $start_x))}] \
+            [expr {round($start_y + $share * ($final_y - $start_y))}]
+        $buffer setPlacementStatus PLACED
+        lappend built $buffer
+        set net $out
+    }
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+    return [list $built $net]
+}
+
+proc tap_unchain {built terms source} {
+    foreach term $terms {
+        $term disconnect
+        $term connect $source
+    }
+    foreach buffer [lreverse $built] {
+        set out [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out
+    }
+}
+
+# Chain whose terms, measured by the given command, land at the target at
+# SS; stages from the source's arrival, then corrected once by the
+# measured error. Returns the chain's end net.
+proc tap_chain_to {block name source terms target clock measure {last_cell {}}} {
+    set arrival [tap_net_arrival $source $clock]
+    set stages [expr {max(0, round(($target - $arrival - $::tap_last_delay) / $::tap_stage_delay))}]
+    lassign [tap_chain $block $name $source $terms $stages $last_cell] built end
+    estimate_parasitics -placement
+    set value [{*}$measure]
+    for {set round 0} {$round < 3} {incr round} {
+        set step [expr {round(($target - $value) / $::tap_stage_delay)}]
+        if {$step == 0 || $stages + $step < 0} {
+            break
+        }
+        tap_unchain $built $terms $source
+        incr stages $step
+        lassign [tap_chain $block $name $source $terms $stages $last_cell] built end
+        estimate_parasitics -placement
+        set value [{*}$measure]
+    }
+    puts [format "clock_taps: %-28s %3d terms from %s at %.1f ps + %d stages: %.1f ps (target %.1f)" \
+        $name [llength $terms] [$source getName] $arrival $stages $value $target]
+    return $end
+}
+
+# Two-level spine from a net to four macro clock pins: a buffer at their
+# centre, and one at the centre of each pair by height
+proc tap_spine {block name source terms cell} {
+    set db [ord::get_db]
+    set keyed [lmap term $terms {list [lindex [[$term getInst] getLocation] 1] $term}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set pairs [list [lrange $sorted 0 1] [lrange $sorted 2 end]]
+
+    set centre [odb::dbInst_create $block [$db findMaster $cell] ${name}_centre]
+    set centre_net [odb::dbNet_create $block ${name}_centre_net]
+    $centre_net setSigType CLOCK
+    [$centre findITerm A] connect $source
+    [$centre findITerm Y] connect $centre_net
+    lassign [tap_centre $terms] x y
+    $centre setLocation $x $y
+    $centre setPlacementStatus PLACED
+
+    set index 0
+    foreach pair $pairs {
+        set buffer [odb::dbInst_create $block [$db findMaster $cell] ${name}_$index]
+        set net [odb::dbNet_create $block ${name}_net_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $centre_net
+        [$buffer findITerm Y] connect $net
+        lassign [tap_centre $pair] px py
+        $buffer setLocation $px $py
+        $buffer setPlacementStatus PLACED
+        foreach term $pair {
+            $term disconnect
+            $term connect $net
+        }
+        incr index
+    }
+}

@@ -15,6 +15,9 @@ nabeul_fem_PLACE_DENSITY = 0.65
 nabeul_fem_MACRO_LIBS_FAST = build/tributary/tributary_ff.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib
 nabeul_fem_MACRO_GDS       = build/tributary/final.gds
 
+# The partition's insertion, which the top's trunk is built around
+nabeul_fem_PARTITION_CLOCKS = build/tributary/reports/final_clocks.txt
+
 # Repair margins in ps, global route capacity cuts
 nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
