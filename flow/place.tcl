@@ -39,7 +39,7 @@ foreach region [$block getRegions] {
 # Crossing registers will sit on offset clock taps, so the chains keep
 # them apart behind lockup latches.
 source $::env(FLOW_DIR)/clock_taps.tcl
-set offset [crossing_registers [lmap clock [all_clocks] {get_name $clock}]]
+set offset [offset_registers]
 puts "scan_stitch: [dict size $offset] crossing registers on offset taps"
 scan_stitch $block $plan_scan_chains $plan_scan_in $plan_scan_out $::env(BUILD_DIR)/scan_chains.json \
     $offset $plan_scan_tail

@@ -174,10 +174,7 @@ proc into_port {ports} {
 }
 
 proc build_crossing_taps {block} {
-    set crossing {}
-    foreach divided {clk_half clk_quarter} {
-        set crossing [dict merge $crossing [crossing_registers [list clk_fast $divided]]]
-    }
+    set crossing [offset_registers]
     set ports [port_registers]
     set launchers [into_port $ports]
     set means {}

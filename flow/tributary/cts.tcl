@@ -24,7 +24,7 @@ set ::tap_offsets {clk_fast 55.0 clk_half -50.0}
 proc level_after_tree {block} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
-    set crossing [crossing_registers {clk_fast clk_half}]
+    set crossing [offset_registers]
     set means {}
     foreach clock {clk_fast clk_half} {
         dict set means $clock [mean_clock_arrival $clock slow]
