@@ -12,3 +12,6 @@ SIMULATE       = poppy sim
 SIMULATE_SCRIPT = tools/simulate.sh
 
 TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
+
+# Settings of the layout tool's own, sourced by every layout session
+LAYOUT_SETUP   = tools/layout_setup.tcl
