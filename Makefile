@@ -18,6 +18,7 @@ LEVELS  = tributary nabeul_fem
 PYTHON ?= python3
 
 export FLOW_DIR = flow
+export LAYOUT_SETUP
 export THREADS TECH_LEF CELL_LEFS SLOW_LIBS FAST_LIBS DONT_USE
 
 .PHONY: all synth floorplan place abstract views equiv early check-floorplan check-flow-faults \
@@ -54,6 +55,8 @@ build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
 build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 build/$(1)/%: export PARTITION_CLOCKS  = $$($(1)_PARTITION_CLOCKS)
+build/$(1)/%: export HOLD_CELLS        = $$($(1)_HOLD_CELLS)
+build/$(1)/%: export NOISE_CURES       = $$($(1)_NOISE_CURES)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-utilization-$(1)
 synth-$(1):     build/$(1)/synth.v
@@ -78,7 +81,7 @@ build/$(1)/plan.tcl: build/$(1)/synth.v flow/$(1)/floorplan.toml flow/floorplan.
 	    | tee build/$(1)/logs/plan.log
 
 # Floorplan, scan swap, pins, taps and grid
-build/$(1)/floorplan.odb: build/$(1)/plan.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/read_design.tcl \
+build/$(1)/floorplan.odb: build/$(1)/plan.tcl tools/layout_setup.tcl flow/$(1)/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/read_design.tcl \
                           flow/checks.tcl flow/$(1)/pdn.tcl
 	@mkdir -p build/$(1)/reports
 	@echo "floorplan of $(1)"

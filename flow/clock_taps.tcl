@@ -211,10 +211,35 @@ proc tap_group {block name insts clock target} {
         error "clock_taps: $name has no common clock net"
     }
 
+    # Sources across the die from the group would string the chain over
+    # the partitions, so a level that sets a reach passes them by while a
+    # nearer one serves
+    set reach [expr {[info exists ::tap_reach] ? $::tap_reach : 1e9}]
+    set group_x [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [$inst getLocation] 0}]] / [llength $insts]}]
+    set near [lmap net_name $common {
+        set driver [tap_driver [$block findNet $net_name]]
+        expr {$driver ne {} && abs([lindex [[$driver getInst] getLocation] 0] - $group_x) > $reach
+              ? [continue] : $net_name}
+    }]
+    if {$near ne {}} {
+        set common $near
+    }
+
+    # A level may price the way from the source to the group, in ps per
+    # um, which a chain of few stages does not hide
+    set wire [expr {[info exists ::tap_wire_delay] ? $::tap_wire_delay : 0.0}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap inst $insts {lindex [$inst getLocation] 1}]] / [llength $insts]}]
+    set dbu [$block getDbUnitsPerMicron]
+
     set best {}
     foreach net_name $common {
         set net [$block findNet $net_name]
         set arrival [tap_net_arrival $net $clock]
+        set driver [tap_driver $net]
+        if {$driver ne {} && $wire > 0} {
+            lassign [[$driver getInst] getLocation] driver_x driver_y
+            set arrival [expr {$arrival + $wire * (abs($driver_x - $group_x) + abs($driver_y - $group_y)) / $dbu}]
+        }
         set stages [expr {max(0, round(($target - $arrival - $::tap_last_delay) / $::tap_stage_delay))}]
         set error [expr {abs($arrival + $stages * $::tap_stage_delay + $::tap_last_delay - $target)}]
         if {$best eq {} || $error < [lindex $best 0]} {
@@ -227,8 +252,8 @@ proc tap_group {block name insts clock target} {
     set built [tap_build $block $name $source $insts $stages]
     estimate_parasitics -placement
     set mean [tap_mean $insts $clock]
-    set step [expr {round(($target - $mean) / $::tap_stage_delay)}]
-    if {$step != 0 && $stages + $step >= 0} {
+    set step [expr {max(-$stages, round(($target - $mean) / $::tap_stage_delay))}]
+    if {$step != 0} {
         foreach inst $insts home $homes {
             set term [$inst findITerm CLK]
             $term disconnect
@@ -246,6 +271,7 @@ proc tap_group {block name insts clock target} {
     }
     puts [format "clock_taps: %-28s %3d registers on %s at %.1f ps + %d stages: %.1f ps (target %.1f)" \
         $name [llength $insts] [$source getName] $arrival $stages $mean $target]
+    set ::tap_groups($name) [list $source $insts $clock $target $stages $built $homes]
     return $mean
 }
 
@@ -338,8 +364,9 @@ proc tap_unchain {built terms source} {
 }
 
 # Chain whose terms, measured by the given command, land at the target at
-# SS; stages from the source's arrival, then corrected once by the
-# measured error. Returns the chain's end net.
+# SS; stages from the source's arrival, then corrected by the measured
+# error. Where even a lone buffer lands late, the terms stay on the
+# source. Returns the net that drives the terms.
 proc tap_chain_to {block name source terms target clock measure {last_cell {}}} {
     set arrival [tap_net_arrival $source $clock]
     set stages [expr {max(0, round(($target - $arrival - $::tap_last_delay) / $::tap_stage_delay))}]
@@ -347,19 +374,96 @@ proc tap_chain_to {block name source terms target clock measure {last_cell {}}} 
     estimate_parasitics -placement
     set value [{*}$measure]
     for {set round 0} {$round < 3} {incr round} {
-        set step [expr {round(($target - $value) / $::tap_stage_delay)}]
-        if {$step == 0 || $stages + $step < 0} {
+        set next [expr {max(0, $stages + round(($target - $value) / $::tap_stage_delay))}]
+        if {$next == $stages} {
             break
         }
         tap_unchain $built $terms $source
-        incr stages $step
+        set stages $next
         lassign [tap_chain $block $name $source $terms $stages $last_cell] built end
         estimate_parasitics -placement
         set value [{*}$measure]
     }
-    puts [format "clock_taps: %-28s %3d terms from %s at %.1f ps + %d stages: %.1f ps (target %.1f)" \
-        $name [llength $terms] [$source getName] $arrival $stages $value $target]
+    set label "$stages stages"
+    if {$stages == 0 && $value - $target > $::tap_last_delay / 2} {
+        tap_unchain $built $terms $source
+        set end $source
+        estimate_parasitics -placement
+        set value [{*}$measure]
+        set label "no chain"
+    }
+    puts [format "clock_taps: %-28s %3d terms from %s at %.1f ps, %s: %.1f ps (target %.1f)" \
+        $name [llength $terms] [$source getName] $arrival $label $value $target]
+    if {$label ne "no chain"} {
+        set ::tap_chains($name) [list $source $terms $target $clock $measure $last_cell $stages $built]
+    }
     return $end
+}
+
+# Every chain and group measured again once all are built, since each
+# loads the nets above the others, and moved by the stages it is off.
+# Other groups may hang on a chain's nets, so a chain gains or loses
+# stages just ahead of its last cell and the nets above stay.
+proc tap_bypass {buffer} {
+    set in [[$buffer findITerm A] getNet]
+    set out [[$buffer findITerm Y] getNet]
+    foreach term [$out getITerms] {
+        if {![$term isOutputSignal]} {
+            $term disconnect
+            $term connect $in
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out
+}
+
+proc tap_insert {block name last} {
+    set in [[$last findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_stage_cell] $name]
+    set out [odb::dbNet_create $block ${name}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $in
+    [$buffer findITerm Y] connect $out
+    [$last findITerm A] disconnect
+    [$last findITerm A] connect $out
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc tap_retune {block} {
+    foreach name [lsort [array names ::tap_chains]] {
+        lassign $::tap_chains($name) source terms target clock measure last_cell stages built
+        set value [{*}$measure]
+        set next [expr {max(0, $stages + round(($target - $value) / $::tap_stage_delay))}]
+        set last [lindex $built end]
+        set stage_cells [lrange $built 0 end-1]
+        for {set count $stages} {$count > $next} {incr count -1} {
+            tap_bypass [lindex $stage_cells end]
+            set stage_cells [lrange $stage_cells 0 end-1]
+        }
+        for {set count $stages} {$count < $next} {incr count} {
+            lappend stage_cells [tap_insert $block ${name}_extra_$count $last]
+        }
+        if {$next != $stages} {
+            estimate_parasitics -placement
+        }
+        puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
+            $name $value $stages $next [{*}$measure] $target]
+    }
+    foreach name [lsort -dictionary [array names ::tap_groups]] {
+        lassign $::tap_groups($name) source insts clock target stages built homes
+        set mean [tap_mean $insts $clock]
+        set next [expr {max(0, $stages + round(($target - $mean) / $::tap_stage_delay))}]
+        if {$next != $stages} {
+            set source [[[lindex $built 0] findITerm A] getNet]
+            tap_remove $built $insts $source
+            set built [tap_build $block $name $source $insts $next]
+            estimate_parasitics -placement
+        }
+        puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
+            $name $mean $stages $next [tap_mean $insts $clock] $target]
+    }
 }
 
 # Two-level spine from a net to four macro clock pins: a buffer at their

@@ -41,7 +41,7 @@ if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 repair_timing -setup -setup_margin 0
 
 # A level whose routed wires break a slew limit, as the top's scan_en

@@ -327,6 +327,11 @@ def plan_top(config, by_module, macros, gates):
     for upper, lower in zip(placed, placed[1:]):
         blockages.append([part_x - halo, lower["box"][3], part_x + part_width + halo, upper["box"][1]])
 
+    # Nor do the gaps above and below the stack, where the placer had
+    # strung the stream logic out westwards under the lowest partition
+    blockages.append([part_x - halo, core[1], part_x + part_width + halo, placed[-1]["box"][1]])
+    blockages.append([part_x - halo, placed[0]["box"][3], part_x + part_width + halo, core[3]])
+
     # Regions: the west channel, and the south end of the strip for the
     # modules that feed the stream pins
     strip_x = round(part_x + part_width + halo, 3)
@@ -360,6 +365,10 @@ def plan_top(config, by_module, macros, gates):
 
     placement_area = (east_box[2] - east_box[0]) * (east_box[3] - east_box[1]) - bank_area
 
+    # Clock generation in the west channel beside the clk_fast pin, so that
+    # the divided clocks leave from where the partitions' clock pins are fed
+    clock_point = [round((west_box[0] + west_box[2]) / 2, 3), round(centre, 3)]
+
     return {
         "level": config["top"],
         "cell_area": round(netlist_area, 3),
@@ -372,6 +381,7 @@ def plan_top(config, by_module, macros, gates):
         "regions": regions,
         "east_strip": east_box,
         "placement_area": round(placement_area, 3),
+        "clock_point": clock_point,
     }
 
 
@@ -400,6 +410,9 @@ def write_tcl(plan, config, path):
         f"set plan_scan_enable   {config['scan']['enable']}",
         f"set plan_scan_exclude  {tcl_list(config['scan']['exclude'])}",
         f"set plan_scan_tail     {{{config['scan'].get('tail', '')}}}",
+        "",
+        f"set plan_clock_cells   {tcl_list(config.get('clock_cells', []))}",
+        f"set plan_clock_point   {tcl_list(plan.get('clock_point', []))}",
         "",
         "set plan_pins {",
     ]

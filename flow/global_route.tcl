@@ -30,7 +30,7 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt -v
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt -verbose

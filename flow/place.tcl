@@ -47,6 +47,39 @@ buffer_ports -inputs -outputs
 global_connect
 global_placement -density $::env(PLACE_DENSITY) -incremental -skip_io
 
+# Clock generation back beside the clk_fast pin. Drawn by the divided
+# logic, the placer puts the clock muxes in the strip, a die's width from
+# the divider and from the partitions' clock pins.
+if {$plan_clock_cells ne {}} {
+    lassign $plan_clock_point x y
+    set dbu [$block getDbUnitsPerMicron]
+    set clock_insts {}
+    foreach inst [$block getInsts] {
+        foreach pattern $plan_clock_cells {
+            if {[string match $pattern [$inst getName]]} {
+                lappend clock_insts $inst
+                break
+            }
+        }
+    }
+
+    # The inverter that synthesis put between a divider flop and its clock
+    # buffer has no name of its own: it goes with the buffer it drives.
+    foreach inst $clock_insts {
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set driver [tap_driver [[$inst findITerm A] getNet]]
+            if {$driver ne {} && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+                lappend clock_insts [$driver getInst]
+            }
+        }
+    }
+    foreach inst $clock_insts {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+    set moved [llength $clock_insts]
+    puts "place: $moved clock generation cells at $x $y"
+}
+
 # Scan inputs are open until the chains are stitched, so the constraints
 # are checked only here.
 check_constraints $::env(BUILD_DIR)/reports/check_setup.txt

@@ -57,6 +57,24 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-01
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
 
 set_dont_use $::env(DONT_USE)
+
+# Hold repair may take the kit's hold buffers where a level frees them,
+# since each gives several times a buffer's delay for its area
+proc repair_hold {} {
+    set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+    if {$cells ne ""} {
+        unset_dont_use $cells
+    }
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    if {$cells ne ""} {
+        set_dont_use $cells
+    }
+}
+
+# Layout tool settings of the level, kept in tools/
+if {[info exists ::env(LAYOUT_SETUP)] && $::env(LAYOUT_SETUP) ne ""} {
+    source $::env(LAYOUT_SETUP)
+}
 if {[info exists ::env(START_DB)]} {
     set_routing_layers -signal $plan_signal_layers -clock $plan_signal_layers
 }

@@ -25,6 +25,15 @@ nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5
 
+# Hold repair may use the kit's hold buffers, which the platform bars
+# elsewhere: about 300 bank inputs need some 50 ps each
+nabeul_fem_HOLD_CELLS = HB*xp67_ASAP7_75t_R
+
+# Sign-off times no coupling, so the router's cures for nets that
+# neighbours throw (3,400 buffers on nets into and over the partitions)
+# are left out
+nabeul_fem_NOISE_CURES = 0
+
 # The banks have no layout of their own
 nabeul_fem_MACRO_BLACK_BOXES = fakeram7_2p_64x64
 nabeul_fem_SHIFT_SDC       = constraints/nabeul_fem.shift.sdc

@@ -21,6 +21,11 @@ set ::budget_crossing_fast    650.0
 set ::budget_crossing_divided 660.0
 set ::budget_into_port        625.0
 
+# Crossing taps start from a tree net within this reach in x, in dbu,
+# and their way there is priced at the wire delay of a lone buffer's net
+set ::tap_reach 50000
+set ::tap_wire_delay 0.3
+
 # The partition's own insertion from its pins, from its routed layout
 proc partition_insertion {clock} {
     set file [open $::env(PARTITION_CLOCKS)]
@@ -38,6 +43,10 @@ proc partition_insertion {clock} {
 # Sinks kept off the tree builder
 # ----------------------------------------------------------------------
 
+# The divider flops stay on the clk_fast root beside the clock muxes, as
+# early as the trunk allows, so that every divided tree lands on its
+# target with delay added, never taken away.
+#
 # The tree builder would put the banks and the partitions' clock pins on
 # macro trees of their own. They are taken off here and hung on the trunk
 # and the divided trees once those are built.
@@ -65,6 +74,92 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------
+# Tree roots by area
+# ----------------------------------------------------------------------
+
+# The tree builder anchors a tree at its source. From the clock point in
+# the west channel it stacked five levels on one spot before reaching the
+# strip, 125 ps for nothing. Each clock therefore gets one net for the
+# west channel's sinks, rooted at the clock point, and one for the
+# strip's, fed across the channel between the middle partitions. Trees are
+# built on those nets and on the nets behind clock gates.
+set strip_x 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tributary"} {
+        set strip_x [expr {max($strip_x, [[$inst getBBox] xMax])}]
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+set strip_x [expr {$strip_x + round(2.16 * $dbu)}]
+lassign $plan_clock_point point_x point_y
+set point_x [expr {round($point_x * $dbu)}]
+set point_y [expr {round($point_y * $dbu)}]
+
+proc area_root {block name source terms x y} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach term $terms {
+        $term disconnect
+        $term connect $net
+    }
+    return $net
+}
+
+set ::area_nets {}
+set ::gate_nets {}
+set tree_nets {}
+foreach {clock mux} {clk_fast u_fast_mux clk_half u_half_mux clk_quarter u_quarter_mux} {
+    set root [[[$block findInst u_clock_reset.$mux.u_cell] findITerm Y] getNet]
+    set west {}
+    set strip {}
+    set gates {}
+    foreach term [$root getITerms] {
+        set inst [$term getInst]
+        if {[$term isOutputSignal] || [string match u_clock_reset.divider_* [$inst getName]]} {
+            continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $term
+        } elseif {[lindex [$inst getLocation] 0] < $strip_x} {
+            lappend west $term
+        } else {
+            lappend strip $term
+        }
+    }
+    if {$west ne {}} {
+        set net [area_root $block ${clock}_west_root $root $west $point_x $point_y]
+        dict set ::area_nets $clock west $net
+        lappend tree_nets $net
+    }
+    if {$strip ne {} || $gates ne {}} {
+        set entry [area_root $block ${clock}_strip_entry $root {} $point_x $point_y]
+    }
+    if {$strip ne {}} {
+        set net [area_root $block ${clock}_strip_root $entry $strip $strip_x $point_y]
+        dict set ::area_nets $clock strip $net
+        lappend tree_nets $net
+    }
+
+    # A clock gate has a root of its own, so that its registers can be
+    # delayed apart from the ungated ones
+    foreach term $gates {
+        set gate [$term getInst]
+        set name [string map {. _} [$gate getName]]
+        set net [area_root $block ${name}_root $entry [list $term] $strip_x $point_y]
+        lappend ::gate_nets [list $clock $net $gate]
+        lappend tree_nets [[$gate findITerm GCLK] getNet]
+    }
+}
+
+# Nets behind clock gates get trees only when named
+set cts_extra_args [list -clk_nets [lmap net $tree_nets {$net getName}]]
+
+# ----------------------------------------------------------------------
 # Trunk and divided trees
 # ----------------------------------------------------------------------
 
@@ -76,19 +171,41 @@ proc mean_pin_arrival {terms clock} {
     return [expr {$sum / [llength $terms]}]
 }
 
-proc divider_arrival {} {
-    tap_arrival [get_full_name [lindex [get_pins u_clock_reset.divider_half_q*/CLK] 0]] clk_fast
-}
-
-# Buffer inputs that the tree builder hung on a clock net
-proc tree_roots {net} {
-    set roots {}
-    foreach term [$net getITerms] {
-        if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-            lappend roots $term
+# Register clock pins below a net, through tree buffers and clock gates
+proc tree_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {$nets ne {}} {
+        set nets [lassign $nets current]
+        foreach term [$current getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } elseif {[string match *DF* $master]} {
+                lappend found "[$inst getName]/[[$term getMTerm] getName]"
+            }
         }
     }
-    return $roots
+    return $found
+}
+
+proc pins_mean {pins clock} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [tap_arrival $pin $clock]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Input terms of a net
+proc net_loads {net} {
+    lmap term [$net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}
 }
 
 proc build_trunk {block} {
@@ -96,43 +213,37 @@ proc build_trunk {block} {
     set half_terms [lmap entry [dict get $::partition_pins clk_half] {lindex $entry 0}]
     set fast_root [lindex [dict get $::partition_pins clk_fast] 0 1]
     set half_root [lindex [dict get $::partition_pins clk_half] 0 1]
-    set quarter_root [[[$block findInst u_clock_reset.u_quarter_mux.u_cell] findITerm Y] getNet]
     set partition_fast [partition_insertion clk_fast]
     set partition_half [partition_insertion clk_half]
+    set targets [dict create clk_fast $::budget_fast clk_half $::budget_divided clk_quarter $::budget_divided]
 
-    set fast_roots [tree_roots $fast_root]
-    set half_roots [tree_roots $half_root]
-    set quarter_roots [tree_roots $quarter_root]
-    set dividers [lmap pin [get_pins u_clock_reset.divider_*_q*/CLK] {
-        [$block findInst [get_full_name [$pin instance]]] findITerm CLK
-    }]
-
-    # Partitions' clk_half pins on a spine from the divided root. The
-    # divider's delay to them then fixes where the divider is clocked.
-    tap_spine $block clk_half_spine $half_root $half_terms BUFx12_ASAP7_75t_R
-    estimate_parasitics -placement
-    set divider_to_pins [expr {[mean_pin_arrival $half_terms clk_half] - [divider_arrival]}]
-    set divider_target [expr {$::budget_divided - $partition_half - $divider_to_pins}]
-    puts [format "cts: divider to partition clk_half pins %.1f ps, divider clocked at %.1f ps" \
-        $divider_to_pins $divider_target]
-
-    # Trunk: divider, partitions' clk_fast pins, then the top's own tree
-    set divider_net [tap_chain_to $block trunk_divider $fast_root $dividers $divider_target clk_fast \
-        divider_arrival]
-
-    tap_spine $block clk_fast_spine $divider_net $fast_terms BUFx12_ASAP7_75t_R
+    # Partitions' pins on spines, each behind a chain that lands their
+    # registers on the target with the partition's own insertion added
+    tap_spine $block clk_fast_spine $fast_root $fast_terms BUFx12_ASAP7_75t_R
     set spine [[$block findInst clk_fast_spine_centre] findITerm A]
-    set spine_net [tap_chain_to $block trunk_partitions $divider_net [list $spine] \
-        [expr {$::budget_fast - $partition_fast}] clk_fast [list mean_pin_arrival $fast_terms clk_fast]]
+    tap_chain_to $block trunk_partition_fast $fast_root [list $spine] \
+        [expr {$::budget_fast - $partition_fast}] clk_fast [list mean_pin_arrival $fast_terms clk_fast]
 
-    tap_chain_to $block trunk_fast $spine_net $fast_roots $::budget_fast clk_fast \
-        {mean_clock_arrival clk_fast slow} BUFx12_ASAP7_75t_R
+    tap_spine $block clk_half_spine $half_root $half_terms BUFx12_ASAP7_75t_R
+    set spine [[$block findInst clk_half_spine_centre] findITerm A]
+    tap_chain_to $block trunk_partition_half $half_root [list $spine] \
+        [expr {$::budget_divided - $partition_half}] clk_half [list mean_pin_arrival $half_terms clk_half]
 
-    # The top's own divided trees, delayed to land with the partitions'
-    tap_chain_to $block trunk_half $half_root $half_roots $::budget_divided clk_half \
-        {mean_clock_arrival clk_half slow} BUFx12_ASAP7_75t_R
-    tap_chain_to $block trunk_quarter $quarter_root $quarter_roots $::budget_divided clk_quarter \
-        {mean_clock_arrival clk_quarter slow} BUFx12_ASAP7_75t_R
+    # The top's own trees by area, and each clock gate's registers, delayed
+    # to land on the target
+    dict for {clock areas} $::area_nets {
+        dict for {area net} $areas {
+            set pins [tree_sinks $net]
+            tap_chain_to $block trunk_${clock}_$area $net [net_loads $net] [dict get $targets $clock] $clock \
+                [list pins_mean $pins $clock] BUFx12_ASAP7_75t_R
+        }
+    }
+    foreach entry $::gate_nets {
+        lassign $entry clock net gate
+        set pins [tree_sinks [[$gate findITerm GCLK] getNet]]
+        tap_chain_to $block trunk_[string map {. _} [$gate getName]] $net [net_loads $net] \
+            [dict get $targets $clock] $clock [list pins_mean $pins $clock]
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -145,8 +256,8 @@ proc port_registers {} {
     set inputs [lmap port [all_inputs] {
         expr {[sta::is_clock_src [sta::get_port_pin $port]] ? [continue] : $port}
     }]
-    foreach pin [concat [all_fanout -from $inputs -endpoints_only -flat] \
-                        [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
         if {[get_property $pin is_port]} {
             continue
         }
@@ -163,7 +274,7 @@ proc into_port {ports} {
         if {$pins eq {}} {
             continue
         }
-        foreach pin [all_fanin -to $pins -startpoints_only -flat] {
+        foreach pin [get_fanin -to $pins -startpoints_only -flat] {
             if {[get_property $pin is_port]} {
                 continue
             }
@@ -192,11 +303,12 @@ proc build_crossing_taps {block} {
             set target $::budget_crossing_divided
         }
         set head [[lindex [tap_upstream $inst] end] getName]
-        dict lappend groups [list $clock $head $target] $inst
+        set side [expr {[lindex [$inst getLocation] 0] < $::strip_x ? "west" : "strip"}]
+        dict lappend groups [list $clock $head $target $side] $inst
     }
     set index 0
     dict for {key insts} $groups {
-        lassign $key clock head target
+        lassign $key clock head target side
         foreach cluster [tap_clusters $insts] {
             tap_group $block crossing_tap_$index $cluster $clock $target
             incr index
@@ -235,7 +347,7 @@ proc hang_banks {block} {
             if {$best ne {} && $distance >= $best_distance} {
                 continue
             }
-            if {[string match crossing_tap_* [[tap_driver [$clock_term getNet]] getInst] getName]]} {
+            if {[string match crossing_tap_* [[[tap_driver [$clock_term getNet]] getInst] getName]]} {
                 continue
             }
             if {[clock_head [$clock_term getNet]] ne $root} {
@@ -276,5 +388,6 @@ proc level_after_tree {block} {
     build_trunk $block
     build_crossing_taps $block
     hang_banks $block
+    tap_retune $block
     set ::clock_tree_built 0
 }
