@@ -8,3 +8,10 @@
 if {[info exists ::env(NOISE_CURES)] && $::env(NOISE_CURES) ne ""} {
     set_signoff_parts -noise_cures $::env(NOISE_CURES)
 }
+
+# Estimated wires foretell extraction from the kit's rules where a level
+# asks; a later set_wire_rc would end that, so the flow is told.
+if {[info exists ::env(EXTRACTION_ESTIMATES)] && $::env(EXTRACTION_ESTIMATES) eq "1"} {
+    set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set ::estimates_from_rules 1
+}
