@@ -57,6 +57,8 @@ build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 build/$(1)/%: export PARTITION_CLOCKS  = $$($(1)_PARTITION_CLOCKS)
 build/$(1)/%: export HOLD_CELLS        = $$($(1)_HOLD_CELLS)
 build/$(1)/%: export NOISE_CURES       = $$($(1)_NOISE_CURES)
+build/$(1)/%: export ROUTE_SETUP_MARGIN = $$($(1)_ROUTE_SETUP_MARGIN)
+build/$(1)/%: export EXTRACTION_ESTIMATES = $$($(1)_EXTRACTION_ESTIMATES)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-utilization-$(1)
 synth-$(1):     build/$(1)/synth.v

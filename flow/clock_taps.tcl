@@ -431,38 +431,72 @@ proc tap_insert {block name last} {
     return $buffer
 }
 
+# The last cell of a chain or group in the size that lands its measure
+# nearest the target, for steps finer than a stage
+set ::tap_last_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+proc tap_size_last {last target measure} {
+    set db [ord::get_db]
+    set best {}
+    foreach cell $::tap_last_cells {
+        $last swapMaster [$db findMaster $cell]
+        estimate_parasitics -placement
+        set error [expr {abs([{*}$measure] - $target)}]
+        if {$best eq {} || $error < [lindex $best 0]} {
+            set best [list $error $cell]
+        }
+    }
+    $last swapMaster [$db findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+}
+
 proc tap_retune {block} {
     foreach name [lsort [array names ::tap_chains]] {
         lassign $::tap_chains($name) source terms target clock measure last_cell stages built
-        set value [{*}$measure]
-        set next [expr {max(0, $stages + round(($target - $value) / $::tap_stage_delay))}]
+        set first [{*}$measure]
         set last [lindex $built end]
         set stage_cells [lrange $built 0 end-1]
-        for {set count $stages} {$count > $next} {incr count -1} {
-            tap_bypass [lindex $stage_cells end]
-            set stage_cells [lrange $stage_cells 0 end-1]
-        }
-        for {set count $stages} {$count < $next} {incr count} {
-            lappend stage_cells [tap_insert $block ${name}_extra_$count $last]
-        }
-        if {$next != $stages} {
+        set count $stages
+        set value $first
+        for {set round 0} {$round < 3} {incr round} {
+            set next [expr {max(0, $count + round(($target - $value) / $::tap_stage_delay))}]
+            if {$next == $count} {
+                break
+            }
+            for {} {$count > $next} {incr count -1} {
+                tap_bypass [lindex $stage_cells end]
+                set stage_cells [lrange $stage_cells 0 end-1]
+            }
+            for {} {$count < $next} {incr count} {
+                lappend stage_cells [tap_insert $block ${name}_extra_$count $last]
+            }
             estimate_parasitics -placement
+            set value [{*}$measure]
         }
-        puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
-            $name $value $stages $next [{*}$measure] $target]
+        tap_size_last $last $target $measure
+        puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d and %s: %.1f ps (target %.1f)" \
+            $name $first $stages $count [[$last getMaster] getName] [{*}$measure] $target]
     }
     foreach name [lsort -dictionary [array names ::tap_groups]] {
         lassign $::tap_groups($name) source insts clock target stages built homes
-        set mean [tap_mean $insts $clock]
-        set next [expr {max(0, $stages + round(($target - $mean) / $::tap_stage_delay))}]
-        if {$next != $stages} {
+        set first [tap_mean $insts $clock]
+        set mean $first
+        set count $stages
+        for {set round 0} {$round < 3} {incr round} {
+            set next [expr {max(0, $count + round(($target - $mean) / $::tap_stage_delay))}]
+            if {$next == $count} {
+                break
+            }
             set source [[[lindex $built 0] findITerm A] getNet]
             tap_remove $built $insts $source
             set built [tap_build $block $name $source $insts $next]
+            set count $next
             estimate_parasitics -placement
+            set mean [tap_mean $insts $clock]
         }
+        tap_size_last [lindex $built end] $target [list tap_mean $insts $clock]
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
-            $name $mean $stages $next [tap_mean $insts $clock] $target]
+            $name $first $stages $count [tap_mean $insts $clock] $target]
     }
 }
 

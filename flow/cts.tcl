@@ -14,8 +14,11 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------
 
 # The kit's clock wire estimate is about 51 ohm/um, while the tree runs on
-# M4 and M5 at about 20.
-set_wire_rc -clock -layer M5
+# M4 and M5 at about 20. A level whose estimates follow the extraction
+# rules keeps those.
+if {![info exists ::estimates_from_rules]} {
+    set_wire_rc -clock -layer M5
+}
 
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}

@@ -42,7 +42,8 @@ if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
 
 global_route -start_incremental
 repair_hold
-repair_timing -setup -setup_margin 0
+set route_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $route_margin
 
 # A level whose routed wires break a slew limit, as the top's scan_en
 # tree did, has its drivers repaired once more on the extracted wires.

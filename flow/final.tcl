@@ -50,6 +50,10 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(BUILD_DIR)/final.spef
 }
 
+# Port delays count from a register's clock arrival, which the timer
+# keeps from the estimated wires until the constraints are read again
+read_constraints
+
 set report $::env(BUILD_DIR)/reports/final_timing.txt
 report_level_timing $report
 report_level_corners $report

@@ -24,6 +24,7 @@ nabeul_fem_HOLD_MARGIN             = 5
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5
+nabeul_fem_ROUTE_SETUP_MARGIN      = 10
 
 # Hold repair may use the kit's hold buffers, which the platform bars
 # elsewhere: about 300 bank inputs need some 50 ps each
@@ -33,6 +34,10 @@ nabeul_fem_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # neighbours throw (3,400 buffers on nets into and over the partitions)
 # are left out
 nabeul_fem_NOISE_CURES = 0
+
+# Estimates follow the extraction rules. With the kit's wire values the
+# routed trees came 4 to 5% under their estimate, unevenly by branch.
+nabeul_fem_EXTRACTION_ESTIMATES = 1
 
 # The banks have no layout of their own
 nabeul_fem_MACRO_BLACK_BOXES = fakeram7_2p_64x64

@@ -16,10 +16,10 @@ source $::env(FLOW_DIR)/clock_taps.tcl
 # a divided register that launches into a port register comes earlier,
 # so that the port register keeps its place at the clk_fast mean.
 set ::budget_fast             595.0
-set ::budget_divided          710.0
+set ::budget_divided          705.0
 set ::budget_crossing_fast    650.0
 set ::budget_crossing_divided 660.0
-set ::budget_into_port        625.0
+set ::budget_into_port        635.0
 
 # Crossing taps start from a tree net within this reach in x, in dbu,
 # and their way there is priced at the wire delay of a lone buffer's net
@@ -84,9 +84,11 @@ foreach inst [$block getInsts] {
 # strip's, fed across the channel between the middle partitions. Trees are
 # built on those nets and on the nets behind clock gates.
 set strip_x 0
+set stack_x 1e12
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tributary"} {
         set strip_x [expr {max($strip_x, [[$inst getBBox] xMax])}]
+        set stack_x [expr {min($stack_x, [[$inst getBBox] xMin])}]
     }
 }
 set dbu [$block getDbUnitsPerMicron]
@@ -125,7 +127,7 @@ foreach {clock mux} {clk_fast u_fast_mux clk_half u_half_mux clk_quarter u_quart
         }
         if {[string match ICG* [[$inst getMaster] getName]]} {
             lappend gates $term
-        } elseif {[lindex [$inst getLocation] 0] < $strip_x} {
+        } elseif {[lindex [$inst getLocation] 0] < $stack_x} {
             lappend west $term
         } else {
             lappend strip $term
@@ -195,12 +197,22 @@ proc tree_sinks {net} {
     return $found
 }
 
+# Mean arrival of register clock pins, less those since moved to a
+# crossing tap, which keep a budget of their own
 proc pins_mean {pins clock} {
+    set block [ord::get_db_block]
     set sum 0.0
+    set count 0
     foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set driver [tap_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne {} && [string match crossing_tap_* [[$driver getInst] getName]]} {
+            continue
+        }
         set sum [expr {$sum + [tap_arrival $pin $clock]}]
+        incr count
     }
-    return [expr {$sum / [llength $pins]}]
+    return [expr {$sum / $count}]
 }
 
 # Input terms of a net
@@ -303,7 +315,7 @@ proc build_crossing_taps {block} {
             set target $::budget_crossing_divided
         }
         set head [[lindex [tap_upstream $inst] end] getName]
-        set side [expr {[lindex [$inst getLocation] 0] < $::strip_x ? "west" : "strip"}]
+        set side [expr {[lindex [$inst getLocation] 0] < $::stack_x ? "west" : "strip"}]
         dict lappend groups [list $clock $head $target $side] $inst
     }
     set index 0
