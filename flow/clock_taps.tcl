@@ -432,13 +432,17 @@ proc tap_insert {block name last} {
 }
 
 # The last cell of a chain or group in the size that lands its measure
-# nearest the target, for steps finer than a stage
-set ::tap_last_cells {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# nearest the target, for steps finer than a stage. A group's last cell
+# drives its registers, so it keeps to the larger sizes.
+set ::tap_chain_last_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                            BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set ::tap_group_last_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+                            BUFx12_ASAP7_75t_R}
 
-proc tap_size_last {last target measure} {
+proc tap_size_last {last target measure cells} {
     set db [ord::get_db]
     set best {}
-    foreach cell $::tap_last_cells {
+    foreach cell $cells {
         $last swapMaster [$db findMaster $cell]
         estimate_parasitics -placement
         set error [expr {abs([{*}$measure] - $target)}]
@@ -473,7 +477,7 @@ proc tap_retune {block} {
             estimate_parasitics -placement
             set value [{*}$measure]
         }
-        tap_size_last $last $target $measure
+        tap_size_last $last $target $measure $::tap_chain_last_cells
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d and %s: %.1f ps (target %.1f)" \
             $name $first $stages $count [[$last getMaster] getName] [{*}$measure] $target]
     }
@@ -494,7 +498,7 @@ proc tap_retune {block} {
             estimate_parasitics -placement
             set mean [tap_mean $insts $clock]
         }
-        tap_size_last [lindex $built end] $target [list tap_mean $insts $clock]
+        tap_size_last [lindex $built end] $target [list tap_mean $insts $clock] $::tap_group_last_cells
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
             $name $first $stages $count [tap_mean $insts $clock] $target]
     }
