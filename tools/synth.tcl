@@ -46,6 +46,14 @@ foreach dir $env(SYNTH_INCLUDE_DIRS) {
 foreach box $env(SYNTH_BLACKBOXES) {
     lappend rtl_options -blackbox $box
 }
+
+# Top-level overrides, such as FFT_LANES=2
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach parameter $env(SYNTH_PARAMETERS) {
+        lappend rtl_options -parameter $parameter
+    }
+}
+
 read_rtl {*}$rtl_options {*}$env(SYNTH_SOURCES)
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
