@@ -3,7 +3,11 @@
 // Self-checking testbench of the monitor
 // ----------------------------------------------------------------------
 
-module nabeul_fem_tb;
+module nabeul_fem_tb #(
+  // FFT lanes the design is built with. The bench leaves the design's own
+  // parameter alone, so a run at another lane count sets both.
+  parameter int FFT_LANES = 4
+);
   import nabeul_fem_tb_pkg::*;
 
   localparam int MAX_RECORDS   = 1024;
@@ -422,7 +426,7 @@ module nabeul_fem_tb;
     $display("note: record-start intervals from record %0d to %0d: %0d to %0d clk_fast cycles", first, last,
              shortest, longest);
     $display("FIGURE record_cycles %0.3f", real'(start_cycle[last] - start_cycle[first]) / real'(last - first) / 2.0);
-    $display("FIGURE fft_lanes 4");
+    $display("FIGURE fft_lanes %0d", FFT_LANES);
   endfunction
 
   // Runs operations until one has to wait

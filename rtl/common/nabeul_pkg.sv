@@ -4,8 +4,8 @@
 // ----------------------------------------------------------------------
 package nabeul_pkg;
 
-  // Record timing in clk_half cycles
-  localparam int unsigned RECORD_INTERVAL    = 16;
+  // Record length in samples, and its buffer read time in clk_half cycles
+  localparam int unsigned RECORD_SAMPLES     = 64;
   localparam int unsigned BUFFER_READ_CYCLES = 20;
 
   // Window limits

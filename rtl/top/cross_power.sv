@@ -2,7 +2,9 @@
 // cross_power.sv
 // Cross-power accumulation into the ping-pong banks
 // ----------------------------------------------------------------------
-module cross_power (
+module cross_power #(
+  parameter int FFT_LANES = 4
+) (
   input  logic        clk_half,
   input  logic        rst_transform_half_n,
   input  logic        scan_en,
@@ -37,6 +39,15 @@ module cross_power (
   output logic [63:0] bank_write_data   [2][2]
 );
 
+  // Bins a bin_valid cycle carries, and bin_index in a record's last cycle
+  localparam int         CYCLE_BINS = FFT_LANES / 2;
+  localparam logic [4:0] LAST_INDEX = 5'(32 - CYCLE_BINS);
+
+  // Where the even bank's bin sits in bin_data. With two lanes a cycle
+  // carries one bin in bits 27:0, which both product lanes take, and the
+  // bin's parity picks the bank that is read and written.
+  localparam int EVEN_LANE = FFT_LANES == 4 ? 28 : 0;
+
   logic clk_gated;
   logic active;
 
@@ -63,6 +74,11 @@ module cross_power (
   logic       s2_closes;
   logic       s3_closes;
   logic       s4_closes;
+
+  // Banks that a stage writes, odd parity in bit 1
+  logic [1:0] s2_banks;
+  logic [1:0] s3_banks;
+  logic [1:0] s4_banks;
 
   // ----------------------------------------------------------------------
   // Clock gate
@@ -107,8 +123,20 @@ module cross_power (
   // ----------------------------------------------------------------------
   // S1 pair select
   // ----------------------------------------------------------------------
+  logic [55:0] pair_a;
+  logic [55:0] pair_b;
   logic [55:0] s1_a;
   logic [55:0] s1_b;
+
+  assign pair_a = bin_slot == 2'd1 ? bin_data_yi : bin_data_xi;
+
+  always_comb begin
+    case (bin_slot)
+      2'd0:    pair_b = bin_data_xq;
+      2'd1:    pair_b = bin_data_yq;
+      default: pair_b = bin_data_yi;
+    endcase
+  end
 
   always_ff @(posedge clk_gated) begin
     if (!rst_transform_half_n) begin
@@ -123,13 +151,35 @@ module cross_power (
     s1_set     <= bin_set;
     s1_fresh   <= fresh;
     s1_opens   <= bin_first & bin_index == 5'd0;
-    s1_closes  <= bin_last & bin_index == 5'd30;
-    s1_a       <= bin_slot == 2'd1 ? bin_data_yi : bin_data_xi;
-    case (bin_slot)
-      2'd0:    s1_b <= bin_data_xq;
-      2'd1:    s1_b <= bin_data_yq;
-      default: s1_b <= bin_data_yi;
-    endcase
+    s1_closes  <= bin_last & bin_index == LAST_INDEX;
+    s1_a       <= {pair_a[EVEN_LANE +: 28], pair_a[27:0]};
+    s1_b       <= {pair_b[EVEN_LANE +: 28], pair_b[27:0]};
+  end
+
+  // ----------------------------------------------------------------------
+  // Bank parity of each stage
+  // ----------------------------------------------------------------------
+  if (FFT_LANES == 4) begin : g_both_banks
+    assign s2_banks = 2'b11;
+    assign s3_banks = 2'b11;
+    assign s4_banks = 2'b11;
+  end else begin : g_bank_by_parity
+    logic s1_odd;
+    logic s2_odd;
+    logic s3_odd;
+    logic s4_odd;
+
+    // Bin k = bin_index + 1 goes to the odd bank when bin_index is even
+    always_ff @(posedge clk_gated) begin
+      s1_odd <= ~bin_index[0];
+      s2_odd <= s1_odd;
+      s3_odd <= s2_odd;
+      s4_odd <= s3_odd;
+    end
+
+    assign s2_banks = {s2_odd, ~s2_odd};
+    assign s3_banks = {s3_odd, ~s3_odd};
+    assign s4_banks = {s4_odd, ~s4_odd};
   end
 
   // ----------------------------------------------------------------------
@@ -194,7 +244,7 @@ module cross_power (
     for (genvar p = 0; p < 2; p++) begin : g_read_parity
       logic own_read;
 
-      assign own_read = s2_valid & ~s2_fresh & s2_set == s;
+      assign own_read = s2_valid & ~s2_fresh & s2_set == s & s2_banks[p];
 
       assign bank_read_enable[s][p]  = own_read | (fit_rd_en & fit_set == s);
       assign bank_read_address[s][p] = own_read ? s2_address : fit_rd_addr;
@@ -237,7 +287,8 @@ module cross_power (
   assign sum_odd_im  = accumulate(old_odd[63:32], term_odd_im, s3_fresh);
   assign sum_even_re = accumulate(old_even[31:0], term_even_re, s3_fresh);
   assign sum_even_im = accumulate(old_even[63:32], term_even_im, s3_fresh);
-  assign saturated   = sum_odd_re[32] | sum_odd_im[32] | sum_even_re[32] | sum_even_im[32];
+  assign saturated   = s3_banks[1] & (sum_odd_re[32] | sum_odd_im[32])
+                     | s3_banks[0] & (sum_even_re[32] | sum_even_im[32]);
 
   always_ff @(posedge clk_gated) begin
     if (!rst_transform_half_n) begin
@@ -266,8 +317,8 @@ module cross_power (
   // Bank write ports
   // ----------------------------------------------------------------------
   for (genvar s = 0; s < 2; s++) begin : g_write_set
-    assign bank_write_enable[s][0]  = s4_valid & s4_set == s;
-    assign bank_write_enable[s][1]  = s4_valid & s4_set == s;
+    assign bank_write_enable[s][0]  = s4_valid & s4_set == s & s4_banks[0];
+    assign bank_write_enable[s][1]  = s4_valid & s4_set == s & s4_banks[1];
     assign bank_write_address[s][0] = s4_address;
     assign bank_write_address[s][1] = s4_address;
     assign bank_write_data[s][0]    = s4_word_even;
@@ -296,9 +347,14 @@ module cross_power (
     no_read_of_pending_write : assert property (
       @(posedge clk_half) disable iff (!rst_transform_half_n)
         s2_valid && !s2_fresh && s2_set == s |->
-          !(s3_valid && s3_set == s && s3_address == s2_address)
-          && !(s4_valid && s4_set == s && s4_address == s2_address));
+          !(s3_valid && s3_set == s && s3_address == s2_address && (s3_banks & s2_banks) != 2'b00)
+          && !(s4_valid && s4_set == s && s4_address == s2_address && (s4_banks & s2_banks) != 2'b00));
   end
+
+  // A partition built with another lane count steps bin_index otherwise
+  bin_lanes_match : assert property (
+    @(posedge clk_half) disable iff (!rst_transform_half_n)
+      bin_valid && bin_index == 5'd0 |=> bin_valid && bin_index == 5'(CYCLE_BINS));
 
   fit_reads_idle_set : assert property (
     @(posedge clk_half) disable iff (!rst_transform_half_n)

@@ -2,7 +2,9 @@
 // nabeul_fem.sv
 // Front-end monitor top level
 // ----------------------------------------------------------------------
-module nabeul_fem (
+module nabeul_fem #(
+  parameter int FFT_LANES = 4
+) (
   input  logic        clk_fast,
   input  logic        rst_n,
 
@@ -29,6 +31,13 @@ module nabeul_fem (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [39:0] scan_out
 );
+
+  // The partitions are hardened apart and take no parameter from here, so
+  // they must be built with the same FFT_LANES. Their FFT has two- and
+  // four-lane forms only, since three lanes do not divide a 64-sample record.
+  if (FFT_LANES != 2 && FFT_LANES != 4) begin : g_lanes_refused
+    $error("nabeul_fem: FFT_LANES is %0d, and only 2 and 4 are built", FFT_LANES);
+  end
 
   // ----------------------------------------------------------------------
   // Clocks and resets
@@ -132,7 +141,9 @@ module nabeul_fem (
   logic        close_overflow;
   logic        window_open;
 
-  record_scheduler u_record_scheduler (
+  record_scheduler #(
+    .FFT_LANES (FFT_LANES)
+  ) u_record_scheduler (
     .clk_fast             (clk_fast_root),
     .clk_half             (clk_half),
     .rst_port_fast_n      (rst_port_fast_n),
@@ -353,7 +364,9 @@ module nabeul_fem (
   logic [5:0]  bank_write_address[2][2];
   logic [63:0] bank_write_data   [2][2];
 
-  cross_power u_cross_power (
+  cross_power #(
+    .FFT_LANES (FFT_LANES)
+  ) u_cross_power (
     .clk_half             (clk_half),
     .rst_transform_half_n (rst_transform_half_n),
     .scan_en              (scan_en),

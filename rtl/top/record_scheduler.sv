@@ -2,7 +2,9 @@
 // record_scheduler.sv
 // Record capture, buffer handshake and window sequencing
 // ----------------------------------------------------------------------
-module record_scheduler (
+module record_scheduler #(
+  parameter int FFT_LANES = 4
+) (
   input  logic        clk_fast,
   input  logic        clk_half,
   input  logic        rst_port_fast_n,
@@ -73,7 +75,9 @@ module record_scheduler (
     .dropped_count        (dropped_count)
   );
 
-  scheduler_transform u_transform (
+  scheduler_transform #(
+    .FFT_LANES (FFT_LANES)
+  ) u_transform (
     .clk_half             (clk_half),
     .rst_transform_half_n (rst_transform_half_n),
     .buffer_full          (buffer_full),

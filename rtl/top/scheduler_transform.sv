@@ -4,7 +4,9 @@
 // ----------------------------------------------------------------------
 module scheduler_transform
   import nabeul_pkg::*;
-(
+#(
+  parameter int FFT_LANES = 4
+) (
   input  logic        clk_half,
   input  logic        rst_transform_half_n,
 
@@ -40,8 +42,12 @@ module scheduler_transform
   output logic        window_open
 );
 
-  localparam logic [4:0] READ_LAST    = 5'(BUFFER_READ_CYCLES - 1);
-  localparam logic [3:0] SPACING_LAST = 4'(RECORD_INTERVAL - 1);
+  // A record's bins leave the FFT in 64 / FFT_LANES clk_half cycles
+  localparam int unsigned RECORD_INTERVAL = RECORD_SAMPLES / FFT_LANES;
+  localparam int          SPACING_BITS    = $clog2(RECORD_INTERVAL);
+
+  localparam logic [4:0]              READ_LAST    = 5'(BUFFER_READ_CYCLES - 1);
+  localparam logic [SPACING_BITS-1:0] SPACING_LAST = SPACING_BITS'(RECORD_INTERVAL - 1);
 
   logic [1:0]  full_seen;
   logic [1:0]  owns_seen;
@@ -65,7 +71,7 @@ module scheduler_transform
   // ----------------------------------------------------------------------
   // Issue decision
   // ----------------------------------------------------------------------
-  logic [3:0]  spacing;
+  logic [SPACING_BITS-1:0] spacing;
   logic        issuing;
   logic [11:0] index;
   logic [11:0] last_index;
@@ -98,7 +104,7 @@ module scheduler_transform
   // so the partitions' moments and the close values are free again.
   assign may_open  = ~owns_seen[open_set];
   assign may_close = owns_seen == 2'b00 && !close_req && !closing;
-  assign go        = available[pick] && spacing == 4'd0
+  assign go        = available[pick] && spacing == '0
                    && (issuing ? (!is_last || may_close) : may_open);
 
   // ----------------------------------------------------------------------
@@ -136,8 +142,8 @@ module scheduler_transform
       spacing <= SPACING_LAST;
     end else if (go) begin
       spacing <= SPACING_LAST;
-    end else if (spacing != 4'd0) begin
-      spacing <= spacing - 4'd1;
+    end else if (spacing != '0) begin
+      spacing <= spacing - 1'b1;
     end
   end
 
