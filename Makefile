@@ -282,8 +282,9 @@ check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v
 	@$(call expect_fault,$(RESET_XCHECK_tributary) $(RESET_NETLIST_tributary) --work build/tributary/reset_fault --fault bin_valid)
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) --rtl $(nabeul_fem_RTL) --work build/nabeul_fem/reset_skip --skip-reset)
 
+LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
-	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work build/sim/lanes2
+	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work $(LANES2_WORK)
 
 # ----------------------------------------------------------------------
 # Flat timing, crossings, clock insertion and utilization
@@ -297,8 +298,9 @@ flat-timing crossing-report clock-insertion check-report-scripts: THREADS = 4
 
 SIGNOFF_RESULTS ?=
 LAYOUT_STAGES   ?=
-FLAT_ARGS = --timer "$(LAYOUT)" --libs SS="$(SLOW_LIBS)" --libs FF="$(FAST_LIBS)" \
+FLAT_ARGS = --timer "$(LAYOUT)" --libs SS="$(SLOW_LIBS)" --libs TT="$(TYPICAL_LIBS)" --libs FF="$(FAST_LIBS)" \
             --macro-libs SS=$(BANK_VIEWS)/fakeram7_2p_64x64_ss.lib \
+            --macro-libs TT=$(BANK_VIEWS)/fakeram7_2p_64x64_tt.lib \
             --macro-libs FF=$(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib \
             $(addprefix --partition-libs SS=,$(wildcard build/tributary/tributary_ss.lib)) \
             $(addprefix --results ,$(SIGNOFF_RESULTS)) $(addprefix --stage ,$(LAYOUT_STAGES))
@@ -313,8 +315,9 @@ reports:
 flat-timing: $(BANK_FILES)
 	@$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS)
 
+# Every mode and corner that sign-off times, each in a session of its own
 crossing-report: $(BANK_FILES)
-	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS)
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func shift --corners SS TT FF
 
 clock-insertion: $(BANK_FILES)
 	@$(PYTHON) scripts/clock_insertion.py $(FLAT_ARGS)
@@ -375,15 +378,64 @@ build/nabeul_fem/nabeul_fem_ff.lib: build/nabeul_fem/final.odb build/nabeul_fem/
 	    $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_ff.log 2>&1 \
 	    || (tail -20 build/nabeul_fem/logs/abstract_ff.log; false)
 
+# Constraints that stand alone, one file a mode for both levels, written
+# from the routed level one corner a session and read back on its netlist
+HANDOFF_SDC     ?= build/sdc
+HANDOFF_CORNERS  = ss tt ff
+handoff_sdc      = $(foreach mode,func shift,$(HANDOFF_SDC)/$(1).$(mode).sdc)
+
+CORNER_LIBS_ss = $(SLOW_LIBS)
+CORNER_LIBS_tt = $(TYPICAL_LIBS)
+CORNER_LIBS_ff = $(FAST_LIBS)
+HANDOFF_LIBS_tributary  = $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner)="$(CORNER_LIBS_$(corner))")
+HANDOFF_LIBS_nabeul_fem = $(foreach corner,$(HANDOFF_CORNERS),--libs $(corner)="$(CORNER_LIBS_$(corner)) \
+                              build/tributary/tributary_$(corner).lib $(BANK_VIEWS)/fakeram7_2p_64x64_$(corner).lib")
+HANDOFF_VIEWS_tributary  =
+HANDOFF_VIEWS_nabeul_fem = $(nabeul_fem_MACRO_LEFS) \
+                           $(foreach corner,$(HANDOFF_CORNERS),build/tributary/tributary_$(corner).lib) $(BANK_FILES)
+
+define handoff_rules
+$(call handoff_sdc,$(1)) &: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).func.sdc \
+        constraints/$(1).shift.sdc scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_tables.tcl \
+        $(HANDOFF_VIEWS_$(1))
+	@$$(PYTHON) scripts/handoff_sdc.py --timer "$$(LAYOUT)" --level $(1) $$(HANDOFF_LIBS_$(1)) \
+	    --db build/$(1)/final.odb --spef build/$(1)/final.spef --out $(HANDOFF_SDC)
+
+HANDOFF_CHECK_$(1) = $$(PYTHON) scripts/check_handoff.py --timer "$$(LAYOUT)" --level $(1) $$(HANDOFF_LIBS_$(1)) \
+    --netlist build/$(1)/final.v --spef build/$(1)/final.spef --out $(HANDOFF_SDC) \
+    --lefs $$(TECH_LEF) $$(CELL_LEFS) $$(sort $$(filter %.lef,$$(HANDOFF_VIEWS_$(1))))
+
+# Each file at every corner, then a misspelt pin and a dropped clock, which
+# the read-back must refuse
+.PHONY: check-handoff-$(1)
+check-handoff-$(1): $(call handoff_sdc,$(1)) build/$(1)/final.v scripts/check_handoff.py scripts/check_handoff.tcl
+	@$$(HANDOFF_CHECK_$(1))
+	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault pin > /dev/null)
+	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault clock > /dev/null)
+	@echo "check handoff: $(1): misspelt pin and dropped clock refused as expected"
+
+$(call handoff_sdc,$(1)) check-handoff-$(1): THREADS = 4
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+.PHONY: check-handoff
+check-handoff: $(foreach level,$(LEVELS),check-handoff-$(level))
+
 HANDOFF_FILES = build/nabeul_fem/final.gds build/nabeul_fem/nabeul_fem.lef \
                 $(foreach corner,ss tt ff,build/nabeul_fem/nabeul_fem_$(corner).lib) \
                 build/nabeul_fem/final.v build/nabeul_fem/final.spef \
-                constraints/nabeul_fem.func.sdc constraints/nabeul_fem.shift.sdc
+                $(call handoff_sdc,nabeul_fem) $(call handoff_sdc,tributary)
 
+# Timing through the banks rests on their generated views, so each copy of
+# the top's Liberty says so
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) check-handoff
 	@mkdir -p build/handoff
 	cp $(HANDOFF_FILES) build/handoff/
+	@for corner in $(HANDOFF_CORNERS); do \
+	    sed -i '1i /* Timing through the banks (fakeram7_2p_64x64) rests on the views that macros/fakeram7_2p_64x64/scripts/generate.py writes, and is an estimate. */' \
+	        build/handoff/nabeul_fem_$$corner.lib; done
 	@ls build/handoff
 
 .PHONY: FORCE

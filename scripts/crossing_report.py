@@ -10,88 +10,167 @@ import flat_session as flat
 
 LIMIT_PS = 100.0
 
+# crossings.tsv, one path end a line
+FIELDS = ["check", "launch", "capture", "slack", "launch_latency", "capture_latency", "credit",
+          "difference", "startpoint", "endpoint"]
 
-def summarize(rows, launch, capture):
-    """Worst slacks and the largest arrival difference of one ordered pair."""
-    pair = [row for row in rows if row[1] == launch and row[2] == capture]
-    summary = {"ends": len({row[9] for row in pair})}
+
+# ----------------------------------------------------------------------
+# Session tables
+# ----------------------------------------------------------------------
+
+def number(text, what, where):
+    try:
+        return float(text)
+    except ValueError:
+        flat.fail(f"{where}: {what} '{text}' is not a number")
+
+
+def read_clocks(folder):
+    path = folder / "clocks.tsv"
+    clocks = []
+    for index, row in enumerate(flat.read_table(path), 1):
+        where = f"{flat.shown(path)} line {index}"
+        if len(row) != 5:
+            flat.fail(f"{where}: {len(row)} fields where 5 are written")
+        for value, what in zip(row[1:4], ["period", "rise", "fall"]):
+            number(value, what, where)
+        clocks.append(row[0])
+    if not clocks:
+        flat.fail(f"{flat.shown(path)}: the session timed no clock")
+    return clocks
+
+
+def read_crossings(folder, clocks):
+    """Path ends as dicts, with the latencies and difference as numbers or None."""
+    path = folder / "crossings.tsv"
+    ends = []
+    for index, row in enumerate(flat.read_table(path), 1):
+        where = f"{flat.shown(path)} line {index}"
+        if len(row) != len(FIELDS):
+            flat.fail(f"{where}: {len(row)} fields where {len(FIELDS)} are written")
+        end = dict(zip(FIELDS, row))
+        if end["check"] not in ("setup", "hold"):
+            flat.fail(f"{where}: check '{end['check']}' is neither setup nor hold")
+        for side in ("launch", "capture"):
+            if end[side] not in clocks:
+                flat.fail(f"{where}: {side} clock '{end[side]}' is not among {', '.join(clocks)}")
+        for field in ("slack", "capture_latency", "credit"):
+            end[field] = number(end[field], field, where)
+        for field in ("launch_latency", "difference"):
+            end[field] = None if end[field] == "-" else number(end[field], field, where)
+        ends.append(end)
+    return ends
+
+
+# ----------------------------------------------------------------------
+# One ordered pair
+# ----------------------------------------------------------------------
+
+def summarize(ends, launch, capture):
+    """Endpoints, worst slacks and the largest arrival difference of one ordered pair."""
+    pair = [end for end in ends if end["launch"] == launch and end["capture"] == capture]
+    summary = {"endpoints": len({end["endpoint"] for end in pair})}
     for check in ("setup", "hold"):
-        slacks = [float(row[3]) for row in pair if row[0] == check]
+        slacks = [end["slack"] for end in pair if end["check"] == check]
         summary[check] = min(slacks) if slacks else None
+
+    # The table counts launch minus capture; the session writes the reverse
     worst = None
-    for row in pair:
-        if row[7] == "-":
+    for end in pair:
+        if end["difference"] is None:
             continue
-        difference = float(row[7])
-        if worst is None or abs(difference) > abs(worst[0]):
-            worst = (difference, row[0], row[8], row[9], float(row[4]), float(row[5]), float(row[6]))
+        if worst is None or abs(end["difference"]) > abs(worst["difference"]):
+            worst = end
     summary["worst"] = worst
-    summary["registers"] = len({(row[8], row[9]) for row in pair if row[7] != "-"})
+    summary["difference"] = None if worst is None else -worst["difference"]
     return summary
 
 
-def number(value):
+def shown_ps(value):
     return "-" if value is None else f"{value:.1f}"
 
 
+def flags_of(summary):
+    flags = []
+    if summary["endpoints"] == 0:
+        flags.append("no paths")
+    for check in ("setup", "hold"):
+        if summary[check] is None and summary["endpoints"]:
+            flags.append(f"no {check} check")
+        elif summary[check] is not None and summary[check] < 0:
+            flags.append(check)
+    if summary["difference"] is not None and abs(summary["difference"]) > LIMIT_PS:
+        flags.append("difference")
+    return flags
+
+
+# ----------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------
+
 def main():
-    parser = flat.parser("Report each clock pair's worst slacks and largest clock arrival difference "
-                         "between launching and capturing registers, flat across both levels")
+    parser = flat.parser("Report each clock pair's endpoints, worst slacks and largest clock arrival "
+                         "difference between launching and capturing registers, one mode and corner a session")
     parser.add_argument("--modes", nargs="*", default=flat.MODES)
     parser.add_argument("--corners", nargs="*", default=flat.CORNERS)
-    parser.add_argument("--report", default="crossing_report.txt")
+    parser.add_argument("--report", default=None, help="default crossing_report.txt, with the level for the partition")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some pair is flagged, for a known bad input")
     args = parser.parse_args()
     setup = flat.settings(args, "crossing_report")
+    level = setup["level"]
+    report = args.report or ("crossing_report.txt" if level == flat.TOP else f"crossing_report_{level}.txt")
+
+    # A run that stops leaves no report behind, not the last one's
+    (flat.REPORTS / report).unlink(missing_ok=True)
     found = flat.layouts(setup)
 
-    lines = ["Clock crossings of nabeul_fem", ""]
+    title = (f"Clock crossings of {level}, flat with four {flat.PARTITION} netlists" if level == flat.TOP
+             else f"Clock crossings of {level}")
+    lines = [title, ""]
     lines += flat.describe(found)
     lines += ["",
-              "Each table covers the timed paths launched by one clock and captured by the other,",
-              f"up to {setup['endpoint_paths']} to each endpoint. The arrival difference is the capturing register's clock",
-              "latency less the launching register's, as the check times them (late launch and",
-              "early capture for setup, the reverse for hold), with the derates on the paths that",
-              "are not common and the reconvergence credit on those that are. The largest difference",
-              "of either sign is given. Paths from a port or a lockup latch count for slack but have",
-              "no launching register edge, so they are left out of the difference. A pair is flagged",
-              f"when a slack is negative or the difference exceeds {LIMIT_PS:.0f} ps."]
+              "Each table covers the timed paths launched by one clock and captured by another, up to",
+              f"{setup['endpoint_paths']} to each endpoint, with endpoints counted once for setup and hold together.",
+              "The arrival difference is the launching register's clock latency less the capturing",
+              "register's, as the check times them (late launch and early capture for setup, the",
+              "reverse for hold), with the derates on the paths that are not common and the",
+              "reconvergence credit on those that are. The largest difference of either sign is given.",
+              "Paths from a port or a lockup latch count for slack but have no launching register",
+              "edge, so they are left out of the difference. A pair is flagged when a slack is",
+              f"negative or the difference exceeds {LIMIT_PS:.0f} ps in size."]
+
     flagged = []
+    sections = []
     for mode in args.modes:
         for corner in args.corners:
             folder = flat.run(setup, found, mode, corner, ["crossings"])
-            clocks = [row[0] for row in flat.read_table(folder / "clocks.tsv")]
-            rows = flat.read_table(folder / "crossings.tsv")
+            clocks = read_clocks(folder)
+            ends = read_crossings(folder, clocks)
             lines += ["", f"{mode} at {corner}", ""]
-            present = [clock for clock in flat.FUNCTIONAL_CLOCKS if clock in clocks]
-            if len(present) < 2:
-                lines += [f"The {mode} mode has only {', '.join(clocks) or 'no clock'}, so no pair of "
-                          f"{', '.join(flat.FUNCTIONAL_CLOCKS)} is timed in it."]
+            sections.append((mode, corner))
+            if len(clocks) < 2:
+                lines += [f"{clocks[0]} is the only clock timed in {mode}, so there is no clock pair."]
+                if ends:
+                    flat.fail(f"{mode} {corner}: {len(ends)} crossing paths with a single clock")
                 continue
+
             table = []
             details = []
-            for launch, capture in itertools.permutations(present, 2):
-                summary = summarize(rows, launch, capture)
-                worst = summary["worst"]
-                difference = worst[0] if worst else None
-                flags = []
-                if summary["setup"] is not None and summary["setup"] < 0:
-                    flags.append("setup")
-                if summary["hold"] is not None and summary["hold"] < 0:
-                    flags.append("hold")
-                if difference is not None and abs(difference) > LIMIT_PS:
-                    flags.append("difference")
-                if summary["ends"] == 0:
-                    flags.append("no paths")
-                table.append([launch, capture, summary["ends"], number(summary["setup"]),
-                              number(summary["hold"]), number(difference), ", ".join(flags) or "ok"])
+            for launch, capture in itertools.permutations(clocks, 2):
+                summary = summarize(ends, launch, capture)
+                flags = flags_of(summary)
+                table.append([launch, capture, summary["endpoints"], shown_ps(summary["setup"]),
+                              shown_ps(summary["hold"]), shown_ps(summary["difference"]),
+                              ", ".join(flags) or "ok"])
                 if flags:
                     flagged.append(f"{mode} {corner} {launch} to {capture}: {', '.join(flags)}")
+                worst = summary["worst"]
                 if worst:
-                    details.append(f"{launch} to {capture}: {worst[0]:+.1f} ps in {worst[1]} "
-                                   f"(launch {worst[4]:.1f}, capture {worst[5]:.1f}, credit {worst[6]:.1f}), "
-                                   f"{worst[2]} to {worst[3]}")
+                    details.append(f"{launch} to {capture}: {summary['difference']:+.1f} ps in {worst['check']} "
+                                   f"(launch {worst['launch_latency']:.1f}, capture {worst['capture_latency']:.1f}, "
+                                   f"credit {worst['credit']:.1f}), {worst['startpoint']} to {worst['endpoint']}")
             lines += flat.table(["launch", "capture", "endpoints", "setup_ps", "hold_ps",
                                  "arrival_diff_ps", "flag"], table, right={2, 3, 4, 5})
             if details:
@@ -101,10 +180,16 @@ def main():
                 lines += ["", "Clocks are ideal, so no arrival difference is measured."]
                 flagged.append(f"{mode} {corner}: arrival differences not measured on ideal clocks")
 
+    # Every mode and corner asked for has its section
+    for mode, corner in itertools.product(args.modes, args.corners):
+        if (mode, corner) not in sections:
+            flat.fail(f"no section for {mode} at {corner}")
+
     lines += [""]
     lines += [f"FLAG  {item}" for item in flagged]
-    lines += [f"crossing report: {'FAIL' if flagged else 'PASS'}, {len(flagged)} clock pairs flagged"]
-    path = flat.write_report(args.report, lines)
+    lines += [f"crossing report: {'FAIL' if flagged else 'PASS'}, {len(flagged)} flags "
+              f"in {len(sections)} modes and corners"]
+    path = flat.write_report(report, lines)
     print("\n".join(lines))
     print(f"written to {flat.shown(path)}")
 

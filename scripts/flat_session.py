@@ -19,9 +19,13 @@ REPORTS = BUILD / "reports"
 TOP = "nabeul_fem"
 PARTITION = "tributary"
 PARTITIONS = ["u_tributary_xi", "u_tributary_xq", "u_tributary_yi", "u_tributary_yq"]
+LEVELS = [TOP, PARTITION]
 MODES = ["func", "shift"]
-CORNERS = ["SS", "FF"]
+CORNERS = ["SS", "TT", "FF"]
 FUNCTIONAL_CLOCKS = ["clk_fast", "clk_half", "clk_quarter"]
+
+# A session that runs longer than this has hung
+SESSION_SECONDS = 3600
 
 # Layout stages in flow order, each later one preferred while it is newer
 STAGES = ["place", "cts", "grt", "route", "final", "signoff"]
@@ -76,14 +80,16 @@ def pairs(values, what):
 def add_options(parser):
     parser.add_argument("--timer", default=os.environ.get("TIMER"),
                         help="command that runs an OpenROAD Tcl script, from tools/tools.mk")
+    parser.add_argument("--level", default=TOP, choices=LEVELS,
+                        help="the top with its partitions' netlists, or the partition alone")
     parser.add_argument("--libs", action="append", metavar="CORNER=FILES",
-                        help="cell Liberty of a corner, SS and FF")
+                        help=f"cell Liberty of a corner, {', '.join(CORNERS)}")
     parser.add_argument("--macro-libs", action="append", metavar="CORNER=FILES",
                         help="bank Liberty of a corner")
     parser.add_argument("--partition-libs", action="append", metavar="CORNER=FILES",
                         help="partition timing view, read only to estimate the top's wires")
     parser.add_argument("--sdc", action="append", metavar="MODE=FILE",
-                        help="constraints of a mode, default constraints/nabeul_fem.MODE.sdc")
+                        help="constraints of a mode, default constraints/LEVEL.MODE.sdc")
     parser.add_argument("--spef", action="append", metavar="LEVEL=FILE",
                         help="parasitics of a level in place of the latest layout's")
     parser.add_argument("--results", action="append", metavar="LEVEL=DIR",
@@ -99,25 +105,39 @@ def add_options(parser):
 def settings(args, name):
     if not args.timer:
         fail("no timer command given (--timer or TIMER)")
+    level = args.level
     libs = {corner: text.split() for corner, text in pairs(args.libs, "--libs").items()}
     macro_libs = {corner: text.split() for corner, text in pairs(args.macro_libs, "--macro-libs").items()}
     partition_libs = {corner: text.split()
                       for corner, text in pairs(args.partition_libs, "--partition-libs").items()}
-    for corner in CORNERS:
+
+    # Wires of an unfinished layout are estimated at SS
+    corners = list(getattr(args, "corners", None) or [getattr(args, "corner", "SS")])
+    for corner in corners:
+        if corner not in CORNERS:
+            fail(f"unknown corner {corner}, not one of {', '.join(CORNERS)}")
+    for corner in sorted(set(corners + ["SS"]), key=CORNERS.index):
         if not libs.get(corner):
             fail(f"no cell Liberty given for {corner}")
-        if not macro_libs.get(corner):
+        if level == TOP and not macro_libs.get(corner):
             fail(f"no bank Liberty given for {corner}")
-        for path in libs[corner] + macro_libs[corner] + partition_libs.get(corner, []):
+        for path in libs[corner] + macro_libs.get(corner, []) + partition_libs.get(corner, []):
             if not Path(path).is_file():
                 fail(f"missing Liberty {path}")
-    sdc = {mode: ROOT / f"constraints/{TOP}.{mode}.sdc" for mode in MODES}
+    for mode in getattr(args, "modes", None) or []:
+        if mode not in MODES:
+            fail(f"unknown mode {mode}, not one of {', '.join(MODES)}")
+    sdc = {mode: ROOT / f"constraints/{level}.{mode}.sdc" for mode in MODES}
     sdc.update({mode: Path(path) for mode, path in pairs(args.sdc, "--sdc").items()})
     for mode, path in sdc.items():
         if not path.is_file():
             fail(f"missing constraints {path} for mode {mode}")
-    work = Path(os.path.abspath(args.work)) if args.work else REPORTS / "flat" / name
+    if args.work:
+        work = Path(os.path.abspath(args.work))
+    else:
+        work = REPORTS / "flat" / (name if level == TOP else f"{name}_{level}")
     return {
+        "level": level,
         "timer": shlex.split(args.timer),
         "libs": libs,
         "macro_libs": macro_libs,
@@ -191,9 +211,9 @@ def estimate(level, candidate, setup):
     spef = folder / f"{level}_{stage}.spef"
     if netlist.is_file() and spef.is_file() and spef.stat().st_mtime >= stamp:
         return netlist, spef
-    libs = setup["libs"]["SS"] + setup["macro_libs"]["SS"]
+    libs = setup["libs"]["SS"]
     if level == TOP:
-        libs += setup["partition_libs"].get("SS", [])
+        libs += setup["macro_libs"]["SS"] + setup["partition_libs"].get("SS", [])
     environment = dict(os.environ,
                        ESTIMATE_DB=str(database), ESTIMATE_LIBS=" ".join(libs),
                        ESTIMATE_FROM={"route": "routing", "grt": "global_routing"}.get(stage, "placement"),
@@ -201,18 +221,16 @@ def estimate(level, candidate, setup):
     if "PLATFORM_DIR" not in environment:
         fail("PLATFORM_DIR is not set, so the kit's wire models cannot be found")
     log = folder / f"{level}_{stage}.log"
-    with open(log, "w") as output:
-        result = subprocess.run(setup["timer"] + [str(ROOT / "scripts/estimate_parasitics.tcl")],
-                                cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not spef.is_file() or not netlist.is_file():
+    returncode = session(setup["timer"] + [str(ROOT / "scripts/estimate_parasitics.tcl")], environment, log)
+    if returncode != 0 or not spef.is_file() or not netlist.is_file():
         fail(f"estimating the wires of {shown(database)} failed, see {shown(log)}")
     return netlist, spef
 
 
 def layouts(setup):
-    """Netlist, parasitics by corner, stage and tree of both levels."""
+    """Netlist, parasitics by corner, stage and tree of each level timed."""
     found = {}
-    for level in [PARTITION, TOP]:
+    for level in [PARTITION, TOP] if setup["level"] == TOP else [setup["level"]]:
         candidate = latest(level, setup)
         stage, _, netlist, spefs, _ = candidate
         if netlist is None:
@@ -246,14 +264,29 @@ def describe(found):
     untreed = [level for level, layout in found.items() if not layout["tree"]]
     if untreed:
         lines.append(f"{'clocks':<11} ideal, because {' and '.join(untreed)} has no clock tree yet")
-    else:
+    elif len(found) > 1:
         lines.append(f"{'clocks':<11} propagated through the built trees of both levels")
+    else:
+        lines.append(f"{'clocks':<11} propagated through the built tree")
     return lines
 
 
 # ----------------------------------------------------------------------
 # One session
 # ----------------------------------------------------------------------
+
+def session(command, environment, log):
+    """Run a timer session into its log; its exit code, or a failure once it has hung."""
+    with open(log, "w") as output:
+        try:
+            result = subprocess.run(command, cwd=ROOT, env=environment, stdout=output,
+                                    stderr=subprocess.STDOUT, timeout=SESSION_SECONDS)
+        except subprocess.TimeoutExpired:
+            fail(f"{shown(log)}: the session was stopped after {SESSION_SECONDS} s")
+        except OSError as problem:
+            fail(f"the timer {command[0]} cannot start: {problem}")
+    return result.returncode
+
 
 def run(setup, found, mode, corner, tasks, propagate=None):
     """Time the flat design in one mode and corner, and return its folder of tables."""
@@ -263,6 +296,15 @@ def run(setup, found, mode, corner, tasks, propagate=None):
         old.unlink()
     if propagate is None:
         propagate = all(layout["tree"] for layout in found.values())
+    level = setup["level"]
+    if level == TOP:
+        netlists = [found[PARTITION]["netlist"], found[TOP]["netlist"]]
+        partitions = PARTITIONS
+        partition_spef = found[PARTITION]["spef"][corner]
+    else:
+        netlists = [found[level]["netlist"]]
+        partitions = []
+        partition_spef = ""
     environment = dict(
         os.environ,
         FLAT_OUT=str(folder),
@@ -270,20 +312,18 @@ def run(setup, found, mode, corner, tasks, propagate=None):
         FLAT_PATH_COUNT=str(setup["paths"]),
         FLAT_ENDPOINT_PATHS=str(setup["endpoint_paths"]),
         FLAT_LIBS=" ".join(setup["libs"][corner]),
-        FLAT_MACRO_LIBS=" ".join(setup["macro_libs"][corner]),
-        FLAT_NETLISTS=f"{found[PARTITION]['netlist']} {found[TOP]['netlist']}",
-        FLAT_TOP=TOP,
-        FLAT_PARTITIONS=" ".join(PARTITIONS),
-        FLAT_TOP_SPEF=str(found[TOP]["spef"][corner]),
-        FLAT_PARTITION_SPEF=str(found[PARTITION]["spef"][corner]),
+        FLAT_MACRO_LIBS=" ".join(setup["macro_libs"].get(corner, []) if level == TOP else []),
+        FLAT_NETLISTS=" ".join(str(netlist) for netlist in netlists),
+        FLAT_TOP=level,
+        FLAT_PARTITIONS=" ".join(partitions),
+        FLAT_TOP_SPEF=str(found[level]["spef"][corner]),
+        FLAT_PARTITION_SPEF=str(partition_spef),
         FLAT_SDC=str(setup["sdc"][mode]),
         FLAT_CLOCKS_BUILT="1" if propagate else "0",
     )
     log = setup["work"] / f"{mode}_{corner}.log"
-    with open(log, "w") as output:
-        result = subprocess.run(setup["timer"] + [str(ROOT / "scripts/flat_timing.tcl")],
-                                cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not (folder / "done").is_file():
+    returncode = session(setup["timer"] + [str(ROOT / "scripts/flat_timing.tcl")], environment, log)
+    if returncode != 0 or not (folder / "done").is_file():
         tail = [line for line in log.read_text(errors="replace").splitlines() if "rror" in line][-3:]
         fail(f"the {mode} {corner} session failed, see {shown(log)}: {' | '.join(tail)}")
     missing = read_table(folder / "unannotated.tsv")
@@ -295,7 +335,7 @@ def run(setup, found, mode, corner, tasks, propagate=None):
 
 def read_table(path):
     if not path.is_file():
-        fail(f"the session wrote no {path.name}")
+        fail(f"the session wrote no {shown(path)}")
     with open(path) as file:
         return [row for row in csv.reader(file, delimiter="\t") if row]
 

@@ -12,14 +12,18 @@ def main():
                          "each mode and corner in a session of its own")
     parser.add_argument("--modes", nargs="*", default=flat.MODES)
     parser.add_argument("--corners", nargs="*", default=flat.CORNERS)
-    parser.add_argument("--report", default="flat_timing.txt")
+    parser.add_argument("--report", default=None, help="default flat_timing.txt, with the level for the partition")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some slack is negative, for a known bad input")
     args = parser.parse_args()
     setup = flat.settings(args, "flat_timing")
+    level = setup["level"]
+    report = args.report or ("flat_timing.txt" if level == flat.TOP else f"flat_timing_{level}.txt")
     found = flat.layouts(setup)
 
-    lines = ["Flat timing of nabeul_fem with four tributary netlists", ""]
+    title = (f"Flat timing of {level} with four {flat.PARTITION} netlists" if level == flat.TOP
+             else f"Timing of {level}")
+    lines = [title, ""]
     lines += flat.describe(found)
     missed = []
     for mode in args.modes:
@@ -35,12 +39,13 @@ def main():
             lines += flat.table(["group", "check", "wns_ps", "tns_ps", "failing"], rows, right={2, 3, 4})
 
             boundary = flat.read_table(folder / "boundary.tsv")
-            lines += ["", f"{mode} at {corner}: worst paths through a partition pin", ""]
-            lines += flat.table(["check", "launch", "capture", "slack_ps", "startpoint", "endpoint"],
-                                [[c, l, k, f"{float(s):.1f}", a, b] for c, l, k, s, a, b in boundary],
-                                right={3})
-            report = flat.shown(folder / "boundary_setup.rpt")
-            lines += ["", f"The three worst are written out in full in {report} and its hold twin."]
+            if level == flat.TOP:
+                lines += ["", f"{mode} at {corner}: worst paths through a partition pin", ""]
+                lines += flat.table(["check", "launch", "capture", "slack_ps", "startpoint", "endpoint"],
+                                    [[c, l, k, f"{float(s):.1f}", a, b] for c, l, k, s, a, b in boundary],
+                                    right={3})
+                paths = flat.shown(folder / "boundary_setup.rpt")
+                lines += ["", f"The three worst are written out in full in {paths} and its hold twin."]
             unannotated = flat.read_table(folder / "unannotated.tsv")
             if unannotated:
                 names = ", ".join(row[0] for row in unannotated[:4])
@@ -50,7 +55,7 @@ def main():
     lines += [f"FAIL  {item}" for item in missed]
     verdict = "FAIL" if missed else "PASS"
     lines += [f"flat timing: {verdict}, {len(missed)} path groups with negative slack"]
-    path = flat.write_report(args.report, lines)
+    path = flat.write_report(report, lines)
     print("\n".join(lines))
     print(f"written to {flat.shown(path)}")
 

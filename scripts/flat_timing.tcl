@@ -52,7 +52,7 @@ foreach line [split $annotation \n] {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net in {"" NULL}} {
         continue
     }
     set loads 0
@@ -74,6 +74,13 @@ close $missing
 # The constraints propagate the clocks once both levels have a tree
 set ::clock_tree_built $::env(FLAT_CLOCKS_BUILT)
 read_sdc $::env(FLAT_SDC)
+
+# The output loads set after the parasitics are timed only once these are
+# read again
+read_spef $::env(FLAT_TOP_SPEF)
+foreach instance $partitions {
+    read_spef -path $instance $::env(FLAT_PARTITION_SPEF)
+}
 
 set clocks [open $out_dir/clocks.tsv w]
 foreach clock [all_clocks] {
@@ -176,7 +183,7 @@ if {"timing" in $tasks} {
         lappend boundary {*}[get_pins $instance/*]
     }
     set table [open $out_dir/boundary.tsv w]
-    foreach {check min_max} {setup max hold min} {
+    foreach {check min_max} [expr {$boundary eq {} ? {} : {setup max hold min}}] {
         set ends [find_timing_paths -through $boundary -path_delay $min_max -group_path_count $path_count \
                       -endpoint_path_count 1 -sort_by_slack]
         foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
