@@ -539,15 +539,7 @@ proc tap_spine {block name source terms cell} {
     }
 }
 
-# Registers on paths between clk_fast and a divided clock. Paths between
-# the divided clocks need no offset, since both trees end together.
+# Registers on paths between two different clocks
 proc offset_registers {} {
-    set found {}
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
-        if {$name ne "clk_fast"} {
-            set found [dict merge $found [crossing_registers [list clk_fast $name]]]
-        }
-    }
-    return $found
+    crossing_registers [lmap clock [all_clocks] {get_name $clock}]
 }

@@ -11,15 +11,22 @@ source $::env(FLOW_DIR)/clock_taps.tcl
 # Insertion budget
 # ----------------------------------------------------------------------
 
-# Mean arrival at SS from the clk_fast port. Both ends of a crossing
-# between clk_fast and a divided clock meet between the two targets, and
-# a divided register that launches into a port register comes earlier,
-# so that the port register keeps its place at the clk_fast mean.
+# Mean arrival at SS from the clk_fast port
 set ::budget_fast             595.0
 set ::budget_divided          705.0
-set ::budget_crossing_fast    650.0
-set ::budget_crossing_divided 660.0
-set ::budget_into_port        635.0
+set ::budget_quarter          690.0
+
+# clk_quarter has no partition registers, and lands earlier so that its
+# crossings with the clk_fast port registers stay short.
+#
+# Crossing registers go on taps at their target arrival, within these
+# windows, so that each domain keeps its skew under 100 ps next to the
+# partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
+# flat). Targets are rounded to the step, and a register already within
+# the keep distance of its target stays on its tree.
+set ::crossing_window {clk_fast {560.0 670.0} clk_half {640.0 740.0} clk_quarter {605.0 740.0}}
+set ::crossing_step   10.0
+set ::crossing_keep   12.0
 
 # Crossing taps start from a tree net within this reach in x, in dbu,
 # and their way there is priced at the wire delay of a lone buffer's net
@@ -227,7 +234,7 @@ proc build_trunk {block} {
     set half_root [lindex [dict get $::partition_pins clk_half] 0 1]
     set partition_fast [partition_insertion clk_fast]
     set partition_half [partition_insertion clk_half]
-    set targets [dict create clk_fast $::budget_fast clk_half $::budget_divided clk_quarter $::budget_divided]
+    set targets [dict create clk_fast $::budget_fast clk_half $::budget_divided clk_quarter $::budget_quarter]
 
     # Partitions' pins on spines, each behind a chain that lands their
     # registers on the target with the partition's own insertion added
@@ -262,14 +269,16 @@ proc build_trunk {block} {
 # Crossing taps
 # ----------------------------------------------------------------------
 
-# Registers on port paths stay on the balanced leaves
+# Registers on the paths that the port budgets time stay on the balanced
+# leaves
+set ::budget_ports {tap_* cfg_* rpt_*}
+
 proc port_registers {} {
     set found {}
-    set inputs [lmap port [all_inputs] {
-        expr {[sta::is_clock_src [sta::get_port_pin $port]] ? [continue] : $port}
-    }]
+    set inputs [get_ports -quiet [lmap pattern $::budget_ports {list $pattern}] -filter "direction == input"]
+    set outputs [get_ports -quiet [lmap pattern $::budget_ports {list $pattern}] -filter "direction == output"]
     foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                        [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+                        [get_fanin -to $outputs -startpoints_only -flat]] {
         if {[get_property $pin is_port]} {
             continue
         }
@@ -278,45 +287,117 @@ proc port_registers {} {
     return $found
 }
 
-# Divided registers that launch into a port register
-proc into_port {ports} {
-    set found {}
-    foreach name [dict keys $ports] {
-        set pins [get_pins -quiet $name/D]
-        if {$pins eq {}} {
-            continue
-        }
-        foreach pin [get_fanin -to $pins -startpoints_only -flat] {
-            if {[get_property $pin is_port]} {
+# Register pairs of the timed paths between two different clocks, as
+# {launch clock capture clock}, dividers left out
+proc crossing_pairs {} {
+    set pairs {}
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch eq $capture} {
                 continue
             }
-            dict set found [get_full_name [$pin instance]] 1
+            set paths [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 \
+                -unique_paths_to_endpoint]
+            foreach path $paths {
+                set start [get_property $path startpoint]
+                set end [get_property $path endpoint]
+                if {[get_property $start is_port] || [get_property $end is_port]} {
+                    continue
+                }
+                set names {}
+                foreach pin [list $start $end] {
+                    set cell [$pin instance]
+                    set master [get_full_name [get_property $cell liberty_cell]]
+                    if {[string match *DF* $master] || [string match */$::bank_master $master]} {
+                        lappend names [get_full_name $cell]
+                    }
+                }
+                if {[llength $names] == 2 && ![string match u_clock_reset.divider_* [lindex $names 0]]} {
+                    lappend pairs [list [lindex $names 0] $launch [lindex $names 1] $capture]
+                }
+            }
         }
     }
-    return $found
+    return [lsort -unique $pairs]
+}
+
+set ::bank_master fakeram7_2p_64x64
+
+# Clock pin of a register or bank
+proc clock_pin {name} {
+    set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    return [expr {$master eq $::bank_master ? "$name/clk" : "$name/CLK"}]
+}
+
+# Target arrival of each crossing register. Every crossing pair must lie
+# within the arrival difference that on-chip variation leaves, so each
+# register goes midway between the earliest and latest of its partners,
+# within its clock's window; port registers stay at the mean. The rounds
+# settle chains of crossings, such as a quarter register between a
+# clk_fast port register and a clk_half launcher.
+proc crossing_targets {pairs fixed} {
+    set partners {}
+    set clock_of {}
+    foreach pair $pairs {
+        lassign $pair launch launch_clock capture capture_clock
+        dict lappend partners $launch $capture
+        dict lappend partners $capture $launch
+        dict set clock_of $launch $launch_clock
+        dict set clock_of $capture $capture_clock
+    }
+    set targets {}
+    dict for {name clock} $clock_of {
+        dict set targets $name [tap_arrival [clock_pin $name] $clock]
+    }
+    for {set round 0} {$round < 60} {incr round} {
+        dict for {name clock} $clock_of {
+            if {[dict exists $fixed $name]} {
+                continue
+            }
+            set values [lmap partner [dict get $partners $name] {dict get $targets $partner}]
+            set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+            lassign [dict get $::crossing_window $clock] low high
+            dict set targets $name [expr {min($high, max($low, $middle))}]
+        }
+    }
+    set ranked {}
+    foreach pair $pairs {
+        lassign $pair launch - capture -
+        lappend ranked [list [expr {abs([dict get $targets $launch] - [dict get $targets $capture])}] $launch $capture]
+    }
+    set ranked [lsort -real -decreasing -index 0 $ranked]
+    set banks [llength [lsearch -all -regexp $pairs {u_bank_}]]
+    puts [format "cts: %d crossing pairs (%d with a bank) over %d registers, widest target difference %.1f ps" \
+        [llength $pairs] $banks [dict size $clock_of] [lindex $ranked 0 0]]
+    foreach entry [lrange $ranked 0 9] {
+        lassign $entry difference launch capture
+        puts [format "cts:   %5.1f ps %s %.1f%s -> %s %.1f%s" $difference \
+            $launch [dict get $targets $launch] [expr {[dict exists $fixed $launch] ? " fixed" : ""}] \
+            $capture [dict get $targets $capture] [expr {[dict exists $fixed $capture] ? " fixed" : ""}]]
+    }
+    return [list $targets $clock_of]
 }
 
 proc build_crossing_taps {block} {
-    set crossing [offset_registers]
     set ports [port_registers]
-    set launchers [into_port $ports]
-    set means {}
+    set fixed $ports
+    foreach entry $::bank_clock_pins {
+        dict set fixed [[lindex $entry 0] getName] 1
+    }
+    lassign [crossing_targets [crossing_pairs] $fixed] targets clock_of
     set groups {}
-    dict for {name clock} $crossing {
+    dict for {name target} $targets {
+        set clock [dict get $clock_of $name]
         set inst [$block findInst $name]
-        if {$clock eq "clk_fast"} {
-            if {[dict exists $ports $name]} {
-                continue
-            }
-            set target $::budget_crossing_fast
-        } elseif {[dict exists $launchers $name]} {
-            set target $::budget_into_port
-        } else {
-            set target $::budget_crossing_divided
+        if {[dict exists $fixed $name] || abs($target - [tap_arrival "$name/CLK" $clock]) < $::crossing_keep} {
+            continue
         }
         set head [[lindex [tap_upstream $inst] end] getName]
         set side [expr {[lindex [$inst getLocation] 0] < $::stack_x ? "west" : "strip"}]
-        dict lappend groups [list $clock $head $target $side] $inst
+        set step [expr {round($target / $::crossing_step) * $::crossing_step}]
+        dict lappend groups [list $clock $head $step $side] $inst
     }
     set index 0
     dict for {key insts} $groups {
@@ -332,11 +413,8 @@ proc build_crossing_taps {block} {
 # Bank clock pins
 # ----------------------------------------------------------------------
 
-set ::bank_clock_buffer BUFx8_ASAP7_75t_R
-
-# Each bank joins the nearest leaf of the top's ungated clk_half tree
-# through a clock buffer of its own, fed from the leaf buffer's input, so
-# that it sees its clock with the leaf's registers. Joined to the leaf net
+# Each bank's clock comes off the ungated clk_half tree near it, through a
+# chain that lands it with the clk_half registers. Joined to a leaf net
 # directly, its 20 fF pin at the end of the wire slowed the net past the
 # bank's 320 ps limit.
 proc hang_banks {block} {
@@ -365,32 +443,29 @@ proc hang_banks {block} {
             if {[clock_head [$clock_term getNet]] ne $root} {
                 continue
             }
-            set best [$clock_term getNet]
+            set best $inst
             set best_distance $distance
         }
         if {$best eq {}} {
-            error "cts: no ungated leaf behind $root for [$bank getName]"
+            error "cts: no ungated register behind $root for [$bank getName]"
         }
-        set source $best
-        foreach term [$best getITerms] {
-            if {[$term isOutputSignal]} {
-                set leaf_buffer [$term getInst]
-                if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
-                    set source [[$leaf_buffer findITerm A] getNet]
-                }
+
+        # The latest net above that register that a chain can start from
+        set target $::budget_divided
+        set source {}
+        foreach net [tap_upstream $best] {
+            if {[tap_net_arrival $net clk_half] <= $target - 2 * $::tap_last_delay} {
+                set source $net
+                break
             }
         }
+        if {$source eq {}} {
+            error "cts: no clk_half net early enough for [$bank getName]"
+        }
         set name [string map {. _} [$bank getName]]_clock
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::bank_clock_buffer] ${name}_buffer]
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $source
-        [$buffer findITerm Y] connect $net
-        [$bank findITerm clk] connect $net
-        lassign [$leaf_buffer getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        puts "cts: [$bank getName] clock on [$net getName]"
+        set term [$bank findITerm clk]
+        tap_chain_to $block $name $source [list $term] $target clk_half \
+            [list tap_arrival "[$bank getName]/clk" clk_half]
     }
 }
 
@@ -398,8 +473,8 @@ proc level_after_tree {block} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
     build_trunk $block
-    build_crossing_taps $block
     hang_banks $block
+    build_crossing_taps $block
     tap_retune $block
     set ::clock_tree_built 0
 }
