@@ -110,7 +110,7 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/rep
 	@sed '/^$$$$/q' build/$(1)/reports/cts_timing.txt
 
 # Global route and repair on its estimates
-build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/$(1)/config.mk
+build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/$(1)/config.mk
 	@echo "global route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
 	@grep -h "GRT-0096\|overflow" build/$(1)/logs/grt.log | tail -3

@@ -418,6 +418,10 @@ proc tap_bypass {buffer} {
 }
 
 proc tap_insert {block name last} {
+    set base $name
+    for {set index 0} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name ${base}_$index
+    }
     set in [[$last findITerm A] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::tap_stage_cell] $name]
     set out [odb::dbNet_create $block ${name}_net]
@@ -478,6 +482,8 @@ proc tap_retune {block} {
             set value [{*}$measure]
         }
         tap_size_last $last $target $measure $::tap_chain_last_cells
+        set ::tap_chains($name) [list $source $terms $target $clock $measure $last_cell $count \
+            [concat $stage_cells [list $last]]]
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d and %s: %.1f ps (target %.1f)" \
             $name $first $stages $count [[$last getMaster] getName] [{*}$measure] $target]
     }
@@ -486,12 +492,30 @@ proc tap_retune {block} {
         set first [tap_mean $insts $clock]
         set mean $first
         set count $stages
-        for {set round 0} {$round < 3} {incr round} {
-            set next [expr {max(0, $count + round(($target - $mean) / $::tap_stage_delay))}]
+        for {set round 0} {$round < 4} {incr round} {
+            set wanted [expr {$count + round(($target - $mean) / $::tap_stage_delay)}]
+            set source [[[lindex $built 0] findITerm A] getNet]
+
+            # Late with no stage left: the chain starts a tree level higher
+            if {$wanted < 0} {
+                set driver [tap_driver $source]
+                if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                    break
+                }
+                tap_remove $built $insts $source
+                set source [[[$driver getInst] findITerm A] getNet]
+                set wanted [expr {max(0, round(($target - [tap_net_arrival $source $clock] - $::tap_last_delay) \
+                    / $::tap_stage_delay))}]
+                set built [tap_build $block $name $source $insts $wanted]
+                set count $wanted
+                estimate_parasitics -placement
+                set mean [tap_mean $insts $clock]
+                continue
+            }
+            set next [expr {max(0, $wanted)}]
             if {$next == $count} {
                 break
             }
-            set source [[[lindex $built 0] findITerm A] getNet]
             tap_remove $built $insts $source
             set built [tap_build $block $name $source $insts $next]
             set count $next
@@ -499,6 +523,7 @@ proc tap_retune {block} {
             set mean [tap_mean $insts $clock]
         }
         tap_size_last [lindex $built end] $target [list tap_mean $insts $clock] $::tap_group_last_cells
+        set ::tap_groups($name) [list $source $insts $clock $target $count $built $homes]
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
             $name $first $stages $count [tap_mean $insts $clock] $target]
     }
@@ -542,4 +567,91 @@ proc tap_spine {block name source terms cell} {
 # Registers on paths between two different clocks
 proc offset_registers {} {
     crossing_registers [lmap clock [all_clocks] {get_name $clock}]
+}
+
+# Mean arrival at a list of instance terms
+proc mean_pin_arrival {terms clock} {
+    set sum 0.0
+    foreach term $terms {
+        set sum [expr {$sum + [tap_arrival "[[$term getInst] getName]/[[$term getMTerm] getName]" $clock]}]
+    }
+    return [expr {$sum / [llength $terms]}]
+}
+
+# Mean arrival of register clock pins, less those since moved to a
+# crossing tap, which keep a budget of their own
+proc pins_mean {pins clock} {
+    set block [ord::get_db_block]
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set driver [tap_driver [[$inst findITerm CLK] getNet]]
+        if {$driver ne {} && [string match crossing_tap_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set sum [expr {$sum + [tap_arrival $pin $clock]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# ----------------------------------------------------------------------
+# Chains and groups kept between stages
+# ----------------------------------------------------------------------
+
+# Object handles written as names: an instance term as INSTANCE/PIN, an
+# instance or a net by its name
+proc tap_names {values} {
+    lmap value $values {
+        if {[llength $value] > 1} {
+            tap_names $value
+        } elseif {[string match *_p_odb__dbITerm $value]} {
+            string cat [[$value getInst] getName] / [[$value getMTerm] getName]
+        } elseif {[string match *_p_odb__dbInst $value] || [string match *_p_odb__dbNet $value]} {
+            $value getName
+        } else {
+            set value
+        }
+    }
+}
+
+proc tap_term {name} {
+    set at [string last / $name]
+    [[ord::get_db_block] findInst [string range $name 0 [expr {$at - 1}]]] findITerm [string range $name [expr {$at + 1}] end]
+}
+
+proc tap_save {file} {
+    set out [open $file w]
+    puts $out "# Clock chains and tap groups of the clock tree stage, written by tap_save"
+    foreach name [lsort [array names ::tap_chains]] {
+        lassign $::tap_chains($name) source terms target clock measure last_cell stages built
+        set measure [concat [lindex $measure 0] [tap_names [lrange $measure 1 end]]]
+        puts $out [list tap_restore_chain $name [$source getName] [tap_names $terms] $target $clock $measure \
+            $last_cell $stages [tap_names $built]]
+    }
+    foreach name [lsort -dictionary [array names ::tap_groups]] {
+        lassign $::tap_groups($name) source insts clock target stages built homes
+        puts $out [list tap_restore_group $name [$source getName] [tap_names $insts] $clock $target $stages \
+            [tap_names $built]]
+    }
+    close $out
+}
+
+proc tap_restore_chain {name source terms target clock measure last_cell stages built} {
+    set block [ord::get_db_block]
+    # Term lists in a measure are taken back to terms
+    set args [lmap value [lrange $measure 1 end] {
+        expr {[llength $value] > 1 && [string first / [lindex $value 0]] > 0 && [lindex $measure 0] eq "mean_pin_arrival"
+              ? [lmap term $value {tap_term $term}] : $value}
+    }]
+    set ::tap_chains($name) [list [$block findNet $source] [lmap term $terms {tap_term $term}] $target $clock \
+        [concat [lindex $measure 0] $args] $last_cell $stages [lmap inst $built {$block findInst $inst}]]
+}
+
+proc tap_restore_group {name source insts clock target stages built} {
+    set block [ord::get_db_block]
+    set objects [lmap inst $insts {$block findInst $inst}]
+    set ::tap_groups($name) [list [$block findNet $source] $objects $clock $target $stages \
+        [lmap inst $built {$block findInst $inst}] {}]
 }

@@ -28,6 +28,17 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt -v
 # The repair is routed again in whole, because an incremental update
 # around the buffers that crowd the bank pins left overflow behind.
 estimate_parasitics -global_routing
+
+# A level whose clock chains and taps were built to a budget retunes them
+# here, after the tree stage's repair and legalizing have moved them
+if {[file exists $::env(BUILD_DIR)/clock_taps.tcl]} {
+    source $::env(FLOW_DIR)/clock_taps.tcl
+    source $::env(BUILD_DIR)/clock_taps.tcl
+    estimate_parasitics -placement
+    tap_retune $block
+    detailed_placement
+    estimate_parasitics -global_routing
+}
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold

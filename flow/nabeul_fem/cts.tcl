@@ -16,6 +16,9 @@ set ::budget_fast             595.0
 set ::budget_divided          705.0
 set ::budget_quarter          690.0
 
+# Stages of the common trunk between the clk_fast mux and the divider
+set ::common_trunk_stages 2
+
 # clk_quarter has no partition registers, and lands earlier so that its
 # crossings with the clk_fast port registers stay short.
 #
@@ -24,7 +27,7 @@ set ::budget_quarter          690.0
 # partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
 # flat). Targets are rounded to the step, and a register already within
 # the keep distance of its target stays on its tree.
-set ::crossing_window {clk_fast {560.0 670.0} clk_half {640.0 740.0} clk_quarter {605.0 740.0}}
+set ::crossing_window {clk_fast {565.0 665.0} clk_half {645.0 725.0} clk_quarter {620.0 715.0}}
 set ::crossing_step   10.0
 set ::crossing_keep   12.0
 
@@ -165,6 +168,17 @@ foreach {clock mux} {clk_fast u_fast_mux clk_half u_half_mux clk_quarter u_quart
     }
 }
 
+# A common trunk ahead of the divider carries part of every clock's
+# insertion, so that reconvergence pessimism removal takes its on-chip
+# variation out of every crossing. Its length is what the partitions'
+# clk_half pins can take on top of the divider and the spine.
+if {$::common_trunk_stages > 0} {
+    set fast_mux_net [[[$block findInst u_clock_reset.u_fast_mux.u_cell] findITerm Y] getNet]
+    set loads [lmap term [$fast_mux_net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
+    lassign [tap_chain $block clk_fast_trunk $fast_mux_net $loads [expr {$::common_trunk_stages - 1}] \
+        BUFx12_ASAP7_75t_R] built ::fast_trunk_end
+}
+
 # Nets behind clock gates get trees only when named
 set cts_extra_args [list -clk_nets [lmap net $tree_nets {$net getName}]]
 
@@ -172,13 +186,6 @@ set cts_extra_args [list -clk_nets [lmap net $tree_nets {$net getName}]]
 # Trunk and divided trees
 # ----------------------------------------------------------------------
 
-proc mean_pin_arrival {terms clock} {
-    set sum 0.0
-    foreach term $terms {
-        set sum [expr {$sum + [tap_arrival "[[$term getInst] getName]/[[$term getMTerm] getName]" $clock]}]
-    }
-    return [expr {$sum / [llength $terms]}]
-}
 
 # Register clock pins below a net, through tree buffers and clock gates
 proc tree_sinks {net} {
@@ -204,23 +211,6 @@ proc tree_sinks {net} {
     return $found
 }
 
-# Mean arrival of register clock pins, less those since moved to a
-# crossing tap, which keep a budget of their own
-proc pins_mean {pins clock} {
-    set block [ord::get_db_block]
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set driver [tap_driver [[$inst findITerm CLK] getNet]]
-        if {$driver ne {} && [string match crossing_tap_* [[$driver getInst] getName]]} {
-            continue
-        }
-        set sum [expr {$sum + [tap_arrival $pin $clock]}]
-        incr count
-    }
-    return [expr {$sum / $count}]
-}
 
 # Input terms of a net
 proc net_loads {net} {
@@ -231,6 +221,9 @@ proc build_trunk {block} {
     set fast_terms [lmap entry [dict get $::partition_pins clk_fast] {lindex $entry 0}]
     set half_terms [lmap entry [dict get $::partition_pins clk_half] {lindex $entry 0}]
     set fast_root [lindex [dict get $::partition_pins clk_fast] 0 1]
+    if {[info exists ::fast_trunk_end]} {
+        set fast_root $::fast_trunk_end
+    }
     set half_root [lindex [dict get $::partition_pins clk_half] 0 1]
     set partition_fast [partition_insertion clk_fast]
     set partition_half [partition_insertion clk_half]
@@ -271,19 +264,24 @@ proc build_trunk {block} {
 
 # Registers on the paths that the port budgets time stay on the balanced
 # leaves
-set ::budget_ports {tap_* cfg_* rpt_*}
+set ::budget_ports {tap_* cfg_* rpt_* scan_in* scan_out*}
 
 proc port_registers {} {
     set found {}
-    set inputs [get_ports -quiet [lmap pattern $::budget_ports {list $pattern}] -filter "direction == input"]
-    set outputs [get_ports -quiet [lmap pattern $::budget_ports {list $pattern}] -filter "direction == output"]
-    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
-                        [get_fanin -to $outputs -startpoints_only -flat]] {
-        if {[get_property $pin is_port]} {
-            continue
+    set ports [get_ports -quiet [lmap pattern $::budget_ports {list $pattern}]]
+    set inputs [lmap port $ports {expr {[get_property $port direction] eq "input" ? $port : [continue]}}]
+    set outputs [lmap port $ports {expr {[get_property $port direction] eq "output" ? $port : [continue]}}]
+    set options {-path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint}
+    foreach {side ends} [list endpoint [find_timing_paths -from $inputs {*}$options] \
+                              startpoint [find_timing_paths -to $outputs {*}$options]] {
+        foreach path $ends {
+            set pin [get_property $path $side]
+            if {![get_property $pin is_port]} {
+                dict set found [get_full_name [$pin instance]] 1
+            }
         }
-        dict set found [get_full_name [$pin instance]] 1
     }
+    puts "cts: [dict size $found] registers on budgeted port paths"
     return $found
 }
 
@@ -310,7 +308,8 @@ proc crossing_pairs {} {
                 foreach pin [list $start $end] {
                     set cell [$pin instance]
                     set master [get_full_name [get_property $cell liberty_cell]]
-                    if {[string match *DF* $master] || [string match */$::bank_master $master]} {
+                    if {[string match *DF* $master] || [string match */$::bank_master $master]
+                        || [string match */tributary $master]} {
                         lappend names [get_full_name $cell]
                     }
                 }
@@ -325,10 +324,17 @@ proc crossing_pairs {} {
 
 set ::bank_master fakeram7_2p_64x64
 
-# Clock pin of a register or bank
-proc clock_pin {name} {
+# Clock arrival of a register, a bank or, with its own insertion from its
+# clock pin, a partition
+proc register_arrival {name clock} {
     set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
-    return [expr {$master eq $::bank_master ? "$name/clk" : "$name/CLK"}]
+    if {$master eq $::bank_master} {
+        return [tap_arrival "$name/clk" $clock]
+    }
+    if {$master eq "tributary"} {
+        return [expr {[tap_arrival "$name/$clock" $clock] + [partition_insertion $clock]}]
+    }
+    return [tap_arrival "$name/CLK" $clock]
 }
 
 # Target arrival of each crossing register. Every crossing pair must lie
@@ -349,7 +355,7 @@ proc crossing_targets {pairs fixed} {
     }
     set targets {}
     dict for {name clock} $clock_of {
-        dict set targets $name [tap_arrival [clock_pin $name] $clock]
+        dict set targets $name [register_arrival $name $clock]
     }
     for {set round 0} {$round < 60} {incr round} {
         dict for {name clock} $clock_of {
@@ -385,6 +391,11 @@ proc build_crossing_taps {block} {
     set fixed $ports
     foreach entry $::bank_clock_pins {
         dict set fixed [[lindex $entry 0] getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "tributary"} {
+            dict set fixed [$inst getName] 1
+        }
     }
     lassign [crossing_targets [crossing_pairs] $fixed] targets clock_of
     set groups {}
@@ -475,6 +486,12 @@ proc level_after_tree {block} {
     build_trunk $block
     hang_banks $block
     build_crossing_taps $block
+
+    # Legalizing moves the stacked chain cells apart, so the chains are
+    # retuned on their legal places
+    detailed_placement
+    estimate_parasitics -placement
     tap_retune $block
+    tap_save $::env(BUILD_DIR)/clock_taps.tcl
     set ::clock_tree_built 0
 }
