@@ -122,7 +122,7 @@ def read_lef_sizes(paths):
                 elif name and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS":
-                    classes[name] = words[1]
+                    classes[name] = " ".join(word for word in words[1:] if word != ";")
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return sizes, classes, outputs
@@ -222,7 +222,7 @@ def inside(point, box):
 
 
 def cell_area(design, sizes, classes, boxes=None):
-    """Area of standard cells, taps included, whose origin lies in the boxes."""
+    """Area of standard cells, taps included and fill and decaps left out, whose origin lies in the boxes."""
     area = 0.0
     for component in design["components"].values():
         master = component["master"]

@@ -248,14 +248,14 @@ def main():
             plan = json.loads(plan_path.read_text())
             if design["die"] is None or any(abs(a - b) > 0.002 for a, b in zip(design["die"], plan["die"])):
                 raise CannotRun(f"the die of {shown} is not the one of {plan_path}, so its regions do not apply")
-            regions = [plan["east_strip"]] + [r["box"] for r in plan["regions"] if r["name"] == "south_band"]
-            if len(regions) != 2:
-                raise CannotRun(f"{plan_path} names no south band")
+            if "east_strip" not in plan:
+                raise CannotRun(f"{plan_path} names no east strip")
+            regions = [plan["east_strip"]]
             space_rows.append([f"{level}, whole core", copies, f"{area:.0f}", f"{space:.0f}",
                                f"{100 * area / space:.1f}", "-", "info"])
             area = measure(design, masters, regions)[0]
             space = plan["placement_area"]
-            name = f"{level}, east strip and south band"
+            name = f"{level}, east strip"
         else:
             name = level
 
@@ -283,8 +283,8 @@ def main():
     lines += ["",
               "Utilization is the standard-cell area, taps, tree and repair buffers included and fill",
               "and decaps left out, over the core area less the blocks. At the top it counts the cells",
-              "placed in the east strip and the south band over those regions less the banks, as the",
-              "floorplan gives them. The whole core is shown for reference. The total counts each",
+              "placed in the east strip over the strip less the banks, as the floorplan gives it. The",
+              "whole core is shown for reference. The total counts each",
               "partition four times.",
               ""]
     lines += table(["level", "copies", "cell_um2", "area_um2", "util_%", "target_%", "result"], space_rows)
