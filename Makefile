@@ -187,6 +187,10 @@ build/tributary/tributary.lef build/tributary/tributary_ss.lib &: build/tributar
                           build/tributary/final.spef flow/abstract.tcl
 	@VIEW_CORNER=ss $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ss.log 2>&1
 
+# The partition's clock report is written with its final layout
+build/tributary/reports/final_clocks.txt: build/tributary/final.odb
+	@test -f $@
+
 build/tributary/tributary_tt.lib: build/tributary/final.odb build/tributary/final.spef flow/abstract.tcl
 	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" CORNER_MACRO_LIBS= \
 	    $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_tt.log 2>&1
