@@ -128,7 +128,7 @@ build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sp
 	@cat build/$(1)/reports/final_timing.txt | sed '/^$$$$/q'
 
 # GDS with the cells' and blocks' layouts
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$($(1)_MACRO_GDS)
 	@$$(PYTHON_EXE) flow/gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $$($(1)_TOP) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) \
 	    --gds $(CELL_GDS) $$($(1)_MACRO_GDS) --black-box $$($(1)_MACRO_BLACK_BOXES) --out $$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; false)
