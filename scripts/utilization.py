@@ -19,6 +19,8 @@ TOP = "nabeul_fem"
 PARTITION = "tributary"
 COPIES = {PARTITION: 4, TOP: 1}
 UTILIZATION_TARGET = 0.58
+# The floorplan aims at the target on the routed layout, within this tolerance
+UTILIZATION_TOLERANCE = 0.03
 SLVT_TARGET = 0.32
 
 # Fill and decaps are left out of both figures, taps only out of the cell count
@@ -217,7 +219,13 @@ def main():
     misses = []
     totals = {"area": 0.0, "space": 0.0, "cells": 0, "slvt": 0}
 
-    def judge(name, value, target, what):
+    def judge(name, value, target, what, tolerance=None):
+        if tolerance is not None:
+            if abs(value - target) > tolerance:
+                misses.append(f"{name}: {what} {100 * value:.1f}% off {100 * target:.0f}% by more than "
+                              f"{100 * tolerance:.0f} points")
+                return "FAIL"
+            return "pass"
         if value > target:
             misses.append(f"{name}: {what} {100 * value:.1f}% above {100 * target:.0f}%")
             return "FAIL"
@@ -263,7 +271,7 @@ def main():
         share = slvt / max(cells, 1)
         space_rows.append([name, copies, f"{area:.0f}", f"{space:.0f}", f"{100 * utilization:.1f}",
                            f"{100 * UTILIZATION_TARGET:.0f}",
-                           judge(level, utilization, UTILIZATION_TARGET, "utilization")])
+                           judge(level, utilization, UTILIZATION_TARGET, "utilization", UTILIZATION_TOLERANCE)])
         share_rows.append([level, copies, cells, slvt, f"{100 * share:.1f}", f"{100 * SLVT_TARGET:.0f}",
                            judge(level, share, SLVT_TARGET, "SLVT share")])
         totals["area"] += copies * area
@@ -276,7 +284,7 @@ def main():
         share = totals["slvt"] / max(totals["cells"], 1)
         space_rows.append(["total", "-", f"{totals['area']:.0f}", f"{totals['space']:.0f}",
                            f"{100 * utilization:.1f}", f"{100 * UTILIZATION_TARGET:.0f}",
-                           judge("total", utilization, UTILIZATION_TARGET, "utilization")])
+                           judge("total", utilization, UTILIZATION_TARGET, "utilization", UTILIZATION_TOLERANCE)])
         share_rows.append(["total", "-", totals["cells"], totals["slvt"], f"{100 * share:.1f}",
                            f"{100 * SLVT_TARGET:.0f}", judge("total", share, SLVT_TARGET, "SLVT share")])
 
