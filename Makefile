@@ -237,13 +237,15 @@ clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
 # Small layout picture of a level, from its latest layout
-PICTURE_RESOLUTION ?= 0.5
+# Pictures of the floorplan with the supply mesh and wires left out, and
+# of the top's clock nets, driver to loads
 picture-%:
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$($*_MACRO_LEFS)" \
-	PICTURE_DEF=$(firstword $(wildcard build/$*/final.def) build/$*/place.def) \
-	PICTURE_FILE=doc/layout_$*.png PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit flow/layout_picture.tcl > build/$*/logs/picture.log 2>&1 \
-	    || (tail -20 build/$*/logs/picture.log; false)
+	@$(PYTHON_EXE) flow/layout_picture.py --def $(firstword $(wildcard build/$*/final.def) build/$*/place.def) \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --plan build/$*/plan.json --out doc/layout_$*.png
+
+clock-picture-%:
+	@$(PYTHON_EXE) flow/layout_picture.py --def build/$*/final.def --lef $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) \
+	    --clock --width 640 --out doc/clock_tree_$*.png
 
 # ----------------------------------------------------------------------
 # Scan shift, reset and two-lane simulations
