@@ -216,7 +216,101 @@ otherwise.
      - The top's own logic fills 38.9% of the east strip and south band,
        against the 58% planned.
      - minor
-     - None in this outline. The strip's width is set by the bank column and
-       its height by the partition stack, and the south band is at its least
-       height.
-     - run 002
+     - Replaced by F3. The south band is gone and the strip is sized from
+       the routed cell area.
+     - run 002, then runs 020 and 027
+   * - R13
+     - The top's divided registers had no tree of their own in the budget and
+       landed at about 465 ps, so clk_quarter missed its window by 210 ps and
+       clk_half had 245 ps of skew between the top and the partitions.
+     - serious
+     - The top's clk_half and clk_quarter registers have trees of their own,
+       one for the west channel and one for the strip, and each clock gate a
+       root of its own, each behind a chain to the budget.
+     - clock insertion report, run 027: clk_half 704.4 ps with 94.3 ps of
+       skew, clk_quarter 686.9 ps with 88.1 ps
+   * - R14
+     - Early taps went only to divided registers that capture from clk_fast,
+       so a divided launcher into a clk_fast register was 98 ps apart as
+       timed, and 150 ps into a port register.
+     - serious
+     - Every register on a path between two clocks, launching or capturing,
+       banks and partitions included, gets a target midway between its
+       partners, and the budgeted port registers are held at the mean.
+     - crossing report, runs 024 to 027 (see F1)
+   * - R15
+     - The phase registers, loaded from the divider clocked near the root,
+       saw about 350 ps of clock skew and needed about 200 ps of hold delay
+       on every phase path.
+     - serious
+     - The phase registers load from a copy of the count on the balanced
+       clk_fast tree. The divider flops drive clocks only and are left out
+       of the skew by name.
+     - assertions divider_held_in_reset, phases_at_release and
+       count_matches_divider in clock_reset, each seen failing on a mutant,
+       and all eight bench runs; flat hold at FF, run 027 (9.2 ps worst)
+   * - R16
+     - The offset leaves stayed in shift, so a chain hop between taps 80 ps
+       apart needed about 55 ps of hold at FF.
+     - serious
+     - Chains are stitched by clock branch, with crossing registers on
+       branches of their own behind lockup latches, and shift hold is
+       repaired at FF on the extracted wires.
+     - flat timing in shift at SS, TT and FF, run 027 (hold 11.6 ps worst at
+       FF); the scan shift simulation of every chain
+
+2 Review of the first full layout
+=================================
+
+The first layout of both levels was reviewed against the closure targets.
+The findings and the runs that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The trees were stock with padding added until the clocks met, so every
+       insertion was 100 to 200 ps over and the crossings missed.
+     - serious
+     - Trees built to the budget of the plan, section 7: a clock point beside
+       the clk_fast pin, trees by area, chains to the budget retuned at the
+       tree stage and again at global route on estimates that follow the
+       extraction rules, and crossing taps at solved targets.
+     - clock insertion report, run 027: every target met. Crossing report,
+       run 027: four of six pairs at SS remain 115.5 to 125.0 ps apart, an
+       open item with three attempts
+   * - F2
+     - About 10,000 of the top's 28,046 routed cells were repair buffers.
+     - serious
+     - The router's crosstalk cures, which sign-off does not time, are off at
+       the top (3,400 buffers), and hold repair may use the kit's hold
+       buffers. The remaining hold buffers serve the bank inputs and the
+       crossing and port paths, as run 027 records.
+     - repair report of run 027 (23,813 routed cells)
+   * - F3
+     - The partition filled 54.2% and the top's own logic 26.2% of their
+       outlines.
+     - serious
+     - The partition is sized from its routed cell area, and the top has no
+       south band and a strip sized at 58% of its routed logic.
+     - floorplan check and utilization report: partition 58.8% routed (run
+       020), the top's strip 56.9% (run 027); dies of 7,447 and 44,610 um2
+   * - F4
+     - The layout picture showed the M8 and M9 mesh over everything.
+     - minor
+     - The pictures are drawn from the routed DEF with the supply and wires
+       left out, and one picture shows the top's clock nets.
+     - doc/layout_nabeul_fem.png, doc/layout_tributary.png and
+       doc/clock_tree_nabeul_fem.png, run 027
+   * - F5
+     - make signoff had never run from a clean checkout.
+     - serious
+     - One run from a clean checkout with an empty build folder, whose
+       verdict is given in the README.
+     - run 029

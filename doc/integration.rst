@@ -11,148 +11,468 @@ Nabeul-FEM chip integration
 1 Block
 =======
 
-Nabeul-FEM is delivered as one hard block, ``nabeul_fem``, in ASAP7. It
-contains four copies of the hardened partition ``tributary`` and four
-64 x 64 two-port bank SRAMs. It measures 158.71 x 312.66 um as first placed,
-with the tap on the west edge, the packet streams on the south edge and the
-test pins on the north edge. Its ports and behaviour are specified in
-Nabeul-FEM ports, registers and arithmetic, and its floorplan and clocks in
-Nabeul-FEM specification, floorplan and clocks.
+Nabeul-FEM is delivered as one hard block, ``nabeul_fem``, in ASAP7. Four
+copies of the hardened partition ``tributary`` (``u_tributary_xi``,
+``u_tributary_xq``, ``u_tributary_yi`` and ``u_tributary_yq``) are stacked
+from north to south along the west edge, all in R0. The top's own logic sits
+in a west channel beside the stack and in an east strip, which also holds
+the four 64 x 64 two-port bank SRAMs (``fakeram7_2p_64x64``) in one column.
+fit_engine and packet_port are placed at the south end of the strip, next to
+the stream pins. The ports and behaviour are specified in Nabeul-FEM ports,
+registers and arithmetic, and the floorplan and clocks in Nabeul-FEM
+specification, floorplan and clocks.
 
-2 Clock and reset
-=================
+1.1 Outline
+-----------
 
-clk_fast comes from the DSP's clock tree to the pin at the centre of the west
-edge, at 1,125 MHz. The block divides it for its own slower clocks, so no
-other functional clock is connected. The block's tree is built to reach its
-clk_fast registers 595 ps after the pin at SS, and its divided-clock
-registers 710 ps after it.
-The DSP's flops that talk to the tap and the streams must be clocked at the
-same time as the block's port registers, that is, the chip tree balances the
-neighbour's flop clock to the block's 595 ps insertion. The timing views carry
-that insertion.
-
-rst_n is asserted asynchronously and may be released at any time, because the
-block synchronizes the release. clk_fast must run while rst_n is low. The
-shortest reset pulse and the time from release to the first configuration
-word are given in Nabeul-FEM ports, registers and arithmetic, section 13.3.
-In scan mode rst_n has no effect.
-
-3 Interface timing
-==================
-
-Both interfaces are budgeted against the neighbour's flop clock, balanced as
-in section 2. What the neighbour must meet is given in the following table,
-with the share that the block keeps for itself.
+The outline of the current layout is given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 44 34
+   :widths: 30 70
+
+   * - Item
+     - Size
+   * - Die
+     - 161.514 x 280.800 um (45,353 um2), with 1.08 um core margins
+   * - Partition
+     - 122.04 x 61.02 um each, with channels of 9.99 um between them
+   * - West channel
+     - 10.04 um from the core edge to the partitions
+   * - East strip
+     - 26.19 um wide, the full core height
+   * - Bank
+     - 12.0 x 21.6 um each, in R0, with a 1.08 um halo
+   * - Signal routing
+     - M1 to M7 in the top, M1 to M5 inside the partitions
+   * - Supply
+     - M8 and M9 over the whole die
+
+1.2 Pins
+--------
+
+The signal pins are placed by edge as listed in the following table. Pins on
+the west edge are on M4 and pins on the north and south edges on M5. Their
+exact positions are those of the LEF view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 42 40
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position
+   * - west
+     - M4
+     - tap_xi[63:0], tap_xq[63:0], tap_yi[63:0], tap_yq[63:0]
+     - each bus in order within the span of the partition that it feeds
+   * - west
+     - M4
+     - clk_fast, rst_n, tap_record_start, tap_hold
+     - within a 30 um span at the middle of the edge
+   * - south
+     - M5
+     - cfg_valid, cfg_data[31:0], cfg_ready, rpt_valid, rpt_data[31:0],
+       rpt_ready
+     - within the width of the east strip
+   * - north
+     - M5
+     - scan_clk, scan_en, scan_mode, scan_in[39:0], scan_out[39:0]
+     - anywhere along the edge
+
+VDD and VSS are brought out as the straps of section 6.
+
+2 Clocks
+========
+
+clk_fast comes from the DSP's clock tree to its pin on the west edge, at
+1,125 MHz. The block divides it into clk_half (562.5 MHz) and clk_quarter
+(281.25 MHz), so no other functional clock is connected. Every rising edge
+of clk_quarter coincides with one of clk_half and one of clk_fast. scan_clk
+(250 MHz) is used in shift only (section 5).
+
+Insertion is the mean clock arrival at a domain's registers, measured from
+the clk_fast pin at SS. Its targets are 595 ps for clk_fast and 710 ps for
+the divided clocks, each within 5%, and skew within each domain is at most
+100 ps (Nabeul-FEM specification, floorplan and clocks, section 7.1).
+
+The top's trees are built to 595 ps on clk_fast and 705 ps on the divided
+clocks. The partitions' clock pins are fed so that their registers land on
+these times with the partition's own insertion added. The registers on paths
+between clk_fast and a divided clock sit on offset taps, the clk_fast ones
+at about 650 ps and the divided ones at about 660 ps, so that both ends of a
+crossing arrive within 100 ps of each other. The clk_fast port registers stay
+on the balanced leaves. The bank clock pins hang on leaves of the ungated
+clk_half tree.
+
+The DSP's flops that drive the tap and stream inputs, or capture the tap and
+stream outputs, must be clocked at the same time as the block's port
+registers. The chip tree therefore balances the neighbour's flop clock to
+595 ps after clk_fast reaches the block's pin at SS, and the port budgets of
+section 3 count from that time. The Liberty views carry the block's
+insertion in their port arcs at each corner.
+
+The following table gives the insertion and skew as built. The figures come
+from the clock insertion report of the final, extracted layout of both
+levels (``make clock-insertion``, ``build/reports/clock_insertion.txt``),
+func mode at SS, in ps from the clk_fast pin. Each arrival is taken midway
+between early and late, and the divider flops and lockup latches are not
+counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 14 14 14
+
+   * - Registers
+     - Target
+     - Mean
+     - Min
+     - Max
+     - Skew
+   * - clk_fast
+     - 595
+     - 593.1
+     - 584.5
+     - 653.0
+     - 68.5
+   * - clk_half
+     - 710
+     - 711.9
+     - 645.7
+     - 730.9
+     - 85.2
+   * - clk_quarter
+     - 710
+     - 719.2
+     - 622.9
+     - 727.7
+     - 104.9
+   * - clk_fast port registers
+     - 595
+     - 589.9
+     - 584.9
+     - 601.6
+     - 16.7
+
+3 Port budgets
+==============
+
+Both interfaces are budgeted against the neighbour's flop clock, balanced as
+in section 2. What the neighbour must meet is given in the following table,
+with the share that the block keeps. The block's share is the period less
+the outside budget and the setup uncertainty of 3% of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 24
 
    * - Ports
+     - Mode
      - Neighbour
      - Block
    * - tap_xi, tap_xq, tap_yi, tap_yq, tap_record_start (in)
+     - func
      - clock-to-output and wire to the pin between 40 ps and 578 ps
      - 284 ps from pin to register
    * - tap_hold (out)
+     - func
      - wire from the pin and setup within 578 ps, wire less hold at least
        40 ps
      - 284 ps from clock to pin
    * - cfg_valid, cfg_data, rpt_ready (in)
+     - func
      - clock-to-output and wire to the pin between 0 and 400 ps
      - 462 ps from pin to register
    * - cfg_ready, rpt_valid, rpt_data (out)
+     - func
      - wire from the pin and setup within 400 ps, wire not shorter than the
        hold time
      - 462 ps from clock to pin
-   * - every input and output in shift
+   * - scan_in (in), scan_out (out)
+     - func
+     - 200 ps each way, 40 ps minimum on scan_in
+     - 662 ps
+   * - every input and output
+     - shift
      - 1,600 ps on scan_clk each way, 40 ps minimum on inputs
      - 2,280 ps
 
-The setup uncertainty (3% of each period) is counted in the block's share.
 Every functional input and output is registered at the pin, so these budgets
-do not depend on the block's internal state. In func the scan pins are
-static, and rst_n, which is asynchronous, needs no timing from the chip.
+do not depend on the block's state. The hold uncertainty is 8 ps. Every input
+is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to see
+10 fF. rst_n is asynchronous and is bounded by an 800 ps maximum delay from
+its pin to the synchronizers, with no hold or removal check. In func,
+scan_mode and scan_en must be held at 0.
 
-4 Hand-off views
-================
+4 Reset
+=======
 
-The Makefile builds every hand-off view from a clean checkout and the
-installed tools. The views are listed in the following table.
+rst_n is the only reset pin. It is active low, asserted asynchronously, and
+may be released at any time, because the block synchronizes the release.
+rst_n must be held low for at least 16 clk_fast cycles with clk_fast running.
+Within four clk_fast cycles after rst_n falls, tap_hold is 1 and cfg_ready
+and rpt_valid are 0, and they stay so while rst_n is low. The divided clocks
+stop while rst_n is low and start in a fixed phase after the release.
+
+The release runs through the synchronizers in the order given in the
+following table, so that each divided domain is reset by its own clock edges
+before the clk_fast logic leaves reset. Edges are counted from the first
+clk_fast edge after rst_n rises.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 8 22 40 30
+
+   * - Step
+     - Synchronizer
+     - Release
+     - After clk_fast edge
+   * - 1
+     - fast early
+     - two clk_fast edges, which starts the divider
+     - 2
+   * - 2
+     - half, two chained
+     - four clk_half edges, the first at clk_fast edge 3
+     - 9
+   * - 3
+     - quarter
+     - two clk_quarter edges
+     - 15
+   * - 4
+     - fast late
+     - two clk_fast edges, releasing the ports and the other clk_fast logic
+     - 17
+
+cfg_ready then rises on the next edge, and the configuration word offered in
+that cycle is taken. The testbench measures 17 clk_fast cycles from rst_n to
+cfg_ready, and the specification bounds it at 128 (Nabeul-FEM ports,
+registers and arithmetic, section 13.3). tap_hold stays high until
+CONTROL.run is written to 1. The soft resets of CONTROL and what each reset
+does at the ports are given in section 13 of the same document. In scan mode
+the synchronizers are held released, so rst_n has no effect.
+
+5 Scan
+======
+
+The block has 40 scan chains at its pins, eight of the top's own and eight
+for each partition, assigned to scan_in and scan_out as in Nabeul-FEM ports,
+registers and arithmetic, section 3. Every register is a scan flop except the
+two counter flops, the two divider flops and the flops of the reset
+synchronizers. Chains are stitched by location after the first placement, and
+a lockup latch (DLLx1_ASAP7_75t_R, open while its clock is low) is placed
+wherever a chain passes from one clock branch to another. The partitions'
+chains begin and end on clk_fast registers.
+
+The chains of the current layout are given in the following table, counted
+from the chain lists that placement writes for each level
+(``scan_chains.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 20 16 16
+
+   * - Bits
+     - Chains
+     - Flops a chain
+     - Flops
+     - Lockup latches
+   * - [7:0]
+     - nabeul_fem
+     - 414 to 415
+     - 3,315
+     - 5
+   * - [15:8], [23:16], [31:24], [39:32]
+     - each tributary
+     - 638 to 641
+     - 5,123
+     - 32
+   * - [39:0]
+     - block
+     - 641 at most
+     - 23,807
+     - 133
+
+Shift runs on scan_clk at 250 MHz (4,000 ps in the shift constraints), so a
+full load of the longest chain takes 641 cycles, 2.56 us. In shift the
+bypass muxes put scan_clk on the clk_fast branch and on both divided
+branches, and the divider is held. scan_clk reaches the divided branches
+through delay chains matched to the clk_fast branch, so the three branches
+arrive together, and the lockup latches cover what remains at each change of
+branch. The clock gates take scan_en as their test enable.
+
+The mode change must be made with the clocks stopped low, so that no edge
+appears on a divided branch when the muxes switch. To enter shift, the tester
+stops clk_fast and scan_clk low, sets scan_mode to 1 and then scan_en to 1,
+and starts scan_clk. To capture, it stops the clocks low again, clears
+scan_en and pulses clk_fast. The first clk_fast edge after scan_en falls
+makes both divided clocks rise together, so capture starts from a known
+phase. Capture (scan_mode 1, scan_en 0) runs on the functional clocks and is
+timed by the func constraints.
+
+6 Power
+=======
+
+6.1 Grid
+--------
+
+The supply grid of each level is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Level
+     - Grid
+   * - tributary
+     - rails on M1 and M2, vertical M5 straps 0.12 um wide at a 5.4 um
+       pitch, which are its supply pins
+   * - nabeul_fem
+     - rails on M1 and M2 and M5 straps at 5.4 um in its own regions, M5
+       straps at 2.7 um over each bank joining its M4 supply pins, and a mesh
+       of M8 (horizontal) and M9 (vertical) straps, 1.6 um wide at an
+       8.64 um pitch, over the whole die
+
+The M8 straps reach the partitions' and the top's M5 straps through stacked
+vias. The M8 and M9 straps are the block's VDD and VSS pins, and the chip
+grid connects to the M9 straps.
+
+6.2 Static IR drop
+------------------
+
+The specification's limit of 3% per rail is shared between the levels,
+because their drops add. The shares are given in the following table for the
+0.63 V supply at SS. The block's drop is counted from its M9 pins, so the
+chip grid's drop up to those pins is outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - Level
+     - Share
+     - Drop
+     - Measured
+   * - tributary
+     - 1.0%
+     - 6.3 mV
+     - from the partition's M5 straps to its cells
+   * - nabeul_fem
+     - 2.0%
+     - 12.6 mV
+     - from the top's M9 pins to its cells and the partitions' straps
+   * - block
+     - 3.0%
+     - 18.9 mV
+     -
+
+The measured drop of each level is the ``ir_drop_pct`` figure of its sign-off
+run, given in the status table of Nabeul-FEM, section 1.
+
+6.3 Bank power
+--------------
+
+The bank Liberty carries its own clock energy, sized so that one bank on
+clk_half draws about 2 mW at TT, and the sign-off limits add a further 2 mW
+to each bank. The power and drop analysis of the top counts both, about
+4 mW for each bank, so its drop figure is a pessimistic estimate. The bank
+power must be counted again with the production SRAM's views.
+
+7 Hand-off views
+================
+
+``make handoff`` builds every view from a clean checkout and the installed
+tools, reads the constraints back, and gathers the files in
+``build/handoff``. The views are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
    * - View
      - Content
    * - GDS
-     - The merged layout of the block with its partitions and kit cells. The
-       banks have no layout of their own and appear as empty cells of their
-       abstract size, to be replaced by the production SRAM.
+     - The merged layout of the top with its partitions and the kit cells.
+       The banks have no layout of their own and stand as empty cells, to be
+       replaced by the production SRAM.
    * - LEF
-     - The abstract of the block, with its pins, its obstructions on M1 to M7
-       and its supply pins on M8 and M9.
+     - The abstract of the block, with its signal pins, its obstructions and
+       its supply pins on M8 and M9.
    * - Liberty
-     - Timing models of the block at SS (0.63 V, 100 C) and FF, with the
-       clock insertion on the port arcs.
+     - Timing models of the block at SS (0.63 V, 100 C), TT and FF, one file
+       and library a corner (``nabeul_fem_ss``, ``nabeul_fem_tt``,
+       ``nabeul_fem_ff``).
    * - Netlist
-     - The routed Verilog netlist of the top and of the partition, with the
-       scan chains stitched.
+     - The routed Verilog netlist of the top, with the partitions and banks
+       as instances and the chains stitched.
    * - SPEF
-     - Parasitics of the top and of the partition at each corner, for flat
-       timing of the two levels together.
+     - The extracted parasitics of the routed top.
    * - SDC
-     - The constraints of the func and shift modes, with the clocks, the
-       generated clocks on the divider outputs and the port budgets of
-       section 3. They hold no exception between the clocks, because every
-       crossing is a single cycle of the faster clock.
+     - Stand-alone constraints of the func and shift modes for the top and
+       for the partition.
 
-The crossing report, which gives each clock pair's worst setup slack, worst
-hold slack and clock arrival difference for each mode and corner, is handed
-over with the views.
+The hand-off constraints are written by ``scripts/handoff_sdc.py`` from the
+committed constraints, as read on the routed and extracted layout at SS, TT
+and FF. They source no other file. Each port delay counts from one register
+named by -reference_pin, the one nearest its clock's mean arrival at every
+corner, and the header lists that register's arrivals at each corner. The
+constraints hold no exception between the clocks, because every crossing is
+timed as one cycle of the faster clock. ``scripts/check_handoff.py``
+(``make check-handoff``) reads every file back on the routed netlist and
+parasitics at each corner, requires the same slack as the committed
+constraints, and must refuse a misspelt pin and a dropped clock.
 
-5 Power
-=======
+All views come from the same routed, extracted layout. The Liberty files name
+their corner, and the constraints name in their header the layout database,
+its parasitics and the commit they were read on. Timing and power through
+the banks rest on the bank's generated abstract and estimated Liberty, so
+every figure that includes a bank path is an estimate. Each Liberty copy in
+``build/handoff`` says so in its first line, and such figures must be checked
+again with the production SRAM's views.
 
-VDD and VSS are brought out as straps on M8 (horizontal) and M9 (vertical)
-over the whole block. The chip grid connects to the M9 straps from above. The
-block's static IR-drop limit of 3% per rail is counted from those pins and
-shared as 1.0% in the partition and 2.0% at the top, so the drop of the chip
-grid up to the pins is outside it. Each bank is counted at 2 mW. The block's
-power figures come from the testbench's sustained workload and are reported
-with the runs.
+8 Crossing report
+=================
 
-6 Test
-======
+``make crossing-report`` runs ``scripts/crossing_report.py`` on the latest
+layout of both levels, with the four partitions' netlists linked into the
+top and each level's parasitics, and writes
+``build/reports/crossing_report.txt``. Its head names the layouts it read.
+It has one section for each mode (func, shift) and corner (SS, TT, FF), and
+each func section has one row for each ordered clock pair, with the columns
+given in the following table.
 
-The test pins are on the north edge. scan_clk runs at 250 MHz and is used in
-shift only. scan_in[39:0] and scan_out[39:0] carry 40 chains (eight of the top
-and eight for each partition, in the order given in the port specification,
-section 3), each of at most about 1,000 flops.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-To enter shift, the tester stops clk_fast and scan_clk low, sets scan_mode
-to 1 and then scan_en to 1, and starts scan_clk. To capture it stops the
-clocks low again, clears scan_en and pulses clk_fast. The divided clocks then
-start together from a known phase. scan_mode held at 1 keeps the reset
-synchronizers released, so the chip's reset does not disturb a test. The
-clock gates take scan_en as test enable. The counter and synchronizer flops
-are not on any chain.
+   * - Column
+     - Content
+   * - launch, capture
+     - the launching and capturing clock
+   * - endpoints
+     - timed endpoints of the pair, counted once for setup and hold together
+   * - setup_ps, hold_ps
+     - the worst setup and worst hold slack of the pair
+   * - arrival_diff_ps
+     - the largest clock arrival difference of either sign, launching
+       register's latency less capturing register's, as the check times it
+   * - flag
+     - ok, or what failed: a negative slack, a difference over 100 ps, or a
+       pair without paths or without a check
 
-7 Estimates
-===========
+The arrival difference takes late launch and early capture for setup and the
+reverse for hold, with the derates on the paths that are not common and the
+reconvergence credit on those that are. Paths from a port or a lockup latch
+count for slack but have no launching register edge, so they are left out of
+the difference. Below each table the largest difference of each pair is
+given with both latencies, the credit and its start and end points. In shift
+only scan_clk is timed, so the shift sections state that there is no clock
+pair. The last line gives PASS or FAIL and the number of flags, and the
+target is met when no pair is flagged in any mode and corner.
 
-Some of what is handed over rests on estimates and is marked so in the runs.
+9 Known misses
+==============
 
-* The bank SRAM is modelled by a generated abstract, a Liberty at SS, TT and
-  FF and a behavioural model. Its timing and its 2 mW of power are estimates,
-  and DRC and LVS treat it as a black box. Timing and power that include a
-  bank path must be checked again with the production SRAM's views.
-* The die size is that of the first placement and is confirmed only when the
-  block is routed.
-* The shortest window that runs without a gap is computed from the RTL's
-  cycle counts, not measured on a run at that length.
-* The partition's insertion delay is carried in its timing views, and the
-  flat timing of the two levels together is the reference for the crossing
-  report.
+The current list of misses, each with its figure, is kept in the status
+table of Nabeul-FEM, section 1, and in ``signoff/pending``.

@@ -472,44 +472,81 @@ within a domain is at most 100 ps, and so is the clock arrival difference at
 every crossing register pair. A project script measures all of these flat,
 across the levels.
 
-7.2 Tree
---------
+7.2 Budget
+----------
 
-The clk_fast root is at the centre of the west edge. A trunk in the west
-channel feeds the tap registers and the partitions' clock pins, and a branch
-runs to the packet port in the south band. The tree reaches 595 ps with about
-400 ps of delay ahead of the branch point, so the padding costs one buffer
-chain. The counter is clocked from the end of that padding, so the common
-path of every crossing covers it and reconvergence pessimism removal takes
-its on-chip variation out. The partition trees are built at the partition
-level and their insertion is carried in their timing views. The bank clock
-pins hang on the clk_half tree.
+Each level's insertion is written as a budget in its clock tree settings,
+from stage delays measured on the placed trees at SS, and the trees are
+built to it. The partition's own insertion from its clock pins is 144.0 ps
+on clk_fast and 286.9 ps on clk_half (run 020), and the top takes it from the
+partition's clock report. The top's budget is given in the following table,
+as mean arrival at SS from the clk_fast pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Point
+     - Budget
+     - Built from
+   * - common trunk ahead of the divider
+     - about 80 ps
+     - two stages after the clk_fast mux
+   * - partitions' clk_fast pins
+     - 595 - 144 = 451 ps
+     - a chain into a two-level spine in the west channel
+   * - partitions' clk_half pins
+     - 705 - 287 = 418 ps
+     - divider, clock mux and a two-level spine
+   * - top's clk_fast registers
+     - 595 ps
+     - a tree for the west channel and one for the strip, each behind a chain
+   * - top's clk_half registers and banks
+     - 705 ps
+     - trees by area and a root for the clock gate, each behind a chain; each
+       bank on a chain of its own
+   * - top's clk_quarter registers
+     - 690 ps
+     - trees by area and a root for the clock gate, each behind a chain
+
+A chain stage (BUFx4) gives about 40 ps and the last cell about 45 ps, so a
+chain of n stages adds about 40n + 45 ps. The clock muxes, the divider and
+its buffer stay beside the clk_fast pin after placement, where the
+partitions' pins are fed. The tree builder builds only below the roots by
+area, because from a single root in the west channel it stacked five levels
+on one spot before reaching the strip. Estimates follow the extraction
+rules, with which the global-route estimate came within 5 ps of the routed
+clocks. The chains are retuned once all are built and legalized, and again
+at global route, to within half a stage, and their last cell is sized for
+the rest.
 
 7.3 Crossing registers
 ----------------------
 
-The divider adds about 115 ps (clock-to-output, buffer and mux), which is the
-difference between the two targets and already more than the 100 ps allowed at
-a crossing. The few clk_fast registers of fast-to-divided crossings (the 32
-read register flops of each partition, the scheduler's full copy, the stream
-crossing registers and the dropped count sample) are therefore delayed by
-buffers on their leaf nets after the tree, to about 650 ps. The divided
-registers of those crossings are fed from an early tap of their tree, at about
-650 to 670 ps. The nominal difference is then below 20 ps, and the 5% derate
-on roughly 250 ps of non-common tree on each side adds about 25 ps, well
-inside the 100 ps. These registers are few
-against about 1,100 clk_fast registers in each partition, so the domain means
-move by a few picoseconds only. Their hold and setup against ordinary clk_fast
-registers are repaired in the normal way.
+The 5% early and late derates and the slew on about 700 ps of tree, which
+two clocks share only up to the divider, put two registers with equal mean
+arrival about 90 ps apart as timed at SS, less a reconvergence credit of
+about 14 ps for the common trunk. Crossing registers must therefore meet
+their partners closely. Every register on a path between two clocks,
+launching or capturing, is given a target midway between its earliest and
+latest partner, within its clock's window (clk_fast 565 to 665 ps, clk_half
+645 to 725 ps, clk_quarter 635 to 710 ps), so that each domain keeps its skew
+under 100 ps. The registers of the budgeted port paths, the banks and the
+partitions (at their clock pin plus their own insertion) are held. Sixty
+rounds settle chains of crossings, such as a clk_quarter register between a
+clk_fast port register and a clk_half launcher. The registers are grouped by
+clock, tree and target, 24 at most, and each group is fed from the tree net
+near it that comes closest to its target, through stage buffers.
 
 7.4 Shift
 ---------
 
-In shift, scan_clk reaches the clk_fast branch through the padding but the
-divided muxes directly. The scan_clk inputs of ``u_half_mux`` and
-``u_quarter_mux`` are therefore fed through a delay matched to the padding,
-so the three branches arrive within 100 ps of each other. Lockup latches
-cover what remains where a chain changes branch.
+In shift, scan_clk reaches the clk_fast branch through the common trunk and
+the divided muxes directly. The scan_clk inputs of ``u_half_mux`` and
+``u_quarter_mux`` are therefore fed through delay buffers matched to the
+clk_fast branch, so the three branches arrive within 100 ps of each other.
+Chains keep the crossing registers on branches of their own behind lockup
+latches, and shift hold is repaired at FF on the extracted wires.
 
 7.5 Clock gates
 ---------------
@@ -524,72 +561,39 @@ enable is scan_en.
 8.1 Partition
 -------------
 
-The partition is a 2:1 rectangle lying wide, at 58% utilization. Its core
-area is the scan netlist's cell area times 1.15 for tree and repair growth,
-over 0.58. Sized by this rule from the first synthesis (23,227 cells,
-section 12), the outline is 126.90 x 63.45 um, and placement fills 52.1% of
-it before the tree and repair.
+The partition is a 2:1 rectangle lying wide, sized so that its routed cells
+fill 58% of its core. Its core area is the routed cell area of the first full
+layout (4,119 um2) over 0.58, rounded down to whole rows, which gives a die
+of 122.04 x 61.02 um (7,447 um2) with 1.08 um edge margins. The routed
+partition fills 58.8% of its core (run 020), within the 3 points that the
+floorplan check allows around the target.
 
 Its clock and tap pins (72) are on the west side and its reset, record, bin,
-moment and scan pins (159) on the east side, all on M4. The east side then
-has a pin every 0.40 um. The partition routes on M1 to M5.
+moment and scan pins (159) on the east side, all on M4. The partition routes
+on M1 to M5.
 
 8.2 Top
 -------
 
 The four partitions are stacked from north to south as XI, XQ, YI and YQ,
 all in the same orientation, with 9.99 um channels between them (the
-specification allows at most 12 um). The stack is
-4 x 63.45 + 3 x 9.99 = 283.77 um tall.
+specification allows at most 12 um). The channels and the gaps above and
+below the stack take no cells.
 
 A west channel of 10 um between the die edge and the partitions holds
-tap_capture, clock_reset and the clk_fast root. Each tap bus runs straight
-from its pins to its partition's west pins, so the 284 ps tap budget is spent
-on one short wire.
+tap_capture, clock_reset, the scheduler's clk_fast side and the clock point
+beside the clk_fast pin. Each tap bus runs straight from its pins to its
+partition's west pins.
 
-The top's logic is placed in two regions, planned at 58% utilization of their
-own area with the channels left out. The east strip holds cross_power, the
-scheduler's clk_half side and the banks at the middle of the stack's height,
-where the four bin buses (224 bits of bins and 260 bits of moments) converge.
-The rest of the strip carries those buses north and south. The south band
-holds fit_engine and packet_port, with the stream pins on the south edge. The
-regions as placed are given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 34 48
-
-   * - Region
-     - Content
-     - Size
-   * - east strip
-     - cross_power, scheduler clk_half side, four banks
-     - 18.52 x 288.36 um, its width a bank, the bank's halos and 4.32 um of
-       logic
-   * - south band
-     - fit_engine, packet_port
-     - 156.55 x 21.06 um, across the core
-   * - west channel
-     - tap_capture, clock_reset, scheduler clk_fast side
-     - 10.04 um from the core edge to the partitions, not counted in the
-       58%
-
-The die is 10.04 + 126.90 + 1.08 + 18.52 = 156.55 um wide in the core and
-158.71 um with its edge margins of 1.08 um. The south band (21.06 um), a
-1.08 um halo, the stack and 4.59 um at the north edge make 310.50 um of core
-height, and the die is 312.66 um tall.
-
-The top's own logic fills 38.9% of the east strip and south band, against the
-58% planned. The strip's width is set by the bank column and its height by
-the partition stack, and the south band is already at its least height, so
-no change of this outline reaches 58% (finding I2 of Nabeul-FEM design
-review).
-
-The routed top differs from this first outline in one place. With the strip
-only 4.3 um wider than the bank column, every wire between the stack and the
-banks crossed a 6.5 um channel, and global routing overflowed after repair.
-The strip beside the banks was widened to 24 um, which gives a die of
-178.36 x 310.23 um and leaves the top's own logic at 26.2% of its regions.
+The top's own logic is placed in an east strip as tall as the core, which
+holds the four banks in one column at its east edge beside cross_power and
+the scheduler's clk_half side, where the bin and moment buses converge, and
+fit_engine and packet_port at its south end above the stream pins. The strip
+is sized at 58% of the top's routed logic with the trees built to budget
+(2,972 um2 in the strip), and keeps at least 8 um of logic beside the bank
+column. This gives a strip 23.54 um wide and a die of 158.868 x 280.800 um
+(44,610 um2, against the goal of 48,000). The routed strip is 56.9% full
+(run 027), and global routing has no overflow.
 
 8.3 Banks
 ---------
@@ -754,10 +758,35 @@ for the units. Both are recorded in Run 001 and 002: first placement.
      - 120,000 and 4 banks
      - 4 x 24,407 + 20,044 = 117,672 placed, and 4 banks
 
-The P = 2 build synthesized to 23,308 cells. It keeps the P = 4 butterfly and
-twiddle datapath and serializes only the split stage's output, so it is no
-smaller than P = 4. A single-path P = 2 structure was not built, and P stays
-4, which meets the throughput goal with the shortest record interval.
+Both levels were synthesized again at P = 4 and at P = 2, once the top was
+made generic in its lane count, with the figures given in the following
+table (cells without the blocks, and cell area in um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells, P = 4
+     - Cells, P = 2
+     - Area, P = 4
+     - Area, P = 2
+   * - tributary
+     - 23,271
+     - 23,449
+     - 3,471.2
+     - 3,483.7
+   * - nabeul_fem own logic
+     - 17,980
+     - 17,963
+     - 2,587.9
+     - 2,584.3
+
+The P = 2 partition keeps the P = 4 butterfly and twiddle datapath and
+serializes only the split stage's output, and it holds 28 bin flops that stay
+at zero, so it is no smaller than P = 4. At P = 2 the top feeds the single bin
+to both product lanes. P stays 4, which meets the throughput goal with the
+shortest record interval, and the layout is built at P = 4 only.
 
 The specification's planned sizes for sign-off are 52,000 cells for the
 partition and 32,000 for the top's own logic, and a synthesized netlist may
@@ -775,10 +804,11 @@ The RTL is frozen at commit 23e6192. From there on an RTL change needs a
 reason from a report, a review or a failing test, and coverage runs with the
 function checks of every landing.
 
-The outlines that 58% partition utilization gives at the freeze follow from
-sections 8.1 and 8.2. The partition's core is its scan netlist's cell area
-times 1.15 over 0.58, in a 2:1 rectangle, which gives a die of
-126.90 x 63.45 um (core 124.74 x 61.29 um, with 1.08 um edge margins). The
-top's die was first 158.71 x 312.66 um, set by the partition stack, the
-west channel, the bank column and the south band, and is 178.36 x 310.23 um
-as routed, with the strip beside the banks widened to route (section 8.2).
+The outlines at the freeze followed from the growth factor of the first
+plan (a partition die of 126.90 x 63.45 um and a top of 158.71 x 312.66 um
+with a south band). They were replaced by the outlines of section 8, sized
+from routed cell areas. Two RTL changes came after the freeze, each with its
+reason: the phase registers load from a copy of the count on the balanced
+clk_fast tree (design review, R15), and the top was made generic in its lane
+count, since the two-lane bench could not run (section 12). The P = 4 netlist
+of the second is identical to the one before.

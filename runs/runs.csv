@@ -18,3 +18,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 017,2026-12-20,a73d948+,nabeul_fem,final,3.2,0.0,13.3,1,0,28073,68.6,routed slew repair with scan_en freed from case analysis (48 buffers); no slew or load misses at SS and FF
 018,2026-12-20,a73d948+,nabeul_fem,sign-off,12.1,0.0,12.9,1,0,28046,68.3,whole run; every check passes on its items; shift hold +19.4 ps at SS; no M4.S.2; FAIL only on stale pending rows (drc slack electrical levels) and the record figures
 019,2026-12-20,082cfbe,nabeul_fem,sign-off,12.1,0.0,12.9,1,0,28046,68.3,whole run with --record: SIGNOFF PASS; record written
+020,2026-12-20,edf5e7d,tributary,final,5.7,0.0,21.1,0,0,26338,58.8,outline sized from the routed cell area (122.04 x 61.02 um); crossing registers on offset taps (clk_fast +55 ps; clk_half -50 ps); chains begin and end on clk_fast
+021,2026-12-20,5b832fb,tributary,sign-off,24.8,0.0,19.8,0,0,26338,58.8,whole run on the new outline: every check passes but record (the figures of the old outline)
+022,2026-12-20,1e6a103,nabeul_fem,clock tree,,,,,,,,stopped: clock muxes placed in the strip and the stock tree 570 ps deep with five levels on one spot at the root; the divider's budget came out at -96 ps
+023,2026-12-20,99d7523,nabeul_fem,final,,,,0,0,,,clock point beside clk_fast; trees by area; crosstalk cures off; flat clk_fast 583.5 ps with 113.7 ps skew; clk_quarter 153.8 ps skew; routed clocks 27 to 40 ps under the placement estimate
+024,2026-12-20,e5cbe81,nabeul_fem,final,,,,0,0,,,estimates by the extraction rules; chains retuned and their last cell sized; crossing taps at fixed 650 and 660 ps: four pairs at SS 134.7 to 174.9 ps apart
+025,2026-12-20,f08056f,nabeul_fem,final,,,,0,0,,,crossing targets solved pair by pair with banks on chains: two pairs at SS 114.8 and 116.0 ps; clk_quarter skew 123.9 ps
+026,2026-12-20,a426661,nabeul_fem,final,3.0,0.0,7.4,0,0,,48.8,retune at global route; port and partition anchors; common trunk (credit 9.8 to 14.2 ps): pairs at SS 78.1 to 109.3 ps; clk_quarter skew 100.5 ps; strip at 48.8%
+027,2026-12-20,304010b,nabeul_fem,final,17.8,0.0,9.2,0,0,23821,56.9,strip narrowed to 58% of its routed logic (die 158.868 x 280.800 um); crossing windows to the skew: every insertion target and flat timing met; four pairs at SS 115.5 to 125.0 ps

@@ -13,7 +13,7 @@ CLASSES = [
     ("setup", r"(rebuffer|split|gate_clone|clone|remap)\d"),
     ("slew and load", r"(load_slew|max_cap|max_length|wire|fanout|slew)\d"),
     ("port buffers", r"(input|output)\d"),
-    ("clock tree", r"(clkbuf|clkload|cts_|crossing_tap|trunk_|clk_\w+_spine|\w+_clock_buffer|scan_clk_delay)"),
+    ("clock tree", r"(clkbuf|clkload|cts_|crossing_tap|trunk_|clk_fast_trunk|clk_\w+_spine|\w+_clock_buffer|\w+_root\b|\w+_strip_entry|u_bank_\w+_clock|scan_clk_delay)"),
     ("scan lockup", r"scan_lockup"),
     ("physical", r"(FILLER|TAP|PHY_EDGE|DECAP|FILL)"),
 ]

@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------
+.. 009_top_clock_closure.rst
+.. Top clock structure, crossings and outline, runs 022 to 027
+.. ----------------------------------------------------------------------
+
+=====================================================
+Runs 022 to 027: the top's clocks built to a budget
+=====================================================
+
+The first full pass padded stock trees until the clocks met, which left the
+flat insertion at 779 to 802 ps, 717 ps of clk_fast skew and every crossing
+pair 105 to 140 ps apart at SS (run 018). These runs replace the padding by
+trees built to the budget of Nabeul-FEM specification, floorplan and clocks,
+section 7, and move the top to its outline. Figures are flat at SS from
+``make reports`` unless stated.
+
+1 Clock point and trees by area
+===============================
+
+Run 022 stopped at the tree. The placer had drawn the clock muxes into the
+strip, a die's width from the divider and from the partitions' clock pins,
+and the tree builder stacked five levels on one spot at the root before
+reaching the strip.
+
+.. code-block:: text
+
+   clkbuf_5_0_0__04114_   BUFx4   7074 129060  arr 232.2
+   clkbuf_4_0_0__04114_   BUFx12  6858 129330  arr 197.1
+   clkbuf_3_0_0__04114_   BUFx12  5940 129600  arr 168.9
+   cts: divider to partition clk_half pins 519.1 ps, divider clocked at -96.0 ps
+
+From run 023 the clock generation cells stay beside the clk_fast pin, each
+clock has one tree for the west channel and one for the strip, and each clock
+gate a root of its own, each behind a chain to the budget. The top's own
+trees fell from about 570 to 140 to 250 ps deep. The router's crosstalk
+cures, which sign-off does not time, were turned off at the top, and hold
+repair may use the kit's hold buffers.
+
+Run 023 routed 27 to 40 ps under its placement estimate, unevenly by branch
+(clk_fast 583.5 ps with 113.7 ps of skew). With estimates that follow the
+extraction rules (run 024), the global-route estimate came within 5 ps of the
+routed clocks, and the chains were retuned, with the last cell sized, once
+all were built.
+
+2 Crossing taps
+===============
+
+Fixed crossing budgets (clk_fast registers at 650 ps, divided ones at 660)
+left registers between clk_fast port registers and clk_half launchers, and
+the clk_half and clk_quarter pairs, far apart (run 024, four pairs at SS
+134.7 to 174.9 ps). From run 025 every register on a path between two
+clocks gets a target midway between the earliest and latest of its partners,
+within its clock's window, with the budgeted port registers, the banks and
+the partitions (at their pin plus their own insertion) held. Run 026 retunes
+the chains and taps again at global route, after the tree stage's repair and
+legalizing had moved them, and adds two stages of trunk common to every clock
+ahead of the divider, which raised the reconvergence credit from 9.8 to
+14.2 ps.
+
+On-chip variation sets a floor. The 5% early and late derates and the slew
+on about 700 ps of tree that the two clocks share only up to the divider put
+a pair with equal nominal arrivals about 90 ps apart at SS. Four pairs at SS
+stay over 100 ps, and they are listed as open.
+
+3 Outline
+=========
+
+Run 027 narrows the strip beside the banks to 8 um of logic, sized at 58% of
+the top's routed logic, for a die of 158.868 x 280.800 um (44,610 um2), and
+narrows the crossing windows to what each domain's skew allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run 018
+     - Run 026
+     - Run 027
+   * - clk_fast mean, skew
+     - 802, 717 ps
+     - 595.9, 67.7 ps
+     - 591.1, 82.0 ps
+   * - clk_half mean, skew
+     - 779 ps
+     - 708.4, 85.8 ps
+     - 704.4, 94.3 ps
+   * - clk_quarter mean, skew
+     - 795 ps
+     - 705.2, 100.5 ps
+     - 686.9, 88.1 ps
+   * - Port registers, mean and spread
+     - 817 ps
+     - 596.7, 23.8 ps
+     - 593.3, 26.0 ps
+   * - Crossing pairs at SS
+     - 105 to 140 ps
+     - 78.1 to 109.3 ps
+     - 80.2 to 125.0 ps
+   * - Crossing pairs at TT and FF
+     - within 72 ps at FF
+     - within 75 ps
+     - within 89.4 ps
+   * - Flat setup at SS, hold at FF
+     - -31.0, -28.6 ps
+     - 3.0, 7.4 ps
+     - 17.8, 9.2 ps
+   * - Die, strip utilization
+     - 55,333 um2, 26.2%
+     - 45,353 um2, 48.8%
+     - 44,610 um2, 56.9%
+
+The crossing report of run 027 at SS reads as follows.
+
+.. code-block:: text
+
+   launch       capture      endpoints  setup_ps  hold_ps  arrival_diff_ps  flag
+   clk_fast     clk_half           165     152.2     57.8            -80.4  ok
+   clk_fast     clk_quarter        150     202.5     74.3           -125.0  difference
+   clk_half     clk_fast           165     109.6     76.6             80.6  ok
+   clk_half     clk_quarter        485     515.4    121.1            115.5  difference
+   clk_quarter  clk_fast           146      55.5    166.8            122.4  difference
+   clk_quarter  clk_half            52     951.8     90.4           -118.7  difference
+
+4 Repair
+========
+
+The top's cells by the step that added them are given in the following table
+(``scripts/repair_report.py`` on the synthesized, placed and routed netlists
+of run 027). Run 018 had 28,046 routed cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Class
+     - Synthesis
+     - Placement
+     - Routed
+   * - hold
+     - 0
+     - 0
+     - 3,230
+   * - setup
+     - 0
+     - 1,893
+     - 2,016
+   * - slew and load
+     - 0
+     - 665
+     - 587
+   * - port buffers
+     - 0
+     - 407
+     - 406
+   * - clock tree
+     - 0
+     - 0
+     - 416
+   * - scan lockup
+     - 0
+     - 4
+     - 4
+   * - logic
+     - 17,988
+     - 17,276
+     - 17,162
+   * - total, physical cells left out
+     - 17,988
+     - 20,245
+     - 23,821
+
+The hold buffers were traced forward to the pins they delay. Most serve the
+tap inputs (467 ends in tap_capture), where the 40 ps minimum input delay
+meets the port registers' on-chip variation, the stream and crossing
+registers of packet_port (377), cross_power's inputs from the partitions'
+bin and moment pins (377), fit_engine's crossing inputs (303) and shift
+paths (274 scan inputs). The rest end in logic ahead of registers and bank
+pins.
+
+5 Not checked here
+==================
+
+These runs were judged by the project's own reports. Sign-off of this layout
+is run 028, and the build from a clean checkout is run 029.
