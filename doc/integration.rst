@@ -34,13 +34,13 @@ The outline of the current layout is given in the following table.
    * - Item
      - Size
    * - Die
-     - 161.514 x 280.800 um (45,353 um2), with 1.08 um core margins
+     - 158.868 x 280.800 um (44,610 um2), with 1.08 um core margins
    * - Partition
      - 122.04 x 61.02 um each, with channels of 9.99 um between them
    * - West channel
      - 10.04 um from the core edge to the partitions
    * - East strip
-     - 26.19 um wide, the full core height
+     - 23.54 um wide, the full core height
    * - Bank
      - 12.0 x 21.6 um each, in R0, with a 1.08 um halo
    * - Signal routing
@@ -97,14 +97,14 @@ the clk_fast pin at SS. Its targets are 595 ps for clk_fast and 710 ps for
 the divided clocks, each within 5%, and skew within each domain is at most
 100 ps (Nabeul-FEM specification, floorplan and clocks, section 7.1).
 
-The top's trees are built to 595 ps on clk_fast and 705 ps on the divided
-clocks. The partitions' clock pins are fed so that their registers land on
-these times with the partition's own insertion added. The registers on paths
-between clk_fast and a divided clock sit on offset taps, the clk_fast ones
-at about 650 ps and the divided ones at about 660 ps, so that both ends of a
-crossing arrive within 100 ps of each other. The clk_fast port registers stay
-on the balanced leaves. The bank clock pins hang on leaves of the ungated
-clk_half tree.
+The block's trees are built to a budget of 595 ps on clk_fast, 705 ps on
+clk_half and 690 ps on clk_quarter, with the partitions' clock pins fed so
+that their registers land on these times with the partition's own insertion
+added (Nabeul-FEM specification, floorplan and clocks, section 7.2). Each
+register on a path between two clocks sits on a tap at a target that meets
+its partners within its domain's skew, and the registers on the budgeted
+port paths stay on the balanced leaves. Each bank clock pin is fed through a
+chain of its own to the clk_half budget.
 
 The DSP's flops that drive the tap and stream inputs, or capture the tap and
 stream outputs, must be clocked at the same time as the block's port
@@ -114,7 +114,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of the final, extracted layout of both
+from the clock insertion report of run 027, on the extracted layout of both
 levels (``make clock-insertion``, ``build/reports/clock_insertion.txt``),
 func mode at SS, in ps from the clk_fast pin. Each arrival is taken midway
 between early and late, and the divider flops and lockup latches are not
@@ -132,28 +132,28 @@ counted.
      - Skew
    * - clk_fast
      - 595
-     - 593.1
-     - 584.5
-     - 653.0
-     - 68.5
+     - 591.1
+     - 583.3
+     - 665.3
+     - 82.0
    * - clk_half
      - 710
-     - 711.9
-     - 645.7
-     - 730.9
-     - 85.2
+     - 704.4
+     - 639.2
+     - 733.5
+     - 94.3
    * - clk_quarter
      - 710
-     - 719.2
-     - 622.9
-     - 727.7
-     - 104.9
+     - 686.9
+     - 629.2
+     - 717.3
+     - 88.1
    * - clk_fast port registers
      - 595
-     - 589.9
-     - 584.9
-     - 601.6
-     - 16.7
+     - 593.3
+     - 583.8
+     - 609.8
+     - 26.0
 
 3 Port budgets
 ==============
@@ -282,7 +282,7 @@ from the chain lists that placement writes for each level
      - nabeul_fem
      - 414 to 415
      - 3,315
-     - 5
+     - 4
    * - [15:8], [23:16], [31:24], [39:32]
      - each tributary
      - 638 to 641
@@ -292,7 +292,7 @@ from the chain lists that placement writes for each level
      - block
      - 641 at most
      - 23,807
-     - 133
+     - 132
 
 Shift runs on scan_clk at 250 MHz (4,000 ps in the shift constraints), so a
 full load of the longest chain takes 641 cycles, 2.56 us. In shift the
@@ -474,5 +474,15 @@ target is met when no pair is flagged in any mode and corner.
 9 Known misses
 ==============
 
-The current list of misses, each with its figure, is kept in the status
+The block is not signed off as a whole. What stays open at hand-off is listed
+below, and the current list, each item with its figure, is kept in the status
 table of Nabeul-FEM, section 1, and in ``signoff/pending``.
+
+- At SS, four of the six clock pairs have a clock arrival difference of
+  115.5 to 125.0 ps at their crossing registers as timed, against 100 ps,
+  with every slack positive. At TT and FF all pairs lie within 89.4 ps.
+- Timing and power through the banks rest on the generated bank views and
+  are estimates (section 7).
+- The idle clock gating of real_fft and moment_accumulator is not checked by
+  any test. Six mutants of the partition and two of the top survive the
+  sign-off's mutant draw, each unobservable at the ports.
