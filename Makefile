@@ -445,9 +445,12 @@ HANDOFF_FILES = build/nabeul_fem/final.gds build/nabeul_fem/nabeul_fem.lef \
 handoff: $(HANDOFF_FILES) check-handoff
 	@mkdir -p build/handoff
 	cp $(HANDOFF_FILES) build/handoff/
-	@for corner in $(HANDOFF_CORNERS); do \
-	    sed -i '1i /* Timing through the banks (fakeram7_2p_64x64) rests on the views that macros/fakeram7_2p_64x64/scripts/generate.py writes, and is an estimate. */' \
-	        build/handoff/nabeul_fem_$$corner.lib; done
+	@commit=$$(git rev-parse --short HEAD 2>/dev/null || echo unknown); \
+	for corner in $(HANDOFF_CORNERS); do \
+	    sed -i -e "1i /* Corner $$corner, from the routed and extracted top of commit $$commit (final.odb, final.spef). */" \
+	        -e '1i /* Timing through the banks (fakeram7_2p_64x64) rests on the views that macros/fakeram7_2p_64x64/scripts/generate.py writes, and is an estimate. */' \
+	        build/handoff/nabeul_fem_$$corner.lib; done; \
+	sed -i "1i # From the routed top of commit $$commit (final.odb)." build/handoff/nabeul_fem.lef
 	@ls build/handoff
 
 .PHONY: FORCE
