@@ -437,11 +437,12 @@ proc tap_insert {block name last} {
 
 # The last cell of a chain or group in the size that lands its measure
 # nearest the target, for steps finer than a stage. A group's last cell
-# drives its registers, so it keeps to the larger sizes.
+# drives up to 24 registers, so it keeps to the sizes that hold their clock
+# slew under the 60 ps that sign-off allows at TT: a BUFx6f on 19 registers
+# gave 60.3 ps.
 set ::tap_chain_last_cells {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
                             BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set ::tap_group_last_cells {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
-                            BUFx12_ASAP7_75t_R}
+set ::tap_group_last_cells {BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 proc tap_size_last {last target measure cells} {
     set db [ord::get_db]
