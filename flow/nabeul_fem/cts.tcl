@@ -27,7 +27,7 @@ set ::common_trunk_stages 2
 # partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
 # flat). Targets are rounded to the step, and a register already within
 # the keep distance of its target stays on its tree.
-set ::crossing_window {clk_fast {565.0 665.0} clk_half {645.0 725.0} clk_quarter {635.0 710.0}}
+set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {635.0 710.0}}
 set ::crossing_step   10.0
 set ::crossing_keep   12.0
 
