@@ -218,7 +218,7 @@ otherwise.
      - minor
      - Replaced by F3. The south band is gone and the strip is sized from
        the routed cell area.
-     - run 002, then runs 020 and 027
+     - run 002, then runs 020 and 028
    * - R13
      - The top's divided registers had no tree of their own in the budget and
        landed at about 465 ps, so clk_quarter missed its window by 210 ps and
@@ -227,8 +227,8 @@ otherwise.
      - The top's clk_half and clk_quarter registers have trees of their own,
        one for the west channel and one for the strip, and each clock gate a
        root of its own, each behind a chain to the budget.
-     - clock insertion report, run 027: clk_half 704.4 ps with 94.3 ps of
-       skew, clk_quarter 686.9 ps with 88.1 ps
+     - clock insertion report, run 028: clk_half 709.1 ps with 91.2 ps of
+       skew, clk_quarter 683.6 ps with 91.8 ps
    * - R14
      - Early taps went only to divided registers that capture from clk_fast,
        so a divided launcher into a clk_fast register was 98 ps apart as
@@ -237,7 +237,7 @@ otherwise.
      - Every register on a path between two clocks, launching or capturing,
        banks and partitions included, gets a target midway between its
        partners, and the budgeted port registers are held at the mean.
-     - crossing report, runs 024 to 027 (see F1)
+     - crossing report, runs 024 to 028 (see F1)
    * - R15
      - The phase registers, loaded from the divider clocked near the root,
        saw about 350 ps of clock skew and needed about 200 ps of hold delay
@@ -248,7 +248,7 @@ otherwise.
        of the skew by name.
      - assertions divider_held_in_reset, phases_at_release and
        count_matches_divider in clock_reset, each seen failing on a mutant,
-       and all eight bench runs; flat hold at FF, run 027 (9.2 ps worst)
+       and all eight bench runs; flat hold at FF, run 028 (8.1 ps worst)
    * - R16
      - The offset leaves stayed in shift, so a chain hop between taps 80 ps
        apart needed about 55 ps of hold at FF.
@@ -256,7 +256,7 @@ otherwise.
      - Chains are stitched by clock branch, with crossing registers on
        branches of their own behind lockup latches, and shift hold is
        repaired at FF on the extracted wires.
-     - flat timing in shift at SS, TT and FF, run 027 (hold 11.6 ps worst at
+     - flat timing in shift at SS, TT and FF, run 028 (hold 11.5 ps worst at
        FF); the scan shift simulation of every chain
 
 2 Review of the first full layout
@@ -282,8 +282,8 @@ The findings and the runs that cover them are given in the following table.
        the clk_fast pin, trees by area, chains to the budget retuned at the
        tree stage and again at global route on estimates that follow the
        extraction rules, and crossing taps at solved targets.
-     - clock insertion report, run 027: every target met. Crossing report,
-       run 027: four of six pairs at SS remain 115.5 to 125.0 ps apart, an
+     - clock insertion report, run 028: every target met. Crossing report,
+       run 028: four of six pairs at SS remain 117.6 to 127.3 ps apart, an
        open item with three attempts
    * - F2
      - About 10,000 of the top's 28,046 routed cells were repair buffers.
@@ -291,8 +291,8 @@ The findings and the runs that cover them are given in the following table.
      - The router's crosstalk cures, which sign-off does not time, are off at
        the top (3,400 buffers), and hold repair may use the kit's hold
        buffers. The remaining hold buffers serve the bank inputs and the
-       crossing and port paths, as run 027 records.
-     - repair report of run 027 (23,813 routed cells)
+       crossing and port paths, as the record of runs 022 to 028 gives.
+     - repair report of run 028 (23,541 routed cells)
    * - F3
      - The partition filled 54.2% and the top's own logic 26.2% of their
        outlines.
@@ -300,17 +300,17 @@ The findings and the runs that cover them are given in the following table.
      - The partition is sized from its routed cell area, and the top has no
        south band and a strip sized at 58% of its routed logic.
      - floorplan check and utilization report: partition 58.8% routed (run
-       020), the top's strip 56.9% (run 027); dies of 7,447 and 44,610 um2
+       020), the top's strip 56.9% (run 028); dies of 7,447 and 44,610 um2
    * - F4
      - The layout picture showed the M8 and M9 mesh over everything.
      - minor
      - The pictures are drawn from the routed DEF with the supply and wires
        left out, and one picture shows the top's clock nets.
      - doc/layout_nabeul_fem.png, doc/layout_tributary.png and
-       doc/clock_tree_nabeul_fem.png, run 027
+       doc/clock_tree_nabeul_fem.png, run 028
    * - F5
      - make signoff had never run from a clean checkout.
      - serious
      - One run from a clean checkout with an empty build folder, whose
        verdict is given in the README.
-     - run 029
+     - run 030

@@ -114,7 +114,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 027, on the extracted layout of both
+from the clock insertion report of run 028, on the extracted layout of both
 levels (``make clock-insertion``, ``build/reports/clock_insertion.txt``),
 func mode at SS, in ps from the clk_fast pin. Each arrival is taken midway
 between early and late, and the divider flops and lockup latches are not
@@ -132,28 +132,28 @@ counted.
      - Skew
    * - clk_fast
      - 595
-     - 591.1
-     - 583.3
-     - 665.3
-     - 82.0
+     - 596.4
+     - 589.0
+     - 665.2
+     - 76.1
    * - clk_half
      - 710
-     - 704.4
-     - 639.2
-     - 733.5
-     - 94.3
+     - 709.1
+     - 643.1
+     - 734.3
+     - 91.2
    * - clk_quarter
      - 710
-     - 686.9
-     - 629.2
-     - 717.3
-     - 88.1
+     - 683.6
+     - 628.0
+     - 719.9
+     - 91.8
    * - clk_fast port registers
      - 595
-     - 593.3
-     - 583.8
-     - 609.8
-     - 26.0
+     - 594.9
+     - 589.4
+     - 607.0
+     - 17.6
 
 3 Port budgets
 ==============
@@ -479,8 +479,8 @@ below, and the current list, each item with its figure, is kept in the status
 table of Nabeul-FEM, section 1, and in ``signoff/pending``.
 
 - At SS, four of the six clock pairs have a clock arrival difference of
-  115.5 to 125.0 ps at their crossing registers as timed, against 100 ps,
-  with every slack positive. At TT and FF all pairs lie within 89.4 ps.
+  117.6 to 127.3 ps at their crossing registers as timed, against 100 ps,
+  with every slack positive. At TT and FF all pairs lie within 90.0 ps.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 7).
 - The idle clock gating of real_fft and moment_accumulator is not checked by

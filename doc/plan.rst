@@ -530,7 +530,7 @@ about 14 ps for the common trunk. Crossing registers must therefore meet
 their partners closely. Every register on a path between two clocks,
 launching or capturing, is given a target midway between its earliest and
 latest partner, within its clock's window (clk_fast 565 to 665 ps, clk_half
-645 to 725 ps, clk_quarter 635 to 710 ps), so that each domain keeps its skew
+660 to 725 ps, clk_quarter 635 to 710 ps), so that each domain keeps its skew
 under 100 ps. The registers of the budgeted port paths, the banks and the
 partitions (at their clock pin plus their own insertion) are held. Sixty
 rounds settle chains of crossings, such as a clk_quarter register between a
@@ -593,7 +593,7 @@ is sized at 58% of the top's routed logic with the trees built to budget
 (2,972 um2 in the strip), and keeps at least 8 um of logic beside the bank
 column. This gives a strip 23.54 um wide and a die of 158.868 x 280.800 um
 (44,610 um2, against the goal of 48,000). The routed strip is 56.9% full
-(run 027), and global routing has no overflow.
+(run 028), and global routing has no overflow.
 
 8.3 Banks
 ---------

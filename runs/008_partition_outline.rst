@@ -41,7 +41,7 @@ the partition's clock report.
 
 Run 021 is the whole sign-off of this layout. Every check passed except
 record, whose figures were those of the old outline. The SIGNOFF PASS of the
-partition with the new figures is run 028.
+partition with the new figures is run 029.
 
 .. code-block:: text
 

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. 009_top_clock_closure.rst
-.. Top clock structure, crossings and outline, runs 022 to 027
+.. Top clock structure, crossings and outline, runs 022 to 028
 .. ----------------------------------------------------------------------
 
 =====================================================
-Runs 022 to 027: the top's clocks built to a budget
+Runs 022 to 028: the top's clocks built to a budget
 =====================================================
 
 The first full pass padded stock trees until the clocks met, which left the
@@ -62,12 +62,22 @@ on about 700 ps of tree that the two clocks share only up to the divider put
 a pair with equal nominal arrivals about 90 ps apart at SS. Four pairs at SS
 stay over 100 ps, and they are listed as open.
 
-3 Outline
-=========
+3 Outline and the last fixes
+============================
 
 Run 027 narrows the strip beside the banks to 8 um of logic, sized at 58% of
 the top's routed logic, for a die of 158.868 x 280.800 um (44,610 um2), and
-narrows the crossing windows to what each domain's skew allows.
+narrows the crossing windows to what each domain's skew allows. Its sign-off
+failed one item, clock slew at TT: a tap group ended on a BUFx6f that drove
+19 registers.
+
+.. code-block:: text
+
+   fail slew/func/TT: 60.278 ps (at most 60), u_record_scheduler.u_transform.records_seen[10]$_DFF_P_/CLK; 2 of 3333 pins over
+
+Run 028 keeps each group's last cell at BUFx8 or larger, and raises the
+clk_half window to 660 ps, since a group aimed at 645 ps then landed at 629 ps
+and took the domain's skew to 107.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -76,58 +86,58 @@ narrows the crossing windows to what each domain's skew allows.
    * - Figure
      - Run 018
      - Run 026
-     - Run 027
+     - Run 028
    * - clk_fast mean, skew
      - 802, 717 ps
      - 595.9, 67.7 ps
-     - 591.1, 82.0 ps
+     - 596.4, 76.1 ps
    * - clk_half mean, skew
      - 779 ps
      - 708.4, 85.8 ps
-     - 704.4, 94.3 ps
+     - 709.1, 91.2 ps
    * - clk_quarter mean, skew
      - 795 ps
      - 705.2, 100.5 ps
-     - 686.9, 88.1 ps
+     - 683.6, 91.8 ps
    * - Port registers, mean and spread
      - 817 ps
      - 596.7, 23.8 ps
-     - 593.3, 26.0 ps
+     - 594.9, 17.6 ps
    * - Crossing pairs at SS
      - 105 to 140 ps
      - 78.1 to 109.3 ps
-     - 80.2 to 125.0 ps
+     - 78.6 to 127.3 ps
    * - Crossing pairs at TT and FF
      - within 72 ps at FF
      - within 75 ps
-     - within 89.4 ps
+     - within 90.0 ps
    * - Flat setup at SS, hold at FF
      - -31.0, -28.6 ps
      - 3.0, 7.4 ps
-     - 17.8, 9.2 ps
+     - 26.8, 8.1 ps
    * - Die, strip utilization
      - 55,333 um2, 26.2%
      - 45,353 um2, 48.8%
      - 44,610 um2, 56.9%
 
-The crossing report of run 027 at SS reads as follows.
+The crossing report of run 028 at SS reads as follows.
 
 .. code-block:: text
 
    launch       capture      endpoints  setup_ps  hold_ps  arrival_diff_ps  flag
-   clk_fast     clk_half           165     152.2     57.8            -80.4  ok
-   clk_fast     clk_quarter        150     202.5     74.3           -125.0  difference
-   clk_half     clk_fast           165     109.6     76.6             80.6  ok
-   clk_half     clk_quarter        485     515.4    121.1            115.5  difference
-   clk_quarter  clk_fast           146      55.5    166.8            122.4  difference
-   clk_quarter  clk_half            52     951.8     90.4           -118.7  difference
+   clk_fast     clk_half           165     147.9     51.9            -78.6  ok
+   clk_fast     clk_quarter        150     153.8     77.8           -127.3  difference
+   clk_half     clk_fast           165     103.5     73.3             78.9  ok
+   clk_half     clk_quarter        485     461.7    115.6            121.9  difference
+   clk_quarter  clk_fast           146      54.5    160.9            123.3  difference
+   clk_quarter  clk_half            52     980.2    101.0           -117.6  difference
 
 4 Repair
 ========
 
 The top's cells by the step that added them are given in the following table
 (``scripts/repair_report.py`` on the synthesized, placed and routed netlists
-of run 027). Run 018 had 28,046 routed cells.
+of run 028). Run 018 had 28,046 routed cells.
 
 .. list-table::
    :header-rows: 1
@@ -140,23 +150,23 @@ of run 027). Run 018 had 28,046 routed cells.
    * - hold
      - 0
      - 0
-     - 3,230
+     - 2,952
    * - setup
      - 0
      - 1,893
-     - 2,016
+     - 2,029
    * - slew and load
      - 0
      - 665
-     - 587
+     - 579
    * - port buffers
      - 0
      - 407
-     - 406
+     - 407
    * - clock tree
      - 0
      - 0
-     - 416
+     - 408
    * - scan lockup
      - 0
      - 4
@@ -168,18 +178,17 @@ of run 027). Run 018 had 28,046 routed cells.
    * - total, physical cells left out
      - 17,988
      - 20,245
-     - 23,821
+     - 23,541
 
 The hold buffers were traced forward to the pins they delay. Most serve the
-tap inputs (467 ends in tap_capture), where the 40 ps minimum input delay
-meets the port registers' on-chip variation, the stream and crossing
-registers of packet_port (377), cross_power's inputs from the partitions'
-bin and moment pins (377), fit_engine's crossing inputs (303) and shift
-paths (274 scan inputs). The rest end in logic ahead of registers and bank
-pins.
+stream and crossing registers of packet_port (353 ends), cross_power's inputs
+from the partitions' bin and moment pins (316), the tap inputs (312 ends in
+tap_capture), where the 40 ps minimum input delay meets the port registers'
+on-chip variation, fit_engine's crossing inputs (251) and shift paths (267
+scan inputs). The rest end in logic ahead of registers and bank pins.
 
 5 Not checked here
 ==================
 
-These runs were judged by the project's own reports. Sign-off of this layout
-is run 028, and the build from a clean checkout is run 029.
+These runs were judged by the project's own reports. Sign-off of the layout
+of run 028 is run 029, and the build from a clean checkout is run 030.
