@@ -559,10 +559,14 @@ until the next window ends. Reset clears them to 0.
 6.4 Two lanes
 -------------
 
-For one elaboration and one testbench run the FFT is built with two lanes
-(FFT_LANES = 2). A record then takes 32 clk_half cycles. Bin k comes in its own
-cycle with bin_index = k-1, bin_data[27:0] holding bin k as in section 7.2 and
-bin_data[55:28] at 0.
+The block can be built with two FFT lanes by setting the parameter FFT_LANES
+of ``nabeul_fem`` to 2, with the partitions built alike; 2 and 4 are the only
+values built, and any other stops elaboration. A record then takes 32
+clk_half cycles. Bin k comes in its own cycle with bin_index = k-1,
+bin_data[27:0] holding bin k as in section 7.2 and bin_data[55:28] at 0. The
+top feeds each bin to both product lanes of cross_power and steers the bank
+reads and writes by the bin's parity, so the window reports are the same as
+at four lanes. The layout is built at four lanes only.
 
 6.5 Partition resets
 --------------------
