@@ -49,3 +49,40 @@ partition with the new figures is run 029.
    PASS  clocks       13 of 13 items passed, 270 s
    FAIL  record       13 of 16 items passed, 0 s
            fail die_area_um2: 7446.9, recorded as 8051.8 (within 161)
+
+The partition's cells by the step that added them in run 020 are given in
+the following table (``scripts/repair_report.py`` on the synthesized and
+routed netlists). Run 014 was not counted by class, and had 26,216 routed
+cells against 26,338 here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Class
+     - Synthesis
+     - Routed
+   * - hold
+     - 0
+     - 1,382
+   * - setup
+     - 0
+     - 1,287
+   * - slew and load
+     - 0
+     - 501
+   * - port buffers
+     - 0
+     - 228
+   * - clock tree
+     - 0
+     - 201
+   * - scan lockup
+     - 0
+     - 32
+   * - logic
+     - 23,271
+     - 22,707
+   * - total, physical cells left out
+     - 23,271
+     - 26,338

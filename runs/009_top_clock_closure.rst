@@ -137,7 +137,7 @@ The crossing report of run 028 at SS reads as follows.
 
 The top's cells by the step that added them are given in the following table
 (``scripts/repair_report.py`` on the synthesized, placed and routed netlists
-of run 028). Run 018 had 28,046 routed cells.
+of run 028). Run 018 was not counted by class, and had 28,046 routed cells.
 
 .. list-table::
    :header-rows: 1
