@@ -27,3 +27,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 026,2026-12-20,a426661,nabeul_fem,final,3.0,0.0,7.4,0,0,,48.8,retune at global route; port and partition anchors; common trunk (credit 9.8 to 14.2 ps): pairs at SS 78.1 to 109.3 ps; clk_quarter skew 100.5 ps; strip at 48.8%
 027,2026-12-20,304010b,nabeul_fem,final,17.8,0.0,9.2,0,0,23821,56.9,strip narrowed to 58% of its routed logic (die 158.868 x 280.800 um); crossing windows to the skew: every insertion target and flat timing met; four pairs at SS 115.5 to 125.0 ps
 028,2026-12-20,e557ea7,nabeul_fem,final,26.8,0.0,8.1,0,0,23541,56.9,tap groups end on BUFx8 or larger (clock slew 60.3 ps at TT before); clk_half window from 660 ps: every insertion target and flat timing met; four pairs at SS 117.6 to 127.3 ps
+029,2026-12-20,697b199,tributary,sign-off,24.8,0.0,19.8,0,0,26338,58.8,whole run with --record on the layout of run 020: SIGNOFF PASS; record written
+029,2026-12-20,697b199,nabeul_fem,sign-off,18.2,0.0,10.1,0,0,23541,56.9,whole run with --record on the layout of run 028 after the partition's: SIGNOFF PASS; record written; drop 1.46%; clock slew 42.8 ps
