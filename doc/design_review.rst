@@ -283,7 +283,7 @@ The findings and the runs that cover them are given in the following table.
        tree stage and again at global route on estimates that follow the
        extraction rules, and crossing taps at solved targets.
      - clock insertion report, run 028: every target met. Crossing report,
-       run 028: four of six pairs at SS remain 117.6 to 127.3 ps apart, an
+       run 030: four of six pairs at SS remain 112.8 to 130.3 ps apart, an
        open item with three attempts
    * - F2
      - About 10,000 of the top's 28,046 routed cells were repair buffers.

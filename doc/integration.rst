@@ -114,7 +114,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 028, on the extracted layout of both
+from the clock insertion report of run 030, on the sign-off extraction of both
 levels (``make clock-insertion``, ``build/reports/clock_insertion.txt``),
 func mode at SS, in ps from the clk_fast pin. Each arrival is taken midway
 between early and late, and the divider flops and lockup latches are not
@@ -132,28 +132,28 @@ counted.
      - Skew
    * - clk_fast
      - 595
-     - 596.4
-     - 589.0
-     - 665.2
-     - 76.1
+     - 600.0
+     - 589.1
+     - 667.7
+     - 78.6
    * - clk_half
      - 710
-     - 709.1
-     - 643.1
-     - 734.3
-     - 91.2
+     - 711.3
+     - 644.5
+     - 737.8
+     - 93.3
    * - clk_quarter
      - 710
-     - 683.6
-     - 628.0
-     - 719.9
-     - 91.8
+     - 688.6
+     - 624.4
+     - 720.7
+     - 96.3
    * - clk_fast port registers
      - 595
-     - 594.9
-     - 589.4
-     - 607.0
-     - 17.6
+     - 595.8
+     - 589.3
+     - 609.7
+     - 20.4
 
 3 Port budgets
 ==============
@@ -479,8 +479,9 @@ below, and the current list, each item with its figure, is kept in the status
 table of Nabeul-FEM, section 1, and in ``signoff/pending``.
 
 - At SS, four of the six clock pairs have a clock arrival difference of
-  117.6 to 127.3 ps at their crossing registers as timed, against 100 ps,
-  with every slack positive. At TT and FF all pairs lie within 90.0 ps.
+  112.8 to 130.3 ps at their crossing registers as timed, against 100 ps,
+  with every slack positive. At TT and FF all pairs lie within 88.1 ps
+  (run 030).
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 7).
 - The idle clock gating of real_fft and moment_accumulator is not checked by
