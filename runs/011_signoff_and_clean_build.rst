@@ -60,3 +60,40 @@ The main figures are given in the following table.
    * - Die
      - 7,446.9 um2
      - 44,610.1 um2
+
+2 Run 030: make signoff from a clean checkout
+=============================================
+
+Commit 931a9fe was cloned afresh, ``build/`` was an empty folder, and ``make
+signoff`` built both levels from synthesis to GDS, ran the sign-off command
+on each, and then the project's own checks and the hand-off.
+
+.. code-block:: text
+
+   SIGNOFF PASS tributary: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nabeul_fem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan_shift nabeul_fem: PASS (40 chains at the top's pins, partition netlists linked in, ...)
+   reset_xcheck nabeul_fem netlist: PASS (tap_hold, cfg_ready, rpt_valid at their reset values ...)
+   flat timing: PASS, 0 path groups with negative slack
+   crossing report: FAIL, 4 flags in 6 modes and corners
+   clock insertion: PASS, 0 targets missed
+   utilization: PASS, 0 targets missed
+   check handoff: nabeul_fem: 6 passed, 0 failed
+   make: *** [Makefile:367: signoff] Error 2
+
+Every check passed but the crossing report, which is the open item of
+``signoff/pending``, and make ended with exit 2 on it alone. The sign-off
+figures equalled the record of run 029. The reports read each level's
+sign-off extraction, and so differ by a few ps from those of run 028, which
+read the flow's; the figures of this run are the ones quoted in the README.
+
+.. code-block:: text
+
+   func at SS
+   launch       capture      endpoints  setup_ps  hold_ps  arrival_diff_ps  flag
+   clk_fast     clk_half           165     147.8     47.3            -78.1  ok
+   clk_fast     clk_quarter        150     161.4     76.6           -130.3  difference
+   clk_half     clk_fast           165     111.9     71.7             78.3  ok
+   clk_half     clk_quarter        485     500.0    122.2            119.5  difference
+   clk_quarter  clk_fast           146      65.6    157.0            123.8  difference
+   clk_quarter  clk_half            52     981.8     95.9           -112.8  difference
