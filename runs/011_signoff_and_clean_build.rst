@@ -97,3 +97,18 @@ read the flow's; the figures of this run are the ones quoted in the README.
    clk_half     clk_quarter        485     500.0    122.2            119.5  difference
    clk_quarter  clk_fast           146      65.6    157.0            123.8  difference
    clk_quarter  clk_half            52     981.8     95.9           -112.8  difference
+
+3 Run 031: release bars
+=======================
+
+``signoff run signoff/NAME.toml --release`` ran on the build of run 030 at
+both levels, each into a folder of its own.
+
+.. code-block:: text
+
+   SIGNOFF PASS tributary: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS nabeul_fem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars judge the sign-off command's own items, and the crossing
+report is the project's own check, so its open item does not enter these
+verdicts. It stays open, as the README says.

@@ -30,3 +30,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 029,2026-12-20,697b199,tributary,sign-off,24.8,0.0,19.8,0,0,26338,58.8,whole run with --record on the layout of run 020: SIGNOFF PASS; record written
 029,2026-12-20,697b199,nabeul_fem,sign-off,18.2,0.0,10.1,0,0,23541,56.9,whole run with --record on the layout of run 028 after the partition's: SIGNOFF PASS; record written; drop 1.46%; clock slew 42.8 ps
 030,2026-12-20,931a9fe,both,make signoff,12.7,0.0,6.5,0,0,,,clean checkout with build/ empty: SIGNOFF PASS at both levels; own checks pass but the crossing report (four pairs at SS 112.8 to 130.3 ps); make exits 2 on that report alone
+031,2026-12-20,931a9fe,both,release,12.7,0.0,6.5,0,0,,,signoff run --release on the build of run 030: SIGNOFF PASS at both levels (28 and 30 checks); release 1.0
