@@ -3,9 +3,9 @@
 .. Two-lane build and stand-alone hand-off constraints
 .. ----------------------------------------------------------------------
 
-==================================================
+===================================================
 Two-lane build and stand-alone hand-off constraints
-==================================================
+===================================================
 
 1 P = 2
 =======
