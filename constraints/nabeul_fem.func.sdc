@@ -19,10 +19,22 @@ create_clock -name clk_fast -period $fast_period [get_ports clk_fast]
 # flop, ahead of the scan bypass mux. Each rising edge of either one comes
 # with a clk_fast edge, and each rising edge of clk_quarter with one of
 # clk_half.
+#
+# Two dividers count in step: clock_reset's beside the clk_fast pin, which
+# clocks the partitions and the west channel, and the copy at the east
+# strip's clock entry (u_strip_clocks). Each divided clock is one clock,
+# defined on the buffer of every copy, so a path between the partitions
+# and the strip in one divided clock is timed at that clock's period.
 create_generated_clock -name clk_half -source [get_ports clk_fast] -divide_by 2 \
-    [get_pins u_clock_reset.u_half_buf.u_cell/Y]
+    [get_pins {u_clock_reset.u_half_buf.u_cell/Y u_strip_clocks.u_half_buf.u_cell/Y}]
 create_generated_clock -name clk_quarter -source [get_ports clk_fast] -divide_by 4 \
-    [get_pins u_clock_reset.u_quarter_buf.u_cell/Y]
+    [get_pins {u_clock_reset.u_quarter_buf.u_cell/Y u_strip_clocks.u_quarter_buf.u_cell/Y}]
+
+# The copies load the balanced count's next state in clock_reset
+# (count_half_q and count_quarter_q through the clear by the early reset
+# synchronizer and the hold under scan_en). These paths into
+# u_clock_reset.divider_*_q and u_strip_clocks.divider_*_q are single
+# clk_fast cycles and are timed as such, with no exception.
 
 # Functional mode: the three bypass muxes select clk_fast and the dividers
 set_case_analysis 0 [get_ports scan_mode]

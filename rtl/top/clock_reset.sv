@@ -16,6 +16,8 @@ module clock_reset (
   output logic clk_fast_root,
   output logic clk_half,
   output logic clk_quarter,
+  output logic count_half_next,
+  output logic count_quarter_next,
   output logic half_phase,
   output logic quarter_phase,
   output logic half_early,
@@ -33,8 +35,6 @@ module clock_reset (
   logic scan_select;
   logic count_half_q;
   logic count_quarter_q;
-  logic count_half_next;
-  logic count_quarter_next;
   logic divider_half_q;
   logic divider_quarter_q;
   logic half_divided;
@@ -60,6 +60,9 @@ module clock_reset (
   // ----------------------------------------------------------------------
   // Divider
   // ----------------------------------------------------------------------
+  // This divider clocks the partitions and the divided registers of the
+  // west channel. The east strip has a copy of its own (clock_copy), which
+  // loads the same next state.
   // The count flops and the divider flops both hold the divided clocks
   // (half = ~count[0], quarter = ~count[1]). Reset and shift hold the count
   // at 3, where both clocks are low, so the first edge after either makes
@@ -179,8 +182,14 @@ module clock_reset (
   // soft reset registered in that domain. Taking the synchronizer output
   // itself, rather than a copy, asserts every path reset together with
   // rst_n, even before the domain's clock runs.
+  //
+  // soft_capture and soft_transform come from the strip in clk_fast. The
+  // clk_half side takes soft_transform from a copy that loads one clk_fast
+  // cycle ahead of the divided edge, so the crossing to this divider's
+  // clk_half stays inside the west channel.
   logic soft_capture_fast;
   logic soft_transform_fast;
+  logic soft_transform_early;
   logic soft_transform_half;
 
   always_ff @(posedge clk_fast_root) begin
@@ -188,8 +197,14 @@ module clock_reset (
     soft_transform_fast <= soft_transform;
   end
 
+  always_ff @(posedge clk_fast_root) begin
+    if (half_early) begin
+      soft_transform_early <= soft_transform;
+    end
+  end
+
   always_ff @(posedge clk_half) begin
-    soft_transform_half <= soft_transform;
+    soft_transform_half <= soft_transform_early;
   end
 
   always_ff @(posedge clk_quarter) begin

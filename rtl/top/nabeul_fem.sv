@@ -42,9 +42,18 @@ module nabeul_fem #(
   // ----------------------------------------------------------------------
   // Clocks and resets
   // ----------------------------------------------------------------------
+  // clk_half and clk_quarter come from two dividers that count in step:
+  // the one in clock_reset clocks the partitions and the west channel, and
+  // a copy at the strip's clock entry clocks the strip (clk_half_strip,
+  // clk_quarter_strip). Each crossing between clocks lies within one of
+  // the two regions.
   logic clk_fast_root;
   logic clk_half;
   logic clk_quarter;
+  logic clk_half_strip;
+  logic clk_quarter_strip;
+  logic count_half_next;
+  logic count_quarter_next;
   logic half_phase;
   logic quarter_phase;
   logic half_early;
@@ -62,6 +71,9 @@ module nabeul_fem #(
   logic control_soft_capture;
   logic control_soft_transform;
   logic control_soft_fit;
+  logic run_fast;
+  logic soft_capture_fast;
+  logic soft_transform_fast;
 
   clock_reset u_clock_reset (
     .clk_fast             (clk_fast),
@@ -69,12 +81,14 @@ module nabeul_fem #(
     .scan_en              (scan_en),
     .scan_mode            (scan_mode),
     .rst_n                (rst_n),
-    .soft_capture         (control_soft_capture),
-    .soft_transform       (control_soft_transform),
+    .soft_capture         (soft_capture_fast),
+    .soft_transform       (soft_transform_fast),
     .soft_fit             (control_soft_fit),
     .clk_fast_root        (clk_fast_root),
     .clk_half             (clk_half),
     .clk_quarter          (clk_quarter),
+    .count_half_next      (count_half_next),
+    .count_quarter_next   (count_quarter_next),
     .half_phase           (half_phase),
     .quarter_phase        (quarter_phase),
     .half_early           (half_early),
@@ -86,6 +100,35 @@ module nabeul_fem #(
     .rst_transform_half_n (rst_transform_half_n),
     .rst_fit_quarter_n    (rst_fit_quarter_n),
     .fit_soft_reset       (fit_soft_reset)
+  );
+
+  clock_copy u_strip_clocks (
+    .clk_fast           (clk_fast_root),
+    .scan_clk           (scan_clk),
+    .scan_en            (scan_en),
+    .scan_mode          (scan_mode),
+    .count_half_next    (count_half_next),
+    .count_quarter_next (count_quarter_next),
+    .clk_half           (clk_half_strip),
+    .clk_quarter        (clk_quarter_strip)
+  );
+
+  // Every copy equals the balanced count from the first edge on. In RTL
+  // simulation this cannot fail; the gate-level runs check the same from
+  // random starts.
+  strip_copy_matches_count : assert property (
+    @(posedge clk_fast_root) disable iff (scan_mode)
+      1'b1 |=> {u_strip_clocks.divider_half_q, u_strip_clocks.divider_quarter_q}
+               === {u_clock_reset.divider_half_q, u_clock_reset.divider_quarter_q});
+
+  control_carry u_control_carry (
+    .clk_fast            (clk_fast_root),
+    .run                 (control_run),
+    .soft_capture        (control_soft_capture),
+    .soft_transform      (control_soft_transform),
+    .run_fast            (run_fast),
+    .soft_capture_fast   (soft_capture_fast),
+    .soft_transform_fast (soft_transform_fast)
   );
 
   // ----------------------------------------------------------------------
@@ -139,13 +182,14 @@ module nabeul_fem #(
   logic [3:0]  close_threshold;
   logic        close_calibration;
   logic        close_overflow;
+  logic        moment_load;
   logic        window_open;
 
   record_scheduler #(
     .FFT_LANES (FFT_LANES)
   ) u_record_scheduler (
     .clk_fast             (clk_fast_root),
-    .clk_half             (clk_half),
+    .clk_half             (clk_half_strip),
     .rst_port_fast_n      (rst_port_fast_n),
     .rst_capture_fast_n   (rst_capture_fast_n),
     .rst_transform_fast_n (rst_transform_fast_n),
@@ -153,7 +197,7 @@ module nabeul_fem #(
     .half_phase           (half_phase),
     .half_early           (half_early),
     .record_start         (record_start),
-    .control_run          (control_run),
+    .control_run          (run_fast),
     .control_calibration  (control_calibration),
     .window_records       (window_records),
     .window_shift         (window_shift),
@@ -183,6 +227,7 @@ module nabeul_fem #(
     .close_threshold      (close_threshold),
     .close_calibration    (close_calibration),
     .close_overflow       (close_overflow),
+    .moment_load          (moment_load),
     .window_open          (window_open)
   );
 
@@ -367,7 +412,7 @@ module nabeul_fem #(
   cross_power #(
     .FFT_LANES (FFT_LANES)
   ) u_cross_power (
-    .clk_half             (clk_half),
+    .clk_half             (clk_half_strip),
     .rst_transform_half_n (rst_transform_half_n),
     .scan_en              (scan_en),
     .bin_valid            (bin_valid),
@@ -398,7 +443,7 @@ module nabeul_fem #(
   );
 
   bank_sram u_bank_0_0 (
-    .clk           (clk_half),
+    .clk           (clk_half_strip),
     .read_enable   (bank_read_enable[0][0]),
     .read_address  (bank_read_address[0][0]),
     .read_data     (bank_read_data[0][0]),
@@ -408,7 +453,7 @@ module nabeul_fem #(
   );
 
   bank_sram u_bank_0_1 (
-    .clk           (clk_half),
+    .clk           (clk_half_strip),
     .read_enable   (bank_read_enable[0][1]),
     .read_address  (bank_read_address[0][1]),
     .read_data     (bank_read_data[0][1]),
@@ -418,7 +463,7 @@ module nabeul_fem #(
   );
 
   bank_sram u_bank_1_0 (
-    .clk           (clk_half),
+    .clk           (clk_half_strip),
     .read_enable   (bank_read_enable[1][0]),
     .read_address  (bank_read_address[1][0]),
     .read_data     (bank_read_data[1][0]),
@@ -428,7 +473,7 @@ module nabeul_fem #(
   );
 
   bank_sram u_bank_1_1 (
-    .clk           (clk_half),
+    .clk           (clk_half_strip),
     .read_enable   (bank_read_enable[1][1]),
     .read_address  (bank_read_address[1][1]),
     .read_data     (bank_read_data[1][1]),
@@ -445,8 +490,52 @@ module nabeul_fem #(
   logic [383:0] result_words;
   logic         report_taken;
 
+  // ----------------------------------------------------------------------
+  // Moments in the strip
+  // ----------------------------------------------------------------------
+  logic [25:0] held_dc_xi;
+  logic [25:0] held_dc_xq;
+  logic [25:0] held_dc_yi;
+  logic [25:0] held_dc_yq;
+  logic [38:0] held_power_xi;
+  logic [38:0] held_power_xq;
+  logic [38:0] held_power_yi;
+  logic [38:0] held_power_yq;
+
+  moment_capture u_moment_capture (
+    .clk_half        (clk_half_strip),
+    .moment_load     (moment_load),
+    .moment_dc_xi    (moment_dc_xi),
+    .moment_dc_xq    (moment_dc_xq),
+    .moment_dc_yi    (moment_dc_yi),
+    .moment_dc_yq    (moment_dc_yq),
+    .moment_power_xi (moment_power_xi),
+    .moment_power_xq (moment_power_xq),
+    .moment_power_yi (moment_power_yi),
+    .moment_power_yq (moment_power_yq),
+    .held_dc_xi      (held_dc_xi),
+    .held_dc_xq      (held_dc_xq),
+    .held_dc_yi      (held_dc_yi),
+    .held_dc_yq      (held_dc_yq),
+    .held_power_xi   (held_power_xi),
+    .held_power_xq   (held_power_xq),
+    .held_power_yi   (held_power_yi),
+    .held_power_yq   (held_power_yq)
+  );
+
+  // The partitions' moments are final some cycles before the last bin
+  // closes the window, so the last load takes settled sums
+  logic [259:0] moments_all;
+
+  assign moments_all = {moment_dc_xi, moment_dc_xq, moment_dc_yi, moment_dc_yq,
+                        moment_power_xi, moment_power_xq, moment_power_yi, moment_power_yq};
+
+  moments_settled_at_close : assert property (
+    @(posedge clk_half_strip) disable iff (!rst_transform_half_n)
+      moment_load && window_done |-> moments_all == $past(moments_all, 1) && moments_all == $past(moments_all, 2));
+
   fit_engine u_fit_engine (
-    .clk_quarter       (clk_quarter),
+    .clk_quarter       (clk_quarter_strip),
     .rst_fit_quarter_n (rst_fit_quarter_n),
     .scan_en           (scan_en),
     .close_req         (close_req),
@@ -457,14 +546,14 @@ module nabeul_fem #(
     .close_calibration (close_calibration),
     .close_overflow    (close_overflow),
     .fit_owns          (fit_owns),
-    .moment_dc_xi      (moment_dc_xi),
-    .moment_dc_xq      (moment_dc_xq),
-    .moment_dc_yi      (moment_dc_yi),
-    .moment_dc_yq      (moment_dc_yq),
-    .moment_power_xi   (moment_power_xi),
-    .moment_power_xq   (moment_power_xq),
-    .moment_power_yi   (moment_power_yi),
-    .moment_power_yq   (moment_power_yq),
+    .moment_dc_xi      (held_dc_xi),
+    .moment_dc_xq      (held_dc_xq),
+    .moment_dc_yi      (held_dc_yi),
+    .moment_dc_yq      (held_dc_yq),
+    .moment_power_xi   (held_power_xi),
+    .moment_power_xq   (held_power_xq),
+    .moment_power_yi   (held_power_yi),
+    .moment_power_yq   (held_power_yq),
     .fit_rd_en         (fit_rd_en),
     .fit_rd_addr       (fit_rd_addr),
     .bank_rdata_even   (bank_rdata_even),
@@ -480,7 +569,7 @@ module nabeul_fem #(
   // ----------------------------------------------------------------------
   packet_port u_packet_port (
     .clk_fast           (clk_fast_root),
-    .clk_quarter        (clk_quarter),
+    .clk_quarter        (clk_quarter_strip),
     .rst_port_fast_n    (rst_port_fast_n),
     .rst_port_quarter_n (rst_port_quarter_n),
     .fit_soft_reset     (fit_soft_reset),

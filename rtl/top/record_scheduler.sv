@@ -48,12 +48,19 @@ module record_scheduler #(
   output logic [3:0]  close_threshold,
   output logic        close_calibration,
   output logic        close_overflow,
+  output logic        moment_load,
   output logic        window_open
 );
 
+  logic [1:0] full_next;
+  logic [1:0] busy_fast;
+  logic       read_pointer_fast;
   logic [1:0] buffer_full;
   logic [1:0] buffer_busy;
   logic       read_pointer;
+
+  // clk_half is the strip's divider copy: scheduler_transform and the
+  // carry stand in the strip, scheduler_capture in the west channel.
 
   scheduler_capture u_capture (
     .clk_fast             (clk_fast),
@@ -61,18 +68,29 @@ module record_scheduler #(
     .rst_capture_fast_n   (rst_capture_fast_n),
     .rst_transform_fast_n (rst_transform_fast_n),
     .half_phase           (half_phase),
-    .half_early           (half_early),
     .record_start         (record_start),
     .control_run          (control_run),
-    .buffer_busy          (buffer_busy),
-    .read_pointer         (read_pointer),
-    .buffer_full          (buffer_full),
+    .buffer_busy          (busy_fast),
+    .read_pointer         (read_pointer_fast),
+    .full_next            (full_next),
     .tap_write            (tap_write),
     .tap_buffer           (tap_buffer),
     .tap_word             (tap_word),
     .tributary_half_phase (tributary_half_phase),
     .tap_hold             (tap_hold),
     .dropped_count        (dropped_count)
+  );
+
+  scheduler_carry u_carry (
+    .clk_fast          (clk_fast),
+    .rst_port_fast_n   (rst_port_fast_n),
+    .half_early        (half_early),
+    .full_next         (full_next),
+    .busy_fast         (busy_fast),
+    .read_pointer_fast (read_pointer_fast),
+    .buffer_full       (buffer_full),
+    .buffer_busy       (buffer_busy),
+    .read_pointer      (read_pointer)
   );
 
   scheduler_transform #(
@@ -106,6 +124,7 @@ module record_scheduler #(
     .close_threshold      (close_threshold),
     .close_calibration    (close_calibration),
     .close_overflow       (close_overflow),
+    .moment_load          (moment_load),
     .window_open          (window_open)
   );
 

@@ -8,13 +8,12 @@ module scheduler_capture (
   input  logic        rst_capture_fast_n,
   input  logic        rst_transform_fast_n,
   input  logic        half_phase,
-  input  logic        half_early,
 
   input  logic        record_start,
   input  logic        control_run,
   input  logic [1:0]  buffer_busy,
   input  logic        read_pointer,
-  output logic [1:0]  buffer_full,
+  output logic [1:0]  full_next,
 
   output logic        tap_write,
   output logic        tap_buffer,
@@ -27,7 +26,6 @@ module scheduler_capture (
   logic       run;
   logic [1:0] busy_seen;
   logic [1:0] full;
-  logic [1:0] full_next;
   logic       hold_seen;
   logic [2:0] transform_settle;
   logic       transform_ready;
@@ -37,7 +35,7 @@ module scheduler_capture (
   logic       accept;
 
   // ----------------------------------------------------------------------
-  // Crossing samplers
+  // Samplers of the strip's clk_fast copies
   // ----------------------------------------------------------------------
   always_ff @(posedge clk_fast) begin
     run       <= control_run;
@@ -124,19 +122,10 @@ module scheduler_capture (
     full <= full_next;
   end
 
-  // The clk_half side reads this copy. It loads only at the edge one
-  // clk_fast cycle before a clk_half edge, so it never changes on one.
-  always_ff @(posedge clk_fast) begin
-    if (half_early) begin
-      buffer_full <= full_next;
-    end
-  end
-
-  full_copy_early : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
-                                     !half_early |=> $stable(buffer_full));
-
-  full_copy_follows : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n)
-                                       half_early |=> buffer_full == full);
+  // The strip's clk_half side takes full through a copy in the strip's
+  // clk_fast, which loads full_next ahead of each divided edge
+  // (scheduler_carry); buffer_busy and read_pointer come back from the
+  // strip in clk_fast.
 
   // ----------------------------------------------------------------------
   // Tap hold and dropped count

@@ -39,6 +39,7 @@ module scheduler_transform
   output logic [3:0]  close_threshold,
   output logic        close_calibration,
   output logic        close_overflow,
+  output logic        moment_load,
   output logic        window_open
 );
 
@@ -254,6 +255,10 @@ module scheduler_transform
   end
 
   assign window_open = issuing | closing;
+
+  // The strip's moment registers follow the partitions' moments while the
+  // window closes, and hold from the close request until the next close
+  assign moment_load = closing;
 
   // ----------------------------------------------------------------------
   // Checks
