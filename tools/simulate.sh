@@ -10,6 +10,7 @@ files=
 top=
 seed=1
 gates=0
+random_start=
 options=()
 plusargs=()
 while [ $# -gt 0 ]; do
@@ -19,6 +20,7 @@ while [ $# -gt 0 ]; do
         --seed)   seed=$2; shift 2 ;;
         --define) options+=(-D "$2"); shift 2 ;;
         --gates)  gates=1; shift ;;
+        --random-start) random_start=$2; shift 2 ;;
         +*)       plusargs+=("$1"); shift ;;
         *)        echo "simulate.sh: unknown option $1" >&2; exit 2 ;;
     esac
@@ -33,6 +35,12 @@ fi
 # whose delayed inputs and notifiers would otherwise need SDF.
 if [ "$gates" = 1 ]; then
     options+=(-nospecify)
+fi
+
+# --random-start MODULE:SEED starts every register and memory inside the
+# instances of MODULE from values drawn with SEED, in two states there.
+if [ -n "$random_start" ]; then
+    options+=("--two-state=random:${random_start#*:}" --two-state-module "${random_start%%:*}")
 fi
 
 exec poppy sim -f "$files" --top "$top" --seed "$seed" --timescale 1ns/1ps \
