@@ -71,10 +71,17 @@ proc tap_driver {net} {
 
 # Clock nets from a register's leaf up through tree buffers, as far as a
 # clock gate, mux or port
+#
+# A level may name nets in ::tap_stop_nets above which no tap starts, such
+# as the point where a divider copy leaves a trunk: a register below it
+# then keeps the trunk in common with that copy's registers.
 proc tap_upstream {inst} {
     set net [[$inst findITerm CLK] getNet]
     set nets [list $net]
     for {set depth 0} {$depth < 32} {incr depth} {
+        if {[info exists ::tap_stop_nets] && [lsearch -exact $::tap_stop_nets [$net getName]] >= 0} {
+            break
+        }
         set driver [tap_driver $net]
         if {$driver eq {}} {
             break
@@ -500,7 +507,8 @@ proc tap_retune {block} {
             # Late with no stage left: the chain starts a tree level higher
             if {$wanted < 0} {
                 set driver [tap_driver $source]
-                if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                if {$driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]
+                    || ([info exists ::tap_stop_nets] && [lsearch -exact $::tap_stop_nets [$source getName]] >= 0)} {
                     break
                 }
                 tap_remove $built $insts $source
@@ -625,6 +633,9 @@ proc tap_term {name} {
 proc tap_save {file} {
     set out [open $file w]
     puts $out "# Clock chains and tap groups of the clock tree stage, written by tap_save"
+    if {[info exists ::tap_stop_nets]} {
+        puts $out [list set ::tap_stop_nets $::tap_stop_nets]
+    }
     foreach name [lsort [array names ::tap_chains]] {
         lassign $::tap_chains($name) source terms target clock measure last_cell stages built
         set measure [concat [lindex $measure 0] [tap_names [lrange $measure 1 end]]]

@@ -346,6 +346,13 @@ def plan_top(config, by_module, macros, gates):
          "gates": [g for g, m in gates if within(m, config["south_modules"])]},
     ]
 
+    # The rest of the strip, for the modules on the strip's divider copy that
+    # the west channel would otherwise draw across the stack
+    if config.get("strip_modules"):
+        north_box = [strip_x, south_box[3], core[2], core[3]]
+        regions.append({"name": "strip_north", "box": north_box, "modules": config["strip_modules"],
+                        "gates": [g for g, m in gates if within(m, config["strip_modules"])]})
+
     # Pins: each tap bus faces its partition, the streams leave below the
     # strip, the rest by edge
     pins = []
@@ -369,6 +376,11 @@ def plan_top(config, by_module, macros, gates):
     # the divided clocks leave from where the partitions' clock pins are fed
     clock_point = [round((west_box[0] + west_box[2]) / 2, 3), round(centre, 3)]
 
+    # The strip's divider copy at the strip's clock entry, where the strip's
+    # clk_fast trunk arrives through the channel between the middle
+    # partitions
+    strip_clock_point = [round(strip_x + 2 * ROW_HEIGHT, 3), round(centre, 3)]
+
     return {
         "level": config["top"],
         "cell_area": round(netlist_area, 3),
@@ -382,6 +394,7 @@ def plan_top(config, by_module, macros, gates):
         "east_strip": east_box,
         "placement_area": round(placement_area, 3),
         "clock_point": clock_point,
+        "strip_clock_point": strip_clock_point,
     }
 
 
@@ -416,6 +429,11 @@ def write_tcl(plan, config, path):
         "",
         "set plan_pins {",
     ]
+    if config.get("return_strays"):
+        lines[-2:-2] = ["set plan_return_strays 1", ""]
+    if config.get("strip_clock_cells"):
+        lines[-2:-2] = [f"set plan_strip_clock_cells {tcl_list(config['strip_clock_cells'])}",
+                        f"set plan_strip_clock_point {tcl_list(plan['strip_clock_point'])}", ""]
     for pin in plan["pins"]:
         order = 1 if pin.get("order") else 0
         lines.append(f"    {{{pin['ports']} {pin['region']} {order}}}")

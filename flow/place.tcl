@@ -49,13 +49,57 @@ global_placement -density $::env(PLACE_DENSITY) -incremental -skip_io
 
 # Clock generation back beside the clk_fast pin. Drawn by the divided
 # logic, the placer puts the clock muxes in the strip, a die's width from
-# the divider and from the partitions' clock pins.
-if {$plan_clock_cells ne {}} {
-    lassign $plan_clock_point x y
+# the divider and from the partitions' clock pins. A divider copy for the
+# strip goes to the strip's clock entry.
+# The incremental placement may draw a region's registers back across the
+# stack towards the logic that feeds them. Each such cell of a region's
+# modules goes to the nearest point of its region, so that the clock of
+# its region reaches it.
+proc return_region_cells {block regions} {
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach entry $regions {
+        lassign $entry name box modules
+        lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        foreach inst [$block getInsts] {
+            if {[$inst isBlock]} {
+                continue
+            }
+            set inst_name [$inst getName]
+            set member 0
+            foreach module $modules {
+                if {[string first "$module." $inst_name] == 0} {
+                    set member 1
+                    break
+                }
+            }
+            if {!$member} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set new_x [expr {min(max($x, $x1), $x2 - $width)}]
+            set new_y [expr {min(max($y, $y1), $y2 - $height)}]
+            if {abs($new_x - $x) > 10 * $dbu || abs($new_y - $y) > 10 * $dbu} {
+                $inst setLocation $new_x $new_y
+                incr moved
+            }
+        }
+    }
+    puts "place: $moved cells returned to their regions"
+}
+
+if {[info exists plan_return_strays] && [info exists plan_regions]} {
+    return_region_cells $block $plan_regions
+}
+
+proc place_clock_cells {block patterns point} {
+    lassign $point x y
     set dbu [$block getDbUnitsPerMicron]
     set clock_insts {}
     foreach inst [$block getInsts] {
-        foreach pattern $plan_clock_cells {
+        foreach pattern $patterns {
             if {[string match $pattern [$inst getName]]} {
                 lappend clock_insts $inst
                 break
@@ -76,8 +120,14 @@ if {$plan_clock_cells ne {}} {
     foreach inst $clock_insts {
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     }
-    set moved [llength $clock_insts]
-    puts "place: $moved clock generation cells at $x $y"
+    puts "place: [llength $clock_insts] clock generation cells at $x $y"
+}
+
+if {$plan_clock_cells ne {}} {
+    place_clock_cells $block $plan_clock_cells $plan_clock_point
+}
+if {[info exists plan_strip_clock_cells] && $plan_strip_clock_cells ne {}} {
+    place_clock_cells $block $plan_strip_clock_cells $plan_strip_clock_point
 }
 
 # Scan inputs are open until the chains are stitched, so the constraints

@@ -19,6 +19,17 @@ set ::budget_quarter          690.0
 # Stages of the common trunk between the clk_fast mux and the divider
 set ::common_trunk_stages 2
 
+# The strip's divider copy is clocked from its clk_fast trunk at this
+# arrival. From the copy's clock pins to its divided roots (flop, inverter,
+# buffer, bypass mux and root buffer) measured 172 ps at SS, and the
+# strip's clk_half tree with its crossing taps 190 to 235 ps below its
+# root, so the copy stands at 705 - 172 - 235 = 300 ps, and 15 ps earlier
+# so that the trees behind the clock gates of cross_power and fit_engine,
+# which have no chain to shorten, land within their windows. The strip's
+# clk_fast tree below that point is then 310 ps deep against 420 ps for the
+# divided trees with the divider.
+set ::budget_copy 285.0
+
 # clk_quarter has no partition registers, and lands earlier so that its
 # crossings with the clk_fast port registers stay short.
 #
@@ -27,7 +38,7 @@ set ::common_trunk_stages 2
 # partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
 # flat). Targets are rounded to the step, and a register already within
 # the keep distance of its target stays on its tree.
-set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {635.0 710.0}}
+set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {625.0 710.0}}
 set ::crossing_step   10.0
 set ::crossing_keep   12.0
 
@@ -124,37 +135,72 @@ proc area_root {block name source terms x y} {
 
 set ::area_nets {}
 set ::gate_nets {}
+set ::copy_terms {}
 set tree_nets {}
-foreach {clock mux} {clk_fast u_fast_mux clk_half u_half_mux clk_quarter u_quarter_mux} {
-    set root [[[$block findInst u_clock_reset.$mux.u_cell] findITerm Y] getNet]
+
+# Roots: clock_reset's clk_fast mux and divider, which clock the west
+# channel and the partitions, and the strip's divider copy, which clocks
+# the strip. The copy's flops hang on the strip's clk_fast trunk.
+set roots {
+    clk_fast    u_clock_reset.u_fast_mux    west
+    clk_half    u_clock_reset.u_half_mux    west
+    clk_quarter u_clock_reset.u_quarter_mux west
+    clk_half    u_strip_clocks.u_half_mux   strip
+    clk_quarter u_strip_clocks.u_quarter_mux strip
+}
+foreach {clock mux origin} $roots {
+    set root [[[$block findInst $mux.u_cell] findITerm Y] getNet]
     set west {}
     set strip {}
     set gates {}
+    set copies {}
     foreach term [$root getITerms] {
         set inst [$term getInst]
         if {[$term isOutputSignal] || [string match u_clock_reset.divider_* [$inst getName]]} {
             continue
         }
-        if {[string match ICG* [[$inst getMaster] getName]]} {
+        if {[string match u_strip_clocks.divider_* [$inst getName]]} {
+            lappend copies $term
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
             lappend gates $term
-        } elseif {[lindex [$inst getLocation] 0] < $stack_x} {
+        } elseif {[lindex [$inst getLocation] 0] < $stack_x
+                  && !($origin eq "strip" && [string match scan_lockup_* [$inst getName]])} {
             lappend west $term
         } else {
             lappend strip $term
         }
+    }
+    if {$origin eq "strip" && $west ne {}} {
+        error "cts: [llength $west] registers of the strip's $clock copy stand west of the partitions:\
+            [lmap term [lrange $west 0 9] {[$term getInst] getName}]"
     }
     if {$west ne {}} {
         set net [area_root $block ${clock}_west_root $root $west $point_x $point_y]
         dict set ::area_nets $clock west $net
         lappend tree_nets $net
     }
-    if {$strip ne {} || $gates ne {}} {
+
+    # A clock from the west crosses to the strip through an entry buffer
+    # at the clock point; the copy's clocks start at the strip's entry.
+    set entry $root
+    if {$origin eq "west" && ($strip ne {} || $gates ne {} || $copies ne {})} {
         set entry [area_root $block ${clock}_strip_entry $root {} $point_x $point_y]
     }
     if {$strip ne {}} {
         set net [area_root $block ${clock}_strip_root $entry $strip $strip_x $point_y]
         dict set ::area_nets $clock strip $net
         lappend tree_nets $net
+    }
+
+    # A lockup latch where a chain passes from a strip branch to the west
+    # channel goes on the strip's tree of its clock.
+    #
+    # The copy's flops wait on the entry net, off the tree builder's nets,
+    # until the strip's trunk is built
+    foreach term $copies {
+        $term disconnect
+        $term connect $entry
+        lappend ::copy_terms $term
     }
 
     # A clock gate has a root of its own, so that its registers can be
@@ -166,6 +212,9 @@ foreach {clock mux} {clk_fast u_fast_mux clk_half u_half_mux clk_quarter u_quart
         lappend ::gate_nets [list $clock $net $gate]
         lappend tree_nets [[$gate findITerm GCLK] getNet]
     }
+}
+if {[llength $::copy_terms] != 2} {
+    error "cts: [llength $::copy_terms] clock pins of the strip's divider copy found, 2 expected"
 }
 
 # A common trunk ahead of the divider carries part of every clock's
@@ -241,12 +290,29 @@ proc build_trunk {block} {
     tap_chain_to $block trunk_partition_half $half_root [list $spine] \
         [expr {$::budget_divided - $partition_half}] clk_half [list mean_pin_arrival $half_terms clk_half]
 
+    # The strip's clk_fast trunk first reaches the divider copy at its
+    # budget, and the strip's clk_fast tree continues from that point, so
+    # that a strip crossing pair shares the trunk down to the copy
+    set strip_net [dict get $::area_nets clk_fast strip]
+    set strip_loads [net_loads $strip_net]
+    set strip_pins [tree_sinks $strip_net]
+    set copy_pins [lmap term $::copy_terms {expr {"[[$term getInst] getName]/[[$term getMTerm] getName]"}}]
+    set copy_net [tap_chain_to $block trunk_clk_fast_copy $strip_net $::copy_terms $::budget_copy clk_fast \
+        [list pins_mean $copy_pins clk_fast]]
+    set ::tap_stop_nets [list [$copy_net getName]]
+
     # The top's own trees by area, and each clock gate's registers, delayed
     # to land on the target
     dict for {clock areas} $::area_nets {
         dict for {area net} $areas {
             set pins [tree_sinks $net]
-            tap_chain_to $block trunk_${clock}_$area $net [net_loads $net] [dict get $targets $clock] $clock \
+            set loads [net_loads $net]
+            if {$clock eq "clk_fast" && $area eq "strip"} {
+                set net $copy_net
+                set loads $strip_loads
+                set pins $strip_pins
+            }
+            tap_chain_to $block trunk_${clock}_$area $net $loads [dict get $targets $clock] $clock \
                 [list pins_mean $pins $clock] BUFx12_ASAP7_75t_R
         }
     }
@@ -313,7 +379,8 @@ proc crossing_pairs {} {
                         lappend names [get_full_name $cell]
                     }
                 }
-                if {[llength $names] == 2 && ![string match u_clock_reset.divider_* [lindex $names 0]]} {
+                if {[llength $names] == 2 && ![string match u_clock_reset.divider_* [lindex $names 0]]
+                    && ![string match u_strip_clocks.divider_* [lindex $names 0]]} {
                     lappend pairs [list [lindex $names 0] $launch [lindex $names 1] $capture]
                 }
             }

@@ -53,12 +53,17 @@ proc earliest_mean {means mux} {
     return $earliest
 }
 
+# Both dividers, clock_reset's and the strip's copy, have a bypass mux on
+# each divided branch.
+#
 # Shift hold missed into the fit engine's registers, which sit behind a
 # clock gate on the clk_quarter branch. Each divided branch is therefore
 # brought up to the clk_fast branch by the earlier of its gated and
 # ungated groups, not by the ungated group alone.
 set fast_mux u_clock_reset.u_fast_mux.u_cell
-foreach mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell} {
+set divided_muxes {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell
+                   u_strip_clocks.u_half_mux.u_cell u_strip_clocks.u_quarter_mux.u_cell}
+foreach mux $divided_muxes {
     set added 0
     while {$added < 40} {
         set means [branch_means $block]
@@ -92,7 +97,7 @@ foreach mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell}
 # clk_quarter chain). The nets and buffers from the port to each mux are
 # left as they are.
 set kept 0
-foreach mux [list $fast_mux u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell] {
+foreach mux [list $fast_mux {*}$divided_muxes] {
     set net [[[$block findInst $mux] findITerm B1] getNet]
     while {$net ne "NULL"} {
         $net setDoNotTouch 1
