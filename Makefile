@@ -60,6 +60,12 @@ build/$(1)/%: export NOISE_CURES       = $$($(1)_NOISE_CURES)
 build/$(1)/%: export ROUTE_SETUP_MARGIN = $$($(1)_ROUTE_SETUP_MARGIN)
 build/$(1)/%: export EXTRACTION_ESTIMATES = $$($(1)_EXTRACTION_ESTIMATES)
 
+# A layout session of one level on a script of one's own, for inspection:
+# make build/LEVEL/session SCRIPT=FILE [START_DB=build/LEVEL/STAGE.odb]
+.PHONY: build/$(1)/session
+build/$(1)/session:
+	$(LAYOUT) $(SCRIPT)
+
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) early-$(1) check-floorplan-$(1) check-utilization-$(1)
 synth-$(1):     build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
@@ -248,7 +254,7 @@ clock-picture-%:
 	    --clock --width 640 --out doc/clock_tree_$*.png
 
 # ----------------------------------------------------------------------
-# Scan shift, reset and two-lane simulations
+# Scan shift, reset, divider copy and two-lane simulations
 # ----------------------------------------------------------------------
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 BANK_MODEL  = macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv
@@ -265,11 +271,13 @@ RESET_XCHECK_nabeul_fem = $(PYTHON) scripts/reset_xcheck.py --level nabeul_fem -
                               --cell-models $(CELL_MODELS)
 RESET_NETLIST_tributary  = --netlist build/tributary/place.v
 RESET_NETLIST_nabeul_fem = --netlist build/nabeul_fem/place.v --partition-netlist build/tributary/place.v
+DIVIDER_COPIES = $(PYTHON) scripts/divider_copies.py --netlist build/nabeul_fem/place.v \
+                     --partition-netlist build/tributary/place.v --macro-model $(BANK_MODEL) --cell-models $(CELL_MODELS)
 
 # A planted fault must fail its check (exit 1), not merely stop it
 expect_fault = rc=0; $(1) || rc=$$?; test $$rc -eq 1 || (echo "planted fault not refused: $(1)"; false)
 
-.PHONY: scan-shift reset-xcheck check-sim-faults bench-lanes2
+.PHONY: scan-shift reset-xcheck divider-copies divider-copies-faults check-sim-faults bench-lanes2
 scan-shift:   $(foreach level,$(LEVELS),scan-shift-$(level))
 reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-$(level))
 
@@ -286,10 +294,21 @@ reset-xcheck-%:
 	@$(RESET_XCHECK_$*) $(RESET_NETLIST_$*) --work build/$*/reset_xcheck
 	@$(RESET_XCHECK_$*) --rtl $($*_RTL) --work build/$*/reset_xcheck_rtl
 
-check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v
+# Both divider copies against the balanced count, from X and random starts
+divider-copies: build/nabeul_fem/place.v build/tributary/place.v
+	@$(DIVIDER_COPIES) --work build/nabeul_fem/divider_copies
+
+# A strip copy flop that toggles freely, and one that misses the clear and
+# the hold, must each fail
+divider-copies-faults: build/nabeul_fem/place.v build/tributary/place.v
+	@$(call expect_fault,$(DIVIDER_COPIES) --work build/nabeul_fem/divider_own_fault --starts x 1 --fault own)
+	@$(call expect_fault,$(DIVIDER_COPIES) --work build/nabeul_fem/divider_unheld_fault --starts x 1 --fault unheld)
+
+check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v divider-copies-faults
 	@$(call expect_fault,$(SCAN_SHIFT_tributary) --work build/tributary/scan_fault --fault 2:300)
 	@$(call expect_fault,$(SCAN_SHIFT_nabeul_fem) --work build/nabeul_fem/scan_fault --fault 4:200)
 	@$(call expect_fault,$(SCAN_SHIFT_nabeul_fem) --work build/nabeul_fem/divider_fault --fault divider)
+	@$(call expect_fault,$(SCAN_SHIFT_nabeul_fem) --work build/nabeul_fem/strip_divider_fault --fault strip-divider)
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) $(RESET_NETLIST_nabeul_fem) --work build/nabeul_fem/reset_fault --fault cfg_ready)
 	@$(call expect_fault,$(RESET_XCHECK_tributary) $(RESET_NETLIST_tributary) --work build/tributary/reset_fault --fault bin_valid)
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) --rtl $(nabeul_fem_RTL) --work build/nabeul_fem/reset_skip --skip-reset)
@@ -365,7 +384,7 @@ check-report-scripts: $(BANK_FILES)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck check-sim-faults reports check-report-scripts check-floorplan handoff
+	    scan-shift reset-xcheck divider-copies check-sim-faults reports check-report-scripts check-floorplan handoff
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top

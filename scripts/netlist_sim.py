@@ -112,7 +112,8 @@ def write_flavour_cells(netlists, model_dir, out_path):
 # ----------------------------------------------------------------------
 # Simulator runs
 # ----------------------------------------------------------------------
-def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1, timeout=900):
+def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1, timeout=900,
+             random_start=None):
     list_path = os.path.splitext(log_path)[0] + ".f"
     with open(list_path, "w") as out:
         out.write("\n".join(os.path.abspath(require(path)) for path in files) + "\n")
@@ -121,6 +122,8 @@ def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1,
         command += ["--define", define]
     if gates:
         command.append("--gates")
+    if random_start:
+        command += ["--random-start", f"{random_start[0]}:{random_start[1]}"]
     command += list(plusargs)
     started = time.time()
     try:

@@ -16,6 +16,7 @@ from netlist_sim import CannotRun, find_instance, instances, kit_models, reconne
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
 BASE_PATTERN = "00110101"
+DIVIDER_COPIES = ("u_clock_reset", "u_strip_clocks")
 
 
 def load_chains(path, offset=0):
@@ -107,26 +108,31 @@ def plant_fault(text, chains, chain_id, position):
 
 
 def probe_lines(text):
-    """Names the divider flops and clock nets of clock_reset for the harness."""
+    """Names the divider flops and clock nets of both divider copies for
+    the harness, in the order of DIVIDER_COPIES."""
     lines = []
     divider = {}
     cells = {}
     for master, name, pins, _, _ in instances(text):
+        for unit in DIVIDER_COPIES:
+            for kind in ("half", "quarter"):
+                if re.fullmatch(rf"{unit}\.divider_{kind}_q(\$\S*)?", name):
+                    divider[(unit, kind)] = (name, "QN" if "QN" in pins else "Q")
+                for cell in ("buf", "mux"):
+                    if name == f"{unit}.u_{kind}_{cell}.u_cell":
+                        cells[(unit, kind, cell)] = name
+    flops = {}
+    for index, unit in enumerate(DIVIDER_COPIES):
         for kind in ("half", "quarter"):
-            if re.fullmatch(rf"u_clock_reset\.divider_{kind}_q(\$\S*)?", name):
-                divider[kind] = (name, "QN" if "QN" in pins else "Q")
-            for unit in ("buf", "mux"):
-                if name == f"u_clock_reset.u_{kind}_{unit}.u_cell":
-                    cells[(kind, unit)] = name
-    for kind in ("half", "quarter"):
-        if kind not in divider or (kind, "buf") not in cells or (kind, "mux") not in cells:
-            raise CannotRun(f"clock_reset {kind} divider flop or clock cells not found by name")
-        name, pin = divider[kind]
-        invert = "~" if pin == "QN" else ""
-        lines.append(f"assign divider_{kind} = {invert}dut.\\{name} .{pin};")
-        lines.append(f"assign {kind}_divided = dut.\\{cells[(kind, 'buf')]} .Y;")
-        lines.append(f"assign clk_{kind} = dut.\\{cells[(kind, 'mux')]} .Y;")
-    return lines, [divider["half"][0], divider["quarter"][0]]
+            if (unit, kind) not in divider or (unit, kind, "buf") not in cells or (unit, kind, "mux") not in cells:
+                raise CannotRun(f"{unit} {kind} divider flop or clock cells not found by name")
+            name, pin = divider[(unit, kind)]
+            invert = "~" if pin == "QN" else ""
+            lines.append(f"assign divider_{kind}[{index}] = {invert}dut.\\{name} .{pin};")
+            lines.append(f"assign {kind}_divided[{index}] = dut.\\{cells[(unit, kind, 'buf')]} .Y;")
+            lines.append(f"assign clk_{kind}[{index}] = dut.\\{cells[(unit, kind, 'mux')]} .Y;")
+            flops[(unit, kind)] = name
+    return lines, flops
 
 
 def main():
@@ -139,8 +145,9 @@ def main():
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-model", action="append", default=[])
     parser.add_argument("--work", required=True)
-    parser.add_argument("--fault", help="CHAIN:POSITION drops the flop ahead of POSITION in a copy, "
-                        "divider frees the top's half-rate divider flop in a copy")
+    parser.add_argument("--fault", help="CHAIN:POSITION drops the flop ahead of POSITION in a copy; "
+                        "divider or strip-divider frees the half-rate divider flop of clock_reset or of "
+                        "the strip's copy in a copy")
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     name = f"scan_shift {args.level}" + (" (planted fault)" if args.fault else "")
@@ -174,12 +181,15 @@ def main():
             raise CannotRun(f"chains found for pins {sorted(chains)}, expected 0 to {width - 1}")
 
         fault_note = None
-        if args.fault == "divider":
+        if args.fault in ("divider", "strip-divider"):
             if not top:
-                raise CannotRun("the divider is at the top")
-            _, divider_pins, _, _ = find_instance(text, divider_flops[0])
-            text = reconnect(text, divider_flops[0], "D", divider_pins["QN"])
-            fault_note = f"D of {divider_flops[0]} fed from its own QN, so it toggles in shift"
+                raise CannotRun("the dividers are at the top")
+            flop = divider_flops[("u_clock_reset" if args.fault == "divider" else "u_strip_clocks", "half")]
+            _, divider_pins, _, _ = find_instance(text, flop)
+            if "QN" not in divider_pins:
+                raise CannotRun(f"{flop} has no QN to feed back")
+            text = reconnect(text, flop, "D", divider_pins["QN"])
+            fault_note = f"D of {flop} fed from its own QN, so it toggles in shift"
         elif args.fault:
             chain_id, position = (int(value) for value in args.fault.split(":"))
             if chain_id >= 8:
@@ -241,14 +251,14 @@ def main():
 
     details += [line.strip() for line in log.splitlines() if line.startswith("R4:")]
     if top:
-        details.append(f"divider flops: {', '.join(divider_flops)}")
+        details.append(f"divider flops: {', '.join(divider_flops.values())}")
     if fault_note:
         details.append(f"planted fault: {fault_note}")
     details.append(f"{len(words)} shift cycles simulated in {seconds:.0f} s")
     verdict(name, failures, details)
     scope = "40 chains at the top's pins, partition netlists linked in" if top else "8 chains"
     print(f"{name}: PASS ({scope}, every pattern out after exactly the listed length, "
-          f"{len(words)} cycles{', divider held and no divided edge at the mode changes' if top else ''})")
+          f"{len(words)} cycles{', both dividers held and no divided edge at the mode changes' if top else ''})")
 
 
 if __name__ == "__main__":

@@ -56,28 +56,36 @@ module scan_shift_tb;
     .scan_out         (scan_out)
   );
 
-  // Divider flops, divided clocks and branch nets, named by the script
-  logic divider_half;
-  logic divider_quarter;
-  logic half_divided;
-  logic quarter_divided;
-  logic clk_half;
-  logic clk_quarter;
+  // Divider flops, divided clocks and branch nets of both copies, named by
+  // the script in this order
+  localparam int COPIES = 2;
+  localparam string COPY_NAME [COPIES] = '{"u_clock_reset", "u_strip_clocks"};
+
+  wire [COPIES-1:0] divider_half;
+  wire [COPIES-1:0] divider_quarter;
+  wire [COPIES-1:0] half_divided;
+  wire [COPIES-1:0] quarter_divided;
+  wire [COPIES-1:0] clk_half;
+  wire [COPIES-1:0] clk_quarter;
   `include "scan_probes.svh"
 
-  int   half_rises;
-  int   quarter_rises;
-  real  half_rise_time;
-  real  quarter_rise_time;
+  int   half_rises        [COPIES];
+  int   quarter_rises     [COPIES];
+  int   half_mark         [COPIES];
+  int   quarter_mark      [COPIES];
+  real  half_rise_time    [COPIES];
+  real  quarter_rise_time [COPIES];
 
-  always @(posedge clk_half) begin
-    half_rises++;
-    half_rise_time = $realtime;
-  end
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_edges
+    always @(posedge clk_half[copy]) begin
+      half_rises[copy]++;
+      half_rise_time[copy] = $realtime;
+    end
 
-  always @(posedge clk_quarter) begin
-    quarter_rises++;
-    quarter_rise_time = $realtime;
+    always @(posedge clk_quarter[copy]) begin
+      quarter_rises[copy]++;
+      quarter_rise_time[copy] = $realtime;
+    end
   end
 `else
   tributary dut (
@@ -123,12 +131,19 @@ module scan_shift_tb;
     end
   endtask
 
-  task automatic expect_no_rise(string step, int half_before, int quarter_before);
-    if (half_rises != half_before || quarter_rises != quarter_before)
-      $error("R4: %0d clk_half and %0d clk_quarter rising edges %s", half_rises - half_before,
-             quarter_rises - quarter_before, step);
-    else
-      $display("R4: no divided rising edge %s", step);
+  task automatic mark_edges();
+    half_mark    = half_rises;
+    quarter_mark = quarter_rises;
+  endtask
+
+  task automatic expect_no_rise(string step);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (half_rises[copy] != half_mark[copy] || quarter_rises[copy] != quarter_mark[copy])
+        $error("R4: %s: %0d clk_half and %0d clk_quarter rising edges %s", COPY_NAME[copy],
+               half_rises[copy] - half_mark[copy], quarter_rises[copy] - quarter_mark[copy], step);
+      else
+        $display("R4: %s: no divided rising edge %s", COPY_NAME[copy], step);
+    end
   endtask
 `endif
 
@@ -136,9 +151,6 @@ module scan_shift_tb;
   // Sequence
   // ----------------------------------------------------------------------
   initial begin
-    int half_before;
-    int quarter_before;
-
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file)
         || !$value$plusargs("cycles=%d", cycles)) begin
       $error("plusargs stimulus, response and cycles are required");
@@ -154,16 +166,17 @@ module scan_shift_tb;
     fast_cycles(20);
     rst_n = 1'b1;
     fast_cycles(37);
-    $display("R4: before shift clk_half %b clk_quarter %b", clk_half, clk_quarter);
+    for (int copy = 0; copy < COPIES; copy++)
+      $display("R4: %s: before shift clk_half %b clk_quarter %b", COPY_NAME[copy], clk_half[copy],
+               clk_quarter[copy]);
 
     // Shift entry with both clocks stopped low
-    half_before    = half_rises;
-    quarter_before = quarter_rises;
+    mark_edges();
     #(SCAN_HALF);
     scan_mode = 1'b1;
     scan_en   = 1'b1;
     #(SCAN_HALF);
-    expect_no_rise("at shift entry", half_before, quarter_before);
+    expect_no_rise("at shift entry");
 `endif
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -174,12 +187,15 @@ module scan_shift_tb;
       #(SCAN_HALF);
       scan_clk = 1'b0;
 `ifdef SCAN_TOP
-      if (divider_half !== 1'b0 || divider_quarter !== 1'b0 || half_divided !== 1'b0
-          || quarter_divided !== 1'b0) begin
-        if (held_faults < 5)
-          $error("R4: shift cycle %0d divider %b%b, divided clocks %b%b, expected all low", cycle,
-                 divider_half, divider_quarter, half_divided, quarter_divided);
-        held_faults++;
+      for (int copy = 0; copy < COPIES; copy++) begin
+        if (divider_half[copy] !== 1'b0 || divider_quarter[copy] !== 1'b0 || half_divided[copy] !== 1'b0
+            || quarter_divided[copy] !== 1'b0) begin
+          if (held_faults < 5)
+            $error("R4: %s: shift cycle %0d divider %b%b, divided clocks %b%b, expected all low",
+                   COPY_NAME[copy], cycle, divider_half[copy], divider_quarter[copy], half_divided[copy],
+                   quarter_divided[copy]);
+          held_faults++;
+        end
       end
 `endif
     end
@@ -187,36 +203,38 @@ module scan_shift_tb;
 
 `ifdef SCAN_TOP
     if (held_faults == 0)
-      $display("R4: divider held with both divided clocks low through %0d shift cycles", cycles);
+      $display("R4: both dividers held with their divided clocks low through %0d shift cycles", cycles);
 
     // Shift exit with both clocks stopped low
-    half_before    = half_rises;
-    quarter_before = quarter_rises;
+    mark_edges();
     #(SCAN_HALF);
     scan_en = 1'b0;
     #(SCAN_HALF);
-    expect_no_rise("at shift exit", half_before, quarter_before);
+    expect_no_rise("at shift exit");
 
-    // The first clk_fast edge raises both divided clocks together
+    // The first clk_fast edge raises all four divided clocks together
     #(FAST_HALF) clk_fast = 1'b1;
     #(0.01);
-    if (half_rises != half_before + 1 || quarter_rises != quarter_before + 1)
-      $error("R4: first clk_fast edge after shift gave %0d clk_half and %0d clk_quarter rises",
-             half_rises - half_before, quarter_rises - quarter_before);
-    else if (half_rise_time != quarter_rise_time)
-      $error("R4: first divided edges at %0.3f and %0.3f ns", half_rise_time, quarter_rise_time);
-    else
-      $display("R4: first clk_fast edge after shift raised clk_half and clk_quarter together at %0.3f ns",
-               half_rise_time);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      if (half_rises[copy] != half_mark[copy] + 1 || quarter_rises[copy] != quarter_mark[copy] + 1)
+        $error("R4: %s: first clk_fast edge after shift gave %0d clk_half and %0d clk_quarter rises",
+               COPY_NAME[copy], half_rises[copy] - half_mark[copy], quarter_rises[copy] - quarter_mark[copy]);
+      else if (half_rise_time[copy] != half_rise_time[0] || quarter_rise_time[copy] != half_rise_time[0])
+        $error("R4: %s: first divided edges at %0.3f and %0.3f ns, %s clk_half at %0.3f ns", COPY_NAME[copy],
+               half_rise_time[copy], quarter_rise_time[copy], COPY_NAME[0], half_rise_time[0]);
+      else
+        $display("R4: %s: first clk_fast edge after shift raised clk_half and clk_quarter together at %0.3f ns",
+                 COPY_NAME[copy], half_rise_time[copy]);
+    end
     #(FAST_HALF - 0.01) clk_fast = 1'b0;
 
     // Divided clocks keep their ratio afterwards
-    half_before    = half_rises;
-    quarter_before = quarter_rises;
+    mark_edges();
     fast_cycles(8);
-    if (half_rises - half_before != 4 || quarter_rises - quarter_before != 2)
-      $error("R4: %0d clk_half and %0d clk_quarter rises in 8 clk_fast cycles after shift",
-             half_rises - half_before, quarter_rises - quarter_before);
+    for (int copy = 0; copy < COPIES; copy++)
+      if (half_rises[copy] - half_mark[copy] != 4 || quarter_rises[copy] - quarter_mark[copy] != 2)
+        $error("R4: %s: %0d clk_half and %0d clk_quarter rises in 8 clk_fast cycles after shift",
+               COPY_NAME[copy], half_rises[copy] - half_mark[copy], quarter_rises[copy] - quarter_mark[copy]);
 `endif
     $display("SHIFT DONE %0d cycles", cycles);
     $finish;
