@@ -51,7 +51,17 @@ module packet_report (
   assign start_answer = (state == STATE_IDLE) && !start_window && read_request && !read_done;
 
   assign read_address = read_start + 16'(index) - 16'd1;
-  assign payload      = result_words[32 * (index - 8'd1) +: 32];
+
+  // Payload words follow the header from index 1. Any other index reads
+  // zero rather than past the end of result_words.
+  always_comb begin
+    payload = 32'd0;
+    for (int word = 0; word < int'(REPORT_LENGTH); word++) begin
+      if (index == 8'(word + 1)) begin
+        payload = result_words[32 * word +: 32];
+      end
+    end
+  end
 
   always_comb begin
     word_valid = 1'b0;

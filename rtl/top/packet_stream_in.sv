@@ -149,7 +149,17 @@ module packet_stream_in (
   end
 
   assign word_valid = (landing_count != 2'd0);
-  assign word_data  = landing_entry[landing_read];
+
+  // Read by entry number, so the spare pointer code reads zero and never
+  // past the last entry
+  always_comb begin
+    word_data = 32'd0;
+    for (int entry = 0; entry < LANDING_DEPTH; entry++) begin
+      if (landing_read == 2'(entry)) begin
+        word_data = landing_entry[entry];
+      end
+    end
+  end
 
   // clk_quarter registers change only on the quarter edge
   pop_on_edge : assert property (@(posedge clk_fast) disable iff (!rst_port_fast_n || !rst_port_quarter_n)

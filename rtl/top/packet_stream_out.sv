@@ -68,7 +68,17 @@ module packet_stream_out (
   assign hold = rpt_valid && !rpt_ready;
   assign push = quarter_phase && cross_valid;
   assign pop  = !hold && (fast_count != 2'd0);
-  assign head = fast_entry[fast_read];
+
+  // Read by entry number, so the spare pointer code reads zero and never
+  // past the last entry
+  always_comb begin
+    head = 32'd0;
+    for (int entry = 0; entry < FAST_DEPTH; entry++) begin
+      if (fast_read == 2'(entry)) begin
+        head = fast_entry[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk_fast) begin
     if (!rst_port_fast_n) begin
