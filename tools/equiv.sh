@@ -44,16 +44,8 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$stages" "$work/in/stages"
 
-# The reference gives x for a read past an array's end, where the netlist
-# holds some value. Where its findings name one (the top's packet port),
-# an x lets any value pass, or the proof ends with no answer.
-golden_x=free
-if grep -q '^x ' "$work/in/findings.txt"; then
-    golden_x=dont_care
-fi
-
 clock_list=$(printf "'%s', " $clocks)
-lib_list=$(printf "'%s', " $libraries)
+lib_list=$(for lib in $libraries; do printf "'%s', " "$(realpath "$lib")"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -62,7 +54,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: $golden_x
+golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
 control_rule: off

@@ -11,6 +11,9 @@ EQUIV          = tools/equiv.sh
 SIMULATE       = poppy sim
 SIMULATE_SCRIPT = tools/simulate.sh
 
+# Timer messages that the hand-off read-back reads
+TIMER_MESSAGES = tools/timer_messages.txt
+
 TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
 
 # Settings of the layout tool's own, sourced by every layout session
