@@ -433,13 +433,14 @@ $(call handoff_sdc,$(1)) &: build/$(1)/final.odb build/$(1)/final.spef constrain
 	    --db build/$(1)/final.odb --spef build/$(1)/final.spef --out $(HANDOFF_SDC)
 
 HANDOFF_CHECK_$(1) = $$(PYTHON) scripts/check_handoff.py --timer "$$(LAYOUT)" --level $(1) $$(HANDOFF_LIBS_$(1)) \
-    --netlist build/$(1)/final.v --spef build/$(1)/final.spef --out $(HANDOFF_SDC) \
+    --netlist build/$(1)/final.v --spef build/$(1)/final.spef --out $(HANDOFF_SDC) --messages $(TIMER_MESSAGES) \
     --lefs $$(TECH_LEF) $$(CELL_LEFS) $$(sort $$(filter %.lef,$$(HANDOFF_VIEWS_$(1))))
 
 # Each file at every corner, then a misspelt pin and a dropped clock, which
 # the read-back must refuse
 .PHONY: check-handoff-$(1)
-check-handoff-$(1): $(call handoff_sdc,$(1)) build/$(1)/final.v scripts/check_handoff.py scripts/check_handoff.tcl
+check-handoff-$(1): $(call handoff_sdc,$(1)) build/$(1)/final.v scripts/check_handoff.py scripts/check_handoff.tcl \
+                    $(TIMER_MESSAGES)
 	@$$(HANDOFF_CHECK_$(1))
 	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault pin > /dev/null)
 	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault clock > /dev/null)

@@ -415,13 +415,51 @@ tools, reads the constraints back, and gathers the files in
 The hand-off constraints are written by ``scripts/handoff_sdc.py`` from the
 committed constraints, as read on the routed and extracted layout at SS, TT
 and FF. They source no other file. Each port delay counts from one register
-named by -reference_pin, the one nearest its clock's mean arrival at every
-corner, and the header lists that register's arrivals at each corner. The
-constraints hold no exception between the clocks, because every crossing is
-timed as one cycle of the faster clock. ``scripts/check_handoff.py``
-(``make check-handoff``) reads every file back on the routed netlist and
-parasitics at each corner, requires the same slack as the committed
-constraints, and must refuse a misspelt pin and a dropped clock.
+named by -reference_pin. Of all registers of the clock, it is the one whose
+largest offset from the clock's mean arrival over the three corners is
+least, each arrival taken midway between early and late. The header lists
+that register's arrivals and offset at each corner. The constraints hold no
+exception between the clocks, because every crossing is timed as one cycle
+of the faster clock. ``scripts/check_handoff.py`` (``make check-handoff``)
+reads every file back on the routed netlist and parasitics at each corner,
+requires the same slack as the committed constraints within the move of
+the reference register, and must refuse a misspelt pin and a dropped clock.
+
+In every file but one the reference register lies within 1.5 ps of its
+clock's mean at every corner. The exception is the partition's shift file.
+In shift scan_clk enters the partition at both clock ports, so its registers
+form two groups, about 1,170 on the clk_fast branch and 3,950 on the
+clk_half branch.
+The mean falls in the gap between the groups, where no register lies, and
+the nearest register is the one below the gap. The offsets of that register
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Partition, shift mode
+     - SS
+     - TT
+     - FF
+     - Unit
+   * - Mean arrival of scan_clk
+     - 255.5
+     - 179.5
+     - 136.1
+     - ps
+   * - Reference register offset
+     - -15.6
+     - -11.7
+     - -9.7
+     - ps
+
+The shift port delays of the partition therefore count from an edge up to
+15.6 ps earlier than the mean. The committed constraints choose at FF a
+register on the other side of the gap, 9.0 ps late, so the read-back of
+the shift file at FF gives a worst hold slack of 20.2 ps against 0.9 ps.
+A user who budgets the shift ports against the mean arrival must add the
+offset of the table.
 
 All views come from the same routed, extracted layout. The Liberty files name
 their corner, and the constraints name in their header the layout database,

@@ -22,6 +22,10 @@ TIE_CELLS = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_\w+$")
 
 FAULTS = ["pin", "clock"]
 
+# Timer messages that the read-back reads, each kept by name in the file
+# given with --messages
+MESSAGES = {"warning": [], "no_timing_view": ["master"], "no_parasitics": []}
+
 # Names listed for each kind of miss; the rest are counted
 LISTED = 3
 
@@ -56,28 +60,56 @@ def plant(source, fault, target):
 
 
 # ----------------------------------------------------------------------
+# Timer messages
+# ----------------------------------------------------------------------
+
+def read_messages(path):
+    """{name: compiled pattern} of the names in MESSAGES, each with its named groups."""
+    if not path.is_file():
+        handoff.fail(f"missing {path}")
+    found = {}
+    for index, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            handoff.fail(f"{handoff.shown(path)} line {index}: a name and a pattern are needed")
+        try:
+            found[fields[0]] = re.compile(fields[1].strip())
+        except re.error as problem:
+            handoff.fail(f"{handoff.shown(path)} line {index}: {problem}")
+    for name, groups in MESSAGES.items():
+        if name not in found:
+            handoff.fail(f"{handoff.shown(path)} gives no pattern for {name}")
+        for group in groups:
+            if group not in found[name].groupindex:
+                handoff.fail(f"{handoff.shown(path)}: the pattern for {name} has no group {group}")
+    return found
+
+
+# ----------------------------------------------------------------------
 # One read-back
 # ----------------------------------------------------------------------
 
-def warning_lines(log):
+def warning_lines(log, messages):
     return [line.strip() for line in log.read_text(errors="replace").splitlines()
-            if re.search(r"\b(WARNING|ERROR|Error|Warning)\b", line)]
+            if messages["warning"].search(line)]
 
 
-def warnings_of(log, written_log, unannotated):
+def warnings_of(log, written_log, unannotated, messages):
     """Warnings and errors of a session, less those that a cell without timing explains and those
     that the session with the committed constraints gave too, which come from the layout or its views."""
     found = []
     physical = set()
     accepted = []
     shared = []
-    before = set(warning_lines(written_log))
-    for line in warning_lines(log):
-        master = re.search(r"LEF master (\S+) has no liberty cell", line)
-        if master and PHYSICAL_ONLY.match(master.group(1)):
-            physical.add(master.group(1))
+    before = set(warning_lines(written_log, messages))
+    for line in warning_lines(log, messages):
+        master = messages["no_timing_view"].search(line)
+        if master and PHYSICAL_ONLY.match(master.group("master")):
+            physical.add(master.group("master"))
             continue
-        if "have no parasitics" in line or "has no parasitics" in line:
+        if messages["no_parasitics"].search(line):
             loaded = [row for row in unannotated if int(row[1]) > 0 and not TIE_CELLS.match(row[2])]
             if not loaded:
                 accepted.append(f"{len(unannotated)} drivers without parasitics, each unloaded or a tie cell")
@@ -157,7 +189,7 @@ def compare(written, read, what):
     return misses
 
 
-def check_one(setup, args, mode, corner, sdc):
+def check_one(setup, args, mode, corner, sdc, messages):
     level = args.level
     misses, references = file_misses(sdc, mode)
     written = handoff.writer_folder(setup["out"], level, mode, corner)
@@ -178,7 +210,7 @@ def check_one(setup, args, mode, corner, sdc):
     unmatched = handoff.read_table(folder / "unmatched.tsv", 2)
     misses += listed("unmatched names", [f"{command} {name}" for command, name in unmatched])
     unannotated = handoff.read_table(folder / "unannotated.tsv", 3)
-    warnings, accepted = warnings_of(log, written / "session.log", unannotated)
+    warnings, accepted = warnings_of(log, written / "session.log", unannotated, messages)
     misses += listed("warnings", warnings)
     report = (folder / "unconstrained.txt").read_text().splitlines()
     unconstrained = [line.strip() for line in report if line.startswith(" ")]
@@ -234,6 +266,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--messages", required=True, type=Path,
+                        help="the timer's messages that the read-back reads, from tools/tools.mk")
     parser.add_argument("--fault", choices=FAULTS,
                         help="read back a copy with a misspelt pin or without its last clock, which must fail")
     args = parser.parse_args()
@@ -241,6 +275,7 @@ def main():
     for path in [args.netlist, args.spef] + args.lefs:
         if not Path(path).is_file():
             handoff.fail(f"missing {path}")
+    messages = read_messages(args.messages)
 
     lines = []
     failed = 0
@@ -251,7 +286,7 @@ def main():
         if args.fault:
             sdc = plant(sdc, args.fault, setup["out"] / "faults" / f"{sdc.stem}.{args.fault}.sdc")
         for corner in args.corners:
-            misses, accepted, summary = check_one(setup, args, mode, corner, sdc)
+            misses, accepted, summary = check_one(setup, args, mode, corner, sdc, messages)
             where = f"{sdc.name} at {corner.upper()}"
             lines += [f"check handoff: {where}: accepted: {line}" for line in accepted]
             lines += [f"check handoff: {where}: FAIL {line}" for line in misses]

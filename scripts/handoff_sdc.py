@@ -214,30 +214,30 @@ def midway(arrival):
 def choose_references(corners, sessions):
     """{clock: (pin, {corner: ((early, late) at the pin, mean)})}.
 
-    Of the pins chosen at each corner, the one whose largest distance from
-    the clock's mean arrival over all corners is least, each pin's arrival
-    taken midway between early and late. Ties go to the slow corner's pin.
+    Of every register of the clock timed at all corners, the one whose
+    largest distance from the clock's mean arrival over the corners is
+    least, each arrival taken midway between early and late. Ties go to
+    the first name.
     """
     chosen = {}
     clocks = sorted(set().union(*(sessions[corner]["references"] for corner in corners)))
     for clock in clocks:
-        candidates = []
-        for corner in sorted(corners, key=lambda name: name != MAIN_CORNER):
+        for corner in corners:
             if clock not in sessions[corner]["references"]:
                 fail(f"{clock} has port delays at some corners but none at {corner}")
-            pin = sessions[corner]["references"][clock][0]
-            if pin not in candidates:
-                candidates.append(pin)
+        pins = set.intersection(*({pin for name, pin in sessions[corner]["arrivals"] if name == clock}
+                                  for corner in corners))
+        if not pins:
+            fail(f"no register of {clock} has an arrival at every corner")
+
+        # The pins that the committed constraints chose at each corner are
+        # only nearest at that corner, and may lie far off at the others
         ranked = []
-        for pin in candidates:
-            offsets = []
-            for corner in corners:
-                arrival = sessions[corner]["arrivals"].get((clock, pin))
-                if arrival is None:
-                    fail(f"no {corner} arrival of {clock} at {pin}")
-                offsets.append(abs(midway(arrival) - sessions[corner]["references"][clock][1]))
-            ranked.append((round(max(offsets), 3), candidates.index(pin), pin))
-        pin = min(ranked)[2]
+        for pin in pins:
+            offsets = [abs(midway(sessions[corner]["arrivals"][(clock, pin)])
+                           - sessions[corner]["references"][clock][1]) for corner in corners]
+            ranked.append((round(max(offsets), 3), pin))
+        pin = min(ranked)[1]
         table = {corner: (sessions[corner]["arrivals"][(clock, pin)], sessions[corner]["references"][clock][1])
                  for corner in corners}
         chosen[clock] = (pin, table)
@@ -311,12 +311,12 @@ def header(level, mode, source, layout, corners, chosen):
              ""]
     if chosen:
         lines += ["Port delays count from the clock arrival at the register named by",
-                  "-reference_pin. Of the registers that lie nearest the clock's mean",
-                  "arrival at one corner, it is the one nearest at every corner. Its",
-                  "arrivals are given below for use without the netlist: the late one",
-                  "applies to input -max and output -min delays, the early one to input",
-                  "-min and output -max delays. The offset is that of the midway arrival",
-                  "from the mean of the clock's registers.",
+                  "-reference_pin, the register whose largest offset from the clock's",
+                  "mean arrival over the corners is least. Its arrivals are given below",
+                  "for use without the netlist: the late one applies to input -max and",
+                  "output -min delays, the early one to input -min and output -max",
+                  "delays. The offset is that of the midway arrival from the mean of the",
+                  "clock's registers.",
                   ""]
         rows = [["clock", "reference pin", "corner", "early_ps", "late_ps", "mean_ps", "offset_ps"]]
         for clock, (pin, table) in sorted(chosen.items()):
