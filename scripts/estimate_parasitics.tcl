@@ -8,9 +8,13 @@ foreach lib $::env(ESTIMATE_LIBS) {
     read_liberty $lib
 }
 
-# Wire models as the layout flow sets them
+# Wire models as the layout flow sets them, with the level's estimates
+# from the extraction rules where it takes them
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
+if {[info exists ::env(LAYOUT_SETUP)] && $::env(LAYOUT_SETUP) ne ""} {
+    source $::env(LAYOUT_SETUP)
+}
 
 switch $::env(ESTIMATE_FROM) {
     routing {

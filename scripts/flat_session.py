@@ -6,6 +6,7 @@
 import argparse
 import csv
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -220,6 +221,12 @@ def estimate(level, candidate, setup):
                        ESTIMATE_SPEF=str(spef), ESTIMATE_NETLIST=str(netlist))
     if "PLATFORM_DIR" not in environment:
         fail("PLATFORM_DIR is not set, so the kit's wire models cannot be found")
+    # A level whose layout estimates its wires from the extraction rules is
+    # estimated here the same way, so that a stage is judged as the flow saw it
+    config = ROOT / "flow" / level / "config.mk"
+    rules = config.is_file() and re.search(rf"^{level}_EXTRACTION_ESTIMATES\s*=\s*1\s*$",
+                                           config.read_text(), re.MULTILINE)
+    environment["EXTRACTION_ESTIMATES"] = "1" if rules else "0"
     log = folder / f"{level}_{stage}.log"
     returncode = session(setup["timer"] + [str(ROOT / "scripts/estimate_parasitics.tcl")], environment, log)
     if returncode != 0 or not spef.is_file() or not netlist.is_file():
