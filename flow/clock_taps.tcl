@@ -500,6 +500,7 @@ proc tap_retune {block} {
         set first [tap_mean $insts $clock]
         set mean $first
         set count $stages
+        set best [list [expr {abs($mean - $target)}] $count $source]
         for {set round 0} {$round < 4} {incr round} {
             set wanted [expr {$count + round(($target - $mean) / $::tap_stage_delay)}]
             set source [[[lindex $built 0] findITerm A] getNet]
@@ -519,6 +520,9 @@ proc tap_retune {block} {
                 set count $wanted
                 estimate_parasitics -placement
                 set mean [tap_mean $insts $clock]
+                if {abs($mean - $target) < [lindex $best 0]} {
+                    set best [list [expr {abs($mean - $target)}] $count $source]
+                }
                 continue
             }
             set next [expr {max(0, $wanted)}]
@@ -530,6 +534,20 @@ proc tap_retune {block} {
             set count $next
             estimate_parasitics -placement
             set mean [tap_mean $insts $clock]
+            if {abs($mean - $target) < [lindex $best 0]} {
+                set best [list [expr {abs($mean - $target)}] $count $source]
+            }
+        }
+
+        # Two counts a stage apart can straddle the target, and the rounds
+        # then end on either: the group keeps the closer one
+        lassign $best - best_count best_source
+        if {$best_count != $count || $best_source ne [[[lindex $built 0] findITerm A] getNet]} {
+            tap_remove $built $insts [[[lindex $built 0] findITerm A] getNet]
+            set source $best_source
+            set built [tap_build $block $name $source $insts $best_count]
+            set count $best_count
+            estimate_parasitics -placement
         }
         tap_size_last [lindex $built end] $target [list tap_mean $insts $clock] $::tap_group_last_cells
         set ::tap_groups($name) [list $source $insts $clock $target $count $built $homes]

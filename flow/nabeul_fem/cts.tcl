@@ -23,12 +23,12 @@ set ::common_trunk_stages 2
 # arrival. From the copy's clock pins to its divided roots (flop, inverter,
 # buffer, bypass mux and root buffer) measured 172 ps at SS, and the
 # strip's clk_half tree with its crossing taps 190 to 235 ps below its
-# root, so the copy stands at 705 - 172 - 235 = 300 ps, and 15 ps earlier
+# root, so the copy stands at 705 - 172 - 235 = 300 ps, and 30 ps earlier
 # so that the trees behind the clock gates of cross_power and fit_engine,
 # which have no chain to shorten, land within their windows. The strip's
-# clk_fast tree below that point is then 310 ps deep against 420 ps for the
+# clk_fast tree below that point is then 325 ps deep against 435 ps for the
 # divided trees with the divider.
-set ::budget_copy 285.0
+set ::budget_copy 270.0
 
 # clk_quarter has no partition registers, and lands earlier so that its
 # crossings with the clk_fast port registers stay short.
@@ -40,7 +40,7 @@ set ::budget_copy 285.0
 # the keep distance of its target stays on its tree.
 set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {625.0 710.0}}
 set ::crossing_step   10.0
-set ::crossing_keep   12.0
+set ::crossing_keep   8.0
 
 # Crossing taps start from a tree net within this reach in x, in dbu,
 # and their way there is priced at the wire delay of a lone buffer's net
