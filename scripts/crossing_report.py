@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import itertools
+import tomllib
 
 import flat_session as flat
 
@@ -61,6 +62,53 @@ def read_crossings(folder, clocks):
             end[field] = None if end[field] == "-" else number(end[field], field, where)
         ends.append(end)
     return ends
+
+
+# ----------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------
+
+def west_modules():
+    """Modules of the top's west channel, as its floorplan settings name them."""
+    path = flat.ROOT / "flow" / flat.TOP / "floorplan.toml"
+    if not path.is_file():
+        flat.fail(f"{flat.shown(path)} is missing, so the regions of the path ends are unknown")
+    modules = tomllib.loads(path.read_text()).get("west_modules")
+    if not modules:
+        flat.fail(f"{flat.shown(path)} names no west_modules")
+    return modules
+
+
+def region(pin, west):
+    """The clock region of a path end: the west (partitions and west channel,
+    on clock_reset's divider) or the strip (on its divider copy)."""
+    if pin.split("/")[0] in flat.PARTITIONS:
+        return "west"
+    name = pin.split("/")[0]
+    if any(name == module or name.startswith(module + ".") for module in west):
+        return "west"
+    return "strip"
+
+
+def region_lines(ends, launch, capture, west):
+    """Endpoints of one pair by the regions of their two ends, and those whose
+    ends lie in two regions."""
+    pair = [end for end in ends if end["launch"] == launch and end["capture"] == capture
+            and end["launch_latency"] is not None]
+    counts = {}
+    split = {}
+    for end in pair:
+        key = (region(end["startpoint"], west), region(end["endpoint"], west))
+        counts.setdefault(key, set()).add(end["endpoint"])
+        if key[0] != key[1]:
+            split.setdefault(end["endpoint"], end["startpoint"])
+    text = ", ".join(f"{a} to {b} {len(points)}" for (a, b), points in sorted(counts.items()))
+    lines = [f"{launch} to {capture}: {text or 'no register ends'}"]
+    for endpoint, startpoint in sorted(split.items())[:5]:
+        lines.append(f"    two regions: {startpoint} to {endpoint}")
+    if len(split) > 5:
+        lines.append(f"    two regions: {len(split) - 5} more endpoints")
+    return lines, len(split)
 
 
 # ----------------------------------------------------------------------
@@ -143,6 +191,7 @@ def main():
 
     flagged = []
     sections = []
+    west = west_modules() if level == flat.TOP else None
     for mode in args.modes:
         for corner in args.corners:
             folder = flat.run(setup, found, mode, corner, ["crossings"])
@@ -176,6 +225,12 @@ def main():
             if details:
                 lines += ["", "Largest arrival difference of each pair:"]
                 lines += ["  " + line for line in details]
+            if west is not None:
+                lines += ["", "Register endpoints by the regions of launch and capture (west: partitions "
+                          "and west channel on clock_reset's divider; strip: the strip's divider copy):"]
+                for launch, capture in itertools.permutations(clocks, 2):
+                    pair_lines, _ = region_lines(ends, launch, capture, west)
+                    lines += ["  " + line for line in pair_lines]
             else:
                 lines += ["", "Clocks are ideal, so no arrival difference is measured."]
                 flagged.append(f"{mode} {corner}: arrival differences not measured on ideal clocks")
