@@ -314,3 +314,94 @@ The findings and the runs that cover them are given in the following table.
      - One run from a clean checkout with an empty build folder, whose
        verdict is given in the README.
      - run 030
+
+3 Review of the revision after release 1.0
+==========================================
+
+The divider copies of the plan's revision after release 1.0 were reviewed
+once, by a reader who had the requirements, the plan and the design as
+released, and who hunted faults in operation, at mode changes and against
+the budgets. The findings and the runs that cover them are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - fit_engine took the moments (260 bits, over half of the clk_half to
+       clk_quarter endpoints) on clk_quarter from the partitions' pins. With
+       the partitions on one divider and fit_engine on the other, the pair
+       would share only the trunk ahead of the west divider and stay near
+       120 ps.
+     - serious
+     - moment_capture takes the moments on the strip's clk_half while the
+       window closes, its last load at the edge that raises close_req, and
+       fit_engine takes them from there, so the crossing lies in the strip.
+       The assertion moments_settled_at_close checks that the partitions'
+       moments are two cycles old at that edge.
+     - crossing report, run 036: clk_half to clk_quarter within 90.6 ps at
+       SS in the strip, moments included (482 register endpoints, strip to
+       strip; the pair's 92.2 ps lies between the west channel's reset
+       synchronizers); all eight bench runs, back-to-back windows included
+       (test=windows)
+   * - R18
+     - scheduler_transform stands in the strip, so with the scheduler's
+       clk_half side on the west divider about 23 clk_quarter inputs and 25
+       outputs would pair registers of two dividers.
+     - serious
+     - scheduler_transform takes the strip's copy. Its handshake with
+       scheduler_capture crosses in the strip (scheduler_carry): full
+       travels east in clk_fast and is loaded under half_early, busy and the
+       read pointer are sampled into the strip's clk_fast and travel west.
+     - crossing report, run 036: clk_quarter to clk_half 86.8 ps, clk_half
+       to clk_fast 77.7 ps at SS, every endpoint inside one region; bench
+       runs of stalls and path resets (test=ports, test=reset_capture,
+       test=reset_transform)
+   * - R19
+     - A copy inside the partition would leave bins, moments, records and
+       rst_half_n untimed at the top, since the partition's views carry arcs
+       only for clocks on its pins.
+     - serious
+     - Every copy stays in the top. The west divider serves the partitions,
+       and no partition copy was needed (the partition pairs stay at 77.4
+       and 77.7 ps at SS).
+     - the partition's layout and views are those of release 1.0 (same DEF,
+       SPEF, LEF and Liberty, run 036); clock insertion report, run 036
+   * - R20
+     - An assertion that each copy equals the balanced count cannot fail in
+       zero-delay RTL simulation.
+     - minor
+     - The paths from the early reset and the count to each copy are timed
+       as single clk_fast cycles with no exception, named in the
+       constraints. The gate-level run of the divider copies checks both
+       copies against the count from X and four random starts, through
+       reset and shift.
+     - make divider-copies on the placed netlist, run 036; a copy flop fed
+       from its own output and one without clear or hold each fail it
+       (check-sim-faults); flat timing, run 036
+   * - R21
+     - The plan compared a derate-only 25 ps with a measured 90 ps, and put
+       the strip's copy at 400 ps.
+     - minor
+     - Like for like, about 40 to 50 ps with slew; the copy stands at 270 ps
+       from the measured stages (plan, section 7.2).
+     - crossing report, run 036: the largest difference of each pair in the
+       strip 55.1 to 90.6 ps at SS, with a reconvergence credit of 35 ps
+   * - R22
+     - The clk_quarter reset synchronizer and the fit soft reset stand in the
+       west channel, so not every clk_quarter register is in the strip.
+     - minor
+     - They stay on the west divider with the clk_half synchronizers. The
+       transform soft reset reaches the west clk_half register through a
+       clk_fast copy loaded under half_early, and run and the capture and
+       transform soft resets reach the west channel in clk_fast through the
+       strip's control carry.
+     - crossing report, run 036: the west channel's pairs (clk_half to
+       clk_quarter 92.2 ps, clk_quarter to clk_fast 74.9 ps at SS) are west
+       to west

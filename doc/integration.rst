@@ -100,7 +100,16 @@ the divided clocks, each within 5%, and skew within each domain is at most
 The block's trees are built to a budget of 595 ps on clk_fast, 705 ps on
 clk_half and 690 ps on clk_quarter, with the partitions' clock pins fed so
 that their registers land on these times with the partition's own insertion
-added (Nabeul-FEM specification, floorplan and clocks, section 7.2). Each
+added (Nabeul-FEM specification, floorplan and clocks, section 7.2). Two
+dividers count in step: clock_reset's beside the clk_fast pin clocks the
+partitions and the west channel, and a copy at the east strip's clock entry,
+clocked from the strip's clk_fast trunk at about 265 ps, clocks every divided
+register of the strip. Each crossing between clocks lies inside one of these
+two regions. clk_half and clk_quarter are each one generated clock, defined
+on the buffer after the divider flops of both copies
+(``u_clock_reset.u_half_buf.u_cell/Y``, ``u_strip_clocks.u_half_buf.u_cell/Y``
+and the quarter ones), so an integrator's constraints that name the divided
+clocks must define them on both. Each
 register on a path between two clocks sits on a tap at a target that meets
 its partners within its domain's skew, and the registers on the budgeted
 port paths stay on the balanced leaves. Each bank clock pin is fed through a
@@ -114,11 +123,11 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 030, on the sign-off extraction of both
-levels (``make clock-insertion``, ``build/reports/clock_insertion.txt``),
-func mode at SS, in ps from the clk_fast pin. Each arrival is taken midway
-between early and late, and the divider flops and lockup latches are not
-counted.
+from the clock insertion report of run 036, on the final extraction of the
+top and the sign-off extraction of the partition (``make clock-insertion``,
+``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
+clk_fast pin. Each arrival is taken midway between early and late, and the
+four divider flops and the lockup latches are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -132,28 +141,28 @@ counted.
      - Skew
    * - clk_fast
      - 595
-     - 600.0
-     - 589.1
-     - 667.7
-     - 78.6
+     - 593.9
+     - 586.2
+     - 673.0
+     - 86.7
    * - clk_half
      - 710
-     - 711.3
-     - 644.5
-     - 737.8
-     - 93.3
+     - 706.4
+     - 639.4
+     - 726.1
+     - 86.8
    * - clk_quarter
      - 710
-     - 688.6
-     - 624.4
-     - 720.7
-     - 96.3
+     - 682.9
+     - 620.6
+     - 690.9
+     - 70.3
    * - clk_fast port registers
      - 595
-     - 595.8
-     - 589.3
-     - 609.7
-     - 20.4
+     - 594.4
+     - 586.6
+     - 613.5
+     - 26.9
 
 3 Port budgets
 ==============
@@ -504,7 +513,10 @@ reverse for hold, with the derates on the paths that are not common and the
 reconvergence credit on those that are. Paths from a port or a lockup latch
 count for slack but have no launching register edge, so they are left out of
 the difference. Below each table the largest difference of each pair is
-given with both latencies, the credit and its start and end points. In shift
+given with both latencies, the credit and its start and end points, and then
+each pair's register endpoints by the regions of their two ends (west:
+partitions and west channel; strip), with up to five endpoints named whose
+ends lie in two regions. In shift
 only scan_clk is timed, so the shift sections state that there is no clock
 pair. The last line gives PASS or FAIL and the number of flags, and the
 target is met when no pair is flagged in any mode and corner.

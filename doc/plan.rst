@@ -159,12 +159,37 @@ The partitions receive clk_fast, clk_half and a copy of half_phase delayed by
 one clk_fast cycle at their west pins. Their boundary register brings it back
 in line with half_phase, so all five clk_half domains share one phase.
 
+Two dividers count in step. The one in clock_reset stands beside the
+clk_fast pin and clocks the partitions and the divided registers of the west
+channel (the clk_half reset synchronizers, the clk_quarter reset
+synchronizer, the transform and fit soft reset registers). A copy,
+``u_strip_clocks`` (clock_copy), stands at the east strip's clock entry and
+clocks every divided register of the strip: scheduler_transform,
+cross_power, the banks, the moment registers, fit_engine and packet_port.
+The copy's flops load the balanced count's next state, cleared by the early
+fast synchronizer and held under scan_en like the divider's own flops, so
+both copies count in step from the first edge after reset or shift. These
+single-cycle clk_fast paths into ``u_clock_reset.divider_*`` and
+``u_strip_clocks.divider_*`` are timed with no exception. The copy's outputs
+drive clocks only and are left out of the skew by name, like the divider.
+clk_half and clk_quarter are each one generated clock, defined on the buffer
+of both copies, so a path in one divided clock between the partitions and
+the strip is timed at that clock's period.
+
+An assertion in the top (strip_copy_matches_count) compares the copy with
+the divider in RTL simulation, where it cannot fail. The gate-level run of
+the divider copies (``make divider-copies``) runs the placed netlist from X
+and from four random start states through reset, a shift entry and exit,
+and checks both copies against the balanced count after every clk_fast edge;
+a copy flop fed from its own output and one that misses the clear and the
+hold each fail it.
+
 2.2 Scan bypass
 ---------------
 
-Three muxes form the scan bypass. ``u_fast_mux`` selects the root, and
-``u_half_mux`` and ``u_quarter_mux`` select each divided branch, taking
-scan_clk when scan_mode and scan_en are both 1. The counter is held while
+Five muxes form the scan bypass. ``u_fast_mux`` selects the root, and
+``u_half_mux`` and ``u_quarter_mux`` of each divider copy select each divided
+branch, taking scan_clk when scan_mode and scan_en are both 1. The counter is held while
 scan_en is high (section 2.1). The test program stops scan_clk and clk_fast
 low while scan_en changes, so no rising edge appears on a divided branch when
 the muxes switch.
@@ -295,7 +320,34 @@ nothing, because the clk_fast register samples its old value in both.
 The record store's read register is loaded while the partition's registered
 half_phase is low, which is one clk_fast cycle before the clk_half edge.
 real_fft samples it one clk_fast cycle after the load, so this crossing is a
-single clk_fast cycle too. The crossings are listed in the following table.
+single clk_fast cycle too.
+
+Every crossing lies inside one region, between registers that take their
+clocks from that region's divider copy and clk_fast tree: the partitions and
+the west channel on clock_reset's divider, the strip on its copy. A signal
+that another region needs travels in one clock before or after its crossing:
+
+- The moments of the four partitions (260 bits) are taken into the strip's
+  clk_half registers of moment_capture, a same-clock path from the
+  partitions' pins, while the window closes (moment_load, which is
+  scheduler_transform's closing). Their last load is at the clk_half edge
+  that raises close_req, so fit_engine still takes the closed window's sums,
+  and the crossing to clk_quarter lies in the strip. An assertion
+  (moments_settled_at_close) checks that the partitions' moments have not
+  changed for two cycles at that edge.
+- The buffer handshake between scheduler_capture (west channel, clk_fast)
+  and scheduler_transform (strip, clk_half) crosses in the strip
+  (scheduler_carry): full_next travels east in clk_fast and is loaded under
+  half_early into the copy that the clk_half side reads, and buffer_busy and
+  read_pointer are sampled into the strip's clk_fast and travel west. The
+  handshake is by level, so the extra cycles only delay a buffer's release.
+- run and the capture and transform soft resets leave packet_registers on
+  clk_quarter and are taken into the strip's clk_fast (control_carry) before
+  they travel west. The west clk_half soft reset register loads from a
+  clk_fast copy under half_early, and the fit soft reset stays in
+  clk_quarter, so the west channel's crossings are its own.
+
+The crossings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -310,11 +362,17 @@ single clk_fast cycle too. The crossings are listed in the following table.
      - while registered half_phase is low
      - read_data_stable
    * - fast to half
-     - scheduler's copy of the buffer full flags
+     - scheduler's copy of the buffer full flags, in the strip
+       (scheduler_carry)
      - under half_early
      - full_copy_early
+   * - fast to half
+     - transform soft reset, in the west channel (clock_reset)
+     - under half_early
+     -
    * - half to fast
-     - scheduler busy flags and read pointer, record store read address
+     - scheduler busy flags and read pointer into the strip's clk_fast,
+       record store read address in each partition
      - on any clk_half edge
      -
    * - fast to quarter
@@ -331,7 +389,16 @@ single clk_fast cycle too. The crossings are listed in the following table.
      - sample_early
    * - quarter to fast
      - report stream crossing registers (word and valid), configuration pop
-       flag, run and soft reset bits
+       flag, run and the capture and transform soft reset bits into the
+       strip's clk_fast (control_carry)
+     - on any clk_quarter edge
+     -
+   * - half to quarter, west channel
+     - clk_half reset synchronizer into the clk_quarter one
+     - on any clk_half edge
+     -
+   * - quarter to fast, west channel
+     - clk_quarter reset synchronizer into the late clk_fast one
      - on any clk_quarter edge
      -
    * - quarter to half
@@ -340,8 +407,8 @@ single clk_fast cycle too. The crossings are listed in the following table.
      - on any clk_quarter edge
      -
    * - half to quarter
-     - bank read data, moments, close request and window values to the fit
-       engine, window state to STATUS
+     - bank read data, the moment registers of the strip, close request and
+       window values to the fit engine, window state to STATUS
      - on any clk_half edge
      -
 
@@ -479,72 +546,124 @@ Each level's insertion is written as a budget in its clock tree settings,
 from stage delays measured on the placed trees at SS, and the trees are
 built to it. The partition's own insertion from its clock pins is 144.0 ps
 on clk_fast and 286.9 ps on clk_half (run 020), and the top takes it from the
-partition's clock report. The top's budget is given in the following table,
-as mean arrival at SS from the clk_fast pin.
+partition's clock report. The top has two regions, each with its own divider
+(section 2.1). The top's budget is given in the following table, as mean
+arrival at SS from the clk_fast pin, with the arrival measured on the routed
+and extracted top of run 036.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 14 14 38
 
    * - Point
      - Budget
+     - Run 036
      - Built from
-   * - common trunk ahead of the divider
-     - about 80 ps
+   * - common trunk ahead of both dividers
+     - about 100 ps
+     - 104.0 ps
      - two stages after the clk_fast mux
-   * - partitions' clk_fast pins
+   * - west: clock_reset's divider flops
+     - on the trunk
+     - 104.2 ps
+     - the common trunk's last net
+   * - west: partitions' clk_fast pins
      - 595 - 144 = 451 ps
+     - 450.5 ps
      - a chain into a two-level spine in the west channel
-   * - partitions' clk_half pins
+   * - west: partitions' clk_half pins
      - 705 - 287 = 418 ps
-     - divider, clock mux and a two-level spine
-   * - top's clk_fast registers
+     - 418.0 ps
+     - divider, clock mux (257.4 ps) and a two-level spine
+   * - west: clk_fast, clk_half and clk_quarter registers of the west
+       channel
+     - 595, 705 and 690 ps
+     - on target
+     - a tree each, behind a chain
+   * - strip: clock entry
+     - about 190 ps
+     - 192.8 ps
+     - an entry buffer at the clock point and a root buffer at the strip's
+       west edge, across the channel between the middle partitions
+   * - strip: the divider copy's flops
+     - 270 ps
+     - 264.0 ps
+     - one chain stage from the strip's root; the point that the strip's
+       clk_fast tree also leaves from
+   * - strip: clk_fast registers
      - 595 ps
-     - a tree for the west channel and one for the strip, each behind a chain
-   * - top's clk_half registers and banks
+     - 595 to 603 ps
+     - a chain from the copy's net and the tree, 331 ps below the copy
+   * - strip: the copy's divided roots
+     - 270 + 172 ps
+     - 477.6 and 481.0 ps
+     - copy flop, inverter, buffer, bypass mux (441.2 and 436.8 ps) and root
+       buffer
+   * - strip: clk_half registers and banks
      - 705 ps
-     - trees by area and a root for the clock gate, each behind a chain; each
-       bank on a chain of its own
-   * - top's clk_quarter registers
+     - on target
+     - the ungated tree behind a chain, cross_power's clock gate on a root of
+       its own, each bank on a chain of its own
+   * - strip: clk_quarter registers
      - 690 ps
-     - trees by area and a root for the clock gate, each behind a chain
+     - on target
+     - the ungated tree and fit_engine's clock gate, each on a root of its
+       own
 
 A chain stage (BUFx4) gives about 40 ps and the last cell about 45 ps, so a
-chain of n stages adds about 40n + 45 ps. The clock muxes, the divider and
-its buffer stay beside the clk_fast pin after placement, where the
-partitions' pins are fed. The tree builder builds only below the roots by
-area, because from a single root in the west channel it stacked five levels
-on one spot before reaching the strip. Estimates follow the extraction
-rules, with which the global-route estimate came within 5 ps of the routed
-clocks. The chains are retuned once all are built and legalized, and again
-at global route, to within half a stage, and their last cell is sized for
-the rest.
+chain of n stages adds about 40n + 45 ps. clock_reset's muxes, divider and
+buffers stay beside the clk_fast pin after placement, where the partitions'
+pins are fed, and the copy's cells at the strip's clock entry. The tree
+builder builds only below the roots by area, because from a single root in
+the west channel it stacked five levels on one spot before reaching the
+strip. Estimates follow the extraction rules, with which the global-route
+estimate came within 5 ps of the routed clocks. The chains are retuned once
+all are built and legalized, and again at global route, to within half a
+stage, and their last cell is sized for the rest.
+
+The copy's place on the strip's trunk follows from the measured stages. The
+divider stage from the copy's clock pins to its divided roots takes 172 ps
+at SS (the plan's first estimate was 115 ps), and the strip's clk_half tree
+with its crossing taps 190 to 235 ps below its root, so the copy can stand
+no later than about 705 - 172 - 235 = 300 ps. It stands at 270 ps, so that
+the trees behind the clock gates of cross_power and fit_engine, which have
+no chain to shorten, also land in their windows. A strip register pair then
+shares the trunk down to 264 ps, and the part that is not common is about
+331 ps on the clk_fast side and 441 ps on the divided side, against about
+515 and 630 ps behind the single divider of release 1.0.
 
 7.3 Crossing registers
 ----------------------
 
-The 5% early and late derates and the slew on about 700 ps of tree, which
-two clocks share only up to the divider, put two registers with equal mean
-arrival about 90 ps apart as timed at SS, less a reconvergence credit of
-about 14 ps for the common trunk. Crossing registers must therefore meet
-their partners closely. Every register on a path between two clocks,
+The 5% early and late derates and the slew on the part of two trees that two
+crossing registers do not share set how far apart two registers with equal
+mean arrival lie as timed at SS. In the strip this is about 40 to 50 ps, less
+a reconvergence credit of about 35 ps for the trunk down to the copy; in the
+west region, where the two share only the trunk ahead of the divider, it is
+about 75 ps less a credit of about 15 ps. Crossing registers must therefore
+meet their partners closely. Every register on a path between two clocks,
 launching or capturing, is given a target midway between its earliest and
 latest partner, within its clock's window (clk_fast 565 to 665 ps, clk_half
-660 to 725 ps, clk_quarter 635 to 710 ps), so that each domain keeps its skew
+660 to 725 ps, clk_quarter 625 to 710 ps), so that each domain keeps its skew
 under 100 ps. The registers of the budgeted port paths, the banks and the
 partitions (at their clock pin plus their own insertion) are held. Sixty
 rounds settle chains of crossings, such as a clk_quarter register between a
 clk_fast port register and a clk_half launcher. The registers are grouped by
 clock, tree and target, 24 at most, and each group is fed from the tree net
-near it that comes closest to its target, through stage buffers.
+near it that comes closest to its target, through stage buffers; no group in
+the strip starts above the copy's net, so that it keeps the trunk in common
+with its partners. A register within 8 ps of its target stays on its tree.
+Where a group's target lies between two stage counts, the retune keeps the
+closer one.
 
 7.4 Shift
 ---------
 
 In shift, scan_clk reaches the clk_fast branch through the common trunk and
-the divided muxes directly. The scan_clk inputs of ``u_half_mux`` and
-``u_quarter_mux`` are therefore fed through delay buffers matched to the
-clk_fast branch, so the three branches arrive within 100 ps of each other.
+the divided muxes of both copies directly. The scan_clk inputs of the four
+divided muxes (``u_half_mux`` and ``u_quarter_mux`` of each copy) are
+therefore fed through delay buffers matched to the clk_fast branch, so the
+branches of both regions arrive within 100 ps of each other.
 Chains keep the crossing registers on branches of their own behind lockup
 latches, and shift hold is repaired at FF on the extracted wires.
 
@@ -582,7 +701,12 @@ below the stack take no cells.
 
 A west channel of 10 um between the die edge and the partitions holds
 tap_capture, clock_reset, the scheduler's clk_fast side and the clock point
-beside the clk_fast pin. Each tap bus runs straight from its pins to its
+beside the clk_fast pin. The floorplan holds these modules there, the strip's
+modules on the divider copy (scheduler_transform and its carry, cross_power
+and the moment registers) in the strip above its south end, and fit_engine,
+packet_port and the control carry in the south end; registers that the
+incremental placement draws out of their region go back to it, so that each
+is clocked from its own region's trees. Each tap bus runs straight from its pins to its
 partition's west pins.
 
 The top's own logic is placed in an east strip as tall as the core, which
@@ -812,3 +936,14 @@ reason: the phase registers load from a copy of the count on the balanced
 clk_fast tree (design review, R15), and the top was made generic in its lane
 count, since the two-lane bench could not run (section 12). The P = 4 netlist
 of the second is identical to the one before.
+
+Release 1.0 (commit 931a9fe) met every target but the crossing arrival
+difference at SS, where four of the six pairs lay 112.8 to 130.3 ps apart.
+That report is the reason for the RTL changes of release 1.1, all in the
+top: the strip's divider copy (clock_copy), the moment registers in the strip
+(moment_capture), the buffer handshake's carry (scheduler_carry) and the
+control carry (control_carry), as sections 2.1 and 5 give them. The
+equivalence job's findings are the reason for the fourth: the packet port
+reads its buffers and the window report by entry number, and an index
+outside an array reads zero, which changes no legal access. The partition's
+RTL, layout and views are those of release 1.0.

@@ -31,3 +31,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 029,2026-12-20,697b199,nabeul_fem,sign-off,18.2,0.0,10.1,0,0,23541,56.9,whole run with --record on the layout of run 028 after the partition's: SIGNOFF PASS; record written; drop 1.46%; clock slew 42.8 ps
 030,2026-12-20,931a9fe,both,make signoff,12.7,0.0,6.5,0,0,,,clean checkout with build/ empty: SIGNOFF PASS at both levels; own checks pass but the crossing report (four pairs at SS 112.8 to 130.3 ps); make exits 2 on that report alone
 031,2026-12-20,931a9fe,both,release,12.7,0.0,6.5,0,0,,,signoff run --release on the build of run 030: SIGNOFF PASS at both levels (28 and 30 checks); release 1.0
+032,2026-12-20,2f070e4 with flow uncommitted,nabeul_fem,clock tree,,,,,,,,strip divider copy at 375 ps (365.6 built): divider stage 172 ps; strip divided roots 538-548 ps; gate trees 723-758 ps; strip clk_half 773 ps; stopped
+033,2026-12-20,2f070e4 with flow uncommitted,nabeul_fem,clock tree,2.1,0.0,,,,,,copy at 300 ps: crossing at SS 99.8/123.2/93.0/91.8/102.2/109.6 ps; carry registers drawn west by the incremental placement; taps above the copy
+034,2026-12-20,2f070e4 with flow uncommitted,nabeul_fem,clock tree,5.9,0.0,,,,,,strip region; strays returned (98 cells); no tap above the copy: crossing at SS 80.2/119.0/77.2/93.5/95.3/93.8 ps
+035,2026-12-20,e5707d7,nabeul_fem,global route,43.5,0.0,,0,,,,copy at 285 ps: crossing at SS 86.9/116.7/75.5/104.7/116.7/102.5 ps (reports now estimate as the flow does); two clk_quarter groups ended 48 ps early
+036,2026-12-20,3acb90c,nabeul_fem,final,41.5,0.0,1.1,0,0,,59.5,copy at 270 ps; closer tap count kept: crossing report PASS (SS 74.9-92.2 ps; TT 62.5; FF 47.9); insertion 593.9/706.4/682.9 ps; flat timing met
