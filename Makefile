@@ -254,7 +254,40 @@ clock-picture-%:
 	    --clock --width 640 --out doc/clock_tree_$*.png
 
 # ----------------------------------------------------------------------
-# Scan shift, reset, divider copy and two-lane simulations
+# Proofs of the mutant survivors that no bench run can reach
+# ----------------------------------------------------------------------
+# Each patch in tests/cases/mutants repeats one survivor of the sign-off
+# draw in a copy of the RTL. The proof holds it equal to the original at
+# the top's ports, because the partition's own ports take commands that the
+# top never gives (record_go held high). A partition survivor is proved with
+# the partitions flat in the top, a top survivor with them as boxes, whose
+# outputs are then free. Exit 0 alone passes.
+EQUIV_MUTANT_RESETS_tributary     = rst_fast_n rst_half_n
+EQUIV_MUTANT_RESETS_nabeul_fem    = rst_n
+EQUIV_MUTANT_CONSTANTS_tributary  = scan_en
+EQUIV_MUTANT_CONSTANTS_nabeul_fem = scan_en scan_mode
+EQUIV_MUTANT_CLOCKS_tributary     = clk_fast clk_half
+EQUIV_MUTANT_CLOCKS_nabeul_fem    = clk_fast scan_clk
+MUTANT_PATCHES = $(sort $(wildcard tests/cases/mutants/*.patch))
+
+.PHONY: mutant-equiv
+mutant-equiv mutant-equiv-%: THREADS = 4
+mutant-equiv:
+	@status=0; for patch in $(MUTANT_PATCHES); do \
+	    $(MAKE) --no-print-directory mutant-equiv-nabeul_fem PATCH=$$patch || status=1; done; exit $$status
+
+mutant-equiv-%:
+	@echo "mutant proof $(notdir $(PATCH)) at $*"
+	@mkdir -p build/$*/mutant_equiv
+	@EQUIV_LIBS="$(abspath $(SLOW_LIBS) $(filter-out %/tributary_ss.lib,$($*_MACRO_LIBS)))" \
+	 SYNTH_SDC=$($*_SDC) THREADS=$(THREADS) \
+	    $(EQUIV_MUTANT) $* $($*_TOP) $(PATCH) "$(EQUIV_MUTANT_CLOCKS_$*)" "$(EQUIV_MUTANT_RESETS_$*)" \
+	    "$(EQUIV_MUTANT_CONSTANTS_$*)" "$(if $(filter nabeul_fem_%,$(notdir $(PATCH))),tributary)" $($*_RTL) > build/$*/mutant_equiv/$(notdir $(PATCH)).log 2>&1 \
+	    || (tail -5 build/$*/mutant_equiv/$(notdir $(PATCH)).log; false)
+	@tail -1 build/$*/mutant_equiv/$(notdir $(PATCH)).log
+
+# ----------------------------------------------------------------------
+# Scan shift, reset, divider copy, clock gate and two-lane simulations
 # ----------------------------------------------------------------------
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 BANK_MODEL  = macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv
@@ -312,6 +345,22 @@ check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v divider-copie
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) $(RESET_NETLIST_nabeul_fem) --work build/nabeul_fem/reset_fault --fault cfg_ready)
 	@$(call expect_fault,$(RESET_XCHECK_tributary) $(RESET_NETLIST_tributary) --work build/tributary/reset_fault --fault bin_valid)
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) --rtl $(nabeul_fem_RTL) --work build/nabeul_fem/reset_skip --skip-reset)
+
+# Closed cycles of the four clock gates in idle and workload runs, with a
+# load check in every cycle, then a fit gate that misses its take and the
+# partition survivors of the mutant draw that only open a gate for nothing
+GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --cell-models $(CELL_MODELS)
+GATE_MUTANTS  = tributary_4 tributary_30 tributary_91 tributary_105
+
+.PHONY: gate-activity
+gate-activity:
+	@$(GATE_ACTIVITY) --work build/sim/gate_activity
+	@$(call expect_fault,$(GATE_ACTIVITY) --work build/sim/gate_fault --fault fit --runs workload > build/sim/gate_fault.log)
+	@echo "gate activity: a fit gate that misses its take refused as expected"
+	@for mutant in $(GATE_MUTANTS); do \
+	    $(call expect_fault,$(GATE_ACTIVITY) --work build/sim/gate_$$mutant --patch tests/cases/mutants/$$mutant.patch \
+	        > build/sim/gate_$$mutant.log); done
+	@echo "gate activity: mutants $(GATE_MUTANTS) refused as expected"
 
 LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
@@ -384,7 +433,7 @@ check-report-scripts: $(BANK_FILES)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck divider-copies check-sim-faults reports check-report-scripts check-floorplan handoff
+	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity reports check-report-scripts check-floorplan handoff
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top

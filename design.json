@@ -82,7 +82,8 @@
       "+test=reset_fit",
       "+test=windows",
       "+test=arithmetic",
-      "+test=ports"
+      "+test=ports",
+      "+test=gaps"
     ]
   },
   "spec": "doc/interface.rst",

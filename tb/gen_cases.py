@@ -589,6 +589,38 @@ def ports():
     return case
 
 
+def gaps():
+    """Record-starts spaced from the FFT rate to past the partitions' clock gate hold."""
+    case = Case("gaps")
+    window = Window(5, product_shift=1, threshold_shift=3)
+    count = 60
+    case.add_records(imbalance(count, seed=81, alpha=(1.08, 0.93), sin_theta=(0.04, -0.06)))
+    case.start(window, control())
+    for index in range(count):
+        case.op("STREAM", index + 1)
+        case.op("WAIT_START", index)
+        case.op("WAIT_CYCLES", 24 + index)
+    case.op("WAIT_REPORTS", count // window.records)
+    case.op("END", count // window.records)
+
+    entries = [case.entry(span(k * window.records, window.records), window)
+               for k in range(count // window.records)]
+    case.link(0, entries[:1])
+    case.chain(entries)
+    return case
+
+
+def idle():
+    """Running with no record-starts, for the clock gates' idle count."""
+    case = Case("idle")
+    window = Window(5, product_shift=1, threshold_shift=3)
+    case.start(window, control())
+    case.op("WAIT_CYCLES", 4000)
+    case.read(ADDRESS_WINDOWS, 1, [0])
+    case.op("END", 0)
+    return case
+
+
 BUILDERS = {
     "workload": workload,
     "reset_port": reset_port,
@@ -598,6 +630,8 @@ BUILDERS = {
     "windows": windows,
     "arithmetic": arithmetic,
     "ports": ports,
+    "gaps": gaps,
+    "idle": idle,
 }
 
 

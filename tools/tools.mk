@@ -8,6 +8,7 @@ THREADS       ?= 8
 SYNTH          = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl
 LAYOUT         = laypnr -exit -no_splash -threads $(THREADS)
 EQUIV          = tools/equiv.sh
+EQUIV_MUTANT   = tools/equiv_mutant.sh
 SIMULATE       = poppy sim
 SIMULATE_SCRIPT = tools/simulate.sh
 
