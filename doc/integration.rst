@@ -538,8 +538,8 @@ table of Nabeul-FEM, section 1, and in ``signoff/pending``.
   mutant draw. Each changes only what no port shows under the top's
   commands: extra gated edges while idle, a bit whose toggling the fixed
   record spacing undoes, or a multiply length that the fit never starts
-  (run 032). No bench run catches them, and their proofs at the top's ports
+  (run 037). No bench run catches them, and their proofs at the top's ports
   ended without an answer, so they stay survivors. The four clock gates are
   checked to close while idle and to be open whenever their registers load
-  by ``make gate-activity`` (run 033), which also refuses the four
+  by ``make gate-activity`` (run 038), which also refuses the four
   partition survivors that change the gates' activity.
