@@ -128,7 +128,8 @@ build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl $$($(1)_SHIFT_SDC
 	@grep -h "DRT-0199\|violations" build/$(1)/logs/route.log | tail -2
 
 # Fill, extraction and final reports
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl \
+                          $$(wildcard flow/$(1)/eco.tcl)
 	@echo "final layout of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/final.tcl > build/$(1)/logs/final.log 2>&1 || (tail -20 build/$(1)/logs/final.log; false)
 	@cat build/$(1)/reports/final_timing.txt | sed '/^$$$$/q'

@@ -500,6 +500,10 @@ proc tap_retune {block} {
         set first [tap_mean $insts $clock]
         set mean $first
         set count $stages
+
+        # A chain retuned above may have bypassed the net the group started
+        # from, and moved the group up to the net before it
+        set source [[[lindex $built 0] findITerm A] getNet]
         set best [list [expr {abs($mean - $target)}] $count $source]
         for {set round 0} {$round < 4} {incr round} {
             set wanted [expr {$count + round(($target - $mean) / $::tap_stage_delay)}]
@@ -550,6 +554,12 @@ proc tap_retune {block} {
             estimate_parasitics -placement
         }
         tap_size_last [lindex $built end] $target [list tap_mean $insts $clock] $::tap_group_last_cells
+
+        # The stage ahead of the last cell takes a size of its own for the
+        # rest, finer than a stage
+        if {[llength $built] > 1} {
+            tap_size_last [lindex $built end-1] $target [list tap_mean $insts $clock] $::tap_chain_last_cells
+        }
         set ::tap_groups($name) [list $source $insts $clock $target $count $built $homes]
         puts [format "tap_retune: %-28s %.1f ps with %d stages, now %d: %.1f ps (target %.1f)" \
             $name $first $stages $count [tap_mean $insts $clock] $target]

@@ -54,6 +54,16 @@ foreach corner $::env(CORNERS) {
 # keeps from the estimated wires until the constraints are read again
 read_constraints
 
+# A level's clock ECO on the extracted database swaps cells for flavours of
+# the same footprint, so the wires and their parasitics stand
+if {[file exists $::env(LEVEL_DIR)/eco.tcl]} {
+    source $::env(LEVEL_DIR)/eco.tcl
+    level_eco $block
+    write_db  $::env(BUILD_DIR)/final.odb
+    write_def $::env(BUILD_DIR)/final.def
+    write_verilog $::env(BUILD_DIR)/final.v
+}
+
 set report $::env(BUILD_DIR)/reports/final_timing.txt
 report_level_timing $report
 report_level_corners $report

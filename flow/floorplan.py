@@ -346,12 +346,12 @@ def plan_top(config, by_module, macros, gates):
          "gates": [g for g, m in gates if within(m, config["south_modules"])]},
     ]
 
-    # The rest of the strip, for the modules on the strip's divider copy that
-    # the west channel would otherwise draw across the stack
+    # The modules on the strip's divider copy that the west channel would
+    # otherwise draw across the stack are returned to the strip after
+    # placement; they place freely within it
+    strays = []
     if config.get("strip_modules"):
-        north_box = [strip_x, south_box[3], core[2], core[3]]
-        regions.append({"name": "strip_north", "box": north_box, "modules": config["strip_modules"],
-                        "gates": [g for g, m in gates if within(m, config["strip_modules"])]})
+        strays.append({"name": "east_strip", "box": east_box, "modules": config["strip_modules"]})
 
     # Pins: each tap bus faces its partition, the streams leave below the
     # strip, the rest by edge
@@ -391,6 +391,7 @@ def plan_top(config, by_module, macros, gates):
         "macros": placed + banks,
         "blockages": [[round(v, 3) for v in box] for box in blockages],
         "regions": regions,
+        "strays": strays,
         "east_strip": east_box,
         "placement_area": round(placement_area, 3),
         "clock_point": clock_point,
@@ -429,8 +430,6 @@ def write_tcl(plan, config, path):
         "",
         "set plan_pins {",
     ]
-    if config.get("return_strays"):
-        lines[-2:-2] = ["set plan_return_strays 1", ""]
     if config.get("strip_clock_cells"):
         lines[-2:-2] = [f"set plan_strip_clock_cells {tcl_list(config['strip_clock_cells'])}",
                         f"set plan_strip_clock_point {tcl_list(plan['strip_clock_point'])}", ""]
@@ -450,6 +449,11 @@ def write_tcl(plan, config, path):
     for region in plan["regions"]:
         lines.append(f"set plan_region_gates({region['name']}) {tcl_list(region['gates'])}")
     lines.append("")
+    if config.get("return_strays"):
+        lines += ["set plan_return_regions {"]
+        for region in plan["regions"] + plan.get("strays", []):
+            lines.append(f"    {{{region['name']} {tcl_list(region['box'])} {tcl_list(region['modules'])}}}")
+        lines += ["}", ""]
     with open(path, "w") as out:
         out.write("\n".join(lines))
 

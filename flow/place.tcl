@@ -52,15 +52,18 @@ global_placement -density $::env(PLACE_DENSITY) -incremental -skip_io
 # the divider and from the partitions' clock pins. A divider copy for the
 # strip goes to the strip's clock entry.
 # The incremental placement may draw a region's registers back across the
-# stack towards the logic that feeds them. Each such cell of a region's
-# modules goes to the nearest point of its region, so that the clock of
-# its region reaches it.
+# stack towards the logic that feeds them, or across the edge between two
+# regions of the strip. Each cell of a region's modules outside its region
+# goes to the nearest point of it, so that the clock of its region reaches
+# it.
 proc return_region_cells {block regions} {
     set dbu [$block getDbUnitsPerMicron]
     set moved 0
     foreach entry $regions {
         lassign $entry name box modules
         lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+        # A returned cell goes two rows inside, so that legalizing keeps it there
+        set inset [expr {round(2 * 0.270 * $dbu)}]
         foreach inst [$block getInsts] {
             if {[$inst isBlock]} {
                 continue
@@ -79,19 +82,20 @@ proc return_region_cells {block regions} {
             lassign [$inst getLocation] x y
             set width [[$inst getMaster] getWidth]
             set height [[$inst getMaster] getHeight]
-            set new_x [expr {min(max($x, $x1), $x2 - $width)}]
-            set new_y [expr {min(max($y, $y1), $y2 - $height)}]
-            if {abs($new_x - $x) > 10 * $dbu || abs($new_y - $y) > 10 * $dbu} {
-                $inst setLocation $new_x $new_y
-                incr moved
+            set new_x [expr {min(max($x, $x1 + $inset), $x2 - $width - $inset)}]
+            set new_y [expr {min(max($y, $y1 + $inset), $y2 - $height - $inset)}]
+            if {$x >= $x1 && $x + $width <= $x2 && $y >= $y1 && $y + $height <= $y2} {
+                continue
             }
+            $inst setLocation $new_x $new_y
+            incr moved
         }
     }
     puts "place: $moved cells returned to their regions"
 }
 
-if {[info exists plan_return_strays] && [info exists plan_regions]} {
-    return_region_cells $block $plan_regions
+if {[info exists plan_return_regions]} {
+    return_region_cells $block $plan_return_regions
 }
 
 proc place_clock_cells {block patterns point} {

@@ -174,6 +174,13 @@ if {"timing" in $tasks} {
             }
             puts $table [format "%s\t%s\t%.2f\t%.2f\t%d" $group $check $worst $total $failing]
         }
+
+        # The worst path of each group, written out in full
+        with_output_to_variable text {report_checks -path_delay $min_max -group_path_count 1 \
+            -endpoint_path_count 1 -format full_clock_expanded}
+        set out [open $out_dir/worst_$check.rpt w]
+        puts $out $text
+        close $out
     }
     close $table
 

@@ -28,7 +28,7 @@ set ::common_trunk_stages 2
 # which have no chain to shorten, land within their windows. The strip's
 # clk_fast tree below that point is then 325 ps deep against 435 ps for the
 # divided trees with the divider.
-set ::budget_copy 270.0
+set ::budget_copy 250.0
 
 # clk_quarter has no partition registers, and lands earlier so that its
 # crossings with the clk_fast port registers stay short.
@@ -38,7 +38,7 @@ set ::budget_copy 270.0
 # partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
 # flat). Targets are rounded to the step, and a register already within
 # the keep distance of its target stays on its tree.
-set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {625.0 710.0}}
+set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {630.0 710.0}}
 set ::crossing_step   10.0
 set ::crossing_keep   8.0
 

@@ -14,27 +14,75 @@ set ::env(START_DB) $::env(BUILD_DIR)/cts.odb
 source $::env(FLOW_DIR)/read_design.tcl
 source $::env(LEVEL_DIR)/clock_head.tcl
 
+# Mean of early and late arrival of a clock at a pin
+proc pin_arrival {pin_name clock} {
+    with_output_to_variable text [list report_arrival -digits 3 [get_pins $pin_name]]
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "cts_shift: no $clock arrival at $pin_name"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
 set block [ord::get_db_block]
 
+# The partition's own insertion and register count behind each clock pin
+# at SS, from its routed layout. In shift scan_clk reaches the partition's
+# registers through the same trees from these pins.
+proc partition_clock {clock} {
+    set file [open $::env(PARTITION_CLOCKS)]
+    set text [read $file]
+    close $file
+    foreach line [split $text \n] {
+        if {[lindex $line 0] eq $clock && [lindex $line 1] eq "slow"} {
+            return [list [lindex $line 3] [lindex $line 2]]
+        }
+    }
+    error "cts_shift: no $clock insertion in $::env(PARTITION_CLOCKS)"
+}
+
 # Mean arrival at SS of the registers behind each bypass mux, the gated
-# and ungated ones apart
+# and ungated ones apart. A partition's clock pin stands for its registers:
+# its arrival plus the partition's insertion, once for each register, so
+# that the west divided branch is balanced on the partitions' clk_half
+# registers and not on the few of the west channel.
 proc branch_means {block} {
     estimate_parasitics -placement
     set arrivals [lindex [::clock_arrival::sinks scan_clk] 1]
     set sums {}
+    set counts {}
     dict for {pin time} $arrivals {
         set term [sta::sta_to_db_pin $pin]
-        if {$term eq "NULL"} {
+        if {$term eq "NULL" || [[[$term getInst] getMaster] getName] eq "tributary"} {
             continue
         }
         set branch [clock_branch [$term getNet]]
         if {$branch ne {}} {
-            dict lappend sums $branch $time
+            dict set sums $branch [expr {[dict exists $sums $branch] ? [dict get $sums $branch] + $time : $time}]
+            dict incr counts $branch
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "tributary"} {
+            continue
+        }
+        foreach {pin clock} {clk_fast clk_fast clk_half clk_half} {
+            set term [$inst findITerm $pin]
+            set branch [clock_branch [$term getNet]]
+            if {$branch eq {}} {
+                continue
+            }
+            lassign [partition_clock $clock] insertion registers
+            set time [expr {[pin_arrival [$inst getName]/$pin scan_clk] + $insertion}]
+            set sum [expr {[dict exists $sums $branch] ? [dict get $sums $branch] : 0.0}]
+            dict set sums $branch [expr {$sum + $registers * $time}]
+            dict incr counts $branch $registers
         }
     }
     set means {}
-    dict for {branch times} $sums {
-        dict set means $branch [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict for {branch sum} $sums {
+        dict set means $branch [expr {$sum / [dict get $counts $branch]}]
     }
     return $means
 }

@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------
+# eco.tcl
+# Clock ECO of the top on the routed, extracted database
+# ----------------------------------------------------------------------
+
+# A crossing register pair whose clock arrival difference at SS, as timed
+# with on-chip variation, lies above the aim gets the clock buffer that
+# drives its later register's leaf swapped to a faster threshold flavour of
+# the same size. Flavours share their footprint and pins, so the routing
+# stands. A swap is kept only where it lowers the largest difference of the
+# registers that the buffer clocks.
+
+set ::eco_aim_ps    92.0
+set ::eco_rounds    4
+set ::eco_flavours  {_R _L _SL}
+
+# Early and late clock arrival of a register clock pin at SS
+proc eco_clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    foreach clock {clk_fast clk_half clk_quarter} {
+        set head "($clock ^) r "
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] == 2} {
+            return [list $early $late]
+        }
+    }
+    return {}
+}
+
+proc eco_clock_pin {instance} {
+    foreach pin [get_pins -of_objects $instance] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_register_clock]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# Register pairs between two different clocks, with the difference signed
+# as launch less capture, for the top's own flops only
+proc eco_crossings {} {
+    set found {}
+    set clocks {clk_fast clk_half clk_quarter}
+    foreach launch $clocks {
+        foreach capture $clocks {
+            if {$launch eq $capture} {
+                continue
+            }
+            foreach {min_max side} {max 1 min 0} {
+                set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                              -path_delay $min_max -scene slow -group_path_count 100000 \
+                              -endpoint_path_count 5]
+                foreach end $ends {
+                    set start [get_cells -quiet -of_objects [get_property $end startpoint]]
+                    set stop [get_cells -quiet -of_objects [get_property $end endpoint]]
+                    if {$start eq "" || $stop eq ""} {
+                        continue
+                    }
+                    set launch_pin [eco_clock_pin $start]
+                    set capture_pin [eco_clock_pin $stop]
+                    if {$launch_pin eq "" || $capture_pin eq ""
+                        || ![string match *DF* [get_full_name [get_property $start liberty_cell]]]
+                        || ![string match *DF* [get_full_name [get_property $stop liberty_cell]]]} {
+                        continue
+                    }
+                    set arrival [eco_clock_arrival $launch_pin]
+                    if {$arrival eq {}} {
+                        continue
+                    }
+                    set launch_latency [lindex $arrival $side]
+                    set difference [expr {$launch_latency - [$end target_clk_delay] * 1e12 - [$end check_crpr] * 1e12}]
+                    lappend found [list $difference [get_full_name $launch_pin] [get_full_name $capture_pin]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc eco_largest {crossings} {
+    set largest 0.0
+    foreach entry $crossings {
+        set largest [expr {max($largest, abs([lindex $entry 0]))}]
+    }
+    return $largest
+}
+
+# Driver instance of a clock pin's net
+proc eco_driver {pin_name} {
+    set term [sta::sta_to_db_pin [get_pins $pin_name]]
+    foreach other [[$term getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return {}
+}
+
+proc eco_faster {master} {
+    foreach {from to} {_R _L _L _SL} {
+        if {[string match *_ASAP7_75t$from $master]} {
+            return [string range $master 0 end-[string length $from]]$to
+        }
+    }
+    return {}
+}
+
+proc level_eco {block} {
+    set db [ord::get_db]
+    set crossings [eco_crossings]
+    set start [eco_largest $crossings]
+    set swapped {}
+    for {set round 0} {$round < $::eco_rounds} {incr round} {
+        set drivers {}
+        foreach entry $crossings {
+            lassign $entry difference launch_pin capture_pin
+            if {abs($difference) <= $::eco_aim_ps} {
+                continue
+            }
+            set late [expr {$difference > 0 ? $launch_pin : $capture_pin}]
+            set driver [eco_driver $late]
+            if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
+                dict set drivers [$driver getName] $driver
+            }
+        }
+        if {$drivers eq {}} {
+            break
+        }
+        set before [eco_largest $crossings]
+        set changed 0
+        dict for {name driver} $drivers {
+            set master [[$driver getMaster] getName]
+            set faster [eco_faster $master]
+            if {$faster eq {}} {
+                continue
+            }
+            $driver swapMaster [$db findMaster $faster]
+            set after [eco_crossings]
+            if {[eco_largest $after] < $before} {
+                set crossings $after
+                set before [eco_largest $after]
+                lappend swapped "$name $master -> $faster"
+                incr changed
+            } else {
+                $driver swapMaster [$db findMaster $master]
+            }
+        }
+        puts [format "eco: round %d, %d clock buffers swapped, largest difference %.1f ps" $round $changed $before]
+        if {$changed == 0} {
+            break
+        }
+    }
+    set crossings [eco_crossings]
+    puts [format "eco: largest crossing difference at SS %.1f ps before, %.1f ps after, aim %.1f ps" \
+        $start [eco_largest $crossings] $::eco_aim_ps]
+    foreach line $swapped {
+        puts "eco: $line"
+    }
+}
