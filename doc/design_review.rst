@@ -345,11 +345,10 @@ following table.
        fit_engine takes them from there, so the crossing lies in the strip.
        The assertion moments_settled_at_close checks that the partitions'
        moments are two cycles old at that edge.
-     - crossing report, run 036: clk_half to clk_quarter within 90.6 ps at
-       SS in the strip, moments included (482 register endpoints, strip to
-       strip; the pair's 92.2 ps lies between the west channel's reset
-       synchronizers); all eight bench runs, back-to-back windows included
-       (test=windows)
+     - crossing report, run 045: clk_half to clk_quarter within 91.6 ps at
+       SS, moments included, 482 register endpoints strip to strip and one
+       west to west (the reset synchronizers, 87.1 ps); all nine bench runs,
+       back-to-back windows included (test=windows)
    * - R18
      - scheduler_transform stands in the strip, so with the scheduler's
        clk_half side on the west divider about 23 clk_quarter inputs and 25
@@ -359,9 +358,10 @@ following table.
        scheduler_capture crosses in the strip (scheduler_carry): full
        travels east in clk_fast and is loaded under half_early, busy and the
        read pointer are sampled into the strip's clk_fast and travel west.
-     - crossing report, run 036: clk_quarter to clk_half 86.8 ps, clk_half
-       to clk_fast 77.7 ps at SS, every endpoint inside one region; bench
-       runs of stalls and path resets (test=ports, test=reset_capture,
+     - crossing report, run 045: clk_quarter to clk_half 89.4 ps, the
+       handshake's clk_half to clk_fast 65.5 ps and clk_fast to clk_half
+       69.4 ps at SS, every endpoint inside one region; bench runs of stalls,
+       gaps and path resets (test=ports, test=gaps, test=reset_capture,
        test=reset_transform)
    * - R19
      - A copy inside the partition would leave bins, moments, records and
@@ -369,10 +369,10 @@ following table.
        only for clocks on its pins.
      - serious
      - Every copy stays in the top. The west divider serves the partitions,
-       and no partition copy was needed (the partition pairs stay at 77.4
-       and 77.7 ps at SS).
+       and no partition copy was needed (the partition pairs stay within
+       76.8 ps at SS).
      - the partition's layout and views are those of release 1.0 (same DEF,
-       SPEF, LEF and Liberty, run 036); clock insertion report, run 036
+       SPEF, LEF and Liberty, run 045); clock insertion report, run 045
    * - R20
      - An assertion that each copy equals the balanced count cannot fail in
        zero-delay RTL simulation.
@@ -382,17 +382,20 @@ following table.
        constraints. The gate-level run of the divider copies checks both
        copies against the count from X and four random starts, through
        reset and shift.
-     - make divider-copies on the placed netlist, run 036; a copy flop fed
+     - make divider-copies on the placed netlist, run 045; a copy flop fed
        from its own output and one without clear or hold each fail it
-       (check-sim-faults); flat timing, run 036
+       (check-sim-faults); flat timing, run 045
    * - R21
      - The plan compared a derate-only 25 ps with a measured 90 ps, and put
        the strip's copy at 400 ps.
      - minor
-     - Like for like, about 40 to 50 ps with slew; the copy stands at 270 ps
-       from the measured stages (plan, section 7.2).
-     - crossing report, run 036: the largest difference of each pair in the
-       strip 55.1 to 90.6 ps at SS, with a reconvergence credit of 35 ps
+     - Like for like: on the routed top the derates and slew on the trees
+       below the copy take about 63 ps, of which the reconvergence credit
+       returns 33 ps. The copy stands at 250 ps from the measured stages
+       (plan, section 7.2), and a clock ECO closes the last pairs (record
+       015).
+     - crossing report, run 045: the largest difference of each pair in the
+       strip 65.5 to 91.6 ps at SS, with a reconvergence credit of 33 ps
    * - R22
      - The clk_quarter reset synchronizer and the fit soft reset stand in the
        west channel, so not every clk_quarter register is in the strip.
@@ -402,6 +405,76 @@ following table.
        clk_fast copy loaded under half_early, and run and the capture and
        transform soft resets reach the west channel in clk_fast through the
        strip's control carry.
-     - crossing report, run 036: the west channel's pairs (clk_half to
-       clk_quarter 92.2 ps, clk_quarter to clk_fast 74.9 ps at SS) are west
-       to west
+     - crossing report, run 045: the west channel's pairs (clk_fast to
+       clk_half 90.0 ps, clk_half to clk_quarter 87.1 ps, clk_quarter to
+       clk_fast 65.0 ps at SS) are west to west
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 was reviewed once against its records and the sign-off's
+reports. The findings and the runs that cover them are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - The README and the integration notes called six partition and two top
+       mutant survivors unobservable at the ports, with no run behind it.
+     - serious
+     - Each survivor is traced to what it changes and listed with its
+       verdict (record 012). No bench run at the ports catches any, the new
+       run test=gaps included; the proofs at the top's ports ended without
+       an answer, so all stay survivors with what the bench lacks. The top's
+       new register soft_transform_early adds survivor 26, whose proof with
+       the partitions as boxes found a difference on their rst_half_n pins
+       that was not replayed. Four gate survivors fail the clock gate
+       simulation.
+     - record 012 (run 037) and the mutant items of sign-off, run 045;
+       make mutant-equiv
+   * - F7
+     - No test showed that the clock gates of real_fft, moment_accumulator,
+       cross_power and fit_engine close when idle, or that no data is lost
+       when they open.
+     - serious
+     - A project simulation outside the sign-off bench counts each gate's
+       closed cycles in idle, workload and gaps runs and asserts the gate
+       open in every cycle that loads its registers; a fit gate enable
+       without its take term fails it.
+     - make gate-activity (record 013, run 038; in make signoff, run 045):
+       idle runs closed in all but one cycle, 0 loads while closed
+   * - F8
+     - The top's equivalence job treated the reference's x as any value,
+       because the packet port read past the ends of arrays.
+     - minor
+     - The packet port reads its buffers and the window report by entry
+       number, and an index outside an array reads zero, which changes no
+       legal access. The job proves both levels with x left free.
+     - make equiv-nabeul_fem: equivalent in 10 s; the equivalence item of
+       sign-off, run 045; all eight bench runs
+   * - F9
+     - In the partition's shift mode one hand-off reference register sat 9.7
+       to 15.6 ps off the mean clock arrival.
+     - minor
+     - The hand-off writer ranks every register with an arrival at all three
+       corners and keeps the one nearest the mean; func references now lie
+       within 0.2 ps. In shift scan_clk reaches the partition's registers in
+       two groups, near 147 and 288 ps at SS, with none near the 255.5 ps
+       mean, so the shift offset stays and the integration notes state it
+       (section 7).
+     - make handoff and make check-handoff, run 045
+   * - F10
+     - The hand-off check parsed two of the timer's warning texts in a
+       project script.
+     - minor
+     - The patterns stand in tools/, and the check reads them from the file
+       that tools/ names and refuses to run without them.
+     - make check-handoff: a misspelt pin and a dropped clock are refused,
+       and a wrong pattern fails the good views

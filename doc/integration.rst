@@ -103,7 +103,7 @@ that their registers land on these times with the partition's own insertion
 added (Nabeul-FEM specification, floorplan and clocks, section 7.2). Two
 dividers count in step: clock_reset's beside the clk_fast pin clocks the
 partitions and the west channel, and a copy at the east strip's clock entry,
-clocked from the strip's clk_fast trunk at about 265 ps, clocks every divided
+clocked from the strip's clk_fast trunk at about 250 ps, clocks every divided
 register of the strip. Each crossing between clocks lies inside one of these
 two regions. clk_half and clk_quarter are each one generated clock, defined
 on the buffer after the divider flops of both copies
@@ -123,7 +123,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 036, on the final extraction of the
+from the clock insertion report of run 045, on the final extraction of the
 top and the sign-off extraction of the partition (``make clock-insertion``,
 ``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
 clk_fast pin. Each arrival is taken midway between early and late, and the
@@ -141,28 +141,28 @@ four divider flops and the lockup latches are not counted.
      - Skew
    * - clk_fast
      - 595
-     - 593.9
-     - 586.2
-     - 673.0
-     - 86.7
+     - 592.9
+     - 584.9
+     - 675.8
+     - 90.8
    * - clk_half
      - 710
-     - 706.4
-     - 639.4
-     - 726.1
-     - 86.8
+     - 701.1
+     - 635.8
+     - 720.3
+     - 84.6
    * - clk_quarter
      - 710
-     - 682.9
-     - 620.6
-     - 690.9
-     - 70.3
+     - 680.2
+     - 608.5
+     - 705.3
+     - 96.7
    * - clk_fast port registers
      - 595
-     - 594.4
-     - 586.6
-     - 613.5
-     - 26.9
+     - 592.7
+     - 585.3
+     - 600.0
+     - 14.7
 
 3 Port budgets
 ==============
@@ -524,22 +524,26 @@ target is met when no pair is flagged in any mode and corner.
 9 Known misses
 ==============
 
-The block is not signed off as a whole. What stays open at hand-off is listed
-below, and the current list, each item with its figure, is kept in the status
-table of Nabeul-FEM, section 1, and in ``signoff/pending``.
+Every target of the specification is met in the build from a clean
+checkout (run 045), and both levels give SIGNOFF PASS. What a user of the
+block should know at hand-off is listed below, and the current list is kept
+in the status table of Nabeul-FEM, section 1, and in ``signoff/pending``.
 
-- At SS, four of the six clock pairs have a clock arrival difference of
-  112.8 to 130.3 ps at their crossing registers as timed, against 100 ps,
-  with every slack positive. At TT and FF all pairs lie within 88.1 ps
-  (run 030).
+- The crossing arrival difference at SS is met with 8.4 ps to spare (91.6 ps
+  at most), partly through the clock ECO of the final stage. A change of
+  placement moves the pairs by about 10 ps.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 7).
-- Six mutants of the partition and two of the top survive the sign-off's
-  mutant draw. Each changes only what no port shows under the top's
-  commands: extra gated edges while idle, a bit whose toggling the fixed
-  record spacing undoes, or a multiply length that the fit never starts
-  (run 037). No bench run catches them, and their proofs at the top's ports
-  ended without an answer, so they stay survivors. The four clock gates are
-  checked to close while idle and to be open whenever their registers load
-  by ``make gate-activity`` (run 038), which also refuses the four
-  partition survivors that change the gates' activity.
+- Six mutants of the partition and three of the top survive the sign-off's
+  mutant draw. Each changes only what the top's commands do not show at the
+  ports, as far as traced: extra gated edges while idle, a bit whose
+  toggling the fixed record spacing undoes, a multiply length that the fit
+  never starts, a copy that nothing reads before its next load, or a soft
+  reset register stored inverted whose two inversions cancel after its first
+  load (run 037). No bench run catches them, and their proofs at the top's
+  ports ended without an answer (for 26, the proof with the partitions as
+  boxes found a difference on their rst_half_n pins that was not replayed),
+  so they stay survivors. The four clock gates are checked to close while
+  idle and to be open whenever their registers load by ``make
+  gate-activity`` (run 038), which also refuses the four partition
+  survivors that change the gates' activity.

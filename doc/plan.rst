@@ -549,7 +549,7 @@ on clk_fast and 286.9 ps on clk_half (run 020), and the top takes it from the
 partition's clock report. The top has two regions, each with its own divider
 (section 2.1). The top's budget is given in the following table, as mean
 arrival at SS from the clk_fast pin, with the arrival measured on the routed
-and extracted top of run 036.
+and extracted top of run 045.
 
 .. list-table::
    :header-rows: 1
@@ -557,24 +557,24 @@ and extracted top of run 036.
 
    * - Point
      - Budget
-     - Run 036
+     - Run 045
      - Built from
    * - common trunk ahead of both dividers
      - about 100 ps
-     - 104.0 ps
+     - 102.4 ps
      - two stages after the clk_fast mux
    * - west: clock_reset's divider flops
      - on the trunk
-     - 104.2 ps
+     - 102.5 ps
      - the common trunk's last net
    * - west: partitions' clk_fast pins
      - 595 - 144 = 451 ps
-     - 450.5 ps
+     - 451.1 ps
      - a chain into a two-level spine in the west channel
    * - west: partitions' clk_half pins
      - 705 - 287 = 418 ps
-     - 418.0 ps
-     - divider, clock mux (257.4 ps) and a two-level spine
+     - 417.5 ps
+     - divider, clock mux (258.3 ps) and a two-level spine
    * - west: clk_fast, clk_half and clk_quarter registers of the west
        channel
      - 595, 705 and 690 ps
@@ -582,22 +582,22 @@ and extracted top of run 036.
      - a tree each, behind a chain
    * - strip: clock entry
      - about 190 ps
-     - 192.8 ps
+     - 189.3 ps
      - an entry buffer at the clock point and a root buffer at the strip's
        west edge, across the channel between the middle partitions
    * - strip: the divider copy's flops
-     - 270 ps
-     - 264.0 ps
+     - 250 ps
+     - 249.4 ps
      - one chain stage from the strip's root; the point that the strip's
        clk_fast tree also leaves from
    * - strip: clk_fast registers
      - 595 ps
-     - 595 to 603 ps
-     - a chain from the copy's net and the tree, 331 ps below the copy
+     - 595 to 601 ps
+     - a chain from the copy's net and the tree, 346 ps below the copy
    * - strip: the copy's divided roots
-     - 270 + 172 ps
-     - 477.6 and 481.0 ps
-     - copy flop, inverter, buffer, bypass mux (441.2 and 436.8 ps) and root
+     - 250 + 172 ps
+     - 469.3 and 465.0 ps
+     - copy flop, inverter, buffer, bypass mux (423.5 and 421.7 ps) and root
        buffer
    * - strip: clk_half registers and banks
      - 705 ps
@@ -625,22 +625,25 @@ The copy's place on the strip's trunk follows from the measured stages. The
 divider stage from the copy's clock pins to its divided roots takes 172 ps
 at SS (the plan's first estimate was 115 ps), and the strip's clk_half tree
 with its crossing taps 190 to 235 ps below its root, so the copy can stand
-no later than about 705 - 172 - 235 = 300 ps. It stands at 270 ps, so that
+no later than about 705 - 172 - 235 = 300 ps. It stands at 250 ps, so that
 the trees behind the clock gates of cross_power and fit_engine, which have
-no chain to shorten, also land in their windows. A strip register pair then
-shares the trunk down to 264 ps, and the part that is not common is about
-331 ps on the clk_fast side and 441 ps on the divided side, against about
-515 and 630 ps behind the single divider of release 1.0.
+no chain to shorten, also land in their windows (runs 032 to 044, records 014
+and 015). A strip register pair then shares the trunk down to 249 ps, and the
+part that is not common is about 346 ps on the clk_fast side and 455 ps on
+the divided side, against about 515 and 630 ps behind the single divider of
+release 1.0. The derates and slew on those take about 63 ps at SS, of which
+the reconvergence credit returns 33 ps, so two crossing registers may lie
+about 37 ps apart in mean arrival at most.
 
 7.3 Crossing registers
 ----------------------
 
 The 5% early and late derates and the slew on the part of two trees that two
 crossing registers do not share set how far apart two registers with equal
-mean arrival lie as timed at SS. In the strip this is about 40 to 50 ps, less
-a reconvergence credit of about 35 ps for the trunk down to the copy; in the
+mean arrival lie as timed at SS. In the strip this is about 63 ps, less a
+reconvergence credit of about 33 ps for the trunk down to the copy; in the
 west region, where the two share only the trunk ahead of the divider, it is
-about 75 ps less a credit of about 15 ps. Crossing registers must therefore
+about 75 ps less a credit of about 14 ps. Crossing registers must therefore
 meet their partners closely. Every register on a path between two clocks,
 launching or capturing, is given a target midway between its earliest and
 latest partner, within its clock's window (clk_fast 565 to 665 ps, clk_half
@@ -654,7 +657,15 @@ near it that comes closest to its target, through stage buffers; no group in
 the strip starts above the copy's net, so that it keeps the trunk in common
 with its partners. A register within 8 ps of its target stays on its tree.
 Where a group's target lies between two stage counts, the retune keeps the
-closer one.
+closer one, and the stage ahead of its last cell is sized for the rest.
+
+A tap group lands within about half a stage of its target, which is close
+to the 37 ps that a strip pair may take. The final stage therefore times
+every register pair between two clocks at SS on the extracted top and, for
+each pair above 92 ps, swaps the clock buffer that drives the later
+register's leaf to the next faster threshold flavour of the same footprint,
+keeping a swap only where the largest difference falls
+(``flow/nabeul_fem/eco.tcl``). The routing and the parasitics stand.
 
 7.4 Shift
 ---------

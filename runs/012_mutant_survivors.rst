@@ -95,6 +95,36 @@ mutated netlist did, which confirms that the patches match the draw.
      - survived, survived
      - no port-level run; proof not finished
 
+The divider copy of release 1.1 added one register of the top that the
+draw reaches, and the top's draw in the build of run 036 left a third
+survivor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 40 12 18
+
+   * - No.
+     - Place and change
+     - What it changes
+     - Verdict before, after
+     - Answer
+   * - 26 (top)
+     - clock_reset.sv:200, soft_transform_early inverted at its output,
+       hold path included
+     - Outside its load cycles the register now toggles, and its readers
+       see the complement; soft_transform_half samples it one clk_fast
+       cycle after each load, where the two inversions cancel, so after the
+       first load it carries the same value a clk_half cycle later as the
+       design. Before the first load it differs only while the clk_half
+       reset synchronizers still hold the transform in reset.
+     - new, survived
+     - no port-level run; the proof with the partitions as boxes found a
+       difference on the partitions' rst_half_n pins, not replayed and not
+       decided at the top's ports
+
+The patch ``tests/cases/mutants/nabeul_fem_26.patch`` repeats it and survives
+all runs of the top's bench, like the draw's mutated netlist.
+
 2 Bench case gaps
 =================
 
@@ -169,6 +199,12 @@ answer, and an undecided proof is no pass.
      - top ports, partitions as boxes
      - 1,200 s
      - INCONCLUSIVE (exit 2) at 848 s, the same 104 compare points open
+   * - 26
+     - top ports, partitions as boxes, whose input pins count as outputs
+     - 600 s
+     - NOT-EQUIVALENT (exit 1) at 65 s, on u_tributary_xi.rst_half_n; the
+       counterexample was not replayed, and with the partitions flat the
+       proof was not run
 
 .. code-block:: text
 
@@ -193,6 +229,7 @@ contents in every partition.
    make mutant-equiv-nabeul_fem PATCH=tests/cases/mutants/nabeul_fem_92.patch THREADS=3 EQUIV_BUDGET_S=300
    make mutant-equiv-nabeul_fem PATCH=tests/cases/mutants/nabeul_fem_7.patch THREADS=3 EQUIV_BUDGET_S=300
    make mutant-equiv-nabeul_fem PATCH=tests/cases/mutants/nabeul_fem_92.patch THREADS=3 EQUIV_BUDGET_S=1200
+   make mutant-equiv-nabeul_fem PATCH=tests/cases/mutants/nabeul_fem_26.patch
    make gate-activity
 
 5 Open
@@ -200,7 +237,11 @@ contents in every partition.
 
 No survivor was caught by a port-level run and none is proved, so all eight
 stay survivors of the sign-off's draw, which still passes its bars (26 of 30
-and 18 of 20 in the partition, 29 of 30 and 19 of 20 at the top). Survivors
+and 18 of 20 in the partition, 29 of 30 and 19 of 20 at the top before the
+divider copy; with it the top's draw leaves 7, 26 and 92, 28 of 30 and 19 of
+20). Survivor 26 is listed with them; the bench lacks a run that checks the
+transform's clk_half reset at the cycle level after a start from an
+arbitrary state. Survivors
 4, 30 and 91 waste clock power alone and 105 holds collecting high with its
 gate closed; ``make gate-activity`` refuses all four, outside the sign-off
 bench.

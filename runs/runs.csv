@@ -36,3 +36,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 034,2026-12-20,2f070e4 with flow uncommitted,nabeul_fem,clock tree,5.9,0.0,,,,,,strip region; strays returned (98 cells); no tap above the copy: crossing at SS 80.2/119.0/77.2/93.5/95.3/93.8 ps
 035,2026-12-20,e5707d7,nabeul_fem,global route,43.5,0.0,,0,,,,copy at 285 ps: crossing at SS 86.9/116.7/75.5/104.7/116.7/102.5 ps (reports now estimate as the flow does); two clk_quarter groups ended 48 ps early
 036,2026-12-20,3acb90c,nabeul_fem,final,41.5,0.0,1.1,0,0,,59.5,copy at 270 ps; closer tap count kept: crossing report PASS (SS 74.9-92.2 ps; TT 62.5; FF 47.9); insertion 593.9/706.4/682.9 ps; flat timing met
+037,2026-12-20,4e8fa1a,both,mutants,,,,,,,,survivors of the draw traced (record 012): none caught at the ports; proofs undecided or not at the top's ports; bench run gaps added at both levels
+038,2026-12-20,4e8fa1a,both,gate simulation,,,,,,,,clock gates closed while idle and open at every load in idle/workload/gaps runs (record 013); a fit gate without take and four survivors refused
+039,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,,strays returned to their regions at any distance: floorplan check still 92 registers below the strip's north region; crossing 103.0 ps (clk_half to clk_quarter); clk_quarter skew 114.2 ps
+040,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,,strip modules returned to the whole strip; copy at 250 ps; cts_shift on the partitions' registers: floorplan check passes; crossing 102.5 ps; clk_quarter skew 105.5 ps
+041,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,,every crossing register on a tap (keep 0); clk_quarter window from 630 ps: crossing 100.5 and 101.8 ps; skew 101.3 ps
+042,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,65.5,port crossing registers freed to 585-615 ps and clk_half window from 645 ps: fit_engine's registers pulled to 615-660 ps overloaded its gate tree (clk_quarter mean 1046-1058 ps); reverted
+043,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,,ports held again; stage ahead of a group's last cell sized: one pair at 100.1 ps (moment register to pair_valid); every other target met
+044,2026-12-20,398d4d8,nabeul_fem,final,30.6,0.0,6.4,0,0,,,clock ECO on the extracted top (six buffers to faster flavours): crossing report PASS (SS 76.8-91.6 ps); insertion 592.9/701.1/680.2 ps; skew 90.8/84.6/96.7 ps; floorplan and utilization pass
