@@ -1,20 +1,20 @@
 name,figure,value
 nabeul_fem,bench_fft_lanes,4
 nabeul_fem,bench_record_cycles,16
-nabeul_fem,cell_area_um2,3272.57
-nabeul_fem,core_area_um2,43665.1
-nabeul_fem,die_area_um2,44610.1
+nabeul_fem,cell_area_um2,3434.57
+nabeul_fem,core_area_um2,43695.2
+nabeul_fem,die_area_um2,44640.5
 nabeul_fem,excepted_endpoints,40
 nabeul_fem,exceptions,8
-nabeul_fem,hold_slack_ns,0.010085
+nabeul_fem,hold_slack_ns,0.011563
 nabeul_fem,max_delays_ns,0.8
 nabeul_fem,period_ns,0.888889
-nabeul_fem,power_mw,45.5685
+nabeul_fem,power_mw,46.1481
 nabeul_fem,record_samples,64
-nabeul_fem,setup_slack_ns,0.018161
-nabeul_fem,synth_cells,17980
-nabeul_fem,timed_endpoints,14783
-nabeul_fem,wire_length_um,207522
+nabeul_fem,setup_slack_ns,0.018362
+nabeul_fem,synth_cells,18816
+nabeul_fem,timed_endpoints,15859
+nabeul_fem,wire_length_um,211925
 tributary,bench_fft_lanes,4
 tributary,bench_record_cycles,16
 tributary,cell_area_um2,4150.65
