@@ -345,10 +345,10 @@ following table.
        fit_engine takes them from there, so the crossing lies in the strip.
        The assertion moments_settled_at_close checks that the partitions'
        moments are two cycles old at that edge.
-     - crossing report, run 045: clk_half to clk_quarter within 91.6 ps at
-       SS, moments included, 482 register endpoints strip to strip and one
-       west to west (the reset synchronizers, 87.1 ps); all nine bench runs,
-       back-to-back windows included (test=windows)
+     - crossing report, run 045: clk_half to clk_quarter within 97.5 ps at
+       SS (the moments within 93.5 ps), 482 register endpoints strip to
+       strip and one west to west (the reset synchronizers, 86.7 ps); all
+       nine bench runs, back-to-back windows included (test=windows)
    * - R18
      - scheduler_transform stands in the strip, so with the scheduler's
        clk_half side on the west divider about 23 clk_quarter inputs and 25
@@ -358,9 +358,9 @@ following table.
        scheduler_capture crosses in the strip (scheduler_carry): full
        travels east in clk_fast and is loaded under half_early, busy and the
        read pointer are sampled into the strip's clk_fast and travel west.
-     - crossing report, run 045: clk_quarter to clk_half 89.4 ps, the
-       handshake's clk_half to clk_fast 65.5 ps and clk_fast to clk_half
-       69.4 ps at SS, every endpoint inside one region; bench runs of stalls,
+     - crossing report, run 045: clk_quarter to clk_half 89.7 ps, the
+       handshake's clk_half to clk_fast 64.1 ps and clk_fast to clk_half
+       73.7 ps at SS, every endpoint inside one region; bench runs of stalls,
        gaps and path resets (test=ports, test=gaps, test=reset_capture,
        test=reset_transform)
    * - R19
@@ -370,7 +370,7 @@ following table.
      - serious
      - Every copy stays in the top. The west divider serves the partitions,
        and no partition copy was needed (the partition pairs stay within
-       76.8 ps at SS).
+       75.6 ps at SS).
      - the partition's layout and views are those of release 1.0 (same DEF,
        SPEF, LEF and Liberty, run 045); clock insertion report, run 045
    * - R20
@@ -395,7 +395,7 @@ following table.
        (plan, section 7.2), and a clock ECO closes the last pairs (record
        015).
      - crossing report, run 045: the largest difference of each pair in the
-       strip 65.5 to 91.6 ps at SS, with a reconvergence credit of 33 ps
+       strip 64.1 to 97.5 ps at SS, with a reconvergence credit of 32.5 ps
    * - R22
      - The clk_quarter reset synchronizer and the fit soft reset stand in the
        west channel, so not every clk_quarter register is in the strip.
@@ -406,8 +406,8 @@ following table.
        transform soft resets reach the west channel in clk_fast through the
        strip's control carry.
      - crossing report, run 045: the west channel's pairs (clk_fast to
-       clk_half 90.0 ps, clk_half to clk_quarter 87.1 ps, clk_quarter to
-       clk_fast 65.0 ps at SS) are west to west
+       clk_half 89.6 ps, clk_half to clk_quarter 86.7 ps, clk_quarter to
+       clk_fast 65.1 ps at SS) are west to west
 
 4 Review of release 1.0
 =======================

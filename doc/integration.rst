@@ -123,8 +123,8 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 045, on the final extraction of the
-top and the sign-off extraction of the partition (``make clock-insertion``,
+from the clock insertion report of run 045, on the sign-off extraction of
+both levels (``make clock-insertion``,
 ``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
 clk_fast pin. Each arrival is taken midway between early and late, and the
 four divider flops and the lockup latches are not counted.
@@ -141,28 +141,28 @@ four divider flops and the lockup latches are not counted.
      - Skew
    * - clk_fast
      - 595
-     - 592.9
-     - 584.9
-     - 675.8
-     - 90.8
+     - 594.9
+     - 587.0
+     - 674.5
+     - 87.5
    * - clk_half
      - 710
-     - 701.1
-     - 635.8
-     - 720.3
-     - 84.6
+     - 704.2
+     - 639.5
+     - 726.7
+     - 87.2
    * - clk_quarter
      - 710
-     - 680.2
-     - 608.5
-     - 705.3
-     - 96.7
+     - 680.5
+     - 615.3
+     - 705.5
+     - 90.2
    * - clk_fast port registers
      - 595
-     - 592.7
-     - 585.3
-     - 600.0
-     - 14.7
+     - 592.9
+     - 587.5
+     - 603.4
+     - 15.9
 
 3 Port budgets
 ==============
@@ -529,9 +529,10 @@ checkout (run 045), and both levels give SIGNOFF PASS. What a user of the
 block should know at hand-off is listed below, and the current list is kept
 in the status table of Nabeul-FEM, section 1, and in ``signoff/pending``.
 
-- The crossing arrival difference at SS is met with 8.4 ps to spare (91.6 ps
-  at most), partly through the clock ECO of the final stage. A change of
-  placement moves the pairs by about 10 ps.
+- The crossing arrival difference at SS is met with 2.5 ps to spare (97.5 ps
+  at most on the sign-off extraction, 91.6 ps on the flow's), partly through
+  the clock ECO of the final stage. A change of placement moves the pairs by
+  about 10 ps.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 7).
 - Six mutants of the partition and three of the top survive the sign-off's

@@ -549,7 +549,7 @@ on clk_fast and 286.9 ps on clk_half (run 020), and the top takes it from the
 partition's clock report. The top has two regions, each with its own divider
 (section 2.1). The top's budget is given in the following table, as mean
 arrival at SS from the clk_fast pin, with the arrival measured on the routed
-and extracted top of run 045.
+top of run 045 with the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +632,7 @@ and 015). A strip register pair then shares the trunk down to 249 ps, and the
 part that is not common is about 346 ps on the clk_fast side and 455 ps on
 the divided side, against about 515 and 630 ps behind the single divider of
 release 1.0. The derates and slew on those take about 63 ps at SS, of which
-the reconvergence credit returns 33 ps, so two crossing registers may lie
+the reconvergence credit returns 32.5 ps, so two crossing registers may lie
 about 37 ps apart in mean arrival at most.
 
 7.3 Crossing registers

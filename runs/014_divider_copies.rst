@@ -117,7 +117,30 @@ shift, SS) and +8.5 ps in func (clk_fast, FF). The strip holds its own logic
 at 59.5% (target 58 +/- 3), the partition 59.2% by the same script. The
 measured budget is given in the specification, section 7.2.
 
-5 What was left alone
+5 What changed in the RTL
+=========================
+
+``git diff --stat 931a9fe f74c568 -- rtl/`` gives every RTL file that
+changed since release 1.0; the partition's and the common files are not
+among them, and no other unit of the top changed.
+
+.. code-block:: text
+
+   rtl/top/clock_copy.sv          |  60 +++++++++++++++++++      new: the strip's divider copy
+   rtl/top/clock_reset.sv         |  21 ++++++-                  count's next state out; soft transform under half_early
+   rtl/top/control_carry.sv       |  28 +++++++++                new: run and soft resets into the strip's clk_fast
+   rtl/top/moment_capture.sv      |  45 +++++++++++++++            new: the moments on the strip's clk_half
+   rtl/top/nabeul_fem.sv          | 127 +++++++++++++++++++++++++++++++++++------   wiring of the above
+   rtl/top/packet_report.sv       |  12 +++-                     reads by entry number (finding F8)
+   rtl/top/packet_stream_in.sv    |  12 +++-                     reads by entry number (finding F8)
+   rtl/top/packet_stream_out.sv   |  12 +++-                     reads by entry number (finding F8)
+   rtl/top/record_scheduler.sv    |  27 +++++++--                the handshake carry
+   rtl/top/scheduler_capture.sv   |  23 ++------                full_next out, busy and pointer from the carry
+   rtl/top/scheduler_carry.sv     |  44 ++++++++++++++             new: the handshake's crossing in the strip
+   rtl/top/scheduler_transform.sv |   5 ++                         moment_load (closing) out
+   12 files changed, 370 insertions(+), 46 deletions(-)
+
+6 What was left alone
 =====================
 
 - The west region's pairs keep release 1.0's structure and their 77 to 92 ps:

@@ -111,8 +111,10 @@ release 1.0 throughout.
 5 Left alone
 ============
 
-- The margin of the pairs is small (8.4 ps at SS) and rests partly on the
-  ECO; a placement change moves the pairs by about 10 ps. Shallower trees
+- The margin of the pairs is small (8.4 ps at SS on the flow's extraction,
+  2.5 ps on the sign-off's in run 045) and rests partly on the ECO, whose
+  aim of 92 ps is judged on the flow's extraction; a placement change moves
+  the pairs by about 10 ps. Shallower trees
   below the copy, or a second copy for fit_engine's gated registers, would
   give more.
 - clk_quarter skew is 96.7 ps: the early taps for the clk_fast port
