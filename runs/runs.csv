@@ -44,3 +44,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 042,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,65.5,port crossing registers freed to 585-615 ps and clk_half window from 645 ps: fit_engine's registers pulled to 615-660 ps overloaded its gate tree (clk_quarter mean 1046-1058 ps); reverted
 043,2026-12-20,3acb90c with flow uncommitted,nabeul_fem,final,,,,0,0,,,ports held again; stage ahead of a group's last cell sized: one pair at 100.1 ps (moment register to pair_valid); every other target met
 044,2026-12-20,398d4d8,nabeul_fem,final,30.6,0.0,6.4,0,0,,,clock ECO on the extracted top (six buffers to faster flavours): crossing report PASS (SS 76.8-91.6 ps); insertion 592.9/701.1/680.2 ps; skew 90.8/84.6/96.7 ps; floorplan and utilization pass
+045,2026-12-20,f74c568,both,make signoff,23.7,0.0,6.9,0,0,,59.8,clean checkout with build/ empty: SIGNOFF PASS at both levels; every project check passes (crossing SS 75.6-97.5 ps on the sign-off extraction); make exits 0 after 35 min
+046,2026-12-20,f74c568,both,release,23.7,0.0,6.9,0,0,,,signoff run --release on the build of run 045: SIGNOFF PASS at both levels (28 and 30 checks); release 1.1
