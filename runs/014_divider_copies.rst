@@ -3,9 +3,9 @@
 .. The strip's divider copy, runs 032 to 036
 .. ----------------------------------------------------------------------
 
-============================================
+=============================================
 Runs 032 to 036: a divider copy for the strip
-============================================
+=============================================
 
 Release 1.0 left four of the six crossing pairs 112.8 to 130.3 ps apart at
 SS (run 030), because two registers of a strip pair shared only the 80 ps of
