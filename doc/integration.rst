@@ -34,7 +34,7 @@ The outline of the current layout is given in the following table.
    * - Item
      - Size
    * - Die
-     - 158.868 x 280.800 um (44,610 um2), with 1.08 um core margins
+     - 158.976 x 280.800 um (44,640 um2), with 1.08 um core margins
    * - Partition
      - 122.04 x 61.02 um each, with channels of 9.99 um between them
    * - West channel

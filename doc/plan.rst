@@ -726,9 +726,12 @@ the scheduler's clk_half side, where the bin and moment buses converge, and
 fit_engine and packet_port at its south end above the stream pins. The strip
 is sized at 58% of the top's routed logic with the trees built to budget
 (2,972 um2 in the strip), and keeps at least 8 um of logic beside the bank
-column. This gives a strip 23.54 um wide and a die of 158.868 x 280.800 um
-(44,610 um2, against the goal of 48,000). The routed strip is 56.9% full
-(run 028), and global routing has no overflow.
+column. This gave a strip 23.54 um wide and a die of 158.868 x 280.800 um
+(44,610 um2, against the goal of 48,000) at release 1.0, with the strip
+56.9% full (run 028). With the divider copy and its carry registers the
+synthesized netlist grew, and the strip is 23.65 um wide: a die of 158.976 x
+280.800 um (44,640 um2), the routed strip 59.8% full (run 045), and global
+routing has no overflow.
 
 8.3 Banks
 ---------
