@@ -6,6 +6,7 @@ module fft_butterfly #(
   parameter int WIDTH = 8
 ) (
   input  logic                    clk,
+  input  logic                    enable,
   input  logic                    rotate,
   input  logic signed [WIDTH-1:0] top_re,
   input  logic signed [WIDTH-1:0] top_im,
@@ -37,10 +38,12 @@ module fft_butterfly #(
   end
 
   always_ff @(posedge clk) begin
-    sum_re        <= top_wide_re + turned_re;
-    sum_im        <= top_wide_im + turned_im;
-    difference_re <= top_wide_re - turned_re;
-    difference_im <= top_wide_im - turned_im;
+    if (enable) begin
+      sum_re        <= top_wide_re + turned_re;
+      sum_im        <= top_wide_im + turned_im;
+      difference_re <= top_wide_re - turned_re;
+      difference_im <= top_wide_im - turned_im;
+    end
   end
 
 endmodule

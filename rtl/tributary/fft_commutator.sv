@@ -7,6 +7,7 @@ module fft_commutator #(
   parameter int DEPTH = 8
 ) (
   input  logic             clk,
+  input  logic             enable,
   input  logic             swap,
   input  logic [WIDTH-1:0] top_in,
   input  logic [WIDTH-1:0] bottom_in,
@@ -19,17 +20,21 @@ module fft_commutator #(
 
   // Lower path delayed ahead of the switch
   always_ff @(posedge clk) begin
-    bottom_line[0] <= bottom_in;
-    for (int i = 1; i < DEPTH; i++) begin
-      bottom_line[i] <= bottom_line[i-1];
+    if (enable) begin
+      bottom_line[0] <= bottom_in;
+      for (int i = 1; i < DEPTH; i++) begin
+        bottom_line[i] <= bottom_line[i-1];
+      end
     end
   end
 
   // Upper path delayed after the switch
   always_ff @(posedge clk) begin
-    top_line[0] <= swap ? bottom_line[DEPTH-1] : top_in;
-    for (int i = 1; i < DEPTH; i++) begin
-      top_line[i] <= top_line[i-1];
+    if (enable) begin
+      top_line[0] <= swap ? bottom_line[DEPTH-1] : top_in;
+      for (int i = 1; i < DEPTH; i++) begin
+        top_line[i] <= top_line[i-1];
+      end
     end
   end
 

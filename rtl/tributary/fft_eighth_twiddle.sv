@@ -6,6 +6,7 @@ module fft_eighth_twiddle #(
   parameter int WIDTH = 13
 ) (
   input  logic                    clk,
+  input  logic                    enable,
   input  logic [1:0]              exponent,
   input  logic signed [WIDTH-1:0] data_re,
   input  logic signed [WIDTH-1:0] data_im,
@@ -37,24 +38,26 @@ module fft_eighth_twiddle #(
   assign late_turn_im = PRODUCT_WIDTH'(8192) - sum_scaled;
 
   always_ff @(posedge clk) begin
-    case (exponent)
-      2'd0: begin
-        product_re <= data_re;
-        product_im <= data_im;
-      end
-      2'd1: begin
-        product_re <= half_turn_re[WIDTH+13:14];
-        product_im <= half_turn_im[WIDTH+13:14];
-      end
-      2'd2: begin
-        product_re <= data_im;
-        product_im <= -data_re;
-      end
-      default: begin
-        product_re <= half_turn_im[WIDTH+13:14];
-        product_im <= late_turn_im[WIDTH+13:14];
-      end
-    endcase
+    if (enable) begin
+      case (exponent)
+        2'd0: begin
+          product_re <= data_re;
+          product_im <= data_im;
+        end
+        2'd1: begin
+          product_re <= half_turn_re[WIDTH+13:14];
+          product_im <= half_turn_im[WIDTH+13:14];
+        end
+        2'd2: begin
+          product_re <= data_im;
+          product_im <= -data_re;
+        end
+        default: begin
+          product_re <= half_turn_im[WIDTH+13:14];
+          product_im <= late_turn_im[WIDTH+13:14];
+        end
+      endcase
+    end
   end
 
 endmodule

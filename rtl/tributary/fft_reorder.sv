@@ -6,6 +6,7 @@ module fft_reorder #(
   parameter int WIDTH = 28
 ) (
   input  logic             clk,
+  input  logic             enable,
   input  logic             write_enable,
   input  logic             write_bank,
   input  logic [3:0]       write_phase,
@@ -35,13 +36,15 @@ module fft_reorder #(
   assign write_entry = write_bin[3:1];
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      for (int entry = 0; entry < 16; entry++) begin
-        if (write_enable && write_bank == bank[0] && write_entry == entry[2:0]) begin
-          if (write_odd) begin
-            odd_store[bank][entry] <= entry[3] ? write_high : write_low;
-          end else begin
-            even_store[bank][entry] <= entry[3] ? write_high : write_low;
+    if (enable) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          if (write_enable && write_bank == bank[0] && write_entry == entry[2:0]) begin
+            if (write_odd) begin
+              odd_store[bank][entry] <= entry[3] ? write_high : write_low;
+            end else begin
+              even_store[bank][entry] <= entry[3] ? write_high : write_low;
+            end
           end
         end
       end
@@ -53,10 +56,12 @@ module fft_reorder #(
   assign read_mirror = 4'd15 - read_step;
 
   always_ff @(posedge clk) begin
-    forward_odd  <= odd_store[read_bank][read_step];
-    reverse_odd  <= odd_store[read_bank][read_mirror];
-    forward_even <= even_store[read_bank][read_next];
-    reverse_even <= even_store[read_bank][read_mirror];
+    if (enable) begin
+      forward_odd  <= odd_store[read_bank][read_step];
+      reverse_odd  <= odd_store[read_bank][read_mirror];
+      forward_even <= even_store[read_bank][read_next];
+      reverse_even <= even_store[read_bank][read_mirror];
+    end
   end
 
 endmodule

@@ -5,7 +5,6 @@
 module moment_accumulator (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               scan_en,
   input  logic               record_go,
   input  logic               record_first,
   input  logic               record_last,
@@ -19,9 +18,8 @@ module moment_accumulator (
   localparam int BUSY_CYCLES = 31;
 
   // ----------------------------------------------------------------------
-  // Clock gate
+  // Unit activity
   // ----------------------------------------------------------------------
-  logic       moment_clk;
   logic       enable_q;
   logic [4:0] busy_count;
 
@@ -35,17 +33,12 @@ module moment_accumulator (
     end
   end
 
-  // Held on during reset so that the gated registers see it
+  // Every register of the unit loads under this enable, which synthesis
+  // turns into the unit's clock gates. It is held on during reset so that
+  // the registers see it.
   always_ff @(posedge clk) begin
     enable_q <= !rst_n || record_go || busy_count != '0;
   end
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (enable_q),
-    .test_enable (scan_en),
-    .gated_clk   (moment_clk)
-  );
 
   // ----------------------------------------------------------------------
   // Record flags, relayed to the end of the record
@@ -85,25 +78,29 @@ module moment_accumulator (
     end
   end
 
-  always_ff @(posedge moment_clk) begin
-    quad_sum    <= 10'(sample[0]) + 10'(sample[1]) + 10'(sample[2]) + 10'(sample[3]);
-    quad_square <= sample_wide[0] * sample_wide[0] + sample_wide[1] * sample_wide[1]
-                 + sample_wide[2] * sample_wide[2] + sample_wide[3] * sample_wide[3];
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      quad_sum    <= 10'(sample[0]) + 10'(sample[1]) + 10'(sample[2]) + 10'(sample[3]);
+      quad_square <= sample_wide[0] * sample_wide[0] + sample_wide[1] * sample_wide[1]
+                   + sample_wide[2] * sample_wide[2] + sample_wide[3] * sample_wide[3];
+    end
   end
 
-  always_ff @(posedge moment_clk) begin
-    if (!rst_n) begin
-      collecting <= 1'b0;
-      quad_count <= '0;
-      quad_first <= 1'b0;
-    end else begin
-      quad_first <= sample_first;
-      if (sample_first) begin
-        collecting <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        collecting <= 1'b0;
         quad_count <= '0;
-      end else if (collecting) begin
-        collecting <= quad_count != 4'd15;
-        quad_count <= quad_count + 4'd1;
+        quad_first <= 1'b0;
+      end else begin
+        quad_first <= sample_first;
+        if (sample_first) begin
+          collecting <= 1'b1;
+          quad_count <= '0;
+        end else if (collecting) begin
+          collecting <= quad_count != 4'd15;
+          quad_count <= quad_count + 4'd1;
+        end
       end
     end
   end
@@ -117,31 +114,37 @@ module moment_accumulator (
   logic [20:0]        record_square;
   logic               record_done;
 
-  always_ff @(posedge moment_clk) begin
-    if (quad_first) begin
-      record_sum    <= 14'(quad_sum);
-      record_square <= 21'(quad_square);
-    end else begin
-      record_sum    <= record_sum + 14'(quad_sum);
-      record_square <= record_square + 21'(quad_square);
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (quad_first) begin
+        record_sum    <= 14'(quad_sum);
+        record_square <= 21'(quad_square);
+      end else begin
+        record_sum    <= record_sum + 14'(quad_sum);
+        record_square <= record_square + 21'(quad_square);
+      end
     end
   end
 
-  always_ff @(posedge moment_clk) begin
-    if (!rst_n) begin
-      record_done <= 1'b0;
-    end else begin
-      record_done <= quad_last;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        record_done <= 1'b0;
+      end else begin
+        record_done <= quad_last;
+      end
     end
   end
 
   // The next record may reload flags_record in the cycle of quad_last
-  always_ff @(posedge moment_clk) begin
-    if (sample_first) begin
-      flags_record <= flags_go;
-    end
-    if (quad_last) begin
-      flags_done <= flags_record;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (sample_first) begin
+        flags_record <= flags_go;
+      end
+      if (quad_last) begin
+        flags_done <= flags_record;
+      end
     end
   end
 
@@ -157,19 +160,23 @@ module moment_accumulator (
 
   assign record_sum_wide = 27'(record_sum);
 
-  always_ff @(posedge moment_clk) begin
-    if (record_done) begin
-      done_sum         <= record_sum;
-      done_square      <= record_square;
-      done_sum_squared <= record_sum_wide * record_sum_wide;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (record_done) begin
+        done_sum         <= record_sum;
+        done_square      <= record_square;
+        done_sum_squared <= record_sum_wide * record_sum_wide;
+      end
     end
   end
 
-  always_ff @(posedge moment_clk) begin
-    if (!rst_n) begin
-      power_ready <= 1'b0;
-    end else begin
-      power_ready <= record_done;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        power_ready <= 1'b0;
+      end else begin
+        power_ready <= record_done;
+      end
     end
   end
 
@@ -185,23 +192,27 @@ module moment_accumulator (
 
   assign power_term = flags_done[2] ? 39'(record_ac) : '0;
 
-  always_ff @(posedge moment_clk) begin
-    if (power_ready) begin
-      if (flags_done[0]) begin
-        dc_sum    <= 26'(done_sum);
-        power_sum <= power_term;
-      end else begin
-        dc_sum    <= dc_sum + 26'(done_sum);
-        power_sum <= power_sum + power_term;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (power_ready) begin
+        if (flags_done[0]) begin
+          dc_sum    <= 26'(done_sum);
+          power_sum <= power_term;
+        end else begin
+          dc_sum    <= dc_sum + 26'(done_sum);
+          power_sum <= power_sum + power_term;
+        end
       end
     end
   end
 
-  always_ff @(posedge moment_clk) begin
-    if (!rst_n) begin
-      copy_ready <= 1'b0;
-    end else begin
-      copy_ready <= power_ready && flags_done[1];
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        copy_ready <= 1'b0;
+      end else begin
+        copy_ready <= power_ready && flags_done[1];
+      end
     end
   end
 

@@ -8,7 +8,6 @@ module real_fft #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   input  logic                 record_go,
   input  logic                 sample_first,
   input  logic [31:0]          sample_data,
@@ -31,9 +30,8 @@ module real_fft #(
   localparam int BUSY_CYCLES = OUT_START + LAST_STEP + 10;
 
   // ----------------------------------------------------------------------
-  // Clock gate
+  // Unit activity
   // ----------------------------------------------------------------------
-  logic       fft_clk;
   logic       enable_q;
   logic [6:0] busy_count;
 
@@ -47,17 +45,12 @@ module real_fft #(
     end
   end
 
-  // Held on during reset so that the gated registers see it
+  // Every register of the unit loads under this enable, which synthesis
+  // turns into the unit's clock gates. It is held on during reset so that
+  // the registers see it.
   always_ff @(posedge clk) begin
     enable_q <= !rst_n || record_go || busy_count != '0;
   end
-
-  clock_gate u_clock_gate (
-    .clk         (clk),
-    .enable      (enable_q),
-    .test_enable (scan_en),
-    .gated_clk   (fft_clk)
-  );
 
   // ----------------------------------------------------------------------
   // Record start line and stage phases
@@ -72,24 +65,28 @@ module real_fft #(
   logic [3:0]           phase_commute4;
   logic [3:0]           phase_write;
 
-  always_ff @(posedge fft_clk) begin
-    if (!rst_n) begin
-      start_line <= '0;
-    end else begin
-      start_line <= {start_line[OUT_START-2:0], sample_first};
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        start_line <= '0;
+      end else begin
+        start_line <= {start_line[OUT_START-2:0], sample_first};
+      end
     end
   end
 
   // start_line[i] is high i + 1 cycles after sample_first
-  always_ff @(posedge fft_clk) begin
-    phase_commute1 <= sample_first   ? 4'd0 : phase_commute1 + 4'd1;
-    phase_stage1   <= start_line[7]  ? 4'd0 : phase_stage1 + 4'd1;
-    phase_commute2 <= start_line[10] ? 4'd0 : phase_commute2 + 4'd1;
-    phase_commute3 <= start_line[15] ? 4'd0 : phase_commute3 + 4'd1;
-    phase_stage3   <= start_line[17] ? 4'd0 : phase_stage3 + 4'd1;
-    phase_eighth   <= start_line[18] ? 4'd0 : phase_eighth + 4'd1;
-    phase_commute4 <= start_line[19] ? 4'd0 : phase_commute4 + 4'd1;
-    phase_write    <= start_line[WRITE_START-2] ? 4'd0 : phase_write + 4'd1;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      phase_commute1 <= sample_first   ? 4'd0 : phase_commute1 + 4'd1;
+      phase_stage1   <= start_line[7]  ? 4'd0 : phase_stage1 + 4'd1;
+      phase_commute2 <= start_line[10] ? 4'd0 : phase_commute2 + 4'd1;
+      phase_commute3 <= start_line[15] ? 4'd0 : phase_commute3 + 4'd1;
+      phase_stage3   <= start_line[17] ? 4'd0 : phase_stage3 + 4'd1;
+      phase_eighth   <= start_line[18] ? 4'd0 : phase_eighth + 4'd1;
+      phase_commute4 <= start_line[19] ? 4'd0 : phase_commute4 + 4'd1;
+      phase_write    <= start_line[WRITE_START-2] ? 4'd0 : phase_write + 4'd1;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -103,7 +100,8 @@ module real_fft #(
   fft_butterfly #(
     .WIDTH (8)
   ) u_stage0 (
-    .clk           (fft_clk),
+    .clk           (clk),
+    .enable        (enable_q),
     .rotate        (1'b0),
     .top_re        (sample_data[7:0]),
     .top_im        (sample_data[15:8]),
@@ -135,7 +133,8 @@ module real_fft #(
     .WIDTH (18),
     .DEPTH (8)
   ) u_commute1 (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .swap       (phase_commute1[3]),
     .top_in     ({a_sum_im, a_sum_re}),
     .bottom_in  ({a_difference_im, a_difference_re}),
@@ -146,7 +145,8 @@ module real_fft #(
   fft_butterfly #(
     .WIDTH (9)
   ) u_stage1 (
-    .clk           (fft_clk),
+    .clk           (clk),
+    .enable        (enable_q),
     .rotate        (phase_stage1[3]),
     .top_re        (a_top[8:0]),
     .top_im        (a_top[17:9]),
@@ -166,7 +166,8 @@ module real_fft #(
     .IN_WIDTH  (10),
     .OUT_WIDTH (11)
   ) u_twiddle_top (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .exponent   (exponent_top),
     .data_re    (b_sum_re),
     .data_im    (b_sum_im),
@@ -178,7 +179,8 @@ module real_fft #(
     .IN_WIDTH  (10),
     .OUT_WIDTH (11)
   ) u_twiddle_bottom (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .exponent   (exponent_bottom),
     .data_re    (b_difference_re),
     .data_im    (b_difference_im),
@@ -200,7 +202,8 @@ module real_fft #(
     .WIDTH (22),
     .DEPTH (4)
   ) u_commute2 (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .swap       (phase_commute2[2]),
     .top_in     ({c_top_im, c_top_re}),
     .bottom_in  ({c_bottom_im, c_bottom_re}),
@@ -211,7 +214,8 @@ module real_fft #(
   fft_butterfly #(
     .WIDTH (11)
   ) u_stage2 (
-    .clk           (fft_clk),
+    .clk           (clk),
+    .enable        (enable_q),
     .rotate        (1'b0),
     .top_re        (c_top[10:0]),
     .top_im        (c_top[21:11]),
@@ -241,7 +245,8 @@ module real_fft #(
     .WIDTH (24),
     .DEPTH (2)
   ) u_commute3 (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .swap       (phase_commute3[1]),
     .top_in     ({d_sum_im, d_sum_re}),
     .bottom_in  ({d_difference_im, d_difference_re}),
@@ -252,7 +257,8 @@ module real_fft #(
   fft_butterfly #(
     .WIDTH (12)
   ) u_stage3 (
-    .clk           (fft_clk),
+    .clk           (clk),
+    .enable        (enable_q),
     .rotate        (phase_stage3[1]),
     .top_re        (d_top[11:0]),
     .top_im        (d_top[23:12]),
@@ -268,7 +274,8 @@ module real_fft #(
   fft_eighth_twiddle #(
     .WIDTH (13)
   ) u_eighth_top (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .exponent   ({1'b0, phase_eighth[0] & phase_eighth[1]}),
     .data_re    (e_sum_re),
     .data_im    (e_sum_im),
@@ -279,7 +286,8 @@ module real_fft #(
   fft_eighth_twiddle #(
     .WIDTH (13)
   ) u_eighth_bottom (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .exponent   ({phase_eighth[0], phase_eighth[0] & phase_eighth[1]}),
     .data_re    (e_difference_re),
     .data_im    (e_difference_im),
@@ -301,7 +309,8 @@ module real_fft #(
     .WIDTH (26),
     .DEPTH (1)
   ) u_commute4 (
-    .clk        (fft_clk),
+    .clk        (clk),
+    .enable     (enable_q),
     .swap       (phase_commute4[0]),
     .top_in     ({f_top_im, f_top_re}),
     .bottom_in  ({f_bottom_im, f_bottom_re}),
@@ -312,7 +321,8 @@ module real_fft #(
   fft_butterfly #(
     .WIDTH (13)
   ) u_stage4 (
-    .clk           (fft_clk),
+    .clk           (clk),
+    .enable        (enable_q),
     .rotate        (1'b0),
     .top_re        (f_top[12:0]),
     .top_im        (f_top[25:13]),
@@ -338,31 +348,35 @@ module real_fft #(
   logic [27:0] forward_even;
   logic [27:0] reverse_even;
 
-  always_ff @(posedge fft_clk) begin
-    if (!rst_n) begin
-      write_active <= 1'b0;
-      write_bank   <= 1'b0;
-    end else begin
-      write_active <= start_line[WRITE_START-2] || (write_active && phase_write != 4'd15);
-      if (start_line[WRITE_START-2]) begin
-        write_bank <= !write_bank;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        write_active <= 1'b0;
+        write_bank   <= 1'b0;
+      end else begin
+        write_active <= start_line[WRITE_START-2] || (write_active && phase_write != 4'd15);
+        if (start_line[WRITE_START-2]) begin
+          write_bank <= !write_bank;
+        end
       end
     end
   end
 
   // A record is read from the bank it has just filled
-  always_ff @(posedge fft_clk) begin
-    if (!rst_n) begin
-      read_active <= 1'b0;
-      read_bank   <= 1'b0;
-      read_step   <= '0;
-    end else if (start_line[READ_START-2]) begin
-      read_active <= 1'b1;
-      read_bank   <= write_bank;
-      read_step   <= '0;
-    end else if (read_active) begin
-      read_active <= read_step != 5'(LAST_STEP);
-      read_step   <= read_step + 5'd1;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        read_active <= 1'b0;
+        read_bank   <= 1'b0;
+        read_step   <= '0;
+      end else if (start_line[READ_START-2]) begin
+        read_active <= 1'b1;
+        read_bank   <= write_bank;
+        read_step   <= '0;
+      end else if (read_active) begin
+        read_active <= read_step != 5'(LAST_STEP);
+        read_step   <= read_step + 5'd1;
+      end
     end
   end
 
@@ -371,7 +385,8 @@ module real_fft #(
   fft_reorder #(
     .WIDTH (28)
   ) u_reorder (
-    .clk          (fft_clk),
+    .clk          (clk),
+    .enable       (enable_q),
     .write_enable (write_active),
     .write_bank   (write_bank),
     .write_phase  (phase_write),
@@ -396,19 +411,23 @@ module real_fft #(
   logic signed [13:0] even_bin_re;
   logic signed [13:0] even_bin_im;
 
-  always_ff @(posedge fft_clk) begin
-    if (!rst_n) begin
-      out_valid <= '0;
-    end else begin
-      out_valid <= {out_valid[2:0], read_active};
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (!rst_n) begin
+        out_valid <= '0;
+      end else begin
+        out_valid <= {out_valid[2:0], read_active};
+      end
     end
   end
 
-  always_ff @(posedge fft_clk) begin
-    out_step[0] <= read_step;
-    out_step[1] <= out_step[0];
-    out_step[2] <= out_step[1];
-    out_step[3] <= out_step[2];
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      out_step[0] <= read_step;
+      out_step[1] <= out_step[0];
+      out_step[2] <= out_step[1];
+      out_step[3] <= out_step[2];
+    end
   end
 
   assign split_pair = (FFT_LANES == 4) ? out_step[0][3:0] : out_step[0][4:1];
@@ -416,7 +435,8 @@ module real_fft #(
   fft_split #(
     .LANE (0)
   ) u_split_odd (
-    .clk     (fft_clk),
+    .clk     (clk),
+    .enable  (enable_q),
     .step    (split_pair),
     .forward (forward_odd),
     .reverse (reverse_odd),
@@ -427,7 +447,8 @@ module real_fft #(
   fft_split #(
     .LANE (1)
   ) u_split_even (
-    .clk     (fft_clk),
+    .clk     (clk),
+    .enable  (enable_q),
     .step    (split_pair),
     .forward (forward_even),
     .reverse (reverse_even),
@@ -442,18 +463,20 @@ module real_fft #(
   logic [TAG_WIDTH-1:0] tag_middle;
   logic [TAG_WIDTH-1:0] tag_late;
 
-  always_ff @(posedge fft_clk) begin
-    if (sample_first) begin
-      tag_early <= tag_in;
-    end
-    if (start_line[15]) begin
-      tag_middle <= tag_early;
-    end
-    if (start_line[31]) begin
-      tag_late <= tag_middle;
-    end
-    if (start_line[OUT_START-2]) begin
-      bin_tag <= tag_late;
+  always_ff @(posedge clk) begin
+    if (enable_q) begin
+      if (sample_first) begin
+        tag_early <= tag_in;
+      end
+      if (start_line[15]) begin
+        tag_middle <= tag_early;
+      end
+      if (start_line[31]) begin
+        tag_late <= tag_middle;
+      end
+      if (start_line[OUT_START-2]) begin
+        bin_tag <= tag_late;
+      end
     end
   end
 

@@ -14,6 +14,7 @@ module record_buffer (
   input  logic        half_phase,
   input  logic        record_go,
   input  logic        record_buffer,
+  input  logic        scan_en,
   output logic [31:0] read_data,
   output logic        read_first
 );
@@ -21,14 +22,27 @@ module record_buffer (
   // ----------------------------------------------------------------------
   // Record stores, written one tap word a cycle
   // ----------------------------------------------------------------------
+  // Each word has its own clock gate. The write state is registered at the
+  // partition's boundary, so each gate opens on exactly the edge that loads
+  // its word.
   logic [63:0] store [2][8];
 
-  always_ff @(posedge clk_fast) begin
-    for (int buffer = 0; buffer < 2; buffer++) begin
-      for (int word = 0; word < 8; word++) begin
-        if (tap_write && tap_buffer == buffer[0] && tap_word == word[2:0]) begin
-          store[buffer][word] <= tap_data;
-        end
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    for (genvar word = 0; word < 8; word++) begin : g_word
+      logic word_write;
+      logic word_clk;
+
+      assign word_write = tap_write && tap_buffer == buffer[0] && tap_word == word[2:0];
+
+      clock_gate u_word_gate (
+        .clk         (clk_fast),
+        .enable      (word_write),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        store[buffer][word] <= tap_data;
       end
     end
   end

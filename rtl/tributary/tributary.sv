@@ -122,6 +122,7 @@ module tributary #(
     .half_phase    (half_phase_q),
     .record_go     (record_go_q),
     .record_buffer (record_buffer_q),
+    .scan_en       (scan_en),
     .read_data     (read_data),
     .read_first    (read_first)
   );
@@ -150,7 +151,6 @@ module tributary #(
   moment_accumulator u_moment_accumulator (
     .clk          (clk_half),
     .rst_n        (rst_half_q),
-    .scan_en      (scan_en),
     .record_go    (record_go_q),
     .record_first (record_first_q),
     .record_last  (record_last_q),
@@ -175,7 +175,6 @@ module tributary #(
   ) u_real_fft (
     .clk          (clk_half),
     .rst_n        (rst_half_q),
-    .scan_en      (scan_en),
     .record_go    (record_go_q),
     .sample_first (sample_first),
     .sample_data  (sample_data),
