@@ -59,6 +59,29 @@ read_rtl {*}$rtl_options {*}$env(SYNTH_SOURCES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# Enabled banks of eight bits or more get one gate each. Registers on paths
+# between clocks or at the ports, listed from a build without gates, keep
+# their multiplexers, and so do those behind a gate of the RTL. Trees
+# behind a gate are left to layout.
+set gating [expr {[info exists env(SYNTH_CLOCK_GATE)] && $env(SYNTH_CLOCK_GATE) ne ""}]
+if {$gating} {
+    set file [open $env(SYNTH_GATE_EXCEPT)]
+    set except {}
+    foreach line [split [read $file] \n] {
+        if {$line ne ""} {
+            lappend except [lindex [split $line \t] 0]
+        }
+    }
+    close $file
+    unset_dont_use $env(SYNTH_CLOCK_GATE)
+    set_clock_gating -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_GATE_MIN_BITS) -max_bits 4096 \
+        -free_trees -except [lsort -unique $except]
+}
+
+# ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 
@@ -70,3 +93,6 @@ report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
 report_checks -path_count 20  > $out_dir/reports/synth_checks.txt
 
 write_netlist $out_dir/synth.v
+if {$gating} {
+    write_hints $out_dir/hints
+}
