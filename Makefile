@@ -71,16 +71,35 @@ synth-$(1):     build/$(1)/synth.v
 floorplan-$(1): build/$(1)/floorplan.odb
 place-$(1):     build/$(1)/place.odb
 
-# Synthesis
-build/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS)
-	@mkdir -p build/$(1)/logs
-	@echo "synthesis of $(1)"
-	@SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT_DIR=build/$(1) SYNTH_SOURCES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
+# Synthesis, first without inferred clock gates. Its netlist names the
+# registers on paths between clocks and at the ports, which stay ungated in
+# the second build.
+SYNTH_VARIABLES_$(1) = SYNTH_TOP=$$($(1)_TOP) SYNTH_SOURCES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
 	 SYNTH_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
 	 SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	 SYNTH_INCLUDE_DIRS="$$(sort $$(dir $$($(1)_RTL)))" \
+	 SYNTH_INCLUDE_DIRS="$$(sort $$(dir $$($(1)_RTL)))"
+
+build/$(1)/ungated/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS)
+	@mkdir -p build/$(1)/logs build/$(1)/ungated
+	@echo "synthesis of $(1) without inferred clock gates"
+	@$$(SYNTH_VARIABLES_$(1)) SYNTH_OUT_DIR=build/$(1)/ungated \
+	    $$(call SYNTH,build/$(1)/ungated) > build/$(1)/logs/synth_ungated.log 2>&1 \
+	    || (tail -20 build/$(1)/logs/synth_ungated.log; false)
+
+build/$(1)/gate_exclusions.txt: build/$(1)/ungated/synth.v scripts/gate_exclusions.tcl $$($(1)_SDC)
+	@EXCLUSION_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" EXCLUSION_NETLIST=$$< EXCLUSION_TOP=$$($(1)_TOP) \
+	 EXCLUSION_SDC=$$($(1)_SDC) EXCLUSION_OUT=$$@ \
+	    $(LAYOUT) scripts/gate_exclusions.tcl > build/$(1)/logs/gate_exclusions.log 2>&1 \
+	    || (tail -20 build/$(1)/logs/gate_exclusions.log; false)
+	@grep -h "^gate exclusions:" build/$(1)/logs/gate_exclusions.log
+
+build/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS) build/$(1)/gate_exclusions.txt
+	@mkdir -p build/$(1)/logs
+	@echo "synthesis of $(1)"
+	@$$(SYNTH_VARIABLES_$(1)) SYNTH_OUT_DIR=build/$(1) SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	 SYNTH_GATE_EXCEPT=build/$(1)/gate_exclusions.txt SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
 	    $$(call SYNTH,build/$(1)) > build/$(1)/logs/synth.log 2>&1 || (tail -20 build/$(1)/logs/synth.log; false)
-	@grep -h "FLOW-040" build/$(1)/logs/synth.log
+	@grep -h "FLOW-040\|SEQ-011" build/$(1)/logs/synth.log
 
 # Floorplan plan from the synthesized area
 build/$(1)/plan.tcl: build/$(1)/synth.v flow/$(1)/floorplan.toml flow/floorplan.py $$($(1)_DEPENDS)

@@ -14,6 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------
 
 scan_swap $block $plan_scan_enable $plan_scan_exclude
+tie_gate_test_enables $block $plan_scan_enable
 
 # ----------------------------------------------------------------------
 # Die and rows

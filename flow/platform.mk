@@ -30,6 +30,10 @@ CELL_LEFS     = $(foreach vt,$(VT_TAGS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_2
 # Cells kept out of synthesis and repair
 DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN*
 
+# Clock gates that synthesis infers, for enabled banks of this many bits
+CLOCK_GATE    = ICGx1_ASAP7_75t_R
+GATE_MIN_BITS = 8
+
 export FLOW_HOME PLATFORM_DIR
 
 # Cell layouts for the GDS merge

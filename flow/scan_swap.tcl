@@ -45,3 +45,32 @@ proc scan_swap {block enable_port exclude} {
     }
     puts "scan_swap: $swapped flops swapped, $kept left plain"
 }
+
+# Clock gates that synthesis inferred come with their test enable tied
+# low. They take the scan enable, so that the chains shift through the
+# gated banks; a tie cell left driving nothing goes.
+proc tie_gate_test_enables {block enable_port} {
+    set enable_net [[$block findBTerm $enable_port] getNet]
+    set tied 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set term [$inst findITerm SE]
+        set net [$term getNet]
+        if {$net eq $enable_net} {
+            continue
+        }
+        $term disconnect
+        $term connect $enable_net
+        incr tied
+        if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+            set driver [lindex [$net getITerms] 0]
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$driver getInst]
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "scan_swap: $tied clock gate test enables tied to $enable_port"
+}

@@ -25,6 +25,21 @@ proc level_after_tree {block} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
     set crossing [offset_registers]
+
+    # A register behind a clock gate is never a functional crossing, since
+    # those stay ungated, but the scan path from a lockup latch makes it
+    # one while scan_en is free. It stays on its gated branch, so that no
+    # tap loads the gate's output.
+    set behind 0
+    dict for {name clock} $crossing {
+        set head [lindex [tap_upstream [$block findInst $name]] end]
+        set driver [tap_driver $head]
+        if {$driver ne {} && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            dict unset crossing $name
+            incr behind
+        }
+    }
+    puts "cts: $behind scan crossing registers left behind their clock gates"
     set means {}
     foreach clock {clk_fast clk_half} {
         dict set means $clock [mean_clock_arrival $clock slow]
