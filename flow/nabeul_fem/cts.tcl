@@ -36,9 +36,11 @@ set ::budget_copy 250.0
 # Crossing registers go on taps at their target arrival, within these
 # windows, so that each domain keeps its skew under 100 ps next to the
 # partitions' registers (clk_fast 579 to 652 ps, clk_half 647 to 731 ps
-# flat). Targets are rounded to the step, and a register already within
-# the keep distance of its target stays on its tree.
-set ::crossing_window {clk_fast {565.0 665.0} clk_half {660.0 725.0} clk_quarter {630.0 710.0}}
+# flat). Taps land up to 12 ps past their targets once routed, so the
+# clk_fast window ends 10 ps short of the 665 ps that the skew allows.
+# Targets are rounded to the step, and a register already within the keep
+# distance of its target stays on its tree.
+set ::crossing_window {clk_fast {565.0 655.0} clk_half {660.0 725.0} clk_quarter {630.0 710.0}}
 set ::crossing_step   10.0
 set ::crossing_keep   8.0
 
@@ -474,7 +476,15 @@ proc build_crossing_taps {block} {
         }
         set head [[lindex [tap_upstream $inst] end] getName]
         set side [expr {[lindex [$inst getLocation] 0] < $::stack_x ? "west" : "strip"}]
+        # Rounded to the step, and back inside the window where rounding
+        # left it (665 ps rounds to 670)
+        lassign [dict get $::crossing_window $clock] low high
         set step [expr {round($target / $::crossing_step) * $::crossing_step}]
+        if {$step > $high} {
+            set step [expr {$step - $::crossing_step}]
+        } elseif {$step < $low} {
+            set step [expr {$step + $::crossing_step}]
+        }
         dict lappend groups [list $clock $head $step $side] $inst
     }
     set index 0

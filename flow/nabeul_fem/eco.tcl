@@ -10,7 +10,10 @@
 # stands. A swap is kept only where it lowers the largest difference of the
 # registers that the buffer clocks.
 
-set ::eco_aim_ps    92.0
+# The aim is 95 ps on the sign-off's extraction. The flow's own extraction
+# reads the pairs about 6 ps lower (97.5 against 91.6 ps on the worst pair
+# of release 1.1), so the ECO aims 6 ps below.
+set ::eco_aim_ps    89.0
 set ::eco_rounds    4
 set ::eco_flavours  {_R _L _SL}
 
@@ -36,8 +39,14 @@ proc eco_clock_pin {instance} {
     return ""
 }
 
+# Flops and banks; a bank's clock tap is a buffer like a register's leaf
+proc eco_sequential {instance} {
+    set cell [get_full_name [get_property $instance liberty_cell]]
+    return [expr {[string match *DF* $cell] || [string match fakeram* $cell]}]
+}
+
 # Register pairs between two different clocks, with the difference signed
-# as launch less capture, for the top's own flops only
+# as launch less capture, for the top's own flops and banks only
 proc eco_crossings {} {
     set found {}
     set clocks {clk_fast clk_half clk_quarter}
@@ -59,8 +68,7 @@ proc eco_crossings {} {
                     set launch_pin [eco_clock_pin $start]
                     set capture_pin [eco_clock_pin $stop]
                     if {$launch_pin eq "" || $capture_pin eq ""
-                        || ![string match *DF* [get_full_name [get_property $start liberty_cell]]]
-                        || ![string match *DF* [get_full_name [get_property $stop liberty_cell]]]} {
+                        || ![eco_sequential $start] || ![eco_sequential $stop]} {
                         continue
                     }
                     set arrival [eco_clock_arrival $launch_pin]

@@ -16,10 +16,13 @@ source $::env(FLOW_DIR)/clock_taps.tcl
 # clk_fast and 300 ps on clk_half at SS, placed) and the top delivers its
 # pins so that the registers land at 595 and 710 ps. Registers on paths
 # between the two clocks, launching or capturing, are moved to offset
-# taps so that both ends of a crossing meet near 650 to 660 ps flat:
-# clk_fast ones 55 ps after the clk_fast mean, clk_half ones 50 ps ahead
-# of the clk_half mean.
-set ::tap_offsets {clk_fast 55.0 clk_half -50.0}
+# taps so that both ends of a crossing meet near 650 to 660 ps flat.
+# The taps are built on the placed tree. Routed, the clk_fast offset holds
+# while the clk_half one closes by about 8 ps, and the partition's pairs
+# balance their setup and hold differences with 120 ps between the two
+# offsets flat: clk_fast ones 55 ps after the clk_fast mean, clk_half ones
+# 66 ps ahead of the clk_half mean.
+set ::tap_offsets {clk_fast 55.0 clk_half -66.0}
 
 proc level_after_tree {block} {
     set ::clock_tree_built 1
