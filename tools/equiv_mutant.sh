@@ -93,6 +93,7 @@ threads: ${THREADS:-4}
 budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'eqcheck.log'
+trace_vcd: 'difference.vcd'
 JOB
 
 cd "$work"

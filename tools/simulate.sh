@@ -11,6 +11,7 @@ top=
 seed=1
 gates=0
 random_start=
+threads=
 options=()
 plusargs=()
 while [ $# -gt 0 ]; do
@@ -21,6 +22,7 @@ while [ $# -gt 0 ]; do
         --define) options+=(-D "$2"); shift 2 ;;
         --gates)  gates=1; shift ;;
         --random-start) random_start=$2; shift 2 ;;
+        --threads) threads=$2; shift 2 ;;
         +*)       plusargs+=("$1"); shift ;;
         *)        echo "simulate.sh: unknown option $1" >&2; exit 2 ;;
     esac
@@ -41,6 +43,11 @@ fi
 # instances of MODULE from values drawn with SEED, in two states there.
 if [ -n "$random_start" ]; then
     options+=("--two-state=random:${random_start#*:}" --two-state-module "${random_start%%:*}")
+fi
+
+# --threads N caps both the build and the run at N threads
+if [ -n "$threads" ]; then
+    options+=(--threads "$threads" --build-threads "$threads")
 fi
 
 exec poppy sim -f "$files" --top "$top" --seed "$seed" --timescale 1ns/1ps \
