@@ -262,16 +262,15 @@ versions:
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level))
 
-# Small layout picture of a level, from its latest layout
-# Pictures of the floorplan with the supply mesh and wires left out, and
-# of the top's clock nets, driver to loads
+# Pictures of a level's floorplan with the supply mesh and wires left out,
+# and of its clock nets, each drawn from the driver's pin to the loads' pins
 picture-%:
 	@$(PYTHON_EXE) flow/layout_picture.py --def $(firstword $(wildcard build/$*/final.def) build/$*/place.def) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) --plan build/$*/plan.json --out doc/layout_$*.png
 
 clock-picture-%:
 	@$(PYTHON_EXE) flow/layout_picture.py --def build/$*/final.def --lef $(TECH_LEF) $(CELL_LEFS) $($*_MACRO_LEFS) \
-	    --clock --width 640 --out doc/clock_tree_$*.png
+	    --clock --clock-ports $($*_CLOCKS) --width 640 --out doc/clock_tree_$*.png
 
 # ----------------------------------------------------------------------
 # Proofs of the mutant survivors that no bench run can reach
@@ -305,6 +304,36 @@ mutant-equiv-%:
 	    "$(EQUIV_MUTANT_CONSTANTS_$*)" "$(if $(filter nabeul_fem_%,$(notdir $(PATCH))),tributary)" $($*_RTL) > build/$*/mutant_equiv/$(notdir $(PATCH)).log 2>&1 \
 	    || (tail -5 build/$*/mutant_equiv/$(notdir $(PATCH)).log; false)
 	@tail -1 build/$*/mutant_equiv/$(notdir $(PATCH)).log
+
+# ----------------------------------------------------------------------
+# Replay of a top survivor's counterexample
+# ----------------------------------------------------------------------
+# The boxed proof of the survivor must end NOT-EQUIVALENT, so its exit 1 is
+# expected here, and it leaves the trace of the first difference. The
+# replay drives that trace into the top's RTL with the partitions flat,
+# original against mutant, in zero-delay order and with the survivor's
+# crossing in the order that sign-off's hold check gives it, then runs
+# every testbench case on the four designs. A planted fault in a port
+# register must be seen first.
+SURVIVOR        ?= nabeul_fem_26
+SURVIVOR_BUDGET ?= 300
+SURVIVOR_PROOF   = build/nabeul_fem/mutant_equiv/$(SURVIVOR)
+SURVIVOR_REPLAY  = $(PYTHON) scripts/survivor_replay.py --patch tests/cases/mutants/$(SURVIVOR).patch \
+                       --trace $(SURVIVOR_PROOF)/difference.vcd --report $(SURVIVOR_PROOF)/report.json \
+                       --cell-models $(CELL_MODELS)
+
+$(SURVIVOR_PROOF)/difference.vcd: tests/cases/mutants/$(SURVIVOR).patch $(nabeul_fem_RTL) tools/equiv_mutant.sh \
+                                  $(BANK_FILES)
+	-@$(MAKE) --no-print-directory mutant-equiv-nabeul_fem PATCH=$< EQUIV_BUDGET_S=$(SURVIVOR_BUDGET)
+	@test -f $@ || (echo "survivor replay: the proof of $(SURVIVOR) left no counterexample"; false)
+
+.PHONY: survivor-replay
+survivor-replay: $(SURVIVOR_PROOF)/difference.vcd scripts/survivor_replay.py scripts/survivor_replay_tb.sv
+	@mkdir -p build/sim
+	@$(call expect_fault,$(SURVIVOR_REPLAY) --work build/sim/survivor_fault --fault --no-bench --starts x \
+	    --extra-cycles 50 > build/sim/survivor_fault.log)
+	@echo "survivor replay: tap_hold low in reset seen as expected"
+	@$(SURVIVOR_REPLAY) --work build/sim/survivor_replay
 
 # ----------------------------------------------------------------------
 # Scan shift, reset, divider copy, clock gate and two-lane simulations
@@ -448,12 +477,100 @@ check-report-scripts: $(BANK_FILES)
 	    --def tributary=tests/cases/crowded_tributary.def --report checks/utilization_crowded.txt | tail -1
 
 # ----------------------------------------------------------------------
+# Power by unit and class, and the idle power
+# ----------------------------------------------------------------------
+
+# The sign-off's own table of each level is grouped by unit and class and
+# held to its power_mw. The idle case then runs on each level's routed
+# netlist, and its power is taken on the sign-off's layout and typical
+# parasitics. A level's sign-off folder is build/signoff/LEVEL unless
+# SIGNOFF_RESULTS names another, and TRIBUTARY_VIEWS holds the partition's
+# LEF and typical Liberty that the top reads.
+TRIBUTARY_VIEWS ?= build/tributary
+POWER_WORK      ?= build/power
+POWER_REPORTS    = build/reports
+signoff_results  = $(or $(patsubst $(1)=%,%,$(filter $(1)=%,$(SIGNOFF_RESULTS))),build/signoff/$(1))
+
+POWER_LIBS_tributary  = $(TYPICAL_LIBS)
+POWER_LIBS_nabeul_fem = $(TYPICAL_LIBS) $(TRIBUTARY_VIEWS)/tributary_tt.lib $(BANK_VIEWS)/fakeram7_2p_64x64_tt.lib
+POWER_LEFS_tributary  = $(TECH_LEF) $(CELL_LEFS)
+POWER_LEFS_nabeul_fem = $(TECH_LEF) $(CELL_LEFS) $(TRIBUTARY_VIEWS)/tributary.lef $(BANK_VIEWS)/fakeram7_2p_64x64.lef
+
+power_blocks = $(if $(filter nabeul_fem,$(1)),--block tributary=$(2))
+
+POWER_BY_PART = $(PYTHON) scripts/power_by_part.py
+
+.PHONY: power-report power-correlation check-power-faults
+power-report power-correlation check-power-faults power-signoff-% power-idle-% power-workload-%: THREADS = 4
+
+# Every part runs, and any miss fails the whole
+power-report:
+	@status=0; for part in power-signoff-tributary power-signoff-nabeul_fem power-idle-tributary \
+	    power-idle-nabeul_fem check-power-faults; do $(MAKE) --no-print-directory $$part || status=1; done; \
+	    exit $$status
+
+# The workload on the project's own run, against the sign-off's table of
+# the same layout
+power-correlation:
+	@status=0; for part in power-workload-tributary power-workload-nabeul_fem; do \
+	    $(MAKE) --no-print-directory $$part || status=1; done; exit $$status
+
+power-signoff-%:
+	@$(POWER_BY_PART) --level $* --table $(call signoff_results,$*)/power/instances.tsv \
+	    --signoff-report $(call signoff_results,$*)/report.json --config signoff/$*.toml \
+	    $(call power_blocks,$*,$(call signoff_results,tributary)/report.json) \
+	    --netlist $(call signoff_results,$*)/layout/final.v \
+	    --out $(POWER_REPORTS)/power_$*_signoff.txt --csv $(POWER_REPORTS)/power_$*_signoff.csv
+
+# The top counts each partition with the partition's run of the same case
+define power_run_rules
+$(POWER_REPORTS)/power_$(1)_$(2).json: $(BANK_FILES) scripts/power_activity.py scripts/power_activity.tcl \
+        scripts/power_by_part.py scripts/netlist_sim.py tests/cases/$(2)/script.hex \
+        $(addprefix $(call signoff_results,$(1))/,layout/final.v layout/final.def parasitics/TT.spef) \
+        $(if $(filter nabeul_fem,$(1)),$(POWER_REPORTS)/power_tributary_$(2).json)
+	@$$(PYTHON) scripts/power_activity.py --level $(1) --case $(2) --results $(call signoff_results,$(1)) \
+	    --timer "$$(LAYOUT)" --libs $$(POWER_LIBS_$(1)) --lefs $$(POWER_LEFS_$(1)) --sdc $$($(1)_SDC) \
+	    --cell-models $$(CELL_MODELS) --threads $$(THREADS) --work $$(POWER_WORK)/$(1)/$(2)
+	@$$(POWER_BY_PART) --level $(1) --table $$(POWER_WORK)/$(1)/$(2)/instances.tsv \
+	    --session $$(POWER_WORK)/$(1)/$(2)/session.json --config signoff/$(1).toml \
+	    $$(call power_blocks,$(1),$(POWER_REPORTS)/power_tributary_$(2).json) \
+	    --netlist $(call signoff_results,$(1))/layout/final.v \
+	    $(if $(filter workload,$(2)),--reference $(call signoff_results,$(1))/power/instances.tsv \
+	        --reference-name "sign-off's table") \
+	    --out $(POWER_REPORTS)/power_$(1)_$(2).txt --csv $(POWER_REPORTS)/power_$(1)_$(2).csv --json $$@ | tail -2
+
+.PHONY: power-$(2)-$(1)
+power-$(2)-$(1): $(POWER_REPORTS)/power_$(1)_$(2).json
+	@cat $(POWER_REPORTS)/power_$(1)_$(2).txt
+endef
+
+$(foreach case,idle workload,$(foreach level,$(LEVELS),$(eval $(call power_run_rules,$(level),$(case)))))
+
+# The grouping refuses a table cut off in mid-line and an instance that it
+# cannot class (exit 2), and a table that lacks instances, which no longer
+# adds up to power_mw (exit 1)
+POWER_FAULT_ARGS = --level tributary --signoff-report $(call signoff_results,tributary)/report.json \
+                   --config signoff/tributary.toml
+check-power-faults:
+	@mkdir -p $(REFUSED)
+	@for table in tests/cases/power_cut_table.tsv tests/cases/power_unknown_instance.tsv; do \
+	    status=0; $(POWER_BY_PART) $(POWER_FAULT_ARGS) --table $$table --out $(REFUSED)/power_fault.txt \
+	        --csv $(REFUSED)/power_fault.csv > /dev/null 2> $(REFUSED)/power_fault.log || status=$$?; \
+	    cat $(REFUSED)/power_fault.log; \
+	    test $$status -eq 2 || (echo "planted fault not refused: $$table"; false); done
+	@head -n 30000 $(call signoff_results,tributary)/power/instances.tsv > $(REFUSED)/power_truncated.tsv
+	@$(call expect_fault,$(POWER_BY_PART) $(POWER_FAULT_ARGS) --table $(REFUSED)/power_truncated.tsv \
+	    --out $(REFUSED)/power_truncated.txt --csv $(REFUSED)/power_truncated.csv | tail -2)
+	@echo "power by part: cut, unclassed and truncated tables refused as expected"
+
+# ----------------------------------------------------------------------
 # Whole sign-off of every level, then the project's own checks
 # ----------------------------------------------------------------------
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity reports check-report-scripts check-floorplan handoff
+	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity reports check-report-scripts \
+	    power-report check-floorplan handoff
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top

@@ -47,6 +47,8 @@
     "top": "nabeul_fem_tb",
     "files": [
       "rtl/top/clock_reset.sv",
+      "rtl/top/clock_copy.sv",
+      "rtl/top/control_carry.sv",
       "rtl/top/cross_power.sv",
       "rtl/top/cross_product.sv",
       "rtl/top/fit_cordic.sv",
@@ -55,6 +57,7 @@
       "rtl/top/fit_multiplier.sv",
       "rtl/top/fit_sqrt.sv",
       "rtl/top/fit_sums.sv",
+      "rtl/top/moment_capture.sv",
       "rtl/top/nabeul_fem.sv",
       "rtl/top/packet_decoder.sv",
       "rtl/top/packet_port.sv",
@@ -64,6 +67,7 @@
       "rtl/top/packet_stream_out.sv",
       "rtl/top/record_scheduler.sv",
       "rtl/top/scheduler_capture.sv",
+      "rtl/top/scheduler_carry.sv",
       "rtl/top/scheduler_transform.sv",
       "rtl/top/tap_capture.sv",
       "macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv",

@@ -24,7 +24,7 @@ LAYERS = [
 
 
 def read_lefs(paths):
-    """Size, class and output pins of each macro."""
+    """Size, class, output pins and pin shapes of each macro."""
     macros = {}
     name = None
     pin = None
@@ -36,8 +36,9 @@ def read_lefs(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "class": "", "outputs": set()}
-                elif name and words[0] == "CLASS":
+                    pin = None
+                    macros[name] = {"size": None, "class": "", "outputs": set(), "pins": {}}
+                elif name and words[0] == "CLASS" and pin is None:
                     macros[name]["class"] = " ".join(w for w in words[1:] if w != ";")
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
@@ -45,9 +46,33 @@ def read_lefs(paths):
                     pin = words[1]
                 elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
                     macros[name]["outputs"].add(pin)
+                elif name and pin and words[0] in ("RECT", "POLYGON"):
+                    numbers = [float(n) for n in re.findall(r"-?\d+\.?\d*", line)]
+                    xs, ys = numbers[0::2], numbers[1::2]
+                    box = (min(xs), min(ys), max(xs), max(ys))
+                    known = macros[name]["pins"].get(pin, box)
+                    macros[name]["pins"][pin] = (min(known[0], box[0]), min(known[1], box[1]),
+                                                 max(known[2], box[2]), max(known[3], box[3]))
+                elif name and pin and words[0] == "END" and words[1:] == [pin]:
+                    pin = None
                 elif name and words[0] == "END" and words[1:] == [name]:
                     name = None
     return macros
+
+
+# DEF orientation as KLayout's rotation and mirror
+ORIENTATIONS = {
+    "N": (0, False), "W": (1, False), "S": (2, False), "E": (3, False),
+    "FS": (0, True), "FW": (1, True), "FN": (2, True), "FE": (3, True),
+}
+
+
+def placement(size, x, y, orient):
+    """Transformation from a macro's own frame to the die, in nm."""
+    rotation, mirror = ORIENTATIONS.get(orient, (0, False))
+    turn = db.Trans(rotation, mirror, 0, 0)
+    outline = turn * db.Box(0, 0, *size)
+    return db.Trans(x - outline.left, y - outline.bottom) * turn
 
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -55,8 +80,8 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def read_def(path):
-    """Die, placed components and the connections of clock nets."""
-    design = {"units": 1000, "die": None, "components": {}, "clock_nets": []}
+    """Die, placed components, port positions and the connections of every net."""
+    design = {"units": 1000, "die": None, "components": {}, "ports": {}, "nets": []}
     section = None
     statement = ""
     with open(path) as text:
@@ -78,12 +103,19 @@ def read_def(path):
                 if match:
                     name, master, x, y, orient = match.groups()
                     design["components"][name] = (master, int(x), int(y), orient)
+            elif section == "PINS":
+                statement += line
+                if line.rstrip().endswith(";"):
+                    name = statement.split()[1]
+                    placed = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+                    if placed:
+                        design["ports"][name] = (int(placed.group(1)), int(placed.group(2)))
+                    statement = ""
             elif section == "NETS":
                 statement += line
                 if line.rstrip().endswith(";"):
                     head = statement.split("+", 1)
-                    if "USE CLOCK" in statement:
-                        design["clock_nets"].append(CONNECTION.findall(head[0]))
+                    design["nets"].append(("USE CLOCK" in statement, CONNECTION.findall(head[0])))
                     statement = ""
     return design
 
@@ -93,7 +125,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", help="the level's plan.json, for its regions")
-    parser.add_argument("--clock", action="store_true", help="draw the clock nets, driver to loads")
+    parser.add_argument("--clock", action="store_true", help="draw the clock nets, driver pin to load pins")
+    parser.add_argument("--clock-ports", nargs="*", default=[],
+                        help="ports whose nets are drawn with the clock nets, where the DEF does not mark them")
     parser.add_argument("--width", type=int, default=480)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -122,16 +156,14 @@ def main():
 
     # Cells by kind; fill, decaps and taps are left out so that the
     # floorplan reads at a small size
-    centres = {}
+    placed = {}
     for name, (master, x, y, orient) in design["components"].items():
         macro = macros.get(master)
         if macro is None or macro["size"] is None:
             continue
-        width, height = (int(v * 1000) for v in macro["size"])
-        if orient in ("R90", "R270", "MXR90", "MYR90"):
-            width, height = height, width
-        x, y = int(x * scale), int(y * scale)
-        centres[name] = (x + width // 2, y + height // 2)
+        size = [int(round(v * 1000)) for v in macro["size"]]
+        transform = placement(size, int(x * scale), int(y * scale), orient)
+        placed[name] = (transform, macro)
         kind = macro["class"]
         if master == "tributary":
             layer = "partitions"
@@ -143,22 +175,62 @@ def main():
             layer = "clock cells"
         else:
             layer = "cells"
-        top.shapes(layers[layer]).insert(db.Box(x, y, x + width, y + height))
+        top.shapes(layers[layer]).insert(transform * db.Box(0, 0, *size))
 
-    # Clock nets as lines from the driver to each load
+    # Clock nets as lines from the driver's pin to each load's pin. A
+    # connection with no pin shape stops the picture, because falling back
+    # to the cell's centre would misplace block pins by tens of microns.
+    clock_nets = 0
+    unplaced = set()
+
+    def pin_point(instance, pin):
+        if instance == "PIN":
+            if pin not in design["ports"]:
+                unplaced.add(f"port {pin}")
+                return None
+            return db.Point(*(int(v * scale) for v in design["ports"][pin]))
+        if instance not in placed:
+            unplaced.add(f"{instance}/{pin}")
+            return None
+        transform, macro = placed[instance]
+        if pin not in macro["pins"]:
+            unplaced.add(f"{instance}/{pin}")
+            return None
+        x_low, y_low, x_high, y_high = macro["pins"][pin]
+        return transform * db.Point(int(round((x_low + x_high) * 500)), int(round((y_low + y_high) * 500)))
+
+    def is_block(instance):
+        return instance in placed and placed[instance][1]["class"].startswith("BLOCK")
+
     if args.clock:
-        for connections in design["clock_nets"]:
-            driver = None
-            for instance, pin in connections:
-                master = design["components"].get(instance, (None,))[0]
-                if master in macros and pin in macros[master]["outputs"]:
-                    driver = instance
-            if driver not in centres:
+        for clock, connections in design["nets"]:
+            ports = {pin for instance, pin in connections if instance == "PIN"}
+            if not clock and not ports & set(args.clock_ports):
                 continue
-            for instance, _ in connections:
-                if instance != driver and instance in centres:
-                    path = db.Path([db.Point(*centres[driver]), db.Point(*centres[instance])], 150)
-                    top.shapes(layers["clock"]).insert(path)
+            drivers = [(instance, pin) for instance, pin in connections
+                       if instance in placed and pin in placed[instance][1]["outputs"]]
+            if not drivers:
+                drivers = [(instance, pin) for instance, pin in connections if instance == "PIN"]
+            if not drivers:
+                continue
+            start = pin_point(*drivers[0])
+            if start is None:
+                continue
+            clock_nets += 1
+            for instance, pin in connections:
+                if (instance, pin) == drivers[0]:
+                    continue
+                end = pin_point(instance, pin)
+                if end is None:
+                    continue
+                top.shapes(layers["clock"]).insert(db.Path([start, end], 150))
+                if is_block(instance):
+                    top.shapes(layers["clock"]).insert(db.Box(end.x - 600, end.y - 600, end.x + 600, end.y + 600))
+            if drivers[0][0] == "PIN":
+                top.shapes(layers["clock"]).insert(db.Box(start.x - 600, start.y - 600, start.x + 600, start.y + 600))
+        if unplaced:
+            sys.exit(f"layout_picture: no pin shape for {len(unplaced)} clock connections, "
+                     f"such as {', '.join(sorted(unplaced)[:5])}")
 
     view.select_cell(top.cell_index(), index)
     view.add_missing_layers()
@@ -182,7 +254,7 @@ def main():
     height = int(args.width * (y1 - y0) / max(1, x1 - x0))
     view.save_image(args.out, args.width, height)
     print(f"layout_picture: {args.out}, {len(design['components'])} components"
-          + (f", {len(design['clock_nets'])} clock nets" if args.clock else ""))
+          + (f", {clock_nets} clock nets" if args.clock else ""))
 
 
 if __name__ == "__main__":

@@ -113,7 +113,7 @@ def write_flavour_cells(netlists, model_dir, out_path):
 # Simulator runs
 # ----------------------------------------------------------------------
 def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1, timeout=900,
-             random_start=None):
+             random_start=None, threads=None):
     list_path = os.path.splitext(log_path)[0] + ".f"
     with open(list_path, "w") as out:
         out.write("\n".join(os.path.abspath(require(path)) for path in files) + "\n")
@@ -124,6 +124,8 @@ def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1,
         command.append("--gates")
     if random_start:
         command += ["--random-start", f"{random_start[0]}:{random_start[1]}"]
+    if threads:
+        command += ["--threads", str(threads)]
     command += list(plusargs)
     started = time.time()
     try:
