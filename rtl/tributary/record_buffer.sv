@@ -29,8 +29,9 @@ module record_buffer (
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
     for (genvar word = 0; word < 8; word++) begin : g_word
-      logic word_write;
-      logic word_clk;
+      logic        word_write;
+      logic        word_clk;
+      logic [63:0] data;
 
       assign word_write = tap_write && tap_buffer == buffer[0] && tap_word == word[2:0];
 
@@ -42,8 +43,10 @@ module record_buffer (
       );
 
       always_ff @(posedge word_clk) begin
-        store[buffer][word] <= tap_data;
+        data <= tap_data;
       end
+
+      assign store[buffer][word] = data;
     end
   end
 
