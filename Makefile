@@ -56,6 +56,7 @@ build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
 build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 build/$(1)/%: export PARTITION_CLOCKS  = $$($(1)_PARTITION_CLOCKS)
 build/$(1)/%: export HOLD_CELLS        = $$($(1)_HOLD_CELLS)
+build/$(1)/%: export HOLD_CHAINS       = $$($(1)_HOLD_CHAINS)
 build/$(1)/%: export NOISE_CURES       = $$($(1)_NOISE_CURES)
 build/$(1)/%: export ROUTE_SETUP_MARGIN = $$($(1)_ROUTE_SETUP_MARGIN)
 build/$(1)/%: export EXTRACTION_ESTIMATES = $$($(1)_EXTRACTION_ESTIMATES)
@@ -125,6 +126,7 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floor
 
 # Clock tree and repair at the slow and fast corners
 build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl flow/clock_taps.tcl \
+                    flow/hold_chains.tcl \
                     $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl) $$($(1)_PARTITION_CLOCKS)
 	@echo "clock tree of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > build/$(1)/logs/cts.log 2>&1 || (tail -20 build/$(1)/logs/cts.log; false)
@@ -135,7 +137,8 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/rep
 	@sed '/^$$$$/q' build/$(1)/reports/cts_timing.txt
 
 # Global route and repair on its estimates
-build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/$(1)/config.mk
+build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/hold_chains.tcl \
+                    flow/$(1)/config.mk
 	@echo "global route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
 	@grep -h "GRT-0096\|overflow" build/$(1)/logs/grt.log | tail -3
@@ -167,11 +170,13 @@ build/$(1)/scratch/%.done: FORCE
 	    || (tail -20 build/$(1)/scratch/$$*.log; false)
 	@touch $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) hold-buffers-$(1) check-hold-buffers-$(1)
 cts-$(1):   build/$(1)/cts.odb
 grt-$(1):   build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 final-$(1): build/$(1)/final.gds
+hold-buffers-$(1): build/$(1)/reports/hold_buffers.txt
+check-hold-buffers-$(1): build/$(1)/hold_buffers_fault
 
 # Whole sign-off run of the level
 signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
@@ -193,6 +198,21 @@ check-floorplan-$(1): build/$(1)/place.def
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$(1)/floorplan.toml \
 	    --plan build/$(1)/plan.json --def build/$(1)/place.def --pending signoff/pending \
 	    --chains build/$(1)/scan_chains.json --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS)
+
+# Hold repair buffers of the final layout by cell, path and chain
+build/$(1)/reports/hold_buffers.txt: build/$(1)/final.odb build/$(1)/final.spef scripts/hold_buffers.py \
+                                     scripts/hold_buffers.tcl
+	@$(PYTHON) scripts/hold_buffers.py --timer "$(LAYOUT)" --db build/$(1)/final.odb --spef build/$(1)/final.spef \
+	    --report $$@
+
+# The count must refuse a repair buffer that serves no timed path
+.PHONY: build/$(1)/hold_buffers_fault
+build/$(1)/hold_buffers_fault: build/$(1)/final.odb build/$(1)/final.spef scripts/hold_buffers.py \
+                               scripts/hold_buffers.tcl tests/cases/hold_buffer_unserved.tcl
+	@$$(call expect_fault,$(PYTHON) scripts/hold_buffers.py --timer "$(LAYOUT)" --db build/$(1)/final.odb \
+	    --spef build/$(1)/final.spef --edit tests/cases/hold_buffer_unserved.tcl \
+	    --report build/$(1)/reports/hold_buffers_fault.txt)
+	@echo "hold buffers: $(1): a buffer that serves no timed path refused as expected"
 
 # Utilization of the routed layout against the planned target
 check-utilization-$(1): build/$(1)/final.def

@@ -6,6 +6,7 @@
 set ::env(START_DB) $::env(BUILD_DIR)/place.odb
 source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/hold_chains.tcl
 
 set block [ord::get_db_block]
 
@@ -51,6 +52,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+merge_level_hold_chains
 detailed_placement
 check_placement -verbose
 

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 set ::env(START_DB) $::env(BUILD_DIR)/cts.odb
 source $::env(FLOW_DIR)/read_design.tcl
 source $::env(FLOW_DIR)/report_timing.tcl
+source $::env(FLOW_DIR)/hold_chains.tcl
 
 set block [ord::get_db_block]
 
@@ -42,6 +43,7 @@ if {[file exists $::env(BUILD_DIR)/clock_taps.tcl]} {
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_hold
+merge_level_hold_chains
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion_repair.rpt -verbose

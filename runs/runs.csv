@@ -46,3 +46,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 044,2026-12-20,398d4d8,nabeul_fem,final,30.6,0.0,6.4,0,0,,,clock ECO on the extracted top (six buffers to faster flavours): crossing report PASS (SS 76.8-91.6 ps); insertion 592.9/701.1/680.2 ps; skew 90.8/84.6/96.7 ps; floorplan and utilization pass
 045,2026-12-20,f74c568,both,make signoff,23.7,0.0,6.9,0,0,,59.8,clean checkout with build/ empty: SIGNOFF PASS at both levels; every project check passes (crossing SS 75.6-97.5 ps on the sign-off extraction); make exits 0 after 35 min
 046,2026-12-20,f74c568,both,release,23.7,0.0,6.9,0,0,,,signoff run --release on the build of run 045: SIGNOFF PASS at both levels (28 and 30 checks); release 1.1
+047,2026-12-20,1276ccb,nabeul_fem,final,22.0,0.0,11.7,0,0,,,layout stages rerun from the placed top of release 1.1 with four threads: timing reports equal to release 1.1; 3297 hold buffers (216.3 um2) in 1920 chains
+048,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,21.5,0.0,11.5,0,0,,,hold chains merged after the tree and global route repairs: 2749 hold buffers (197.0 um2); TT hold 21.6 ps and shift FF hold 11.5 ps; kept
+049,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,17.5,0.0,11.4,0,0,,,as 048 and merged after detailed routing too: 2301 hold buffers; the merged nets had no extracted parasitics and one path lost 29 ps of setup; set aside
+050,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,6.8,0.0,11.5,0,0,,,hold repair limited to HB3xp67 and HB4xp67: 2911 hold buffers (235.3 um2) with 1747 BUFx2; tap port registers lost 15 ps of setup; set aside
+051,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,46.8,0.0,5.2,0,0,,,no padding beyond the 5 ps hold margin: 803 hold buffers; shift FF hold 4.0 ps; set aside
+052,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,31.7,0.0,12.3,0,0,,,no padding beyond a 12 ps hold margin: 1140 hold buffers (85.9 um2); shift FF hold 5.6 ps and TT hold 19.1 ps against 11.7 and 23.5; set aside
+053,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,60.4,0.0,11.9,0,0,,,as 052 at the tree and global route only: 2797 hold buffers; shift SS hold 4.9 ps; set aside

@@ -30,6 +30,11 @@ nabeul_fem_ROUTE_SETUP_MARGIN      = 10
 # elsewhere: about 300 bank inputs need some 50 ps each
 nabeul_fem_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 
+# Chains of hold buffers left by the tree and global route repairs are
+# merged into one or two larger hold cells where the slack through them
+# stands on the stage's estimates
+nabeul_fem_HOLD_CHAINS = merge
+
 # Sign-off times no coupling, so the router's cures for nets that
 # neighbours throw (3,400 buffers on nets into and over the partitions)
 # are left out

@@ -6,7 +6,8 @@
 # A crossing register pair whose clock arrival difference at SS, as timed
 # with on-chip variation, lies above the aim gets the clock buffer that
 # drives its later register's leaf swapped to a faster threshold flavour of
-# the same size. Flavours share their footprint and pins, so the routing
+# the same size, or, where that one is already the fastest, the buffer of
+# its earlier register swapped to a slower one. Flavours share their footprint and pins, so the routing
 # stands. A swap is kept only where it lowers the largest difference of the
 # registers that the buffer clocks.
 
@@ -104,13 +105,21 @@ proc eco_driver {pin_name} {
     return {}
 }
 
-proc eco_faster {master} {
-    foreach {from to} {_R _L _L _SL} {
+proc eco_flavour {master steps} {
+    foreach {from to} $steps {
         if {[string match *_ASAP7_75t$from $master]} {
             return [string range $master 0 end-[string length $from]]$to
         }
     }
     return {}
+}
+
+proc eco_faster {master} {
+    eco_flavour $master {_R _L _L _SL}
+}
+
+proc eco_slower {master} {
+    eco_flavour $master {_SL _L _L _R}
 }
 
 proc level_eco {block} {
@@ -126,9 +135,16 @@ proc level_eco {block} {
                 continue
             }
             set late [expr {$difference > 0 ? $launch_pin : $capture_pin}]
+            set early [expr {$difference > 0 ? $capture_pin : $launch_pin}]
             set driver [eco_driver $late]
+            if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]
+                && [eco_faster [[$driver getMaster] getName]] ne {}} {
+                dict set drivers [$driver getName] [list $driver faster]
+                continue
+            }
+            set driver [eco_driver $early]
             if {$driver ne {} && [string match BUF* [[$driver getMaster] getName]]} {
-                dict set drivers [$driver getName] $driver
+                dict set drivers [$driver getName] [list $driver slower]
             }
         }
         if {$drivers eq {}} {
@@ -136,18 +152,19 @@ proc level_eco {block} {
         }
         set before [eco_largest $crossings]
         set changed 0
-        dict for {name driver} $drivers {
+        dict for {name entry} $drivers {
+            lassign $entry driver direction
             set master [[$driver getMaster] getName]
-            set faster [eco_faster $master]
-            if {$faster eq {}} {
+            set flavour [eco_$direction $master]
+            if {$flavour eq {}} {
                 continue
             }
-            $driver swapMaster [$db findMaster $faster]
+            $driver swapMaster [$db findMaster $flavour]
             set after [eco_crossings]
             if {[eco_largest $after] < $before} {
                 set crossings $after
                 set before [eco_largest $after]
-                lappend swapped "$name $master -> $faster"
+                lappend swapped "$name $master -> $flavour"
                 incr changed
             } else {
                 $driver swapMaster [$db findMaster $master]
