@@ -584,6 +584,20 @@ check-power-faults:
 	@echo "power by part: cut, unclassed and truncated tables refused as expected"
 
 # ----------------------------------------------------------------------
+# Clock gates of each level
+# ----------------------------------------------------------------------
+
+# Each gate of the final layout with its unit, clock, the clocks of its
+# enable's fan-in and the registers behind it
+.PHONY: gated-banks
+gated-banks: $(foreach level,$(LEVELS),gated-banks-$(level))
+
+gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
+	@mkdir -p build/reports
+	@GATED_BANKS_OUT=build/reports/gated_banks_$*.tsv START_DB=build/$*/final.odb \
+	    $(MAKE) --no-print-directory -s build/$*/session SCRIPT=scripts/gated_banks.tcl | grep "^gated_banks:"
+
+# ----------------------------------------------------------------------
 # Whole sign-off of every level, then the project's own checks
 # ----------------------------------------------------------------------
 .PHONY: signoff

@@ -51,7 +51,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 INSERTED = [
     ("clock tree", "tree builder", re.compile(r"clkbuf_\w+")),
     ("clock tree", "crossing taps", re.compile(r"crossing_tap_\d+_\d+")),
-    ("clock tree", "trunks, spines and roots", re.compile(r"trunk_\w+|clk_(fast|half|quarter)_\w+|\w+_root")),
+    ("clock tree", "trunks, spines and roots", re.compile(r"trunk_[\w$]+|clk_(fast|half|quarter)_\w+|[\w$]+_root")),
     ("clock tree", "bank clock chains", re.compile(r"\w+_clock(_extra)?_\d+")),
     ("clock tree", "shift delay buffers", re.compile(r"scan_clk_delay\d*")),
     ("hold buffers", "hold repair", re.compile(r"hold\d+")),
@@ -64,6 +64,10 @@ LOCKUP = re.compile(r"scan_lockup_\d+_\d+")
 # Logic that synthesis leaves unnamed, and gates that setup repair remapped
 # from it. Neither name tells the unit.
 UNNAMED = re.compile(r"_\d+_|remap\d+")
+
+# Clock gates that synthesis inferred, named by no unit either. Each goes to
+# the unit of the registers behind it, through the tree below it.
+INFERRED_GATE = re.compile(r"clockgate\$_\d+")
 
 # Registers of the level's own module, which keep their RTL names
 OWN_REGISTER = re.compile(r"[^.]+\$_\w+")
@@ -111,6 +115,8 @@ def classify(name, cell, level, depth):
         return unit, "logic", None
     if UNNAMED.fullmatch(name):
         return None, "logic", None
+    if INFERRED_GATE.fullmatch(name) and GATE_CELLS.match(cell):
+        return None, "clock gates", None
     for kind, origin, pattern in INSERTED:
         if pattern.fullmatch(name):
             if not BUFFER_CELLS.match(cell):
@@ -274,7 +280,7 @@ def attribute(rows, netlist, level):
 
     def walked(name):
         row, kind = placed[name]
-        return row is None or (row == INSERTED_ROW and kind in ("hold buffers", "repair buffers"))
+        return row is None or (row == INSERTED_ROW and kind in ("hold buffers", "repair buffers", "clock tree"))
 
     # Loads on a macro's pins count as the level's own, like output ports,
     # so that glue logic between units does not join a block's row
