@@ -478,3 +478,101 @@ following table.
        that tools/ names and refuses to run without them.
      - make check-handoff: a misspelt pin and a dropped clock are refused,
        and a wrong pattern fails the good views
+
+5 Review of release 1.1
+=======================
+
+Release 1.1 was reviewed once against its records and the sign-off's
+reports, and the plan's revision for power recovery (plan, section 7.5) was
+reviewed before the RTL changed. The findings and the runs or tests that
+cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The record store's word gates were enabled from the tap pins, while
+       the store loads the registered tap_data_q. Word 0's gate opened on
+       the edge that loads tap_write_q, so every record was stored one word
+       late, word 7 never, and the transform reset term was lost.
+     - serious
+     - Each word's enable is decoded from the registered write state that
+       the store takes (tap_write_q with rst_fast_q, tap_buffer_q and
+       tap_word_q), a path of nearly a whole clk_fast cycle to the gate.
+     - every bench run at both levels, every record compared (sign-off
+       bench and gatesim items, run 064); make gate-activity (record 020)
+   * - R24
+     - A bank gate under a unit gate would put a second gate on the latest
+       sinks of clk_half and clk_quarter.
+     - serious
+     - No register passes two gates: synthesis leaves every register behind
+       a gate of the RTL on its multiplexer. In the partition the unit gates
+       of real_fft and moment_accumulator are folded into activity enables,
+       and their bank gates stand on the unit's root. At the top
+       cross_power and fit_engine keep their unit gates, since synthesis
+       takes no enable on the divided clocks and 1,127 of fit_engine's
+       registers capture from clk_half (record 019).
+     - make gated-banks (54 gates in the partition, 4 at the top, none
+       behind another); clock insertion report, run 064: skew 67.3, 83.1
+       and 95.6 ps; crossing report at SS, TT and FF, run 064
+   * - R25
+     - Registers were exempted from gating by tap, not by crossing, and the
+       95 ps aim had no means.
+     - serious
+     - Synthesis leaves every register on a path between two clocks, at a
+       port or behind a gate of the RTL ungated (281 registers in the
+       partition, 3,097 at the top), and no new gate has an enable from
+       another clock. The ECO aims 89 ps on the flow's extraction (F11).
+     - make gated-banks: every new gate's enable on its own clock; crossing
+       report at SS on the sign-off's extraction, run 064: 74.2 to 91.6 ps
+   * - R26
+     - Equivalence of a gated netlist to release 1.1's RTL cannot be shown
+       register by register.
+     - minor
+     - Each level's gated netlist is proved against its new RTL with
+       synthesis's hints, and the new RTL against release 1.1's where the
+       tool decides it; else the locked bench stands for it.
+     - record 020
+   * - F11
+     - The crossing pairs had 2.5 ps left at SS on the sign-off's
+       extraction, and the clock ECO judged them on the flow's, which read
+       about 6 ps lower.
+     - serious
+     - Both extractions were compared pair by pair on one layout: the
+       offset lies within +/- 5 ps, so the ECO aims 6 ps below the 95 ps
+       aim, takes the bank pairs too, and may slow an early leaf. The trees
+       below the strip's copy were left as they are: with the ECO every
+       pair met the aim, and a later copy was not tried.
+     - record 019, section 4; crossing report at SS on the sign-off's
+       extraction, run 064: every pair within 91.6 ps
+   * - F12
+     - The partition's bench list lacked the top modules of release 1.1.
+     - minor
+     - designs/tributary.json lists clock_copy, control_carry,
+       moment_capture and scheduler_carry.
+     - the design and bench items of the partition's sign-off, run 064
+   * - F13
+     - The top's clock picture drew the partitions' clock nets to their
+       centres.
+     - minor
+     - The picture draws each clock net from its driver's pin to each
+       load's pin, from the pin shapes of the LEFs, and refuses a
+       connection without one.
+     - doc/clock_tree_nabeul_fem.png and doc/clock_tree_tributary.png,
+       run 064
+   * - F14
+     - Survivor 26's boxed counterexample was not replayed.
+     - minor
+     - The counterexample was replayed on the top with the partitions as
+       RTL. No top output changes in zero-delay order; with the crossing
+       from soft_transform_early in the order that hold timing gives it,
+       the mutant holds the partitions in reset and the bench fails every
+       case. The bench gap (zero-delay order only) is listed for a later
+       release.
+     - make survivor-replay, record 018 (run 054)

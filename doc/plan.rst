@@ -544,12 +544,14 @@ across the levels.
 
 Each level's insertion is written as a budget in its clock tree settings,
 from stage delays measured on the placed trees at SS, and the trees are
-built to it. The partition's own insertion from its clock pins is 144.0 ps
-on clk_fast and 286.9 ps on clk_half (run 020), and the top takes it from the
-partition's clock report. The top has two regions, each with its own divider
-(section 2.1). The top's budget is given in the following table, as mean
-arrival at SS from the clk_fast pin, with the arrival measured on the routed
-top of run 045 with the flow's extraction.
+built to it. The partition's own insertion from its clock pins is 181.5 ps
+on clk_fast and 286.9 ps on clk_half (run 064), and the top takes it from the
+partition's clock report. The record store's word gates (section 7.5) put a
+gate on the clk_fast leaves of 1,024 of the partition's 1,127 clk_fast
+registers, which lengthens that insertion from 144.0 ps in release 1.1. The
+top has two regions, each with its own divider (section 2.1). The top's
+budget is given in the following table, as mean arrival at SS from the
+clk_fast pin, with the arrival that the tree stage of run 064 built.
 
 .. list-table::
    :header-rows: 1
@@ -557,61 +559,70 @@ top of run 045 with the flow's extraction.
 
    * - Point
      - Budget
-     - Run 045
+     - Run 064
      - Built from
    * - common trunk ahead of both dividers
      - about 100 ps
-     - 102.4 ps
+     - 104.0 ps
      - two stages after the clk_fast mux
    * - west: clock_reset's divider flops
      - on the trunk
-     - 102.5 ps
+     - on the trunk
      - the common trunk's last net
    * - west: partitions' clk_fast pins
-     - 595 - 144 = 451 ps
-     - 451.1 ps
+     - 595 - 181.5 = 413.5 ps
+     - 422.1 ps
      - a chain into a two-level spine in the west channel
    * - west: partitions' clk_half pins
      - 705 - 287 = 418 ps
-     - 417.5 ps
-     - divider, clock mux (258.3 ps) and a two-level spine
+     - 424.6 ps
+     - divider, clock mux and a two-level spine
    * - west: clk_fast, clk_half and clk_quarter registers of the west
        channel
      - 595, 705 and 690 ps
-     - on target
+     - 594.9, 688.6 and 682.1 ps
      - a tree each, behind a chain
    * - strip: clock entry
      - about 190 ps
-     - 189.3 ps
+     - 205.8 ps
      - an entry buffer at the clock point and a root buffer at the strip's
        west edge, across the channel between the middle partitions
    * - strip: the divider copy's flops
      - 250 ps
-     - 249.4 ps
-     - one chain stage from the strip's root; the point that the strip's
+     - 240.2 ps
+     - the strip's root, with no chain stage; the point that the strip's
        clk_fast tree also leaves from
    * - strip: clk_fast registers
      - 595 ps
-     - 595 to 601 ps
-     - a chain from the copy's net and the tree, 346 ps below the copy
+     - 595.8 ps
+     - a chain from the copy's net and the tree
+   * - strip: packet_port's two stream input gates
+     - 595 ps
+     - 590.1 and 594.7 ps
+     - a root and a chain each, and a tree below each gate
    * - strip: the copy's divided roots
      - 250 + 172 ps
-     - 469.3 and 465.0 ps
-     - copy flop, inverter, buffer, bypass mux (423.5 and 421.7 ps) and root
-       buffer
+     - 423.6 and 429.8 ps
+     - copy flop, inverter, buffer, bypass mux and root buffer
    * - strip: clk_half registers and banks
      - 705 ps
-     - on target
+     - 699.2 ps; the gate 714.6 ps; banks 678.7 to 724.9 ps
      - the ungated tree behind a chain, cross_power's clock gate on a root of
        its own, each bank on a chain of its own
    * - strip: clk_quarter registers
      - 690 ps
-     - on target
+     - 695.0 ps; the gate 710.4 ps
      - the ungated tree and fit_engine's clock gate, each on a root of its
        own
 
 A chain stage (BUFx4) gives about 40 ps and the last cell about 45 ps, so a
-chain of n stages adds about 40n + 45 ps. clock_reset's muxes, divider and
+chain of n stages adds about 40n + 45 ps. A clock gate (ICGx1) takes 29 to
+39 ps at SS from its clock pin to its gated clock with the tree below it
+(54 gates of the partition, run 064). In the partition each gate stands in
+the balanced tree in place of a leaf-level buffer, and the tree builder
+balances through it. At the top each gate has a root and a chain of its
+own, built to its clock's budget as above. The routed arrivals, flat across
+both levels, are given in the clock insertion report (Nabeul-FEM, section 1). clock_reset's muxes, divider and
 buffers stay beside the clk_fast pin after placement, where the partitions'
 pins are fed, and the copy's cells at the strip's clock entry. The tree
 builder builds only below the roots by area, because from a single root in
@@ -646,9 +657,10 @@ west region, where the two share only the trunk ahead of the divider, it is
 about 75 ps less a credit of about 14 ps. Crossing registers must therefore
 meet their partners closely. Every register on a path between two clocks,
 launching or capturing, is given a target midway between its earliest and
-latest partner, within its clock's window (clk_fast 565 to 665 ps, clk_half
-660 to 725 ps, clk_quarter 625 to 710 ps), so that each domain keeps its skew
-under 100 ps. The registers of the budgeted port paths, the banks and the
+latest partner, within its clock's window (clk_fast 565 to 655 ps, clk_half
+660 to 725 ps, clk_quarter 630 to 710 ps), so that each domain keeps its skew
+under 100 ps. The clk_fast window ends 10 ps short of what the skew allows,
+because taps land up to 12 ps past their targets once routed. The registers of the budgeted port paths, the banks and the
 partitions (at their clock pin plus their own insertion) are held. Sixty
 rounds settle chains of crossings, such as a clk_quarter register between a
 clk_fast port register and a clk_half launcher. The registers are grouped by
@@ -661,11 +673,15 @@ closer one, and the stage ahead of its last cell is sized for the rest.
 
 A tap group lands within about half a stage of its target, which is close
 to the 37 ps that a strip pair may take. The final stage therefore times
-every register pair between two clocks at SS on the extracted top and, for
-each pair above 92 ps, swaps the clock buffer that drives the later
-register's leaf to the next faster threshold flavour of the same footprint,
-keeping a swap only where the largest difference falls
-(``flow/nabeul_fem/eco.tcl``). The routing and the parasitics stand.
+every register and bank pair between two clocks at SS on the extracted top
+and, for each pair above 89 ps, swaps the clock buffer that drives the
+later register's leaf to the next faster threshold flavour of the same
+footprint, or, where that one is at the fastest, the earlier register's
+leaf buffer to the next slower one, keeping a swap only where the largest
+difference falls (``flow/nabeul_fem/eco.tcl``). The routing and the
+parasitics stand. The aim is 95 ps on the sign-off's extraction, which
+reads the pairs within 5 ps of the flow's (record 019), so the ECO aims
+6 ps below it.
 
 7.4 Shift
 ---------
@@ -681,9 +697,28 @@ latches, and shift hold is repaired at FF on the extracted wires.
 7.5 Clock gates
 ---------------
 
-Clock gates, behind the clock_gate wrapper, stop real_fft,
-moment_accumulator, cross_power and fit_engine when they are idle. Their test
-enable is scan_en.
+Every enabled bank of eight bits or more has a clock gate, with the
+exceptions below. The record store's sixteen words each have a gate of the
+clock_gate wrapper, enabled from the write state that the partition
+registers at its boundary (tap_write with the transform reset, tap_buffer
+and tap_word), so that a word loads on exactly the edge that loaded it
+before. In real_fft and moment_accumulator every register loads under the
+unit's activity enable, and synthesis turns that enable, alone or with a
+bank's load, into one ICGx1 gate for each bank, on the unit's root. The
+FFT's pipeline thus has one gate on 1,769 registers, its reorder store 32
+gates of 56 registers, and the moment banks four gates. Synthesis leaves
+every register on a path between two clocks, at a port or behind a gate of
+the RTL on its multiplexer, so no register passes two gates and no crossing
+or port register moves by a gate stage.
+
+At the top, cross_power and fit_engine keep their unit gates of the
+clock_gate wrapper. fit_engine's gate clocks 1,127 registers that capture
+from clk_half and must keep their leaf, and synthesis takes no enable on the
+divided clocks. The two banks of packet_port's stream input, on clk_fast,
+have inferred gates. Every gate's test enable is scan_en: synthesis ties an
+inferred gate's low, and the floorplan connects it to scan_en before the
+chains are stitched. A synchronous reset is part of each enable, so every
+register takes its reset in the reset sequence.
 
 8 Floorplan
 ===========
@@ -692,11 +727,12 @@ enable is scan_en.
 -------------
 
 The partition is a 2:1 rectangle lying wide, sized so that its routed cells
-fill 58% of its core. Its core area is the routed cell area of the first full
-layout (4,119 um2) over 0.58, rounded down to whole rows, which gives a die
-of 122.04 x 61.02 um (7,447 um2) with 1.08 um edge margins. The routed
-partition fills 58.8% of its core (run 020), within the 3 points that the
-floorplan check allows around the target.
+fill 58% of its core. Its core area is the routed cell area over 0.58,
+rounded down to whole rows. With the clock gates of release 1.2 the routed
+cells fell from 4,119 to 3,919 um2, which gives a die of 119.34 x 59.67 um
+(7,121 um2) with 1.08 um edge margins. The routed partition fills 58.8% of
+its core (run 064), within the 3 points that the floorplan check allows
+around the target.
 
 Its clock and tap pins (72) are on the west side and its reset, record, bin,
 moment and scan pins (159) on the east side, all on M4. The partition routes
@@ -729,8 +765,11 @@ is sized at 58% of the top's routed logic with the trees built to budget
 column. This gave a strip 23.54 um wide and a die of 158.868 x 280.800 um
 (44,610 um2, against the goal of 48,000) at release 1.0, with the strip
 56.9% full (run 028). With the divider copy and its carry registers the
-synthesized netlist grew, and the strip is 23.65 um wide: a die of 158.976 x
-280.800 um (44,640 um2), the routed strip 59.8% full (run 045), and global
+synthesized netlist grew, and the strip was 23.65 um wide: a die of
+158.976 x 280.800 um (44,640 um2), the routed strip 59.8% full (run 045).
+With the smaller partitions of release 1.2 the strip is sized from the
+top's routed logic with the gates in (3,550 um2): a die of 158.166 x
+275.400 um (43,559 um2), the routed strip 55.9% full (run 064), and global
 routing has no overflow.
 
 8.3 Banks
@@ -961,3 +1000,13 @@ equivalence job's findings are the reason for the fourth: the packet port
 reads its buffers and the window report by entry number, and an index
 outside an array reads zero, which changes no legal access. The partition's
 RTL, layout and views are those of release 1.0.
+
+Release 1.1 (commit f74c568) met every target, while every enabled register
+below unit level took an edge in every cycle. The power table of its clean
+build (46.15 mW, of which the record store drew 1.32 mW in each partition)
+is the reason for the RTL changes of release 1.2, all in the partition: the
+record store's word gates, and the unit gates of real_fft and
+moment_accumulator folded into activity enables that synthesis turns into
+bank gates (section 7.5). The function is that of release 1.1. The bench of
+release 1.1 passes on the new RTL and netlists at both levels, and the
+proofs of the new RTL against release 1.1's are given in run record 020.

@@ -53,3 +53,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 051,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,46.8,0.0,5.2,0,0,,,no padding beyond the 5 ps hold margin: 803 hold buffers; shift FF hold 4.0 ps; set aside
 052,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,31.7,0.0,12.3,0,0,,,no padding beyond a 12 ps hold margin: 1140 hold buffers (85.9 um2); shift FF hold 5.6 ps and TT hold 19.1 ps against 11.7 and 23.5; set aside
 053,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,60.4,0.0,11.9,0,0,,,as 052 at the tree and global route only: 2797 hold buffers; shift SS hold 4.9 ps; set aside
+054,2026-12-20,1276ccb with scripts uncommitted,nabeul_fem,proof and replay,,,,,,,,survivor 26's boxed counterexample replayed on the top with the partitions as RTL: no top output changes in zero-delay order; with soft_transform_early's crossing in the order that hold timing gives the mutant holds the partitions in reset and the bench fails 9 of 9 cases (record 018)
+055,2026-12-20,1276ccb with RTL uncommitted,tributary,synthesis,,,,,,17939,,record store word gates and the unit enables folded in: inferred gates without a bit limit per gate took 488 gates of 8 bits; with trees left to layout 39 gates (1769 flops on the FFT's activity gate, 32 x 56 on the reorder store); area 3538 to 3090 um2
+056,2026-12-20,5ad12b5 with flow uncommitted,tributary,final,-1.5,-1.5,,0,0,,61.5,core from an estimated 3720 um2: scan crossing taps hung on gate outputs held two gates' registers 25 ps late (clk_half spread 109 ps); registers behind gates left off the taps: spread 89 ps; routed 3934 um2 at 61.5%
+057,2026-12-20,5ad12b5,tributary,final,5.5,0.0,,0,0,23032,58.4,core sized from the routed 3919 um2: die 119.34 x 59.67 um; clk_fast mean 180 ps (+36 ps for the word gates) and clk_half spread 45 ps
+058,2026-12-20,5ad12b5,nabeul_fem,final,44.9,0.0,,0,0,,60.5,first gated top: flat pass; partition pairs 111.8 and 111.1 ps (its crossing taps at +40 and -38 ps of the means routed); clk_fast skew 110 ps (a window top of 665 ps rounded to a 670 ps target)
+059,2026-12-20,7bcd6cc with flow uncommitted,both,final,-2.0,-32.3,,0,0,,,partition offsets +70 and -77 ps: pairs 97.2 and 95.3 ps the other way; bank to fit_engine pair 116.5 ps outside the ECO's reach (flops only); clk_fast skew 100.7 ps
+060,2026-12-20,7bcd6cc,both,final,7.6,0.0,26.7,0,0,,,offsets +55 and -66 ps; clk_fast window to 655 ps; ECO aims 89 ps on the flow's extraction and takes bank pairs: every pair within 88.0 ps at SS; skew 86.5/78.9/80.0 ps; flat timing, crossing, insertion and utilization pass
+061,2026-12-20,623909b,both,final,,,,0,0,,61.0,record store words as registers of their generate blocks (the sign-off's RTL reader took the array for a memory): the top moved, clk_half to clk_quarter 107.6 ps, clk_quarter skew 117.5 ps, strip 61.0%
+062,2026-12-20,623909b with flow uncommitted,nabeul_fem,final,,,,0,0,,56.1,strip sized from 3550 um2 routed and hold chains merged (909 buffers fewer at global route): clk_quarter mean 668.2 ps and clk_half to clk_quarter 104.0 ps; the ECO stalled with the late leaves at their fastest flavour
+063,2026-12-20,c87b661,nabeul_fem,final,,,,0,0,,56.1,ECO may slow an early leaf: every pair within 87.9 ps at SS on the flow's extraction; insertion 594.1/698.5/681.8 ps; skew 72.2/82.0/95.2 ps; every report passes
+064,2026-12-20,c87b661,both,make signoff,,,,0,0,,,clean checkout with build/ empty: tributary FAIL (mutants 25 of 30, record) and nabeul_fem FAIL (levels, record), every other sign-off check passes at both levels; power 4.112 and 37.805 mW; gate activity and the power grouping failed on the new gates; other project checks pass
