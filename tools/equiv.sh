@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
 # equiv.sh
-# Proves a placed netlist equal to the RTL
+# Proves a netlist equal to the RTL
 # ----------------------------------------------------------------------
 
 set -euo pipefail
@@ -9,7 +9,7 @@ set -euo pipefail
 level=$1
 top=$2
 netlist=$3
-stages=$4
+hints=$4
 clocks=$5
 blackboxes=$6
 shift 6
@@ -17,7 +17,7 @@ libraries=$EQUIV_LIBS
 
 # The checker refuses inputs behind a link or in its own folder, so it runs
 # in the real build folder with its inputs one folder below.
-work=$(realpath -m "build/$level/equiv")
+work=$(realpath -m "${EQUIV_WORK:-build/$level/equiv}")
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -42,7 +42,9 @@ text = re.sub(r"(module\s+\w+\s*\()([^;]*)\);",
 text = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text, count=1)
 open(sys.argv[2], "w").write(text)
 PYTHON
-cp -r "$stages" "$work/in/stages"
+
+# Hints of the synthesis that wrote the netlist
+cp -r "$hints" "$work/in/hints"
 
 clock_list=$(printf "'%s', " $clocks)
 lib_list=$(for lib in $libraries; do printf "'%s', " "$(realpath "$lib")"; done)
@@ -59,12 +61,18 @@ coarse_cells: true
 clock: [${clock_list%, }]
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+hints: ['in/hints']
 threads: ${THREADS:-8}
-budget_wall_s: 1200
+budget_wall_s: ${EQUIV_BUDGET_S:-1200}
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+
+# Clock gates read as the enables of their registers, where one design
+# gates a bank that the other loads through a multiplexer
+if [ -n "${EQUIV_CLOCK_GATES:-}" ]; then
+    echo "clock_gates: $EQUIV_CLOCK_GATES" >> "$work/job.yaml"
+fi
 
 cd "$work"
 eqcheck --config job.yaml

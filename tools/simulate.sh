@@ -45,7 +45,11 @@ if [ -n "$random_start" ]; then
     options+=("--two-state=random:${random_start#*:}" --two-state-module "${random_start%%:*}")
 fi
 
-# --threads N caps both the build and the run at N threads
+# The thread count is pinned like every other step of the flow: --threads N,
+# else THREADS
+if [ -z "$threads" ] && [ -n "${THREADS:-}" ]; then
+    threads=$THREADS
+fi
 if [ -n "$threads" ]; then
     options+=(--threads "$threads" --build-threads "$threads")
 fi
