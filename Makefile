@@ -186,7 +186,7 @@ signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
 equiv-$(1): build/$(1)/place.v
 	@echo "equivalence of $(1)"
 	@EQUIV_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" THREADS=$(THREADS) \
-	    $(EQUIV) $(1) $$($(1)_TOP) build/$(1)/place.v build/$(1)/stages "$$($(1)_CLOCKS)" \
+	    $(EQUIV) $(1) $$($(1)_TOP) build/$(1)/place.v build/$(1)/hints "$$($(1)_CLOCKS)" \
 	    "$$($(1)_BLACKBOXES)" $$($(1)_RTL) > build/$(1)/logs/equiv.log 2>&1 || (tail -20 build/$(1)/logs/equiv.log; false)
 	@tail -1 build/$(1)/logs/equiv.log
 
@@ -356,6 +356,47 @@ survivor-replay: $(SURVIVOR_PROOF)/difference.vcd scripts/survivor_replay.py scr
 	@$(SURVIVOR_REPLAY) --work build/sim/survivor_replay
 
 # ----------------------------------------------------------------------
+# The new RTL against release 1.1's
+# ----------------------------------------------------------------------
+# Release 1.1's RTL is read from its commit. The candidate is the level's
+# build without inferred gates, so that its enables stay multiplexers and
+# the proof meets a clock gate only where either RTL has one. There the
+# gates are read as enables, since release 1.1 gates real_fft and
+# moment_accumulator where the new RTL loads under enables, and the new
+# RTL gates the record store's words. No answer within the budget fails.
+RELEASE_1_1                = f74c568
+RELEASE_DIR                = build/release_1_1
+RELEASE_FOLDERS_tributary  = rtl/common rtl/tributary
+RELEASE_FOLDERS_nabeul_fem = rtl/common rtl/tributary rtl/top
+EQUIV_RELEASE_BUDGET_S     = 600
+release_rtl = $(wildcard $(addsuffix /*.sv,$(addprefix $(RELEASE_DIR)/,$(RELEASE_FOLDERS_$(1)))))
+
+$(RELEASE_DIR)/files.txt:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@git archive $(RELEASE_1_1) rtl | tar -x -C $(RELEASE_DIR)
+	@cd $(RELEASE_DIR) && find rtl -name '*.sv' | sort > files.txt
+
+.PHONY: equiv-release equiv-release-fault
+equiv-release: $(foreach level,$(LEVELS),equiv-release-$(level))
+
+equiv-release-%: build/%/ungated/synth.v $(RELEASE_DIR)/files.txt
+	@echo "equivalence of $* against release 1.1"
+	@EQUIV_LIBS="$(SLOW_LIBS) $($*_MACRO_LIBS)" THREADS=$(THREADS) EQUIV_WORK=build/$*/equiv_release \
+	 EQUIV_BUDGET_S=$(EQUIV_RELEASE_BUDGET_S) EQUIV_CLOCK_GATES=as_enables \
+	    $(EQUIV) $* $($*_TOP) build/$*/ungated/synth.v build/$*/ungated/stages "$($*_CLOCKS)" "$($*_BLACKBOXES)" \
+	    $(call release_rtl,$*) > build/$*/logs/equiv_release.log 2>&1 || (tail -3 build/$*/logs/equiv_release.log; false)
+	@tail -1 build/$*/logs/equiv_release.log
+
+# The partition whose word gate lost its word select must be refused
+equiv-release-fault: build/tributary/patched/record_word_select/synth.v $(RELEASE_DIR)/files.txt
+	@$(call expect_fault,EQUIV_LIBS="$(SLOW_LIBS)" THREADS=$(THREADS) EQUIV_WORK=build/tributary/equiv_release_fault \
+	    EQUIV_BUDGET_S=$(EQUIV_RELEASE_BUDGET_S) EQUIV_CLOCK_GATES=as_enables $(EQUIV) tributary tributary \
+	    build/tributary/patched/record_word_select/synth.v build/tributary/patched/record_word_select/hints \
+	    "$(tributary_CLOCKS)" "" $(call release_rtl,tributary) > build/tributary/logs/equiv_release_fault.log 2>&1)
+	@tail -1 build/tributary/logs/equiv_release_fault.log
+	@echo "equivalence against release 1.1: a word gate without its word select refused as expected"
+
+# ----------------------------------------------------------------------
 # Scan shift, reset, divider copy, clock gate and two-lane simulations
 # ----------------------------------------------------------------------
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
@@ -415,21 +456,48 @@ check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v divider-copie
 	@$(call expect_fault,$(RESET_XCHECK_tributary) $(RESET_NETLIST_tributary) --work build/tributary/reset_fault --fault bin_valid)
 	@$(call expect_fault,$(RESET_XCHECK_nabeul_fem) --rtl $(nabeul_fem_RTL) --work build/nabeul_fem/reset_skip --skip-reset)
 
-# Closed cycles of the four clock gates in idle and workload runs, with a
-# load check in every cycle, then a fit gate that misses its take and the
-# partition survivors of the mutant draw that only open a gate for nothing
-GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --cell-models $(CELL_MODELS)
-GATE_MUTANTS  = tributary_4 tributary_30 tributary_91 tributary_105
+# Closed cycles of every clock gate of the gated netlists in the idle,
+# workload and gaps runs, against an RTL twin that the testbench drives
+# beside them, with every load checked and each record store word held to
+# its writes. A fit gate that misses its take and the patched partitions
+# below must each fail it.
+GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --netlist build/nabeul_fem/place.v --macro-model $(BANK_MODEL) \
+                    --cell-models $(CELL_MODELS)
+
+# Survivors of the mutant draws that change only the gates' activity (105
+# rebased, since its patch no longer applies, and 31 of release 1.2's
+# draw), and a word gate without its word select
+GATE_PATCHES = tests/cases/mutants/tributary_4.patch tests/cases/mutants/tributary_30.patch \
+               tests/cases/mutants/tributary_91.patch tests/cases/gate_faults/tributary_105.patch \
+               tests/cases/gate_faults/tributary_31.patch tests/cases/gate_faults/record_word_select.patch
+gate_patched = build/tributary/patched/$(basename $(notdir $(1)))/synth.v
+
+# The partition with one patch, through the gated synthesis with the
+# original's exclusions
+define patched_rules
+$(call gate_patched,$(1)): $(1) $(tributary_RTL) $(tributary_SDC) tools/synth.tcl build/tributary/gate_exclusions.txt
+	@rm -rf $$(@D) && mkdir -p $$(@D)/source
+	@cp --parents $(tributary_RTL) $$(@D)/source/
+	@patch -s -p1 -d $$(@D)/source < $(1)
+	@$$(SYNTH_VARIABLES_tributary) SYNTH_OUT_DIR=$$(@D) SYNTH_SOURCES="$$(addprefix $$(@D)/source/,$(tributary_RTL))" \
+	 SYNTH_INCLUDE_DIRS="$$(sort $$(dir $$(addprefix $$(@D)/source/,$(tributary_RTL))))" SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
+	 SYNTH_GATE_EXCEPT=build/tributary/gate_exclusions.txt SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
+	    $$(call SYNTH,$$(@D)) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; false)
+endef
+
+$(foreach patch,$(GATE_PATCHES),$(eval $(call patched_rules,$(patch))))
 
 .PHONY: gate-activity
-gate-activity:
-	@$(GATE_ACTIVITY) --work build/sim/gate_activity
-	@$(call expect_fault,$(GATE_ACTIVITY) --work build/sim/gate_fault --fault fit --runs workload > build/sim/gate_fault.log)
+gate-activity: build/nabeul_fem/place.v build/tributary/place.v $(foreach patch,$(GATE_PATCHES),$(call gate_patched,$(patch)))
+	@$(GATE_ACTIVITY) --partition-netlist build/tributary/place.v --work build/sim/gate_activity
+	@$(call expect_fault,$(GATE_ACTIVITY) --partition-netlist build/tributary/place.v --work build/sim/gate_fault \
+	    --fault fit --runs workload > build/sim/gate_fault.log)
 	@echo "gate activity: a fit gate that misses its take refused as expected"
-	@for mutant in $(GATE_MUTANTS); do \
-	    $(call expect_fault,$(GATE_ACTIVITY) --work build/sim/gate_$$mutant --patch tests/cases/mutants/$$mutant.patch \
-	        > build/sim/gate_$$mutant.log); done
-	@echo "gate activity: mutants $(GATE_MUTANTS) refused as expected"
+	@for patch in $(GATE_PATCHES); do \
+	    name=$$(basename $$patch .patch); \
+	    $(call expect_fault,$(GATE_ACTIVITY) --partition-netlist build/tributary/patched/$$name/synth.v \
+	        --patch $$patch --work build/sim/gate_$$name > build/sim/gate_$$name.log); \
+	    echo "gate activity: $$name refused: $$(grep -m1 -o 'FAIL (.*' build/sim/gate_$$name.log)"; done
 
 LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
