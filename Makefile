@@ -464,11 +464,10 @@ check-sim-faults: build/tributary/place.v build/nabeul_fem/place.v divider-copie
 GATE_ACTIVITY = $(PYTHON) scripts/gate_activity.py --netlist build/nabeul_fem/place.v --macro-model $(BANK_MODEL) \
                     --cell-models $(CELL_MODELS)
 
-# Survivors of the mutant draws that change only the gates' activity (105
-# rebased, since its patch no longer applies, and 31 of release 1.2's
-# draw), and a word gate without its word select
+# Survivors of the mutant draws that change only the gates' activity (31
+# of release 1.2's draw), and a word gate without its word select
 GATE_PATCHES = tests/cases/mutants/tributary_4.patch tests/cases/mutants/tributary_30.patch \
-               tests/cases/mutants/tributary_91.patch tests/cases/gate_faults/tributary_105.patch \
+               tests/cases/mutants/tributary_91.patch tests/cases/mutants/tributary_105.patch \
                tests/cases/gate_faults/tributary_31.patch tests/cases/gate_faults/record_word_select.patch
 gate_patched = build/tributary/patched/$(basename $(notdir $(1)))/synth.v
 

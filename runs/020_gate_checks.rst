@@ -331,10 +331,10 @@ through the gated synthesis with the original's exclusions (five builds in
 The four survivors still apply to the new RTL and still pass every bench
 run, so they remain survivors that only the gate check sees. The patches of
 4 and 30 apply with an offset and that of 91 with fuzz, since the comment
-above enable_q changed. That of 105 no longer applies, because the
-moment registers now sit under ``if (enable_q)``, so
-``tests/cases/gate_faults/tributary_105.patch`` makes the same change on
-the new RTL. ``record_word_select.patch`` drops the word select of buffer 0,
+above enable_q changed. That of 105 no longer applied, because the
+moment registers now sit under ``if (enable_q)``, so it was rebased to make
+the same change on the new RTL; those of 15 and 91 were rebased too, so that
+``make mutant-equiv`` applies every patch. ``record_word_select.patch`` drops the word select of buffer 0,
 word 3 from its gate's enable, so that word is loaded on every write to
 buffer 0.
 
