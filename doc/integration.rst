@@ -379,7 +379,45 @@ chip grid's drop up to those pins is outside it.
 The measured drop of each level is the ``ir_drop_pct`` figure of its sign-off
 run, given in the status table of Nabeul-FEM, section 1.
 
-6.3 Bank power
+6.3 Block power
+---------------
+
+The block's power at the typical corner and the signed-off period is given
+in the following table for the testbench's workload (a record on every
+tributary every 16 clk_half cycles) and its idle case (reset, configuration
+and one register read, with no record), on the layouts of run 064 (commit
+c87b661). The workload figures are the sign-off's own; the idle figures come
+from the project's own power run of the same netlists and parasitics on the
+idle case's activity (``make power-report``). The top counts each partition
+with its own run and each bank with its Liberty figure and the stated 2 mW
+(section 6.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Workload, mW
+     - Idle, mW
+   * - One partition
+     - 4.112
+     - 1.259
+   * - The top's own logic
+     - 5.549
+     - 3.747
+   * - Four banks
+     - 15.808
+     - 15.764
+   * - Block
+     - 37.805
+     - 24.548
+
+In idle the record store's read registers, the top's tap capture (which
+loads the tap bus every cycle) and the clock trees above the gates still
+draw power. The power of each part by unit and class is in
+``build/reports/power_LEVEL_signoff.txt`` and ``power_LEVEL_idle.txt``.
+
+6.4 Bank power
 --------------
 
 The bank Liberty carries its own clock energy, sized so that one bank on
@@ -524,27 +562,38 @@ target is met when no pair is flagged in any mode and corner.
 9 Known misses
 ==============
 
-Every target of the specification is met in the build from a clean
-checkout (run 045), and both levels give SIGNOFF PASS. What a user of the
-block should know at hand-off is listed below, and the current list is kept
-in the status table of Nabeul-FEM, section 1, and in ``signoff/pending``.
+Release 1.2 meets the power target and every target of the specification
+in the build from a clean checkout (run 064), and the sign-off command
+leaves one item open. What a user of the block should know at hand-off is
+listed below, and the current list is kept in the status table of
+Nabeul-FEM, section 1, and in ``signoff/pending``.
 
-- The crossing arrival difference at SS is met with 2.5 ps to spare (97.5 ps
-  at most on the sign-off extraction, 91.6 ps on the flow's), partly through
-  the clock ECO of the final stage. A change of placement moves the pairs by
-  about 10 ps.
+- The partition's mutant draw catches 25 of 30 mutants against 26 needed,
+  so the partition's sign-off is OPEN, and the top's with it. Two of the
+  survivors change the FFT only while its activity enable is low (a read
+  register's hold value, and a busy count that never runs out and so holds
+  the unit's gates open), which no port shows. The bench is that of
+  release 1.1 and was not extended in this release.
+- Flat margins are thin: +6.4 ps of setup at SS (clk_fast) and +1.9 ps of
+  shift hold at FF, on the sign-off's extraction.
+- The crossing pairs lie within 91.6 ps at SS on the sign-off's extraction,
+  partly through the clock ECO of the final stage. A change of placement
+  moves the pairs by about 10 ps. clk_quarter's skew is 95.6 ps.
 - Timing and power through the banks rest on the generated bank views and
-  are estimates (section 7).
-- Six mutants of the partition and three of the top survive the sign-off's
-  mutant draw. Each changes only what the top's commands do not show at the
-  ports, as far as traced: extra gated edges while idle, a bit whose
-  toggling the fixed record spacing undoes, a multiply length that the fit
-  never starts, a copy that nothing reads before its next load, or a soft
-  reset register stored inverted whose two inversions cancel after its first
-  load (run 037). No bench run catches them, and their proofs at the top's
-  ports ended without an answer (for 26, the proof with the partitions as
-  boxes found a difference on their rst_half_n pins that was not replayed),
-  so they stay survivors. The four clock gates are checked to close while
-  idle and to be open whenever their registers load by ``make
-  gate-activity`` (run 038), which also refuses the four partition
-  survivors that change the gates' activity.
+  are estimates (section 6.4).
+- Survivor 26 of the top's draw (soft_transform_early stored inverted) is
+  not harmless: with the crossing to soft_transform_half in the order that
+  hold timing gives it, the mutant holds the partitions' clk_half logic in
+  reset, and the bench fails every case (record 018). The bench, the
+  sign-off's mutant runs and its gate-level runs simulate in zero-delay
+  order, where the two inversions cancel, so no run catches it. A check that
+  registers loaded a cycle ahead of a divided edge are stable at that edge
+  is listed for a later release.
+- The survivors of this release's draws are listed in record 021: in the
+  partition 4, 7, 14, 20 and 31, and 91, 93 and 108 in control logic; in
+  the top 8 and 26, and 93 and 94 in control logic. Of these, 26 was
+  replayed, 14, 31, 91, 93, 94 and 108 were traced in the RTL to the FFT's
+  idle cycles or to enables held at one, and ``make gate-activity``
+  refuses 31 and 91. The others were not traced in this release.
+- In idle the top's tap capture loads the tap bus in every cycle
+  (1.17 mW). Its word registers were not gated in this release.

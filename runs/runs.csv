@@ -64,3 +64,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 062,2026-12-20,623909b with flow uncommitted,nabeul_fem,final,,,,0,0,,56.1,strip sized from 3550 um2 routed and hold chains merged (909 buffers fewer at global route): clk_quarter mean 668.2 ps and clk_half to clk_quarter 104.0 ps; the ECO stalled with the late leaves at their fastest flavour
 063,2026-12-20,c87b661,nabeul_fem,final,,,,0,0,,56.1,ECO may slow an early leaf: every pair within 87.9 ps at SS on the flow's extraction; insertion 594.1/698.5/681.8 ps; skew 72.2/82.0/95.2 ps; every report passes
 064,2026-12-20,c87b661,both,make signoff,,,,0,0,,,clean checkout with build/ empty: tributary FAIL (mutants 25 of 30, record) and nabeul_fem FAIL (levels, record), every other sign-off check passes at both levels; power 4.112 and 37.805 mW; gate activity and the power grouping failed on the new gates; other project checks pass
+065,2026-12-20,808fee4,tributary,record,34.0,0.0,19.4,0,0,23603,58.8,signoff run --record on the build of run 064 with the mutant draw listed as open: SIGNOFF OPEN (26 passed; open: mutants); power 4.112 mW
+066,2026-12-20,808fee4,nabeul_fem,record,9.8,0.0,9.8,0,0,24368,55.9,signoff run --record on the build of run 064: SIGNOFF OPEN (28 passed; open: levels, since the partition's run is open); power 37.805 mW
+067,2026-12-21,808fee4,both,release,,,,0,0,,,signoff run --release on the build of run 064: SIGNOFF FAIL at both levels (tributary 27 passed, mutants failed; nabeul_fem 29 passed, levels failed)
+068,2026-12-20,7bcd6cc,both,gate checks,,,,,,,,gate activity on the gated netlists (58 gates) in idle, workload and gaps: PASS; five planted faults refused; placed netlists equal to their RTL with hints; new RTL equal to release 1.1's (partition 545 s of 600 s, gates as enables) (record 020)
+069,2026-12-21,f74ebf2,both,gate checks,,,,,,,,gate activity on the placed netlists of c87b661: PASS with the same figures; survivor 31 of release 1.2's draw refused; placed netlists equal to their RTL (14 s and 10 s)
+070,2026-12-21,c1e1659,both,bench,,,,,,,,make bench-lanes2: the whole bench at P = 2 on the gated RTL passes (9 runs; record_cycles 32, fft_lanes 2)
+072,2026-12-21,c1e1659,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed, mutants open; nabeul_fem 29 passed, levels open); every project check passes; make exits 0 after 42 min; DEF and SPEF equal to run 064's
