@@ -253,3 +253,9 @@ DC words between the release of a report and the next take (92). Their
 proofs at the top's ports stay open. A longer budget for the boxed top, or a
 proof of the partition with its record commands constrained as the interface
 states them (section 6.2), are the next attempts.
+
+A later replay of survivor 26's counterexample (record 018) shows that the
+judgement above holds only in zero-delay order. With the crossing from
+soft_transform_early to soft_transform_half in the order that hold timing
+gives it, the mutant holds the partitions' clk_half logic in reset and the
+bench fails every case.
