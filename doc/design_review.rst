@@ -538,7 +538,11 @@ cover them are given in the following table.
      - Each level's gated netlist is proved against its new RTL with
        synthesis's hints, and the new RTL against release 1.1's where the
        tool decides it; else the locked bench stands for it.
-     - record 020
+     - make equiv-LEVEL: both levels equal in 14 and 10 s. make
+       equiv-release passed once on an earlier RTL (545 of 600 s, record
+       020) and ended without an answer on the release RTL at 600 and
+       1,800 s, so the locked bench at both levels and make gate-activity
+       stand for it (record 021)
    * - F11
      - The crossing pairs had 2.5 ps left at SS on the sign-off's
        extraction, and the clock ECO judged them on the flow's, which read

@@ -109,7 +109,20 @@ is that of release 1.1 for this release, so the draw stays open.
 070): every one of the nine runs passes, with record_cycles 32 and
 fft_lanes 2.
 
-EQUIVALENCE-TEXT
+Each level's placed netlist is equal to its RTL with synthesis's hints and
+scan_en at 0 (``make equiv-tributary`` and ``equiv-nabeul_fem``, 14 s and
+10 s on commit c87b661's netlists). The proof of the new RTL against
+release 1.1's (``make equiv-release``, gates read as enables) is not
+decided reliably. It passed once on commit 7bcd6cc, where the record store
+was still one array, in 545 s of a 600 s budget (record 020). On the
+release RTL it ended without an answer at 600 s and at 1,800 s (267 and 301
+compare points left, four threads), and a second run of the 7bcd6cc job
+with eight threads ended without an answer at 900 s (132 left). The step
+from 7bcd6cc to the release RTL, which changes only how the store words are
+held, proves equal in 7 s (run 071, the job of ``make equiv-release`` with
+``RELEASE_1_1=7bcd6cc``). For the release RTL the locked bench at both
+levels, on the RTL and on the netlists (the sign-off's bench and gatesim
+items), and the gate activity runs stand for the proof against release 1.1.
 
 7 Run 072: make signoff from a clean checkout at the release commit
 ===================================================================

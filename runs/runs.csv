@@ -70,4 +70,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 068,2026-12-20,7bcd6cc,both,gate checks,,,,,,,,gate activity on the gated netlists (58 gates) in idle, workload and gaps: PASS; five planted faults refused; placed netlists equal to their RTL with hints; new RTL equal to release 1.1's (partition 545 s of 600 s, gates as enables) (record 020)
 069,2026-12-21,f74ebf2,both,gate checks,,,,,,,,gate activity on the placed netlists of c87b661: PASS with the same figures; survivor 31 of release 1.2's draw refused; placed netlists equal to their RTL (14 s and 10 s)
 070,2026-12-21,c1e1659,both,bench,,,,,,,,make bench-lanes2: the whole bench at P = 2 on the gated RTL passes (9 runs; record_cycles 32, fft_lanes 2)
+071,2026-12-21,c1e1659,tributary,equivalence,,,,,,,,new RTL against release 1.1's with gates as enables: no answer at 600 s and 1800 s (267 and 301 points left); 7bcd6cc's job again no answer at 900 s with 8 threads (132 left); 7bcd6cc's RTL against the release RTL equal in 7 s
 072,2026-12-21,c1e1659,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed, mutants open; nabeul_fem 29 passed, levels open); every project check passes; make exits 0 after 42 min; DEF and SPEF equal to run 064's
