@@ -1009,4 +1009,4 @@ record store's word gates, and the unit gates of real_fft and
 moment_accumulator folded into activity enables that synthesis turns into
 bank gates (section 7.5). The function is that of release 1.1. The bench of
 release 1.1 passes on the new RTL and netlists at both levels, and the
-proofs of the new RTL against release 1.1's are given in run record 020.
+proofs of the new RTL against release 1.1's are given in run record 021.

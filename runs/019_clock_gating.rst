@@ -16,19 +16,19 @@ level's sign-off table by unit and class, as given in the following table
 (mW). The top's power_mw counts each partition with its own run and each
 bank with its Liberty figure plus the 2 mW that the limits state.
 
-=========================  ===========  ===========  ==========================================
-Part                       Release 1.1  Release 1.2  Change
-=========================  ===========  ===========  ==========================================
-record_buffer               1.464        0.552       16 word gates on the 1,024 store flops
-real_fft                    2.517        2.075       32 gates on the reorder store, one on the rest
-moment_accumulator          0.188        0.164       4 bank gates
-partition's own registers   0.303        0.269
-partition's inserted cells  1.652        1.052       clock tree 1.247 to 0.620
-Partition power_mw          6.125        4.112
-Top's own logic             5.841        5.549       clock tree 1.833 to 1.643, packet_port 0.518 to 0.453
-Banks (Liberty + stated)   15.808       15.808
-Block power_mw             46.148       37.805       target at most 41.6
-=========================  ===========  ===========  ==========================================
+============================  ===========  ===========  ======================================================
+Part                          Release 1.1  Release 1.2  Change
+============================  ===========  ===========  ======================================================
+record_buffer                       1.464        0.552  16 word gates on the 1,024 store flops
+real_fft                            2.517        2.075  32 gates on the reorder store, one on the rest
+moment_accumulator                  0.188        0.164  4 bank gates
+partition's own registers           0.303        0.269
+partition's inserted cells          1.652        1.052  clock tree 1.247 to 0.620
+Partition power_mw                  6.125        4.112
+Top's own logic                     5.841        5.549  clock tree 1.833 to 1.643, packet_port 0.518 to 0.453
+Banks (Liberty + stated)           15.808       15.808
+Block power_mw                     46.148       37.805  target at most 41.6
+============================  ===========  ===========  ======================================================
 
 The release 1.2 figures are from the clean build of run 064 (commit
 c87b661). Most of the saving is the record store, whose flops took an edge
