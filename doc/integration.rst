@@ -591,9 +591,10 @@ Nabeul-FEM, section 1, and in ``signoff/pending``.
   is listed for a later release.
 - The survivors of this release's draws are listed in record 021: in the
   partition 4, 7, 14, 20 and 31, and 91, 93 and 108 in control logic; in
-  the top 8 and 26, and 93 and 94 in control logic. Of these, 26 was
-  replayed, 14, 31, 91, 93, 94 and 108 were traced in the RTL to the FFT's
-  idle cycles or to enables held at one, and ``make gate-activity``
-  refuses 31 and 91. The others were not traced in this release.
+  the top 8 and 26, and 93 and 94 in control logic. Of the partition's,
+  4, 7, 20, 31 and 91 repeat survivors of release 1.1 (record 012), and
+  ``make gate-activity`` refuses 31 and 91; 14, 93, 94 and 108 change the
+  FFT only while its activity enable is low or hold that enable at one.
+  26 was replayed; 8 was not traced in this release.
 - In idle the top's tap capture loads the tap bus in every cycle
   (1.17 mW). Its word registers were not gated in this release.

@@ -95,11 +95,16 @@ open item fails:
 
 The partition's draw leaves 4, 7, 14, 20 and 31 of 30, and 91, 93 and 108
 of the 20 in control logic; the top's leaves 8 and 26, and 93 and 94 in
-control logic. Read in the RTL, 14 changes a read register of the reorder
-store while the FFT's enable is low, 31 stops the FFT's busy count so that
-its gates stay open, and 91, 93, 94 and 108 hold an enable at one. None of
-these shows at a port. ``make gate-activity`` refuses 31 and 91 (record
-020); the others were not run there. 4, 7 and 20 were not traced. The bench
+control logic. Four of the partition's five are release 1.1's survivors
+under new numbers, since the draw follows each expression's text: 7 inverts
+tag_early's bit 4 as 15 did, 20 inverts flags_go[2] as 19 did, 31 stops the
+FFT's busy count as 30 did (record 012 traces all three), and 4 inverts bit
+3 of the moments' busy count in reset, a part of release 1.1's survivor 4.
+The one new survivor of the 30 is 14, which changes a read register of the
+reorder store while the FFT's activity enable is low; 93, 94 and 108 hold
+such an enable at one. None of these shows at a port. ``make
+gate-activity`` refuses 30 and 91 of release 1.1, and so 31 and 91 of
+release 1.2 (record 020); 14, 93, 94 and 108 were not run there. The bench
 is that of release 1.1 for this release, so the draw stays open.
 
 6 Runs 070 and 071: P = 2 and equivalence
@@ -151,3 +156,10 @@ levels are byte for byte those of run 064, so every figure of sections 1
 and 2 stands for this build, and the record items pass against the figures
 of runs 065 and 066. The GDS files differ in their bytes; that was not
 traced.
+
+8 CI
+====
+
+``.ci/run`` on a fresh clone of main at commit f7b0ac6, with an empty HOME,
+ran ``make ci`` and ended with exit 0 after 602 s. The partition's function
+checks end SIGNOFF PARTIAL with the mutant draw open.
