@@ -271,7 +271,7 @@ signoff-function-%:
 # The test command: every step runs, and any failure fails the whole
 CI_STEPS = signoff-function place-tributary equiv-tributary check-floorplan-tributary \
            early-tributary abstract place-nabeul_fem check-floorplan-nabeul_fem \
-           early-nabeul_fem check-floorplan check-flow-faults
+           early-nabeul_fem check-floorplan check-flow-faults activity-rules-rtl
 
 ci:
 	$(MAKE) --no-print-directory -k THREADS=8 $(CI_STEPS)
@@ -498,6 +498,28 @@ gate-activity: build/nabeul_fem/place.v build/tributary/place.v $(foreach patch,
 	        --patch $$patch --work build/sim/gate_$$name > build/sim/gate_$$name.log); \
 	    echo "gate activity: $$name refused: $$(grep -m1 -o 'FAIL (.*' build/sim/gate_$$name.log)"; done
 
+# Activity rules of the interface specification, bound into the testbench
+# beside its own checks. The sign-off's testbench may not reach inside the
+# design, so they run here: every run on the RTL and on each fault listed,
+# then on each level's synthesized and routed netlist, where only the
+# partitions' ports remain. A list with a wrong expectation must fail.
+ACTIVITY_RULES = $(PYTHON) scripts/activity_rules.py --cell-models $(CELL_MODELS) --macro-model $(BANK_MODEL) \
+                     --jobs 8
+ACTIVITY_NETLISTS = build/tributary/synth.v build/tributary/final.v build/nabeul_fem/synth.v build/nabeul_fem/final.v
+
+.PHONY: activity-rules activity-rules-rtl
+activity-rules-rtl:
+	@$(ACTIVITY_RULES) --faults tests/cases/activity_faults/faults.txt --work build/sim/activity_rules_rtl
+	@mkdir -p build/sim
+	@$(call expect_fault,$(ACTIVITY_RULES) --faults tests/cases/activity_faults/wrong_expectation.txt \
+	    --run +test=workload --work build/sim/activity_wrong > build/sim/activity_wrong.log)
+	@echo "activity rules: $$(grep -m1 -o 'FAIL (.*' build/sim/activity_wrong.log), as expected"
+
+activity-rules: activity-rules-rtl $(ACTIVITY_NETLISTS)
+	@$(ACTIVITY_RULES) --partition-netlist build/tributary/synth.v --partition-netlist build/tributary/final.v \
+	    --top-netlist build/nabeul_fem/synth.v:build/tributary/synth.v \
+	    --top-netlist build/nabeul_fem/final.v:build/tributary/final.v --work build/sim/activity_rules
+
 LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
 	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work $(LANES2_WORK)
@@ -670,8 +692,8 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity reports check-report-scripts \
-	    power-report check-floorplan handoff
+	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
+	    check-report-scripts power-report check-floorplan handoff
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top

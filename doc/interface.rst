@@ -577,6 +577,75 @@ bin_valid is 0, the FFT pipeline and the window sums are cleared, and
 moment_dc and moment_power are 0. The top drives both resets from the
 transform path together.
 
+6.6 Activity and clock gates
+----------------------------
+
+Each unit loads its registers only while it has work, under the enables and
+clock gates in the following table. Partition cycles are clk_half cycles,
+counted from cycle 0, in which record_go is high at the partition's pins
+while rst_half_n is high. A register behind a closed enable or gate holds
+its value. The block's power figures (integration notes, section 6.3) are
+measured with these cycles, and a gate that opens in more of them draws more
+power with no change at any output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Unit
+     - Enable or gate
+     - Open in
+   * - Record store, word w of buffer b
+     - own clock_gate, clk_fast
+     - The clk_fast cycle after the one in which the pins carry tap_write
+       high, tap_buffer = b and tap_word = w with rst_fast_n high. The word
+       loads that cycle's tap_data at the end of it, and in no other cycle.
+   * - FFT (real_fft)
+     - activity enable, one gate for the pipeline and 32 for the reorder store
+     - Cycles 2 to 70 after each record_go (2 to 86 at two lanes), and from
+       the second cycle after rst_half_n falls to the second after it rises.
+   * - Moments (moment_accumulator)
+     - activity enable, four bank gates
+     - Cycles 2 to 33 after each record_go, and in reset as for the FFT.
+       moment_dc and moment_power load only on their own copy strobe,
+       inside this window.
+   * - cross_power (top)
+     - unit clock_gate, clk_half
+     - While a bin is valid at its input or in one of its four stages, in the
+       cycle that ends a window, and in the transform reset.
+   * - fit_engine (top)
+     - unit clock_gate, clk_quarter
+     - While the fit is not idle, in the cycle that takes a request, in the
+       cycle that hands over its report, and in reset.
+   * - packet_port stream input (top)
+     - two inferred bank gates, clk_fast
+     - In the cycles that load a landing entry.
+
+At records every 16 cycles the FFT and moments never close. The FFT's
+enable stays open eight cycles past the last bin, so that its pipeline has
+settled when it closes.
+
+The partition's outputs follow from these enables. They are fixed as below
+outside the reset sequence and the four cycles after rst_half_n rises.
+
+- bin_valid is high exactly in cycles 47 to 62 of each record taken (47 to
+  78 at two lanes), unless a reset comes between, and low otherwise.
+- In bin cycle j, bin_index is 2j (j at two lanes), and bin_slot, bin_set,
+  bin_first and bin_last carry the command of the record's record_go.
+- bin_index and bin_data change only in bin cycles and in the cycle after a
+  record's last bin. After a reset they may also change between the next
+  record_go and its first bin, because a reset shorter than the FFT's
+  pipeline leaves it unsettled.
+- bin_slot, bin_set, bin_first and bin_last change only in a record's first
+  bin cycle.
+- moment_dc and moment_power change only in cycle 23 after the record_go
+  of a window's last record (record_last high), and in reset, which clears
+  them.
+
+The design meets every rule of this section. The testbench's own checks see
+only the block's ports, so these rules are checked in a separate run of the
+same testbench (integration notes, section 10).
+
 7 FFT arithmetic
 ================
 
@@ -1363,8 +1432,8 @@ table, each with where it comes from.
      - measured on the RTL, from record_go at the partition port to the first
        bin_valid
    * - record_go to moment copy
-     - about 22 clk_half cycles
-     - measured on the RTL, for the last record of a window
+     - 23 clk_half cycles, moments changed in cycle 23 after record_go
+     - section 6.6, for the last record of a window
    * - Fit cycle count, plain window
      - 345 + 2 x product_shift clk_quarter cycles
      - measured on the RTL, from taking a request to result_valid
