@@ -600,6 +600,9 @@ power with no change at any output.
      - The clk_fast cycle after the one in which the pins carry tap_write
        high, tap_buffer = b and tap_word = w with rst_fast_n high. The word
        loads that cycle's tap_data at the end of it, and in no other cycle.
+   * - Record command (record_tag and the moments' flags_go)
+     - one inferred gate, clk_half
+     - Cycle 1, the one after record_go.
    * - FFT (real_fft)
      - activity enable, one gate for the pipeline and 32 for the reorder store
      - Cycles 2 to 70 after each record_go (2 to 86 at two lanes), and from
