@@ -12,8 +12,9 @@ EQUIV_MUTANT   = tools/equiv_mutant.sh
 SIMULATE       = poppy sim
 SIMULATE_SCRIPT = tools/simulate.sh
 
-# Timer messages that the hand-off read-back reads
-TIMER_MESSAGES = tools/timer_messages.txt
+# Messages of the timer and the simulator that the scripts read in logs
+TIMER_MESSAGES     = tools/timer_messages.txt
+SIMULATOR_MESSAGES = tools/simulator_messages.txt
 
 TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
 
