@@ -271,7 +271,7 @@ signoff-function-%:
 # The test command: every step runs, and any failure fails the whole
 CI_STEPS = signoff-function place-tributary equiv-tributary check-floorplan-tributary \
            early-tributary abstract place-nabeul_fem check-floorplan-nabeul_fem \
-           early-nabeul_fem check-floorplan check-flow-faults activity-rules-rtl
+           early-nabeul_fem check-floorplan check-flow-faults activity-rules-rtl check-log-faults
 
 ci:
 	$(MAKE) --no-print-directory -k THREADS=8 $(CI_STEPS)
@@ -401,7 +401,7 @@ equiv-release-fault: build/tributary/patched/record_word_select/synth.v $(RELEAS
 # ----------------------------------------------------------------------
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 BANK_MODEL  = macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv
-export SIMULATE_SCRIPT
+export SIMULATE_SCRIPT SIMULATOR_MESSAGES TIMER_MESSAGES
 
 SCAN_SHIFT_tributary  = $(PYTHON) scripts/scan_shift.py --level tributary --netlist build/tributary/place.v \
                             --chains build/tributary/scan_chains.json --cell-models $(CELL_MODELS)
@@ -524,6 +524,17 @@ LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
 	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work $(LANES2_WORK)
 
+# Every script that reads a simulator or timer log judges each saved log of
+# tools/log_faults with its own function: a good log must pass, and a
+# log cut short, one with the tool's error line or a nonzero exit must fail
+LOG_FAULTS = tools/log_faults
+.PHONY: check-log-faults
+check-log-faults:
+	@grep -v '^#\|^$$' $(LOG_FAULTS)/cases.txt | while read -r function log code expected; do \
+	    judge="$(PYTHON) scripts/check_log.py $$function $(LOG_FAULTS)/$$log --exit $$code"; \
+	    if [ "$$expected" = pass ]; then $$judge; else $(call expect_fault,$$judge); fi; done
+	@echo "log checks: every bad log of $(LOG_FAULTS) refused as expected"
+
 # ----------------------------------------------------------------------
 # Flat timing, crossings, clock insertion and utilization
 # ----------------------------------------------------------------------
@@ -634,7 +645,7 @@ power-signoff-%:
 # The top counts each partition with the partition's run of the same case
 define power_run_rules
 $(POWER_REPORTS)/power_$(1)_$(2).json: $(BANK_FILES) scripts/power_activity.py scripts/power_activity.tcl \
-        scripts/power_by_part.py scripts/netlist_sim.py tests/cases/$(2)/script.hex \
+        scripts/power_by_part.py scripts/netlist_sim.py scripts/tool_logs.py tests/cases/$(2)/script.hex \
         $(addprefix $(call signoff_results,$(1))/,layout/final.v layout/final.def parasitics/TT.spef) \
         $(if $(filter nabeul_fem,$(1)),$(POWER_REPORTS)/power_tributary_$(2).json)
 	@$$(PYTHON) scripts/power_activity.py --level $(1) --case $(2) --results $(call signoff_results,$(1)) \
@@ -693,7 +704,7 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
 	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
-	    check-report-scripts power-report check-floorplan handoff
+	    check-report-scripts power-report check-floorplan handoff check-log-faults
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top
@@ -737,7 +748,7 @@ HANDOFF_VIEWS_nabeul_fem = $(nabeul_fem_MACRO_LEFS) \
 define handoff_rules
 $(call handoff_sdc,$(1)) &: build/$(1)/final.odb build/$(1)/final.spef constraints/$(1).func.sdc \
         constraints/$(1).shift.sdc scripts/handoff_sdc.py scripts/handoff_sdc.tcl scripts/handoff_tables.tcl \
-        $(HANDOFF_VIEWS_$(1))
+        scripts/tool_logs.py $(TIMER_MESSAGES) $(HANDOFF_VIEWS_$(1))
 	@$$(PYTHON) scripts/handoff_sdc.py --timer "$$(LAYOUT)" --level $(1) $$(HANDOFF_LIBS_$(1)) \
 	    --db build/$(1)/final.odb --spef build/$(1)/final.spef --out $(HANDOFF_SDC)
 
@@ -749,7 +760,7 @@ HANDOFF_CHECK_$(1) = $$(PYTHON) scripts/check_handoff.py --timer "$$(LAYOUT)" --
 # the read-back must refuse
 .PHONY: check-handoff-$(1)
 check-handoff-$(1): $(call handoff_sdc,$(1)) build/$(1)/final.v scripts/check_handoff.py scripts/check_handoff.tcl \
-                    $(TIMER_MESSAGES)
+                    scripts/tool_logs.py $(TIMER_MESSAGES)
 	@$$(HANDOFF_CHECK_$(1))
 	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault pin > /dev/null)
 	@$$(call expect_fault,$$(HANDOFF_CHECK_$(1)) --modes func --corners ss --fault clock > /dev/null)

@@ -72,3 +72,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 070,2026-12-21,c1e1659,both,bench,,,,,,,,make bench-lanes2: the whole bench at P = 2 on the gated RTL passes (9 runs; record_cycles 32, fft_lanes 2)
 071,2026-12-21,c1e1659,tributary,equivalence,,,,,,,,new RTL against release 1.1's with gates as enables: no answer at 600 s and 1800 s (267 and 301 points left); 7bcd6cc's job again no answer at 900 s with 8 threads (132 left); 7bcd6cc's RTL against the release RTL equal in 7 s
 072,2026-12-21,c1e1659,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed, mutants open; nabeul_fem 29 passed, levels open); every project check passes; make exits 0 after 42 min; DEF and SPEF equal to run 064's
+080,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,make check-log-faults: 43 cases on 33 saved logs for 13 judging functions; 13 good logs pass and 30 bad ones (cut short; a tool error line; a nonzero exit; empty) fail with exit 1 (record 025)
+081,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,simulation scripts with the new log checks: scan-shift and reset-xcheck and divider-copies and check-sim-faults and bench-lanes2 and gate-activity pass as before; power-idle-tributary 1.262 mW; survivor-replay cannot run at seed 2 (phase assertions of clock_reset fail at time 0 from the random start) and gives SEEN with starts x 1 3
+082,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,timer scripts with the new log checks: flat timing and crossing and insertion and utilization reports pass with their earlier text; check-report-scripts passes; check-handoff 6 of 6 at each level with both planted faults refused; a wire estimate of the top's global route passes its log check

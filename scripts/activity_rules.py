@@ -14,7 +14,8 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, kit_models, require, simulate, write_flavour_cells
+from netlist_sim import CannotRun, kit_models, require, simulate, simulator_errors, write_flavour_cells
+from tool_logs import matching
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RULE_FILES = ["tb/rules/activity_rules_pkg.sv", "tb/rules/partition_rules.sv", "tb/rules/unit_rules.sv",
@@ -72,11 +73,15 @@ def read_faults(path):
 def judge_log(code, log):
     """The rules that failed, the bench's verdict and the rule groups that
     were built; a log with neither a verdict nor a rule failure can't be read."""
+    errors, build_errors = simulator_errors()
+    built = matching(log, [build_errors])
+    if built:
+        raise CannotRun(f"the simulator could not build the run: {built[0]}")
     rules = {match.group(1) for match in RULE_FAIL.finditer(log)}
     passed = re.search(r"^BENCH PASS$", log, re.M) and not re.search(r"^BENCH FAIL", log, re.M)
-    if passed and code == 0 and not rules:
+    if passed and code == 0 and not rules and not matching(log, [errors]):
         bench = "pass"
-    elif re.search(r"^BENCH FAIL", log, re.M) or rules:
+    elif re.search(r"^BENCH FAIL", log, re.M) or rules or matching(log, [errors]):
         bench = "fail"
     else:
         raise CannotRun(f"no verdict and no rule failure in the log (exit {code})")

@@ -11,7 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, kit_models, simulate, verdict
+from netlist_sim import CannotRun, bench_faults, kit_models, simulate, simulator_errors, verdict
 
 WRAPPER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "lanes_bench.sv")
 LANES = 2
@@ -24,7 +24,7 @@ def run_name(plusargs):
     return plusargs.replace("+", "").replace(" ", ",")
 
 
-def check_run(plusargs, code, log):
+def check_run(plusargs, code, log, errors=None):
     """Faults of one run; the workload also owes its figures."""
     failures = []
     figures = dict(re.findall(r"^FIGURE (\w+) (.+)$", log, re.M))
@@ -33,11 +33,7 @@ def check_run(plusargs, code, log):
     elaborated = figures.get("elaborated_fft_lanes", "").split()
     if elaborated != [str(LANES)] * ELABORATED:
         failures.append(f"{name}: design elaborated with {elaborated or 'no'} lanes")
-    if "BENCH PASS" not in log or "BENCH FAIL" in log or code != 0:
-        ending = re.findall(r"^BENCH FAIL.*$", log, re.M)
-        errors = [line.strip() for line in log.splitlines() if line.startswith("ERROR")]
-        failures.append(f"{name}: {ending[0] if ending else f'no BENCH PASS, exit {code}'}"
-                        + (f", first error: {errors[0]}" if errors else ""))
+    failures += [f"{name}: {fault}" for fault in bench_faults(log, code, errors)]
 
     if plusargs == FIGURE_RUN:
         if figures.get("fft_lanes") != str(LANES):
@@ -49,6 +45,11 @@ def check_run(plusargs, code, log):
             failures.append(f"{name}: record_cycles {figures.get('record_cycles', 'missing')}, "
                             f"expected {RECORD_CYCLES}")
     return failures, figures
+
+
+def judge_log(log, code, errors=None):
+    """Faults of a workload run's log."""
+    return check_run(FIGURE_RUN, code, log, errors)[0]
 
 
 def main():
@@ -64,6 +65,7 @@ def main():
     failures = []
     details = []
     try:
+        errors = simulator_errors()
         os.makedirs(args.work, exist_ok=True)
         design = json.load(open(args.design))
         runs = args.run or design["bench"]["plusargs"]
@@ -74,7 +76,7 @@ def main():
             log_path = os.path.join(args.work, run_name(plusargs) + ".log")
             code, log, seconds = simulate(files, "lanes_bench", log_path, plusargs=plusargs.split(),
                                           timeout=args.timeout)
-            run_failures, figures = check_run(plusargs, code, log)
+            run_failures, figures = check_run(plusargs, code, log, errors)
             failures += run_failures
             shown = {key: value for key, value in figures.items() if key != "elaborated_fft_lanes"}
             details.append(f"{run_name(plusargs):22} {'FAIL' if run_failures else 'pass'} in {seconds:.0f} s"

@@ -9,8 +9,10 @@ import re
 from pathlib import Path
 
 import handoff_sdc as handoff
+from tool_logs import MessageFileError, matching, read_messages as read_message_file
 
 MISSED = 1
+READBACK_CLOSING = re.compile(r"^check_handoff: tables written to \S+$", re.M)
 
 # Slack read back may differ from sign-off's only by the move of a
 # reference pin, and by the writer's rounding
@@ -24,7 +26,7 @@ FAULTS = ["pin", "clock"]
 
 # Timer messages that the read-back reads, each kept by name in the file
 # given with --messages
-MESSAGES = {"warning": [], "no_timing_view": ["master"], "no_parasitics": []}
+MESSAGES = {"warning": [], "error": [], "no_timing_view": ["master"], "no_parasitics": []}
 
 # Names listed for each kind of miss; the rest are counted
 LISTED = 3
@@ -65,26 +67,15 @@ def plant(source, fault, target):
 
 def read_messages(path):
     """{name: compiled pattern} of the names in MESSAGES, each with its named groups."""
-    if not path.is_file():
-        handoff.fail(f"missing {path}")
-    found = {}
-    for index, line in enumerate(path.read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split(None, 1)
-        if len(fields) != 2:
-            handoff.fail(f"{handoff.shown(path)} line {index}: a name and a pattern are needed")
-        try:
-            found[fields[0]] = re.compile(fields[1].strip())
-        except re.error as problem:
-            handoff.fail(f"{handoff.shown(path)} line {index}: {problem}")
-    for name, groups in MESSAGES.items():
-        if name not in found:
-            handoff.fail(f"{handoff.shown(path)} gives no pattern for {name}")
-        for group in groups:
-            if group not in found[name].groupindex:
-                handoff.fail(f"{handoff.shown(path)}: the pattern for {name} has no group {group}")
-    return found
+    try:
+        return read_message_file(path, MESSAGES)
+    except MessageFileError as problem:
+        handoff.fail(str(problem))
+
+
+def judge_log(text, code):
+    """Faults of a read-back session's log, whose timer errors are misses of the hand-off file."""
+    return handoff.session_faults(text, code, READBACK_CLOSING)
 
 
 # ----------------------------------------------------------------------
@@ -92,8 +83,9 @@ def read_messages(path):
 # ----------------------------------------------------------------------
 
 def warning_lines(log, messages):
+    kinds = [messages[name] for name in ("warning", "no_timing_view", "no_parasitics")]
     return [line.strip() for line in log.read_text(errors="replace").splitlines()
-            if messages["warning"].search(line)]
+            if any(kind.search(line) for kind in kinds)]
 
 
 def warnings_of(log, written_log, unannotated, messages):
@@ -201,12 +193,13 @@ def check_one(setup, args, mode, corner, sdc, messages):
                               {"CHECK_OUT": str(folder), "CHECK_SDC": str(sdc), "CHECK_NETLIST": args.netlist,
                                "CHECK_TOP": level, "CHECK_SPEF": args.spef, "CHECK_LEFS": " ".join(args.lefs),
                                "CHECK_LIBS": " ".join(setup["libs"][corner])},
-                              folder, f"the read-back of {sdc.name} at {corner}")
+                              folder, f"the read-back of {sdc.name} at {corner}", READBACK_CLOSING, errors=False)
 
     # Names, warnings and open ends
     stopped = folder / "stopped.txt"
     if stopped.is_file():
         misses.append(f"reading stopped: {stopped.read_text().strip()}")
+    misses += listed("timer errors", matching(log.read_text(errors="replace"), [messages["error"]]))
     unmatched = handoff.read_table(folder / "unmatched.tsv", 2)
     misses += listed("unmatched names", [f"{command} {name}" for command, name in unmatched])
     unannotated = handoff.read_table(folder / "unannotated.tsv", 3)

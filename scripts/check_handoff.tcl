@@ -117,3 +117,4 @@ check_setup -verbose -no_clock -generated_clocks -loops > $out_dir/open_constrai
 
 set done [open $out_dir/done w]
 close $done
+puts "check_handoff: tables written to $out_dir"

@@ -10,14 +10,15 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, find_instance, instances, kit_models, reconnect, require, simulate, \
-    verdict, write_flavour_cells
+from netlist_sim import CannotRun, find_instance, instances, kit_models, reconnect, require, run_faults, \
+    simulate, simulator_errors, verdict, write_flavour_cells
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "divider_copies_tb.sv")
 KINDS = ("half", "quarter")
 COPIES = ("u_clock_reset", "u_strip_clocks")
 FAULT_COPY = "u_strip_clocks"
 REGISTER = re.compile(r"(DFF|SDF)")
+DONE = re.compile(r"^DIVIDER COPIES DONE checked (\d+) shift (\d+) mismatches (\d+)$", re.M)
 
 
 # ----------------------------------------------------------------------
@@ -74,6 +75,19 @@ def probe_lines(counts, copies):
     return lines
 
 
+def read_log(log, code, errors=None):
+    """Faults of one start's log, and its counts (checked, shift, mismatches) where the harness closed it."""
+    faults, done = run_faults(log, code, DONE, errors)
+    counts = tuple(int(group) for group in done.groups()) if done else None
+    if counts and counts[2] and not faults:
+        faults.append(f"{counts[2]} mismatches")
+    return faults, counts
+
+
+def judge_log(log, code, errors=None):
+    return read_log(log, code, errors)[0]
+
+
 # ----------------------------------------------------------------------
 # Faults: one strip copy flop loses the clear and the hold, in a copy
 # ----------------------------------------------------------------------
@@ -111,6 +125,7 @@ def main():
 
     runs = []
     try:
+        errors = simulator_errors()
         os.makedirs(args.work, exist_ok=True)
         for start in args.starts:
             if start != "x" and not start.isdigit():
@@ -151,18 +166,13 @@ def main():
     cycles = 0
     for start, code, log, seconds, log_path in runs:
         label = "from X" if start == "x" else f"seed {start}"
-        errors = [re.sub(r"^.*?(R20:)", r"\1", line.strip()) for line in log.splitlines()
-                  if re.search(r"error", line, re.I)]
-        done = re.search(r"DIVIDER COPIES DONE checked (\d+) shift (\d+) mismatches (\d+)", log)
-        failures += [f"{label}: {line}" for line in errors[:10]]
-        if not done:
-            failures.append(f"{label}: simulation ended early with exit {code}, see {log_path}")
+        faults, counts = read_log(log, code, errors)
+        failures += [f"{label}: {line}" for line in faults]
+        if faults:
+            failures.append(f"{label}: see {log_path}")
+        if not counts:
             continue
-        if code != 0:
-            failures.append(f"{label}: simulator exit {code}")
-        checked, shifted, mismatches = (int(group) for group in done.groups())
-        if mismatches and not errors:
-            failures.append(f"{label}: {mismatches} mismatches")
+        checked, shifted, mismatches = counts
         cycles += checked
         begun = re.search(r"START count (\S+) copies (\S+)", log)
         begun = f"start count {begun.group(1)}, copies {begun.group(2)}" if begun else "start not printed"

@@ -29,3 +29,4 @@ switch $::env(ESTIMATE_FROM) {
     }
 }
 write_verilog $::env(ESTIMATE_NETLIST)
+puts "estimate_parasitics: written to $::env(ESTIMATE_SPEF)"

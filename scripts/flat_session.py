@@ -13,6 +13,8 @@ import sys
 import traceback
 from pathlib import Path
 
+from tool_logs import TIMER, log_faults, messages
+
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 REPORTS = BUILD / "reports"
@@ -38,6 +40,10 @@ STAGE_NAMES = {
     "final": "final layout, extracted",
     "signoff": "sign-off extraction",
 }
+
+# Closing lines of the sessions' scripts
+TIMING_CLOSING = re.compile(r"^flat_timing: tables written to \S+$", re.M)
+ESTIMATE_CLOSING = re.compile(r"^estimate_parasitics: written to \S+$", re.M)
 
 # Exit codes: a target is missed, or the check cannot run
 MISSED = 1
@@ -229,8 +235,10 @@ def estimate(level, candidate, setup):
     environment["EXTRACTION_ESTIMATES"] = "1" if rules else "0"
     log = folder / f"{level}_{stage}.log"
     returncode = session(setup["timer"] + [str(ROOT / "scripts/estimate_parasitics.tcl")], environment, log)
-    if returncode != 0 or not spef.is_file() or not netlist.is_file():
-        fail(f"estimating the wires of {shown(database)} failed, see {shown(log)}")
+    faults = judge_estimate_log(log.read_text(errors="replace"), returncode)
+    if faults or not spef.is_file() or not netlist.is_file():
+        fail(f"estimating the wires of {shown(database)} failed, see {shown(log)}: "
+             + " | ".join(faults or ["no netlist or parasitics written"]))
     return netlist, spef
 
 
@@ -282,6 +290,19 @@ def describe(found):
 # One session
 # ----------------------------------------------------------------------
 
+def session_faults(text, code, closing):
+    """Faults of a session's log: the timer's errors and exit, and the script's closing line."""
+    return log_faults(text, code, closing, [messages(TIMER)["error"]], "timer")[0]
+
+
+def judge_log(text, code):
+    return session_faults(text, code, TIMING_CLOSING)
+
+
+def judge_estimate_log(text, code):
+    return session_faults(text, code, ESTIMATE_CLOSING)
+
+
 def session(command, environment, log):
     """Run a timer session into its log; its exit code, or a failure once it has hung."""
     with open(log, "w") as output:
@@ -330,9 +351,10 @@ def run(setup, found, mode, corner, tasks, propagate=None):
     )
     log = setup["work"] / f"{mode}_{corner}.log"
     returncode = session(setup["timer"] + [str(ROOT / "scripts/flat_timing.tcl")], environment, log)
-    if returncode != 0 or not (folder / "done").is_file():
-        tail = [line for line in log.read_text(errors="replace").splitlines() if "rror" in line][-3:]
-        fail(f"the {mode} {corner} session failed, see {shown(log)}: {' | '.join(tail)}")
+    faults = judge_log(log.read_text(errors="replace"), returncode)
+    if faults or not (folder / "done").is_file():
+        fail(f"the {mode} {corner} session failed, see {shown(log)}: "
+             + " | ".join(faults or ["no done marker written"]))
     missing = read_table(folder / "unannotated.tsv")
     if len(missing) > 50:
         fail(f"{len(missing)} loaded drivers have no parasitics in {mode} {corner}, "

@@ -349,3 +349,4 @@ if {"arrivals" in $tasks} {
 
 set done [open $out_dir/done w]
 close $done
+puts "flat_timing: tables written to $out_dir"

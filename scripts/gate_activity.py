@@ -14,7 +14,8 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, instances, kit_models, require, simulate, write_flavour_cells  # noqa: E402
+from netlist_sim import CannotRun, bench_faults, instances, kit_models, require, simulate, simulator_errors, \
+    write_flavour_cells  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BIND = os.path.join(ROOT, "scripts", "gate_activity_bind.sv")
@@ -66,7 +67,7 @@ GATE_LINE = re.compile(r"^GATE (\S+) unit (\S+) cycles (\d+) closed (\d+) loads 
                        r"extra (\d+) idle (\d+) misses (\d+)$", re.M)
 WORD_LINE = re.compile(r"^WORD (\S+) writes (\d+) wrong (\d+)$", re.M)
 STEP_LINE = re.compile(r"^TWIN compared (\d+) differ (\d+)$", re.M)
-FIRST_FAULT = re.compile(r"^ERROR: .*?: ((?:gate|store word) .*)$", re.M)
+MONITOR_FAULT = re.compile(r"^(gate|store word) ")
 
 
 def escape(name):
@@ -327,15 +328,47 @@ def twin_sources(work, patch):
     return rtl, macros, bench
 
 
-def run_case(case, files, work, timeout):
-    log_path = os.path.join(work, f"{case}.log")
-    code, log, seconds = simulate(files, "nabeul_fem_tb", log_path, plusargs=[f"+test={case}"], gates=True,
-                                  timeout=timeout)
+def first_fault(log, errors):
+    """The first gate or store word finding in simulated time, from the simulator's error lines."""
+    for line in log.splitlines():
+        for pattern in errors:
+            match = pattern.search(line)
+            if match and MONITOR_FAULT.match(match.group("message")):
+                return match.group("message")
+    return None
+
+
+def report_faults(gates, words, step, monitors=None, word_monitors=None):
+    """Monitors that closed no report, against the counts of the netlist where they are given."""
+    faults = []
+    if (monitors is None and not gates) or (monitors is not None and len(gates) != monitors):
+        faults.append(f"{len(gates)} gate monitors reported" + (f", expected {monitors}" if monitors else ""))
+    if word_monitors is not None and len(words) != word_monitors:
+        faults.append(f"{len(words)} store word monitors reported, expected {word_monitors}")
+    if not step or step[0][0] == 0:
+        faults.append("the netlist's outputs were never compared with the twin's")
+    return faults
+
+
+def parse_log(log):
+    """Reports of the gate monitors, the store word monitors and the twin comparison."""
     gates = [(name, unit, *(int(value) for value in values))
              for name, unit, *values in GATE_LINE.findall(log)]
     words = [(name, int(writes), int(wrong)) for name, writes, wrong in WORD_LINE.findall(log)]
     step = [(int(compared), int(differ)) for compared, differ in STEP_LINE.findall(log)]
-    return code, log, seconds, gates, words, step
+    return gates, words, step
+
+
+def judge_log(log, code, errors=None):
+    """Faults of one run's log that need no counts of the netlist."""
+    return report_faults(*parse_log(log)) + bench_faults(log, code, errors)
+
+
+def run_case(case, files, work, timeout):
+    log_path = os.path.join(work, f"{case}.log")
+    code, log, seconds = simulate(files, "nabeul_fem_tb", log_path, plusargs=[f"+test={case}"], gates=True,
+                                  timeout=timeout)
+    return (code, log, seconds, *parse_log(log))
 
 
 def main():
@@ -361,6 +394,7 @@ def main():
     bench_failures = []
     results = {}
     try:
+        errors = simulator_errors()
         os.makedirs(args.work, exist_ok=True)
         top_gates = read_gates(args.netlist, "nabeul_fem")
         partition_gates = read_gates(args.partition_netlist, "tributary")
@@ -407,19 +441,16 @@ def main():
 
             # A netlist that has left its twin gives findings that follow
             # from the first, so that one leads the list
-            first = FIRST_FAULT.search(log)
+            first = first_fault(log, errors)
             if first:
-                first_faults.append(f"{case}: first in time: {first.group(1)}")
-            if "BENCH PASS" not in log:
-                bench_failures.append(f"{case}: the testbench did not pass on the netlist (exit {code}), "
+                first_faults.append(f"{case}: first in time: {first}")
+            faults = bench_faults(log, code, errors)
+            if faults:
+                bench_failures += [f"{case}: {fault}" for fault in faults]
+                bench_failures.append(f"{case}: the testbench did not pass on the netlist, "
                                       f"see {args.work}/{case}.log")
-            if len(gates) != monitors:
-                failures.append(f"{case}: {len(gates)} gate monitors reported, expected {monitors}")
-            if len(word_rows) != words:
-                failures.append(f"{case}: {len(word_rows)} store word monitors reported, expected {words}")
-            if not step or step[0][0] == 0:
-                failures.append(f"{case}: the netlist's outputs were never compared with the twin's")
-            elif step[0][1]:
+            failures += [f"{case}: {fault}" for fault in report_faults(gates, word_rows, step, monitors, words)]
+            if step and step[0][1]:
                 bench_failures.append(f"{case}: the netlist's outputs differ from the twin's in {step[0][1]} cycles")
             for word, writes, wrong in word_rows:
                 if wrong:

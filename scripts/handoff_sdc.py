@@ -15,6 +15,8 @@ import sys
 import traceback
 from pathlib import Path
 
+from tool_logs import TIMER, log_faults, messages
+
 ROOT = Path(__file__).resolve().parent.parent
 
 MODES = ["func", "shift"]
@@ -30,6 +32,7 @@ CANNOT_RUN = 2
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]+)\}\]")
 CLOCK = re.compile(r"-clock \[get_clocks \{([^}]+)\}\]")
 HELPER = re.compile(r"^\s*source\b|/opt/signoff|at_mean_arrival|mean_clock_arrival")
+WRITER_CLOSING = re.compile(r"^handoff_sdc: tables written to \S+$", re.M)
 
 
 class CannotRun(Exception):
@@ -116,15 +119,25 @@ def session(command, environment, log):
     return result.returncode
 
 
-def run_session(setup, script, environment, folder, what):
+def session_faults(text, code, closing, errors=True):
+    """Faults of a session's log: the timer's exit, the script's closing line and, unless the caller
+    judges them itself, the timer's errors."""
+    return log_faults(text, code, closing, [messages(TIMER)["error"]] if errors else [], "timer")[0]
+
+
+def judge_log(text, code):
+    return session_faults(text, code, WRITER_CLOSING)
+
+
+def run_session(setup, script, environment, folder, what, closing, errors=True):
     folder.mkdir(parents=True, exist_ok=True)
     for old in folder.glob("*"):
         old.unlink()
     log = folder / "session.log"
     returncode = session(setup["timer"] + [str(ROOT / "scripts" / script)], dict(os.environ, **environment), log)
-    if returncode != 0 or not (folder / "done").is_file():
-        errors = [line for line in log.read_text(errors="replace").splitlines() if "rror" in line][-3:]
-        fail(f"{what} failed, see {shown(log)}: {' | '.join(errors)}")
+    faults = session_faults(log.read_text(errors="replace"), returncode, closing, errors)
+    if faults or not (folder / "done").is_file():
+        fail(f"{what} failed, see {shown(log)}: {' | '.join(faults or ['no done marker written'])}")
     return log
 
 
@@ -373,7 +386,7 @@ def main():
             run_session(setup, "handoff_sdc.tcl",
                         {"HANDOFF_OUT": str(folder), "HANDOFF_DB": str(database), "HANDOFF_SPEF": str(spef),
                          "HANDOFF_SDC": str(sources[mode]), "HANDOFF_LIBS": " ".join(setup["libs"][corner])},
-                        folder, f"the {mode} {corner} session")
+                        folder, f"the {mode} {corner} session", WRITER_CLOSING)
             sessions[corner] = {"body": body(folder / "written.sdc"), "references": read_references(folder),
                                 "arrivals": read_arrivals(folder), "clocks": read_clocks(folder),
                                 "slack": read_slack(folder), "endpoints": read_endpoints(folder)}

@@ -79,3 +79,4 @@ close $table
 
 set done [open $out_dir/done w]
 close $done
+puts "handoff_sdc: tables written to $out_dir"

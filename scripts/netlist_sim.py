@@ -9,6 +9,8 @@ import subprocess
 import sys
 import time
 
+from tool_logs import SIMULATOR, log_faults, messages
+
 SIMULATE = os.environ.get("SIMULATE_SCRIPT", "tools/simulate.sh")
 
 KIT_MODEL_FILES = [
@@ -19,6 +21,9 @@ KIT_MODEL_FILES = [
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
     "empty.v",
 ]
+
+# Verdict of the testbench, the last line of a whole run
+BENCH_VERDICT = re.compile(r"^BENCH (PASS|FAIL\b.*)$", re.M)
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -136,6 +141,24 @@ def simulate(files, top, log_path, plusargs=(), defines=(), gates=False, seed=1,
     except OSError as error:
         raise CannotRun(f"simulator did not start: {error}")
     return result.returncode, open(log_path, errors="replace").read(), time.time() - started
+
+
+def simulator_errors():
+    """The simulator's own error patterns, from its message file."""
+    found = messages(SIMULATOR)
+    return [found["error"], found["build_error"]]
+
+
+def run_faults(log, code, closing, errors=None):
+    """Faults of one run of a harness, and the last match of its closing line."""
+    return log_faults(log, code, closing, errors or simulator_errors(), "simulator")
+
+
+def bench_faults(log, code, errors=None):
+    """Faults of one testbench run, which passes on BENCH PASS alone."""
+    faults, _ = run_faults(log, code, BENCH_VERDICT, errors)
+    failed = [match.group(0) for match in BENCH_VERDICT.finditer(log) if match.group(1) != "PASS"]
+    return failed[:1] + faults
 
 
 def verdict(name, failures, details=()):

@@ -14,7 +14,9 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, kit_models, require, simulate, write_flavour_cells  # noqa: E402
+from netlist_sim import CannotRun, bench_faults, kit_models, require, simulate, simulator_errors, \
+    write_flavour_cells  # noqa: E402
+from tool_logs import TIMER, log_faults, messages  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SESSION = os.path.join(ROOT, "scripts", "power_activity.tcl")
@@ -34,6 +36,7 @@ PIN_SHARE = 0.95
 PERIOD_TOLERANCE = 0.005
 
 SESSION_SECONDS = 1800
+SESSION_CLOSING = re.compile(r"^power_activity: written to \S+$", re.M)
 
 DUMP = """\
 module power_dump;
@@ -118,7 +121,12 @@ def vcd_clock_period(path, scope, name, edges=64):
 # Power session
 # ----------------------------------------------------------------------
 
-def run_session(timer, environment, log_path):
+def judge_session_log(log, code, errors=None):
+    """Faults of the power session's log: the timer's errors and exit, and the session's closing line."""
+    return log_faults(log, code, SESSION_CLOSING, errors or [messages(TIMER)["error"]], "timer")[0]
+
+
+def run_session(timer, environment, log_path, errors):
     started = time.time()
     with open(log_path, "w") as log:
         try:
@@ -128,9 +136,15 @@ def run_session(timer, environment, log_path):
             raise CannotRun(f"the power session passed its {SESSION_SECONDS} s limit, see {log_path}")
         except OSError as error:
             raise CannotRun(f"the timer did not start: {error}")
-    if result.returncode != 0:
-        raise CannotRun(f"the power session ended with exit {result.returncode}, see {log_path}")
+    faults = judge_session_log(open(log_path, errors="replace").read(), result.returncode, errors)
+    if faults:
+        raise CannotRun(f"the power session failed ({'; '.join(faults)}), see {log_path}")
     return time.time() - started
+
+
+def judge_log(log, code, errors=None):
+    """Faults of the testbench run that gives the activity."""
+    return bench_faults(log, code, errors)
 
 
 def report_total(path):
@@ -173,6 +187,8 @@ def main():
 
     failures = []
     try:
+        simulator = simulator_errors()
+        timer = [messages(TIMER)["error"]]
         work = os.path.abspath(args.work)
         os.makedirs(work, exist_ok=True)
         results = os.path.abspath(args.results)
@@ -194,8 +210,10 @@ def main():
         code, log, simulated = simulate(files, BENCH_TOP, os.path.join(work, "simulation.log"),
                                         plusargs=[f"+test={args.case}", f"+power_vcd={vcd}"], gates=True,
                                         timeout=args.timeout, threads=args.threads)
-        if "BENCH PASS" not in log or code != 0:
-            failures.append(f"the testbench did not pass (exit {code}), see {work}/simulation.log")
+        faults = judge_log(log, code, simulator)
+        if faults:
+            failures += faults
+            failures.append(f"the testbench did not pass, see {work}/simulation.log")
             raise CannotRun("no activity without a passing testbench run")
         if not os.path.isfile(vcd) or os.path.getsize(vcd) == 0:
             raise CannotRun(f"the simulator wrote no dump {vcd}")
@@ -209,7 +227,7 @@ def main():
         for stale in ("instances.tsv", "power.txt", "pins.tsv", "clocks.tsv"):
             if os.path.exists(os.path.join(work, stale)):
                 os.remove(os.path.join(work, stale))
-        measured = run_session(args.timer, environment, os.path.join(work, "power.log"))
+        measured = run_session(args.timer, environment, os.path.join(work, "power.log"), timer)
         total_w = report_total(os.path.join(work, "power.txt"))
         require(os.path.join(work, "instances.tsv"))
         pins = read_pairs(os.path.join(work, "pins.tsv"))

@@ -10,10 +10,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, instances, kit_models, reconnect, require, simulate, verdict, \
-    write_flavour_cells
+from netlist_sim import CannotRun, instances, kit_models, reconnect, require, run_faults, simulate, \
+    simulator_errors, verdict, write_flavour_cells
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "reset_xcheck_tb.sv")
+DONE = re.compile(r"^RESET TRACE DONE$", re.M)
 
 RESET_CYCLES = 20
 TOP_REGISTER_LIMIT = 4
@@ -60,6 +61,11 @@ def cut_output_reset(text, port):
     raise CannotRun(f"no register found behind port {port}")
 
 
+def judge_log(log, code, errors=None):
+    """Faults of the harness's log: the simulator's errors and exit, and its closing line."""
+    return run_faults(log, code, DONE, errors)[0]
+
+
 def parse_trace(path):
     rows = []
     for line in open(path):
@@ -93,6 +99,7 @@ def main():
         name += " (planted fault)"
 
     try:
+        errors = simulator_errors()
         if bool(args.rtl) == bool(args.netlist):
             raise CannotRun("give exactly one of --netlist and --rtl")
         os.makedirs(args.work, exist_ok=True)
@@ -131,11 +138,9 @@ def main():
         print(f"{name}: FAIL (cannot run: {error})")
         sys.exit(2)
 
-    failures = [line.strip() for line in log.splitlines() if re.search(r"error", line, re.I)][:10]
-    if "RESET TRACE DONE" not in log:
-        failures.append(f"simulation ended early with exit {code}, see {args.work}/simulation.log")
-    elif code != 0:
-        failures.append(f"simulator exit {code}")
+    failures = judge_log(log, code, errors)
+    if failures:
+        failures.append(f"see {args.work}/simulation.log")
     if not os.path.exists(trace_path):
         verdict(name, failures or ["no trace written"])
     rows = parse_trace(trace_path)

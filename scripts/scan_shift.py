@@ -11,12 +11,21 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, find_instance, instances, kit_models, reconnect, require, \
-    simulate, verdict, write_flavour_cells
+from netlist_sim import CannotRun, find_instance, instances, kit_models, reconnect, require, run_faults, \
+    simulate, simulator_errors, verdict, write_flavour_cells
 
 HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_tb.sv")
+DONE = re.compile(r"^SHIFT DONE (\d+) cycles$", re.M)
 BASE_PATTERN = "00110101"
 DIVIDER_COPIES = ("u_clock_reset", "u_strip_clocks")
+
+
+def judge_log(log, code, cycles=None, errors=None):
+    """Faults of the harness's log: the simulator's errors and exit, and its closing line."""
+    faults, done = run_faults(log, code, DONE, errors)
+    if done and cycles is not None and int(done.group(1)) != cycles:
+        faults.append(f"the harness shifted {done.group(1)} cycles of {cycles}")
+    return faults
 
 
 def load_chains(path, offset=0):
@@ -153,6 +162,7 @@ def main():
     name = f"scan_shift {args.level}" + (" (planted fault)" if args.fault else "")
 
     try:
+        errors = simulator_errors()
         os.makedirs(args.work, exist_ok=True)
         top = args.level == "nabeul_fem"
         text = open(require(args.netlist)).read()
@@ -221,11 +231,9 @@ def main():
         print(f"{name}: FAIL (cannot run: {error})")
         sys.exit(2)
 
-    failures = [line.strip() for line in log.splitlines() if re.search(r"error", line, re.I)][:10]
-    if "SHIFT DONE" not in log:
-        failures.append(f"simulation ended early with exit {code}, see {args.work}/simulation.log")
-    elif code != 0:
-        failures.append(f"simulator exit {code}")
+    failures = judge_log(log, code, len(words), errors)
+    if failures:
+        failures.append(f"see {args.work}/simulation.log")
     if not os.path.exists(response_path):
         verdict(name, failures or ["no response file"])
 

@@ -13,7 +13,8 @@ import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from netlist_sim import CannotRun, kit_models, require, simulate  # noqa: E402
+from netlist_sim import CannotRun, bench_faults, kit_models, require, run_faults, simulate, \
+    simulator_errors  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 HARNESS = os.path.join(ROOT, "scripts", "survivor_replay_tb.sv")
@@ -26,6 +27,7 @@ INPUTS = [
 CLOCKS = ["clk_fast", "scan_clk"]
 OUTPUTS = ["tap_hold", "cfg_ready", "rpt_valid", "rpt_data", "scan_out"]
 PROBE = "rst_half_n"
+DONE = re.compile(r"^SURVIVOR REPLAY DONE frames (\d+)$", re.M)
 
 # Hold-timed model of the clk_fast to clk_half crossing in clock_reset.
 # Sign-off meets hold on every clk_fast to clk_half path at the coinciding
@@ -158,10 +160,12 @@ def read_replay(path):
     return rows
 
 
-def bench_passes(log):
-    lines = [line.strip() for line in log.splitlines() if line.strip()]
-    return bool(lines) and "BENCH PASS" in lines[-1] and not any("BENCH FAIL" in line for line in lines) \
-        and not any(re.search(r"\berror\b", line, re.I) for line in lines)
+def judge_log(log, code, frames=None, errors=None):
+    """Faults of one replay's log: the simulator's errors and exit, and the harness's closing line."""
+    faults, done = run_faults(log, code, DONE, errors)
+    if done and frames is not None and int(done.group(1)) != frames:
+        faults.append(f"the harness replayed {done.group(1)} frames of {frames}")
+    return faults
 
 
 def first_differences(original, mutated, names):
@@ -200,6 +204,7 @@ def main():
     runs = []
     bench = []
     try:
+        errors = simulator_errors()
         for start in args.starts:
             if start != "x" and not start.isdigit():
                 raise CannotRun(f"start {start} is neither x nor a seed")
@@ -238,8 +243,11 @@ def main():
                                               plusargs=plusargs, seed=1 if start == "x" else int(start),
                                               timeout=args.timeout,
                                               random_start=None if start == "x" else ("nabeul_fem", int(start)))
-                if "SURVIVOR REPLAY DONE" not in log or code != 0 or not os.path.exists(trace_path):
-                    raise CannotRun(f"{label} ended early with exit {code}, see {args.work}/{label}.log")
+                faults = judge_log(log, code, len(lines) + 2 * args.extra_cycles, errors)
+                if faults:
+                    raise CannotRun(f"{label}: {faults[0]}, see {args.work}/{label}.log")
+                if not os.path.exists(trace_path):
+                    raise CannotRun(f"{label} wrote no trace, see {args.work}/{label}.log")
                 rows = read_replay(trace_path)
                 if len(rows) != len(lines) + 2 * args.extra_cycles:
                     raise CannotRun(f"{label} traced {len(rows)} frames of {len(lines) + 2 * args.extra_cycles}")
@@ -255,7 +263,7 @@ def main():
                     code, log, seconds = simulate(bench_files, design["bench"]["top"],
                                                   os.path.join(args.work, f"{label}.log"),
                                                   plusargs=plusargs.split(), timeout=args.timeout)
-                    bench.append((timing, role, plusargs, bench_passes(log), seconds))
+                    bench.append((timing, role, plusargs, not bench_faults(log, code, errors), seconds))
     except (CannotRun, OSError, ValueError, KeyError, AttributeError, subprocess.CalledProcessError) as error:
         print(f"{name}: FAIL (cannot run: {error})")
         sys.exit(2)
