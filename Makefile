@@ -170,13 +170,15 @@ build/$(1)/scratch/%.done: FORCE
 	    || (tail -20 build/$(1)/scratch/$$*.log; false)
 	@touch $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) hold-buffers-$(1) check-hold-buffers-$(1)
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) hold-buffers-$(1) check-hold-buffers-$(1) \
+        hold-paths-$(1)
 cts-$(1):   build/$(1)/cts.odb
 grt-$(1):   build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
 final-$(1): build/$(1)/final.gds
 hold-buffers-$(1): build/$(1)/reports/hold_buffers.txt
 check-hold-buffers-$(1): build/$(1)/hold_buffers_fault
+hold-paths-$(1): build/$(1)/hold_paths
 
 # Whole sign-off run of the level
 signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
@@ -213,6 +215,15 @@ build/$(1)/hold_buffers_fault: build/$(1)/final.odb build/$(1)/final.spef script
 	    --spef build/$(1)/final.spef --edit tests/cases/hold_buffer_unserved.tcl \
 	    --report build/$(1)/reports/hold_buffers_fault.txt)
 	@echo "hold buffers: $(1): a buffer that serves no timed path refused as expected"
+
+# Hold paths at FF of a database saved before the hold repair, classed by
+# clock branch, under the level's margin unless HOLD_BELOW gives a slack:
+# make hold-paths-LEVEL HOLD_DB=FILE [HOLD_BELOW=PS]
+.PHONY: build/$(1)/hold_paths
+build/$(1)/hold_paths: scripts/hold_buffers.py scripts/hold_buffers.tcl
+	@test -f "$$(HOLD_DB)" || (echo "hold paths: HOLD_DB must name a database from before the hold repair"; false)
+	@$(PYTHON) scripts/hold_buffers.py --timer "$(LAYOUT)" --db $$(HOLD_DB) --before-repair --worst 20 \
+	    --below $$(or $$(HOLD_BELOW),$$($(1)_HOLD_MARGIN)) --report build/$(1)/reports/hold_paths.txt
 
 # Utilization of the routed layout against the planned target
 check-utilization-$(1): build/$(1)/final.def

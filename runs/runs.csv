@@ -75,3 +75,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 080,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,make check-log-faults: 43 cases on 33 saved logs for 13 judging functions; 13 good logs pass and 30 bad ones (cut short; a tool error line; a nonzero exit; empty) fail with exit 1 (record 025)
 081,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,simulation scripts with the new log checks: scan-shift and reset-xcheck and divider-copies and check-sim-faults and bench-lanes2 and gate-activity pass as before; power-idle-tributary 1.262 mW; survivor-replay cannot run at seed 2 (phase assertions of clock_reset fail at time 0 from the random start) and gives SEEN with starts x 1 3
 082,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,timer scripts with the new log checks: flat timing and crossing and insertion and utilization reports pass with their earlier text; check-report-scripts passes; check-handoff 6 of 6 at each level with both planted faults refused; a wire estimate of the top's global route passes its log check
+073,2026-12-21,95c1529 with scripts uncommitted,tributary,hold buffers,,,,,,,,make hold-buffers-tributary on the routed partition of release 1.2: 3508 buffers; 2163 join registers of two inferred gates and 604 of two record word gates; 3276 end on a scan input and 7 serve a crossing; check-hold-buffers passes at both levels (record 023)
+074,2026-12-21,95c1529 with a scratch script,tributary,clock tree,,,,,,,,tree stage rerun from the placed partition and saved before its repair: the repair found 2992 endpoints under the 20 ps margin and inserted 8 and 3079 hold buffers as the flow had
+075,2026-12-21,95c1529 with scripts uncommitted,tributary,hold paths,,,-15.0,,,,,make hold-paths-tributary on the database of run 074: 2994 endpoints under 20 ps at FF and 40 under 0; 2419 of 2485 scan links between two gates under the margin against 214 of 2213 within one gate (common-path credit 6 to 10 ps against 17 to 24)
+076,2026-12-21,95c1529 with a scratch stitch,tributary,final,4.3,0.0,21.2,18,0,,,trial in a scratch copy of the flow with each clock gate a scan branch of its own: 464 lockup latches and 993 hold buffers (73.9 um2) against 32 and 3508; clk_fast mean at SS 202.3 ps against 181.5; set aside

@@ -37,7 +37,13 @@ if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
     set_mode func
     lappend hold_scenes shift_slow shift_fast
 }
+# Without parasitics, clock wires are estimated on M5 as the tree stage
+# estimates them, so that a database from before its repair times as the
+# repair saw it
 if {$spef eq {}} {
+    if {![info exists ::estimates_from_rules]} {
+        set_wire_rc -clock -layer M5
+    }
     estimate_parasitics -placement
 }
 
@@ -92,24 +98,125 @@ proc path_end {pin} {
     return [list $name [get_property [get_cells -of_objects $pin] ref_name]]
 }
 
+# ----------------------------------------------------------------------
+# Clock branches
+# ----------------------------------------------------------------------
+
+# Clock gate above a clock pin, through tree buffers and inverters, or
+# free where the walk ends at a port, a divider or a mux
+set ::branch_of [dict create]
+proc branch_gate {term} {
+    set net [$term getNet]
+    set walked {}
+    while {$net ne "NULL"} {
+        set key [$net getName]
+        if {[dict exists $::branch_of $key]} {
+            set gate [dict get $::branch_of $key]
+            break
+        }
+        lappend walked $key
+        if {[llength $walked] > 64} {
+            error "hold_buffers: no clock root within 64 stages above [[$term getInst] getName]"
+        }
+        set driver {}
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq {}} {
+            set gate free
+            break
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gate [string map {\\ {}} [$inst getName]]
+            break
+        }
+        if {![regexp {^(BUF|CLKBUF|INV|HB)} $master]} {
+            set gate free
+            break
+        }
+        lassign [cell_terms $inst] input output
+        set net [$input getNet]
+    }
+    if {$net eq "NULL"} {
+        set gate free
+    }
+    foreach key $walked {
+        dict set ::branch_of $key $gate
+    }
+    return $gate
+}
+
+# Gate above the clock pin of the cell behind a path end that the clock
+# reaches; a port, or a cell that no timed clock reaches, gives -
+proc end_gate {cell clock} {
+    if {$cell eq {} || $clock eq {}} {
+        return -
+    }
+    foreach pin [get_pins -of_objects $cell] {
+        if {![get_property $pin is_register_clock]} {
+            continue
+        }
+        if {[lsearch -exact [lmap each [get_property $pin clocks] {get_name $each}] [get_name $clock]] < 0} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        return [branch_gate [$inst findITerm [get_property $pin lib_pin_name]]]
+    }
+    return -
+}
+
+proc path_cell {pin} {
+    if {[get_property $pin is_port]} {
+        return {}
+    }
+    return [get_cells -of_objects $pin]
+}
+
 proc worst_path {pin scene min_max} {
     set paths [find_timing_paths -through $pin -path_delay $min_max -scene $scene -group_path_count 1]
     if {$paths eq {}} {
-        return {- - - - - - -}
+        return {- - - - - - - - -}
     }
     set path [lindex $paths 0]
     set launch [get_property $path startpoint_clock]
     set capture [get_property $path endpoint_clock]
-    return [concat [format %.2f [get_property $path slack]] \
-        [path_end [get_property $path startpoint]] [path_end [get_property $path endpoint]] \
-        [expr {$launch eq {} ? "-" : [get_name $launch]}] [expr {$capture eq {} ? "-" : [get_name $capture]}]]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    return [concat [format %.2f [get_property $path slack]] [path_end $start] [path_end $end] \
+        [expr {$launch eq {} ? "-" : [get_name $launch]}] [expr {$capture eq {} ? "-" : [get_name $capture]}] \
+        [end_gate [path_cell $start] $launch] [end_gate [path_cell $end] $capture]]
+}
+
+# ----------------------------------------------------------------------
+# Worst hold paths
+# ----------------------------------------------------------------------
+
+# Written as the timer reports them, with both clock paths in full, at
+# the fast corner of the functional mode
+if {[info exists ::env(HOLD_PATHS)] && $::env(HOLD_PATHS) ne {}} {
+    set limit {}
+    if {[info exists ::env(HOLD_PATH_SLACK)] && $::env(HOLD_PATH_SLACK) ne {}} {
+        set limit [list -slack_max $::env(HOLD_PATH_SLACK)]
+    }
+    with_output_to_variable text [list report_checks -path_delay min -scene fast \
+        -group_path_count $::env(HOLD_PATH_COUNT) -endpoint_path_count 1 -sort_by_slack {*}$limit \
+        -format full_clock_expanded -digits 2]
+    set out [open $::env(HOLD_PATHS) w]
+    puts -nonewline $out $text
+    close $out
+    puts "hold_buffers: [regexp -all -line {^Startpoint:} $text] paths written to $::env(HOLD_PATHS)"
 }
 
 set pattern $::env(HOLD_NAME_PATTERN)
 set table [open $::env(HOLD_TABLE) w]
 set heading {name master origin area driver loads}
 foreach scene $hold_scenes {
-    foreach field {slack start start_cell end end_cell launch capture} {
+    foreach field {slack start start_cell end end_cell launch capture start_gate end_gate} {
         lappend heading ${scene}:$field
     }
 }
