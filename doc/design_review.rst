@@ -580,3 +580,73 @@ cover them are given in the following table.
        case. The bench gap (zero-delay order only) is listed for a later
        release.
      - make survivor-replay, record 018 (run 054)
+
+6 Review of release 1.2
+=======================
+
+Release 1.2 was reviewed once against its records and the sign-off's
+reports, at the state that ended with run 072. The findings and the runs or
+tests that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F15
+     - The partition's hold buffers rose from 1,382 to 3,508 and their
+       paths were not traced.
+     - moderate
+     - Traced, not changed in this layout. 3,276 of the 3,508 buffers
+       serve a scan link, and 2,767 of those join registers under two
+       different gates (2,163 in the reorder store's 32 inferred gates, 604
+       between record store words). Such a pair shares its clock only above
+       the gates, so it gets 6 to 10 ps of common-path credit against 17 to
+       24 ps, and falls under the 20 ps hold margin. The tree is balanced:
+       gated and free registers arrive within 1.5 ps at FF. The change that
+       would remove it is in the scan stitch, not the tree or the gates'
+       placement: keep each gate's registers together in one chain. A
+       trial with each gate its own branch left 993 buffers but raised
+       clk_fast's insertion by 20.8 ps and is set aside.
+     - record 023
+   * - F16
+     - Two clean builds with equal DEF and SPEF streamed GDS files that
+       differ in their bytes.
+     - minor
+     - The difference lay only in the library and structure dates of the
+       stream (1,448 bytes of the partition's file). The stream now writes
+       them as zero, and two streams of one DEF are equal byte for byte.
+     - flow/gds.py; two streams compared (run 086)
+   * - F17
+     - Some scripts matched a generic "error" in tool logs.
+     - minor
+     - The simulator's and the timer's own message formats are kept in
+       tools/. Every script that reads a tool log passes a run only on a
+       zero exit, no line of the tool's error patterns and the closing line
+       of its own harness or session, and fails on a log it can't read.
+       Each judging function was run on saved good and bad logs: 13 pass
+       and 30 are refused.
+     - make check-log-faults, record 025
+   * - F18
+     - The partition's TT and FF views were written with no bank view.
+     - note
+     - The partition holds no bank, so none is needed. The integration
+       notes, section 7, say so. Closed.
+     - integration notes, section 7
+   * - F19
+     - The gating rules were to be checked in the sign-off's testbench by
+       a bound checker, but the sign-off refuses a testbench that binds or
+       otherwise reaches inside the design (bench/inside), and the locked
+       testbench top has no place for a new instance.
+     - moderate
+     - The rules are stated in the interface specification, section 6.6,
+       and checked by ``make activity-rules`` with the same testbench and
+       cases, on the RTL, on both levels' synthesized and routed netlists
+       and on twenty faults. Survivor 14 is caught there, and on the
+       sign-off's own mutated design, but not by the sign-off's draw, which
+       stays at 25 of 30.
+     - make activity-rules, record 022 (runs 083 to 086)

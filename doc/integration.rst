@@ -516,6 +516,12 @@ every figure that includes a bank path is an estimate. Each Liberty copy in
 ``build/handoff`` says so in its first line, and such figures must be checked
 again with the production SRAM's views.
 
+The partition's own views (``tributary_ss``, ``tributary_tt`` and
+``tributary_ff``), which the top's flow reads, are written one corner a
+session from the partition's routed, extracted layout. The partition holds
+no bank, so its TT and FF views are written with no bank view loaded, and
+its SS view likewise.
+
 8 Crossing report
 =================
 
@@ -569,11 +575,11 @@ listed below, and the current list is kept in the status table of
 Nabeul-FEM, section 1, and in ``signoff/pending``.
 
 - The partition's mutant draw catches 25 of 30 mutants against 26 needed,
-  so the partition's sign-off is OPEN, and the top's with it. Two of the
-  survivors change the FFT only while its activity enable is low (a read
-  register's hold value, and a busy count that never runs out and so holds
-  the unit's gates open), which no port shows. The bench is that of
-  release 1.1 and was not extended in this release.
+  so the partition's sign-off is OPEN, and the top's with it. No survivor
+  changes a port of the block (record 022). Survivor 14 changes the
+  partition's bin_data outside its bin cycles, which the activity rules of
+  section 10 catch, but the sign-off's testbench may not watch the
+  partition's pins. The testbench is that of release 1.1.
 - Flat margins are thin: +6.4 ps of setup at SS (clk_fast) and +1.9 ps of
   shift hold at FF, on the sign-off's extraction.
 - The crossing pairs lie within 91.6 ps at SS on the sign-off's extraction,
@@ -589,12 +595,60 @@ Nabeul-FEM, section 1, and in ``signoff/pending``.
   order, where the two inversions cancel, so no run catches it. A check that
   registers loaded a cycle ahead of a divided edge are stable at that edge
   is listed for a later release.
-- The survivors of this release's draws are listed in record 021: in the
-  partition 4, 7, 14, 20 and 31, and 91, 93 and 108 in control logic; in
-  the top 8 and 26, and 93 and 94 in control logic. Of the partition's,
-  4, 7, 20, 31 and 91 repeat survivors of release 1.1 (record 012), and
-  ``make gate-activity`` refuses 31 and 91; 14, 93, 94 and 108 change the
-  FFT only while its activity enable is low or hold that enable at one.
-  26 was replayed; 8 was not traced in this release.
+- The survivors of this release's draws are traced one by one in record
+  022: in the partition 4, 7, 14, 20 and 31, and 91, 93 and 108 in control
+  logic; in the top 8 and 26, and 93 and 94 in control logic. The activity
+  rules catch 4, 14, 31 and 91. 7, 20, 93, 108, 8, 93 (top) and 94 need
+  inputs that the interface does not allow or change no register's value.
+  26 was replayed (record 018).
 - In idle the top's tap capture loads the tap bus in every cycle
   (1.17 mW). Its word registers were not gated in this release.
+
+10 Activity checks
+==================
+
+The enables and clock gates of the interface specification, section 6.6,
+are checked by ``make activity-rules``. It runs the testbench's nine runs
+with checkers bound to each partition's pins and, in the RTL, to the FFT,
+the moments and the record store. The rules that it checks are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Rule
+     - Checked
+     - Designs
+   * - bin cycles, bin order, bin command
+     - bin_valid in cycles 47 to 62 of each record taken, bin_index and
+       the command in each bin cycle
+     - RTL and both levels' netlists
+   * - bin bus at rest, bin command at rest
+     - bin_index and bin_data only in bin cycles and the cycle after, the
+       command only in a record's first bin cycle
+     - RTL and both levels' netlists
+   * - moments at rest
+     - moment_dc and moment_power only in cycle 23 after a window's last
+       record_go
+     - RTL and both levels' netlists
+   * - FFT enable, moment enable
+     - open in cycles 2 to 70 and 2 to 33 after record_go and in reset,
+       closed otherwise
+     - RTL
+   * - FFT held registers, moment held registers
+     - 421 and 204 register bits unchanged across an edge with the enable
+       low
+     - RTL
+   * - store word gate
+     - each of 16 words loads only at its own write, and at each
+     - RTL
+
+The sign-off's testbench may not reach inside the design and refuses a
+bind, so none of these rules is part of the sign-off's bench, gate-level
+or mutant runs. The same checkers caught survivor 14 on the sign-off's own
+mutated partition (record 022). The open cycles of the top's gates and of
+the record command's gate are not checked by these rules; ``make
+gate-activity`` holds every load of a gated register of both levels to its
+RTL twin (record 020).
+
