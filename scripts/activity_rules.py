@@ -81,7 +81,7 @@ def judge_log(code, log):
     passed = re.search(r"^BENCH PASS$", log, re.M) and not re.search(r"^BENCH FAIL", log, re.M)
     if passed and code == 0 and not rules and not matching(log, [errors]):
         bench = "pass"
-    elif re.search(r"^BENCH FAIL", log, re.M) or rules or matching(log, [errors]):
+    elif re.search(r"^BENCH FAIL", log, re.M) or rules or matching(log, [errors]) or passed:
         bench = "fail"
     else:
         raise CannotRun(f"no verdict and no rule failure in the log (exit {code})")
@@ -91,6 +91,17 @@ def judge_log(code, log):
     if set(presence) != set(GROUPS):
         raise CannotRun(f"the log reports rule groups {sorted(presence)}, expected {GROUPS}")
     return rules, bench, presence
+
+
+def log_verdict(text, code):
+    """Faults of one run that must pass, for the checks on saved logs."""
+    try:
+        rules, bench, _ = judge_log(code, text)
+    except CannotRun as error:
+        return [str(error)]
+    if bench != "pass":
+        return [f"bench {bench} with exit {code}, rules failed: {', '.join(sorted(rules)) or 'none'}"]
+    return []
 
 
 def patched_rtl(design, work, name, patch):

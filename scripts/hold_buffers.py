@@ -96,7 +96,7 @@ def run_session(args, table, paths):
         except subprocess.TimeoutExpired:
             raise CannotRun(f"the layout session ran past {SESSION_SECONDS} s, see {log}")
     text = log.read_text(errors="replace")
-    faults = log_faults(text, status, SESSION_CLOSING, [messages(TIMER)["error"]], "timer")[0]
+    faults = judge_log(text, status)
     if faults or not table.is_file() or (paths and not paths.is_file()):
         detail = faults[0] if faults else "no table written"
         raise CannotRun(f"the layout session on {database} failed: {detail}; see {log}")
@@ -104,6 +104,11 @@ def run_session(args, table, paths):
 
 # Last line of a whole session
 SESSION_CLOSING = re.compile(r"^hold_buffers: \d+ cells written to \S+$", re.M)
+
+
+def judge_log(text, code):
+    """Faults of one layout session's log."""
+    return log_faults(text, code, SESSION_CLOSING, [messages(TIMER)["error"]], "timer")[0]
 
 
 def read_table(table):

@@ -18,12 +18,22 @@ package activity_rules_pkg;
   // ----------------------------------------------------------------------
   int violations = 0;
 
-  // The first violation stops the run, so that its log ends on the rule
-  // that failed rather than on the bench's own verdict.
+  // Only the first violations of each rule are printed, so that a fault
+  // which breaks a rule in every cycle leaves a short log
+  localparam int PRINTED = 10;
+
+  int printed [string];
+
   function automatic void violation(string rule, string where, string detail);
     violations++;
-    $display("RULE FAIL %s in %s: %s", rule, where, detail);
-    $error("activity rule %s failed", rule);
+    if (!printed.exists(rule)) begin
+      printed[rule] = 0;
+    end
+    printed[rule]++;
+    if (printed[rule] <= PRINTED) begin
+      $display("RULE FAIL %s in %s: %s", rule, where, detail);
+      $error("activity rule %s failed", rule);
+    end
   endfunction
 
 endpackage
