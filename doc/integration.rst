@@ -569,8 +569,9 @@ target is met when no pair is flagged in any mode and corner.
 ==============
 
 Release 1.2 meets the power target and every target of the specification
-in the build from a clean checkout (run 064), and the sign-off command
-leaves one item open. What a user of the block should know at hand-off is
+in the build from a clean checkout (run 064, built again in runs 072, 086
+and 087), and the sign-off command leaves one item open. What a user of
+the block should know at hand-off is
 listed below, and the current list is kept in the status table of
 Nabeul-FEM, section 1, and in ``signoff/pending``.
 
@@ -601,6 +602,9 @@ Nabeul-FEM, section 1, and in ``signoff/pending``.
   rules catch 4, 14, 31 and 91. 7, 20, 93, 108, 8, 93 (top) and 94 need
   inputs that the interface does not allow or change no register's value.
   26 was replayed (record 018).
+- ``make survivor-replay`` stops at its random start of seed 2, where the
+  clock phase assertions of clock_reset fire before the first reset (run
+  081). The replay is not part of ``make signoff``.
 - In idle the top's tap capture loads the tap bus in every cycle
   (1.17 mW). Its word registers were not gated in this release.
 

@@ -719,6 +719,8 @@ have inferred gates. Every gate's test enable is scan_en: synthesis ties an
 inferred gate's low, and the floorplan connects it to scan_en before the
 chains are stitched. A synchronous reset is part of each enable, so every
 register takes its reset in the reset sequence.
+The cycles in which each enable and gate opens are given in the interface
+specification, section 6.6.
 
 8 Floorplan
 ===========

@@ -4,7 +4,7 @@
 .. ----------------------------------------------------------------------
 
 ==========================================================
-Runs 083 to 086: activity rules and the draws' survivors
+Runs 083 to 087: activity rules and the draws' survivors
 ==========================================================
 
 1 Rules
@@ -57,20 +57,20 @@ with the rule files bound in, every one of its nine runs, on these designs:
      - Result
    * - RTL
      - all four
-     - pass, 9 runs (runs 084, 086)
+     - pass, 9 runs (runs 084, 086, 087)
    * - partition netlist, synthesized (the sign-off's files.synth), in the
        top's RTL
      - partition pins
-     - pass, 9 runs (run 086)
+     - pass, 9 runs (runs 086, 087)
    * - partition netlist, routed, in the top's RTL
      - partition pins
-     - pass, 9 runs (run 086)
+     - pass, 9 runs (runs 086, 087)
    * - top and partition netlists, synthesized
      - partition pins
-     - pass, 9 runs (run 086)
+     - pass, 9 runs (runs 086, 087)
    * - top and partition netlists, routed
      - partition pins
-     - pass, 9 runs (run 086)
+     - pass, 9 runs (runs 086, 087)
    * - the partition's mutated design as the sign-off writes it (run 072),
        mutants 4, 7, 14, 20, 31, 91, 93 and 108, in the sign-off's mutant
        build with the rule files added
@@ -141,7 +141,8 @@ record command's gate.
 3 Survivors
 ===========
 
-The draws are those of run 072 (design c87b661). Patch names in
+The draws are those of run 072 (design c87b661), and runs 086 and 087 drew
+the same mutants with the same survivors. Patch names in
 ``tests/cases/mutants`` keep release 1.1's numbers where the survivor is
 release 1.1's (record 012). Each survivor is given below with the check
 that catches it or the trace of why no legal input shows it.
@@ -160,7 +161,7 @@ that catches it or the trace of why no legal input shows it.
      - The count never rests, so the moments' gate stays open in 8 of 9
        idle cycles. The extra edges reload quad_sum, quad_square and the
        record sums, which the next quad_first overwrites. No pin changes.
-     - moment enable (runs 084, 086), inside the unit only
+     - moment enable (runs 084, 086, 087), inside the unit only
    * - 7
      - real_fft.sv:469, bit 4 of tag_early's next value inverted (patch
        tributary_15)
@@ -176,7 +177,7 @@ that catches it or the trace of why no legal input shows it.
        the cleared bit for one edge, and bin_data changes before the
        record's first bin. cross_power reads bins only in bin cycles, so
        the block's ports do not show it.
-     - bin bus at rest on the partition's pins (runs 084, 085, 086) and FFT
+     - bin bus at rest on the partition's pins (runs 084 to 087) and FFT
        held registers in the RTL; not in the sign-off's bench
    * - 20
      - moment_accumulator.sv:50, flags_go[2] inverted at its output (patch
@@ -191,13 +192,13 @@ that catches it or the trace of why no legal input shows it.
      - The count never runs out after the first record, so the FFT's gate
        never closes again. Every register reloads from inputs that hold
        while no record runs, so no pin changes.
-     - FFT enable (runs 084, 086), inside the unit only; make gate-activity
+     - FFT enable (runs 084, 086, 087), inside the unit only; make gate-activity
        (record 020)
    * - 91 (control)
      - real_fft.sv:52, ``busy_count != '0`` stuck at 1 in enable_q (patch
        tributary_91)
      - The FFT's enable never closes, as for 31, from reset on.
-     - FFT enable (runs 084, 086); make gate-activity (record 020)
+     - FFT enable (runs 084, 086, 087); make gate-activity (record 020)
    * - 93 (control)
      - fft_reorder.sv:59, reverse_odd loaded with the enable low (patch
        tributary_93)
@@ -250,6 +251,7 @@ draw, its seed and the design are unchanged.
    activity rules: PASS (1 designs, 20 faults as listed)                       run 084
    activity rules: FAIL (1 faults, first: store_word_open: rules failed:
                    store word gate, expected none), as expected                 run 084
+   activity rules: PASS (5 designs, 0 faults as listed)                       run 087
 
 Not done: a check of the rules in the sign-off's own runs (refused, section
 2); checkers for the open cycles of the top's gates and of the record

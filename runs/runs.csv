@@ -79,3 +79,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 074,2026-12-21,95c1529 with a scratch script,tributary,clock tree,,,,,,,,tree stage rerun from the placed partition and saved before its repair: the repair found 2992 endpoints under the 20 ps margin and inserted 8 and 3079 hold buffers as the flow had
 075,2026-12-21,95c1529 with scripts uncommitted,tributary,hold paths,,,-15.0,,,,,make hold-paths-tributary on the database of run 074: 2994 endpoints under 20 ps at FF and 40 under 0; 2419 of 2485 scan links between two gates under the margin against 214 of 2213 within one gate (common-path credit 6 to 10 ps against 17 to 24)
 076,2026-12-21,95c1529 with a scratch stitch,tributary,final,4.3,0.0,21.2,18,0,,,trial in a scratch copy of the flow with each clock gate a scan branch of its own: 464 lockup latches and 993 hold buffers (73.9 um2) against 32 and 3508; clk_fast mean at SS 202.3 ps against 181.5; set aside
+083,2026-12-21,95c1529 with the rules in the bench lists,both,bench,,,,,,,,signoff run --only design and bench with tb/rules listed in the bench of both levels: design FAIL bench/inside (5 binds reach inside the design); bench 13 of 13; the rules were taken out of the bench lists (record 022)
+084,2026-12-21,c890ace,both,activity rules,,,,,,,,make activity-rules-rtl: the RTL passes every rule in 9 runs; 20 patches each fail exactly their listed rules (survivors 4 14 30 91 caught; 15 19 93 105 108 and the top's 94 none); a list with a wrong expectation refused; 61 s
+085,2026-12-21,c890ace,tributary,activity rules,,,,,,,,the rule files added to the sign-off's own mutant bench of run 072 (Verilator; +signoff_mutant): survivor 14 fails bin bus at rest in 8 of 9 runs; 4 7 20 31 91 93 108 and the unmutated design pass all 9 runs
+086,2026-12-21,b61c986,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed with mutants open at 25 of 30; nabeul_fem 29 passed with levels open); activity rules pass on the RTL and on four netlists; every project check passes; exit 0 after 2598 s; DEF and SPEF equal to run 064's
+087,2026-12-21,26367d7,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels as in run 086 with the same survivors; activity rules and log checks pass; every project check passes; exit 0 after 2249 s; DEF and SPEF equal to run 064's and GDS equal to run 086's byte for byte
+088,2026-12-21,26367d7,both,release bars,,,,,,,,signoff run --release on the build of run 087: tributary FAIL (27 passed; failed: mutants) and nabeul_fem FAIL (29 passed; failed: levels)
