@@ -620,7 +620,8 @@ tests that cover them are given in the following table.
      - The difference lay only in the library and structure dates of the
        stream (1,448 bytes of the partition's file). The stream now writes
        them as zero, and two streams of one DEF are equal byte for byte.
-     - flow/gds.py; two streams compared (run 086)
+     - flow/gds.py; the GDS of clean builds 086 and 087 equal byte for
+       byte
    * - F17
      - Some scripts matched a generic "error" in tool logs.
      - minor
