@@ -253,6 +253,12 @@ draw, its seed and the design are unchanged.
                    store word gate, expected none), as expected                 run 084
    activity rules: PASS (5 designs, 0 faults as listed)                       run 087
 
+In about one run of nine on the RTL the simulator notes one of its own
+known faults at fit_engine.sv:258 (an always_comb block and a late table
+result), under which values may differ from run to run, and names a setting
+that avoids it. The setting was not tried. The results of runs 084, 086 and
+087 were the same in every run and fault.
+
 Not done: a check of the rules in the sign-off's own runs (refused, section
 2); checkers for the open cycles of the top's gates and of the record
 command's gate; the rules at two FFT lanes, where the partition checker
