@@ -571,11 +571,41 @@ at four lanes. The layout is built at four lanes only.
 6.5 Partition resets
 --------------------
 
-rst_fast_n and rst_half_n are registered at the boundary. While rst_fast_n is
-low, tap_write is ignored. While rst_half_n is low, record_go is ignored,
-bin_valid is 0, the FFT pipeline and the window sums are cleared, and
-moment_dc and moment_power are 0. The top drives both resets from the
-transform path together.
+rst_fast_n and rst_half_n are registered at the boundary, each by its own
+clock, and each acts alone. The top drives both from the transform path
+together, but the partition needs no order between them. A reset at the pins
+lasts at least four cycles of its clock. The effects of each reset are listed
+in the following table, where cycle c is the first cycle of that reset's clock
+in which it is low at the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While low at the pins
+     - After it rises
+   * - rst_fast_n
+     - tap_write is ignored, so no word of the record store is written, and
+       the words already written keep their values. Nothing else depends on
+       rst_fast_n: record_go, the reads of the store, the bins and the
+       moments go on as if it were high.
+     - A tap_write in the first clk_fast cycle in which rst_fast_n is high at
+       the pins is written like any other.
+   * - rst_half_n
+     - record_go is ignored. From cycle c + 3 on, bin_valid, moment_dc and
+       moment_power are 0, and a record taken before cycle c gives no further
+       bins and no moment copy. The window sums are left as they are. The
+       record store and its writes are not affected, so a record written
+       before or during the reset can be transformed after it.
+     - A record_go in the first clk_half cycle in which rst_half_n is high at
+       the pins is taken like any other, with its bins and moment copy at the
+       latencies of section 14. The first record taken after a reset must
+       carry record_first, which restarts the window sums (section 8), as
+       the top's scheduler does after every transform reset.
+
+bin_index and bin_data are not cleared by the reset. They follow the rules
+of section 6.6.
 
 6.6 Activity and clock gates
 ----------------------------
