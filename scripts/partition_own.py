@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# partition_own.py
+# Stimulus of the partition's reset and first-cycle runs
+# ----------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from model import tap_words  # noqa: E402
+from replay_file import empty_replay, write_replay  # noqa: E402
+
+
+class Stimulus:
+    """Pins of one partition, set by clk_fast cycle or by clk_half cycle.
+    clk_half cycle h ends on the clk_fast edge that ends cycle 2h + parity."""
+
+    def __init__(self, length, parity):
+        self.replay = empty_replay(length, parity)
+        self.fast("rst_fast_n", 0, length - 1, 1)
+        self.fast("rst_half_n", 0, length - 1, 1)
+        self.notes = []
+
+    def end(self, half):
+        return 2 * half + self.replay.parity
+
+    def fast(self, pin, first, last, value):
+        for cycle in range(first, last + 1):
+            self.replay.pins[pin][cycle] = value
+
+    def half(self, pin, first, last, value):
+        self.fast(pin, max(0, self.end(first) - 1), self.end(last), value)
+
+    def half_reset(self, first, last):
+        self.half("rst_half_n", first, last, 0)
+
+    def fast_reset(self, first, last):
+        self.fast("rst_fast_n", first, last, 0)
+
+    def write(self, start, buffer, samples):
+        for word, data in enumerate(tap_words(samples)):
+            cycle = start + word
+            self.replay.pins["tap_write"][cycle] = 1
+            self.replay.pins["tap_buffer"][cycle] = buffer
+            self.replay.pins["tap_word"][cycle] = word
+            self.replay.tap_data[cycle] = data
+
+    def go(self, half, buffer, slot=0, bank_set=0, first=0, last=0, power=0):
+        """record_go for one clk_half cycle; the command pins hold after it."""
+        self.half("record_go", half, half, 1)
+        for pin, value in (("record_buffer", buffer), ("record_slot", slot), ("record_set", bank_set),
+                           ("record_first", first), ("record_last", last), ("record_power", power)):
+            self.fast(pin, self.end(half) - 1, self.replay.length - 1, value)
+        return self.end(half)
+
+    def note(self, text):
+        self.notes.append(text)
+
+
+def random_record(rng, amplitude=127):
+    return [rng.randint(-amplitude - 1, amplitude) for _ in range(64)]
+
+
+def full_scale_record(rng):
+    return [rng.choice((-128, 127)) for _ in range(64)]
+
+
+# ----------------------------------------------------------------------
+# Resets alone
+# ----------------------------------------------------------------------
+def own_resets(rng):
+    stimulus = Stimulus(940, 1)
+    stimulus.fast_reset(0, 11)
+    stimulus.half_reset(0, 7)
+
+    # Back-to-back records in both buffers, the next written as soon as
+    # the buffer's read is over
+    records = [random_record(rng) for _ in range(6)] + [full_scale_record(rng)]
+    stimulus.write(20, 0, records[0])
+    stimulus.write(40, 1, records[1])
+    first_go = 30
+    for index in range(len(records)):
+        half = first_go + 16 * index
+        cycle = stimulus.go(half, index % 2, slot=index % 3, bank_set=(index // 3) % 2,
+                            first=int(index in (0, 3)), last=int(index in (2, 6)), power=int(index != 4))
+        if index + 2 < len(records):
+            stimulus.write(cycle + 2 * 16 + 4, index % 2, records[index + 2])
+    stimulus.note("records 0 to 6 back to back at 16 clk_half cycles, windows of 3 and 4 records")
+    last_go = first_go + 16 * (len(records) - 1)
+
+    # rst_fast_n alone during a tap write: words 2 to 5 of the new record
+    # are ignored, so buffer 0 keeps the words of the record before
+    mixed = random_record(rng)
+    start = stimulus.end(last_go) + 40
+    stimulus.write(start, 0, mixed)
+    stimulus.fast_reset(start + 2, start + 5)
+    go_mixed = last_go + 32
+    stimulus.go(go_mixed, 0, slot=2, bank_set=1, first=1, last=1, power=1)
+    stimulus.note(f"rst_fast_n low in cycles {start + 2} to {start + 5}, during words 2 to 5 of a write "
+                  f"into buffer 0, which record_go in clk_half cycle {go_mixed} then reads")
+
+    # rst_fast_n alone across a record's read, with tap writes into the
+    # buffer being read and into the other one, all ignored
+    go_read = go_mixed + 20
+    read_cycle = stimulus.end(go_read)
+    stimulus.fast_reset(read_cycle - 5, read_cycle + 19)
+    stimulus.write(read_cycle + 1, 1, random_record(rng))
+    stimulus.write(read_cycle + 9, 0, random_record(rng))
+    stimulus.go(go_read, 1, slot=1, bank_set=0, first=1, last=1, power=0)
+    stimulus.note(f"rst_fast_n low in cycles {read_cycle - 5} to {read_cycle + 19} across record_go in "
+                  f"clk_half cycle {go_read} of buffer 1, which holds record 5, with ignored writes "
+                  f"into both buffers")
+
+    # rst_half_n alone during a transform, before its moment copy; the
+    # store takes a record during the reset, transformed after it
+    during = random_record(rng)
+    stimulus.write(stimulus.end(go_read) + 40, 0, random_record(rng))
+    go_cut = go_read + 64
+    stimulus.go(go_cut, 0, slot=0, bank_set=1, first=1, last=1, power=1)
+    reset_first = go_cut + 10
+    stimulus.half_reset(reset_first, reset_first + 5)
+    stimulus.write(stimulus.end(reset_first) + 1, 1, during)
+    go_after = reset_first + 20
+    stimulus.go(go_after, 1, slot=1, bank_set=1, first=1, last=1, power=1)
+    stimulus.note(f"rst_half_n low in clk_half cycles {reset_first} to {reset_first + 5}, 10 cycles after "
+                  f"record_go in {go_cut}; buffer 1 written during it and taken in {go_after}")
+
+    # rst_half_n alone during a record's bins, after its moment copy
+    go_bins = go_after + 20
+    stimulus.go(go_bins, 0, slot=2, bank_set=0, first=1, last=1, power=1)
+    reset_bins = go_bins + 52
+    stimulus.half_reset(reset_bins, reset_bins + 5)
+    stimulus.note(f"rst_half_n low in clk_half cycles {reset_bins} to {reset_bins + 5}, in the bins of "
+                  f"record_go {go_bins}")
+
+    # A window after the resets, with a record left out of the power sum
+    go_next = reset_bins + 10
+    stimulus.write(stimulus.end(go_next) - 60, 1, random_record(rng))
+    stimulus.write(stimulus.end(go_next) + 8, 0, random_record(rng, 40))
+    stimulus.go(go_next, 1, slot=0, bank_set=0, first=1, power=1)
+    stimulus.go(go_next + 16, 0, slot=1, bank_set=0, power=0)
+    stimulus.go(go_next + 32, 1, slot=2, bank_set=0, last=1, power=1)
+    stimulus.note(f"a window of three records from clk_half cycle {go_next}, the middle one without power")
+    end = stimulus.end(go_next + 32 + 47 + 16 + 4)
+    assert end < stimulus.replay.length
+    return stimulus
+
+
+# ----------------------------------------------------------------------
+# First cycles after each reset
+# ----------------------------------------------------------------------
+def own_first(rng):
+    stimulus = Stimulus(660, 0)
+    stimulus.half_reset(0, 15)
+
+    # A record written from the first clk_fast cycle with rst_fast_n high,
+    # and taken in the first clk_half cycle with rst_half_n high
+    stimulus.fast_reset(0, 9)
+    stimulus.write(10, 0, random_record(rng))
+    stimulus.write(20, 1, random_record(rng))
+    stimulus.go(16, 0, slot=0, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("tap_write of word 0 in cycle 10, the first with rst_fast_n high, and record_go in "
+                  "clk_half cycle 16, the first with rst_half_n high")
+
+    # rst_fast_n alone, then a write from its first cycle high, while a
+    # record is read
+    stimulus.fast_reset(60, 67)
+    stimulus.write(68, 0, random_record(rng))
+    stimulus.go(32, 1, slot=1, bank_set=1, first=1, power=1)
+    stimulus.go(48, 0, slot=2, bank_set=1, last=1, power=1)
+    stimulus.note("rst_fast_n low in cycles 60 to 67 across record_go in clk_half cycle 32; "
+                  "word 0 written in cycle 68")
+
+    # rst_half_n alone while a record is in flight, and record_go in its
+    # first cycle high
+    stimulus.go(112, 1, slot=0, bank_set=0, first=1, power=1)
+    stimulus.half_reset(120, 127)
+    stimulus.go(128, 0, slot=1, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("rst_half_n low in clk_half cycles 120 to 127, 8 cycles after record_go in 112; "
+                  "record_go in 128")
+
+    # rst_fast_n alone, then a write from its first cycle high into the
+    # buffer that the next record reads
+    stimulus.fast_reset(260, 269)
+    stimulus.write(270, 1, full_scale_record(rng))
+    stimulus.go(150, 1, slot=2, bank_set=1, first=1, last=1, power=1)
+    stimulus.note("rst_fast_n low in cycles 260 to 269, word 0 written in cycle 270, taken in 150")
+
+    # Both resets together, then a write and a record_go in the first
+    # cycles of each
+    stimulus.half_reset(230, 237)
+    stimulus.fast_reset(stimulus.end(230) - 1, stimulus.end(237))
+    stimulus.write(stimulus.end(237) + 1, 0, random_record(rng))
+    stimulus.go(238, 1, slot=0, bank_set=1, first=1, last=1, power=0)
+    stimulus.go(254, 0, slot=1, bank_set=1, first=1, last=1, power=1)
+    stimulus.note(f"both resets low from clk_half cycle 230 to 237; word 0 written in cycle "
+                  f"{stimulus.end(237) + 1}, record_go in clk_half cycles 238 and 254")
+    end = stimulus.end(254 + 47 + 16 + 4)
+    assert end < stimulus.replay.length
+    return stimulus
+
+
+CASES = {"own_resets": (own_resets, 1), "own_first": (own_first, 2)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the replay files of the partition's own runs")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "partition", "own"))
+    arguments = parser.parse_args()
+
+    os.makedirs(arguments.out, exist_ok=True)
+    for name, (build, seed) in CASES.items():
+        stimulus = build(random.Random(seed))
+        path = os.path.join(arguments.out, f"{name}.hex")
+        comments = [f"Generated by scripts/partition_own.py, case {name}, seed {seed}; do not edit",
+                    "Replay of the partition's pins, one entry per change"]
+        comments += stimulus.notes
+        entries = write_replay(path, stimulus.replay, comments)
+        print(f"partition_own: {name} {stimulus.replay.length} cycles, {entries} entries")
+
+
+if __name__ == "__main__":
+    main()
