@@ -44,54 +44,20 @@
     }
   ],
   "bench": {
-    "top": "nabeul_fem_tb",
+    "top": "tributary_tb",
     "files": [
-      "rtl/top/clock_reset.sv",
-      "rtl/top/clock_copy.sv",
-      "rtl/top/control_carry.sv",
-      "rtl/top/cross_power.sv",
-      "rtl/top/cross_product.sv",
-      "rtl/top/fit_cordic.sv",
-      "rtl/top/fit_divider.sv",
-      "rtl/top/fit_engine.sv",
-      "rtl/top/fit_multiplier.sv",
-      "rtl/top/fit_sqrt.sv",
-      "rtl/top/fit_sums.sv",
-      "rtl/top/moment_capture.sv",
-      "rtl/top/nabeul_fem.sv",
-      "rtl/top/packet_decoder.sv",
-      "rtl/top/packet_port.sv",
-      "rtl/top/packet_registers.sv",
-      "rtl/top/packet_report.sv",
-      "rtl/top/packet_stream_in.sv",
-      "rtl/top/packet_stream_out.sv",
-      "rtl/top/record_scheduler.sv",
-      "rtl/top/scheduler_capture.sv",
-      "rtl/top/scheduler_carry.sv",
-      "rtl/top/scheduler_transform.sv",
-      "rtl/top/tap_capture.sv",
-      "macros/fakeram7_2p_64x64/fakeram7_2p_64x64.sv",
-      "tb/nabeul_fem_tb_pkg.sv",
-      "tb/stream_checker.sv",
-      "tb/tap_monitor.sv",
-      "tb/nabeul_fem_tb.sv"
+      "tb/rules/activity_rules_pkg.sv",
+      "tb/rules/partition_rules.sv",
+      "tb/tributary/tributary_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/partition"
     ],
-    "instance": "dut.u_tributary_xi",
     "seconds": 1,
     "plusargs": [
-      "+test=workload",
-      "+test=reset_port",
-      "+test=reset_capture",
-      "+test=reset_transform",
-      "+test=reset_fit",
-      "+test=windows",
-      "+test=arithmetic",
-      "+test=ports",
-      "+test=gaps"
+      "+test=own_resets",
+      "+test=own_first"
     ]
   },
   "spec": "doc/interface.rst",
