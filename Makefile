@@ -535,6 +535,48 @@ LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
 	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work $(LANES2_WORK)
 
+# ----------------------------------------------------------------------
+# Partition testbench
+# ----------------------------------------------------------------------
+# The partition's own testbench replays the top's runs and its own reset
+# runs on the partition's pins. Its stimulus and expected files are
+# committed; a fresh copy that differs from them fails, and so must a
+# changed expected file.
+PARTITION_TESTS    = tests/partition
+PARTITION_WORK     = build/sim/partition
+PARTITION_REPLAYS  = $(wildcard $(PARTITION_TESTS)/replay/*.hex) $(wildcard $(PARTITION_TESTS)/own/*.hex)
+PARTITION_FAULTS   = $(PYTHON) scripts/partition_bench_faults.py --cell-models $(CELL_MODELS) --jobs 8
+PARTITION_MUTANTS ?= build/signoff/tributary/mutants/mutants.csv
+RELEASE_MUTANTS   ?= /var/cache/nabeul_r12d/signoff/tributary/mutants/mutants.csv
+
+.PHONY: partition-expect check-partition-expect check-partition-bench-faults partition-mutants
+partition-expect:
+	$(PYTHON) scripts/partition_own.py
+	$(PYTHON) scripts/partition_expect.py $(PARTITION_REPLAYS) --out $(PARTITION_TESTS)/expect
+
+check-partition-expect:
+	@rm -rf $(PARTITION_WORK)/fresh && mkdir -p $(PARTITION_WORK)/fresh
+	@$(PYTHON) scripts/partition_own.py --out $(PARTITION_WORK)/fresh/own > /dev/null
+	@$(PYTHON) scripts/partition_expect.py $(PARTITION_REPLAYS) --out $(PARTITION_WORK)/fresh/expect > /dev/null
+	diff -r $(PARTITION_WORK)/fresh/own $(PARTITION_TESTS)/own
+	diff -r $(PARTITION_WORK)/fresh/expect $(PARTITION_TESTS)/expect
+	@cp -r $(PARTITION_TESTS)/expect $(PARTITION_WORK)/changed
+	@sed -i '$$ s/.$$/x/' $$(ls $(PARTITION_WORK)/changed/*.hex | head -1)
+	@rc=0; diff -rq $(PARTITION_WORK)/fresh/expect $(PARTITION_WORK)/changed > /dev/null || rc=$$?; \
+	    rm -rf $(PARTITION_WORK)/changed; test $$rc -eq 1 || (echo "a changed expected file was not refused"; false)
+	@echo "partition expected files: equal to a fresh copy; a changed one refused as expected"
+
+# The testbench on the RTL passes every run, and each listed fault fails
+check-partition-bench-faults: THREADS = 1
+check-partition-bench-faults:
+	@$(PARTITION_FAULTS) --faults tests/cases/partition_faults/faults.txt --work $(PARTITION_WORK)/faults
+
+# A mutant draw of the partition against release 1.2's, mutant by mutant
+partition-mutants:
+	@$(PYTHON) scripts/compare_mutants.py $(RELEASE_MUTANTS) $(PARTITION_MUTANTS) --must-catch 14
+
+CI_STEPS += check-partition-expect check-partition-bench-faults
+
 # Every script that reads a simulator or timer log judges each saved log of
 # tools/log_faults with its own function: a good log must pass, and a
 # log cut short, one with the tool's error line or a nonzero exit must fail

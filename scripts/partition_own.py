@@ -75,7 +75,7 @@ def full_scale_record(rng):
 # Resets alone
 # ----------------------------------------------------------------------
 def own_resets(rng):
-    stimulus = Stimulus(940, 1)
+    stimulus = Stimulus(1160, 1)
     stimulus.fast_reset(0, 11)
     stimulus.half_reset(0, 7)
 
@@ -147,7 +147,13 @@ def own_resets(rng):
     stimulus.go(go_next + 16, 0, slot=1, bank_set=0, power=0)
     stimulus.go(go_next + 32, 1, slot=2, bank_set=0, last=1, power=1)
     stimulus.note(f"a window of three records from clk_half cycle {go_next}, the middle one without power")
-    end = stimulus.end(go_next + 32 + 47 + 16 + 4)
+
+    # A record after an idle gap that lets the FFT's enable close
+    go_idle = go_next + 32 + 120
+    stimulus.write(stimulus.end(go_next + 32) + 100, 0, random_record(rng))
+    stimulus.go(go_idle, 0, slot=1, bank_set=1, first=1, last=1, power=1)
+    stimulus.note(f"record_go in clk_half cycle {go_idle}, 120 cycles after the one before")
+    end = stimulus.end(go_idle + 47 + 16 + 4)
     assert end < stimulus.replay.length
     return stimulus
 
@@ -156,7 +162,7 @@ def own_resets(rng):
 # First cycles after each reset
 # ----------------------------------------------------------------------
 def own_first(rng):
-    stimulus = Stimulus(660, 0)
+    stimulus = Stimulus(900, 0)
     stimulus.half_reset(0, 15)
 
     # A record written from the first clk_fast cycle with rst_fast_n high,
@@ -201,7 +207,12 @@ def own_first(rng):
     stimulus.go(254, 0, slot=1, bank_set=1, first=1, last=1, power=1)
     stimulus.note(f"both resets low from clk_half cycle 230 to 237; word 0 written in cycle "
                   f"{stimulus.end(237) + 1}, record_go in clk_half cycles 238 and 254")
-    end = stimulus.end(254 + 47 + 16 + 4)
+
+    # A record after an idle gap that lets the FFT's enable close
+    stimulus.write(stimulus.end(254) + 100, 1, random_record(rng))
+    stimulus.go(374, 1, slot=2, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("record_go in clk_half cycle 374, 120 cycles after the one before")
+    end = stimulus.end(374 + 47 + 16 + 4)
     assert end < stimulus.replay.length
     return stimulus
 

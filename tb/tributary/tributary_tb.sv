@@ -362,11 +362,11 @@ module tributary_tb;
     half_phase = !half_edge(cycle);
   endfunction
 
-  initial begin
-    string cases [8] = '{"reset_port", "reset_capture", "reset_transform", "reset_fit", "windows", "arithmetic",
-                         "ports", "gaps"};
-    string copies [4] = '{"xi", "xq", "yi", "yq"};
+  string cases [8]  = '{"reset_port", "reset_capture", "reset_transform", "reset_fit", "windows", "arithmetic",
+                        "ports", "gaps"};
+  string copies [4] = '{"xi", "xq", "yi", "yq"};
 
+  initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
     folder = "tests/partition/";
