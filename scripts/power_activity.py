@@ -22,7 +22,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SESSION = os.path.join(ROOT, "scripts", "power_activity.tcl")
 
 BENCH_TOP = "nabeul_fem_tb"
-DESIGNS = {"tributary": "designs/tributary.json", "nabeul_fem": "design.json"}
+
+# Each level's instance in the top's testbench. The partition's sign-off
+# takes its power from a testbench of its own, whose replay of the workload
+# is that of this copy.
+INSTANCES = {"tributary": "dut.u_tributary_xi", "nabeul_fem": "dut"}
 
 # RTL that the level's routed netlist stands in for. The other level stays
 # RTL, as in the sign-off's own runs.
@@ -72,9 +76,7 @@ def bench_files(level, netlist, cell_models, work):
 
 
 def dump_scope(level):
-    design = json.load(open(os.path.join(ROOT, DESIGNS[level])))
-    instance = design["bench"].get("instance", "dut")
-    return f"{BENCH_TOP}.{instance}"
+    return f"{BENCH_TOP}.{INSTANCES[level]}"
 
 
 def vcd_clock_period(path, scope, name, edges=64):
