@@ -56,6 +56,16 @@
     ],
     "seconds": 1,
     "plusargs": [
+      "+test=workload",
+      "+test=workload_copies",
+      "+test=reset_port",
+      "+test=reset_capture",
+      "+test=reset_transform",
+      "+test=reset_fit",
+      "+test=windows",
+      "+test=arithmetic",
+      "+test=ports",
+      "+test=gaps",
       "+test=own_resets",
       "+test=own_first"
     ]

@@ -14,6 +14,11 @@ synth = "build/tributary/synth.v"
 def   = "build/tributary/final.def"
 gds   = "build/tributary/final.gds"
 
+# The partition's testbench replays u_tributary_xi's pins of the top's
+# workload run, for exactly that run's length
+[power]
+workload = "test=workload"
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

@@ -316,7 +316,7 @@ module tributary_tb;
     if (violations != 0) begin
       fail($sformatf("%0d activity rule violations", violations));
     end
-    $display("note: %0d copies, %0d clk_fast cycles, %0d clk_half cycles, %0d bin cycles and %0d moment loads judged",
+    $display("note: %0d copies, %0d clk_fast cycles, %0d clk_half cycles, %0d bin cycles and %0d moment values judged",
              names.size(), cycle, halves, bins_judged, loads_judged);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
