@@ -531,6 +531,52 @@ activity-rules: activity-rules-rtl $(ACTIVITY_NETLISTS)
 	    --top-netlist build/nabeul_fem/synth.v:build/tributary/synth.v \
 	    --top-netlist build/nabeul_fem/final.v:build/tributary/final.v --work build/sim/activity_rules
 
+# ----------------------------------------------------------------------
+# Partition replay
+# ----------------------------------------------------------------------
+# The testbench's nine runs on the RTL, with the input pins of each
+# partition captured at its own clock edges, give the replay files of the
+# partition's testbench. partition-replay fails where one differs from the
+# committed copy, and partition-replay-update rewrites that copy. Every check
+# of the generator must refuse its saved bad capture, and the comparison a
+# committed file with one bit flipped.
+PARTITION_REPLAY = $(PYTHON) scripts/partition_replay.py
+REPLAY_COMMITTED = tests/partition/replay
+REPLAY_WORK      = build/partition_replay
+REPLAY_FAULTS    = tests/cases/replay_faults
+REPLAY_FLIPPED   = $(REPLAY_WORK)/flipped
+
+.PHONY: partition-replay partition-replay-update check-partition-replay-faults
+partition-replay:
+	@$(PARTITION_REPLAY) --cell-models $(CELL_MODELS) --work $(REPLAY_WORK) --jobs 4 --compare $(REPLAY_COMMITTED)
+
+partition-replay-update:
+	@$(PARTITION_REPLAY) --cell-models $(CELL_MODELS) --work $(REPLAY_WORK) --jobs 4
+	@rm -rf $(REPLAY_COMMITTED) && mkdir -p $(REPLAY_COMMITTED)
+	@cp $(REPLAY_WORK)/replay/*.hex $(REPLAY_COMMITTED)/
+	@echo "partition replay: $$(ls $(REPLAY_COMMITTED)/*.hex | wc -l) files written to $(REPLAY_COMMITTED)"
+
+check-partition-replay-faults:
+	@start=$$(date +%s.%N); mkdir -p $(REPLAY_WORK)/faults; \
+	grep -v '^#\|^$$' $(REPLAY_FAULTS)/faults.txt | while read -r fault expected; do \
+	    log=$(REPLAY_WORK)/faults/$$fault.log; \
+	    judge="$(PARTITION_REPLAY) --capture $(REPLAY_FAULTS)/$$fault --out $(REPLAY_WORK)/faults/$$fault \
+	        --case ports --copy xi"; \
+	    if [ "$$expected" = pass ]; then $$judge > $$log || (cat $$log; false); \
+	    else $(call expect_fault,$$judge > $$log); \
+	        grep -qF "$$expected" $$log || (echo "$$fault: expected '$$expected', got: $$(tail -1 $$log)"; false); fi; \
+	    echo "partition replay: $$fault: $$(grep -o 'PASS.*\|FAIL.*' $$log | tail -1)"; done; \
+	rm -rf $(REPLAY_FLIPPED) && cp -r $(REPLAY_COMMITTED) $(REPLAY_FLIPPED); \
+	sed -i '10{h; s/.*\(.\)$$/\1/; y/0123456789abcdef/1032547698badcfe/; x; s/.$$//; G; s/\n//}' \
+	    $(REPLAY_FLIPPED)/ports.xi.hex; \
+	cmp -s $(REPLAY_FLIPPED)/ports.xi.hex $(REPLAY_COMMITTED)/ports.xi.hex && (echo "no bit flipped"; false); \
+	$(call expect_fault,$(PARTITION_REPLAY) --generated $(REPLAY_FLIPPED) --compare $(REPLAY_COMMITTED) \
+	    > $(REPLAY_WORK)/faults/flipped.log); \
+	echo "partition replay: flipped bit: $$(grep -o 'FAIL.*' $(REPLAY_WORK)/faults/flipped.log)"; \
+	echo "partition replay: every fault refused as expected in $$(echo "$$(date +%s.%N) - $$start" | bc) s"
+
+CI_STEPS += check-partition-replay-faults partition-replay
+
 LANES2_WORK ?= build/sim/lanes2
 bench-lanes2:
 	@$(PYTHON) scripts/bench_lanes.py --cell-models $(CELL_MODELS) --work $(LANES2_WORK)
