@@ -86,3 +86,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 087,2026-12-21,26367d7,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels as in run 086 with the same survivors; activity rules and log checks pass; every project check passes; exit 0 after 2249 s; DEF and SPEF equal to run 064's and GDS equal to run 086's byte for byte
 088,2026-12-21,26367d7,both,release bars,,,,,,,,signoff run --release on the build of run 087: tributary FAIL (27 passed; failed: mutants) and nabeul_fem FAIL (29 passed; failed: levels)
 089,2026-12-21,cae2b5b,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 688 s with the activity rules on the RTL and the log checks
+090,2026-12-21,5d23020,tributary,partition replay,,,,,,,,make partition-replay: nine bench runs on the RTL with the pin capture bound in; 36 replay files (939564 bytes) equal to the committed copy in 31.3 s; 12 bad captures and a flipped bit refused in 4.0 s; seed 2 moves reset_fit by two cycles
