@@ -186,7 +186,7 @@ def write_expectation(path, replay, entries, source):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the expected partition outputs of replay files")
     parser.add_argument("replays", nargs="+", help="replay files")
     parser.add_argument("--out", required=True, help="folder of the expected files")
     arguments = parser.parse_args()

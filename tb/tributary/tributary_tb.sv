@@ -116,23 +116,23 @@ module tributary_tb;
   // Replay state
   // ----------------------------------------------------------------------
 
-  int   errors       = 0;
-  int   cycle        = 0;
-  int   copy         = 0;
-  int   base         = 0;
-  int   parity       = 0;
-  int   length       = 0;
-  int   entries      = 0;
-  int   entry        = 0;
-  int   checks       = 0;
-  int   check        = 0;
-  int   free_until   = 0;
-  int   bins_judged  = 0;
-  int   loads_judged = 0;
-  int   halves       = 0;
-  bit   moment_known = 1'b0;
+  int          errors          = 0;
+  int          cycle           = 0;
+  int          copy            = 0;
+  int          base            = 0;
+  int          parity          = 0;
+  int          length          = 0;
+  int          entries         = 0;
+  int          entry           = 0;
+  int          checks          = 0;
+  int          check           = 0;
+  int          free_until      = 0;
+  int          bins_judged     = 0;
+  int          moments_judged  = 0;
+  int          halves          = 0;
+  bit          moment_known    = 1'b0;
   logic [64:0] moment_expected = '0;
-  bit   running      = 1'b0;
+  bit          running         = 1'b0;
 
   function automatic void fail(string message);
     errors++;
@@ -301,7 +301,7 @@ module tributary_tb;
       fail($sformatf("moment_dc %0d and moment_power %0d, expected %0d and %0d", moment_dc, moment_power,
                      $signed(moment_expected[64:39]), moment_expected[38:0]));
     end else if (loaded) begin
-      loads_judged++;
+      moments_judged++;
     end
   endfunction
 
@@ -317,7 +317,7 @@ module tributary_tb;
       fail($sformatf("%0d activity rule violations", violations));
     end
     $display("note: %0d copies, %0d clk_fast cycles, %0d clk_half cycles, %0d bin cycles and %0d moment values judged",
-             names.size(), cycle, halves, bins_judged, loads_judged);
+             names.size(), cycle, halves, bins_judged, moments_judged);
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
