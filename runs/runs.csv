@@ -87,3 +87,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 088,2026-12-21,26367d7,both,release bars,,,,,,,,signoff run --release on the build of run 087: tributary FAIL (27 passed; failed: mutants) and nabeul_fem FAIL (29 passed; failed: levels)
 089,2026-12-21,cae2b5b,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 688 s with the activity rules on the RTL and the log checks
 090,2026-12-21,5d23020,tributary,partition replay,,,,,,,,make partition-replay: nine bench runs on the RTL with the pin capture bound in; 36 replay files (939564 bytes) equal to the committed copy in 31.3 s; 12 bad captures and a flipped bit refused in 4.0 s; seed 2 moves reset_fit by two cycles
+091,2026-12-21,2d6dcf7,tributary,bench,,,,,,,,signoff run --only design bench coverage mutants with the partition's own testbench (12 runs): bench 12 of 12; lines 95.8% and branches 93.3%; mutants 26 of 30 and 17 of 20 with survivor 14 caught; the pending row of the draw fails as nothing fails under it
+092,2026-12-21,2d6dcf7,tributary,gatesim,,,,,,,,signoff run --only gatesim: 12 runs on files.synth and the final netlist from three random starts and all ones pass (96 runs) in 86 s
+093,2026-12-21,6cd527f,tributary,power,,,,,,,,signoff run --only power on the replay of u_tributary_xi's workload: 4.116 mW at TT against 4.112 mW on the top's bench (run 065)
+094,2026-12-21,00b4125,tributary,bench,,,,,,,,signoff run --only lock design bench coverage mutants: every group passes; bench item 24 s with 1.9 s of runs; mutants 26 of 30 and 17 of 20; make partition-mutants: every mutant caught by release 1.2's bench is caught (record 027)
+095,2026-12-21,00b4125,tributary,bench faults,,,,,,,,make check-partition-bench-faults: the RTL passes 12 runs; survivor 14 and five planted faults refused in 22 s; make check-partition-expect: fresh stimulus and expected files equal to the committed ones; a changed file refused
