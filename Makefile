@@ -593,7 +593,7 @@ PARTITION_WORK     = build/sim/partition
 PARTITION_REPLAYS  = $(wildcard $(PARTITION_TESTS)/replay/*.hex) $(wildcard $(PARTITION_TESTS)/own/*.hex)
 PARTITION_FAULTS   = $(PYTHON) scripts/partition_bench_faults.py --cell-models $(CELL_MODELS) --jobs 8
 PARTITION_MUTANTS ?= build/signoff/tributary/mutants/mutants.csv
-RELEASE_MUTANTS   ?= /var/cache/nabeul_r12d/signoff/tributary/mutants/mutants.csv
+RELEASE_MUTANTS   ?= runs/087_tributary_mutants.csv
 
 .PHONY: partition-expect check-partition-expect check-partition-bench-faults partition-mutants
 partition-expect:
@@ -617,7 +617,13 @@ check-partition-bench-faults: THREADS = 1
 check-partition-bench-faults:
 	@$(PARTITION_FAULTS) --faults tests/cases/partition_faults/faults.txt --work $(PARTITION_WORK)/faults
 
-# A mutant draw of the partition against release 1.2's, mutant by mutant
+# The partition's sign-off runs on freshly captured replay files and
+# expected files, each equal to its committed copy
+signoff-tributary: partition-replay check-partition-expect
+
+# A mutant draw of the partition against release 1.2's, mutant by mutant.
+# The reference is the mutants.csv of the clean build of run 087, as the
+# sign-off wrote it.
 partition-mutants:
 	@$(PYTHON) scripts/compare_mutants.py $(RELEASE_MUTANTS) $(PARTITION_MUTANTS) --must-catch 14
 
@@ -801,8 +807,8 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 # ----------------------------------------------------------------------
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -k signoff-tributary views signoff-nabeul_fem \
-	    scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
+	$(MAKE) --no-print-directory -k signoff-tributary partition-mutants views signoff-nabeul_fem \
+	    check-partition-bench-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
 	    check-report-scripts power-report check-floorplan handoff check-log-faults
 
 # ----------------------------------------------------------------------
