@@ -136,8 +136,8 @@ module scheduler_transform
   // ----------------------------------------------------------------------
   // Record spacing
   // ----------------------------------------------------------------------
-  // Reset loads a full interval, because the partitions see the release
-  // through their boundary registers and would miss an early record_go
+  // Reset loads a full interval, which keeps the first record_go clear of
+  // the end of the partitions' reset, though they would take it there
   always_ff @(posedge clk_half) begin
     if (!rst_transform_half_n) begin
       spacing <= SPACING_LAST;
