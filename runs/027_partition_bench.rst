@@ -131,10 +131,10 @@ release 1.2, whose bench was the top's, are given in the following table.
      - 17 of 20
      - 17 of 20
    * - Line coverage
-     - reported with the top's bench
+     - 95.9% (run 087)
      - 95.8% (367 of 383)
    * - Branch coverage
-     - reported with the top's bench
+     - 93.3% (run 087)
      - 93.3% (222 of 238)
    * - Gate simulation, files.synth and final, 4 starts
      - 9 runs each, pass
