@@ -649,10 +649,67 @@ the following table.
      - RTL
 
 The sign-off's testbench may not reach inside the design and refuses a
-bind, so none of these rules is part of the sign-off's bench, gate-level
-or mutant runs. The same checkers caught survivor 14 on the sign-off's own
-mutated partition (record 022). The open cycles of the top's gates and of
+bind. The rules at the partition's ports are therefore instantiated in the
+partition's own testbench (section 11), where they take part in the
+partition's sign-off runs, and they catch survivor 14 there. The rules
+inside the units stay in ``make activity-rules`` alone. The open cycles of the top's gates and of
 the record command's gate are not checked by these rules; ``make
 gate-activity`` holds every load of a gated register of both levels to its
 RTL twin (record 020).
 
+11 Partition testing
+====================
+
+Each level is tested by a testbench of its own, as listed in the following
+table. The partition's RTL is part of the top's design, so the top's runs
+exercise it too, but its netlists are simulated only by its own testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Testbench and stimulus
+     - Designs simulated
+   * - nabeul_fem
+     - the locked testbench, nine runs on the block's ports
+     - RTL of both levels; the top's synthesized and routed netlists with
+       the partition as RTL
+   * - tributary
+     - ``tb/tributary/tributary_tb.sv``, twelve runs on the partition's pins
+     - the partition's RTL, synthesized netlist and routed netlist
+
+The partition's testbench replays on its pins every run of the top's
+testbench, for each of the four copies, from one file a run and copy in
+``tests/partition/replay``. The files are captured from the top's RTL runs
+(simulator seed 1) by a monitor bound to every partition's input pins,
+which samples the clk_fast pins at the partition's clk_fast edges and the
+clk_half pins at its clk_half edges, as the boundary registers do. They hold
+record_go with its command, both resets and the tap writes with their data
+at the cycles where the top drives them. In every other clk_fast cycle the
+testbench drives a fresh idle tap word drawn with ``$urandom``, and it holds
+scan_en and scan_in at 0. clk_half keeps running where the top's divider
+is stopped, which is only while both partition resets are low. Two more
+runs test each reset alone, during a tap write and during a transform, and
+a tap_write and a record_go in the first cycle after each reset (interface
+specification, section 6.5).
+
+Expected bin words and moments are written by
+``scripts/partition_expect.py`` from the replay files alone, with the
+reference model and the latencies of the interface specification, section
+14. The testbench compares bin_valid in every clk_half cycle, and
+bin_index, bin_data and the command bits in each bin cycle, bit for bit,
+and the moments whenever they load. The partition rules of section 6.6 are
+instantiated on the partition's port nets. The workload run replays the XI
+copy from time 0 for the length of the top's workload run, and gives the
+partition's power.
+
+``make partition-replay`` captures the files again before the partition's
+sign-off and fails where one differs from the committed copy, and ``make
+check-partition-expect`` does the same for the expected files. After a
+change of the top or of its testbench, ``make partition-replay-update`` and
+``make partition-expect`` rewrite them. ``make
+check-partition-bench-faults`` requires the testbench to fail on survivor
+14 and five planted faults (record 027). ``make activity-rules`` remains the
+check of the rules inside the units. It is a project check on the RTL and
+the netlists, not part of the sign-off.

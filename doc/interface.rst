@@ -675,9 +675,10 @@ outside the reset sequence and the four cycles after rst_half_n rises.
   of a window's last record (record_last high), and in reset, which clears
   them.
 
-The design meets every rule of this section. The testbench's own checks see
-only the block's ports, so these rules are checked in a separate run of the
-same testbench (integration notes, section 10).
+The design meets every rule of this section. The rules at the partition's
+pins are checked by the partition's own testbench, and the units' enables
+by separate runs of the top's testbench (integration notes, sections 10
+and 11).
 
 7 FFT arithmetic
 ================
