@@ -221,33 +221,44 @@ module clock_reset (
   // ----------------------------------------------------------------------
   // Phase alignment checks
   // ----------------------------------------------------------------------
+  // A random start leaves the counts, phases and synchronizers in any state
+  // until reset acts, so the phase checks wait for a clk_fast edge with
+  // rst_early_n low. Only the checks read this flag, so synthesis drops it.
+  logic reset_acted = 1'b0;
+
+  always_ff @(posedge clk_fast_root) begin
+    if (!rst_early_n) begin
+      reset_acted <= 1'b1;
+    end
+  end
+
   // Every divided rising edge ends a cycle in which its phase is high
   half_phase_at_edge : assert property (
-    @(posedge clk_half) disable iff (scan_mode || rst_early_n !== 1'b1) half_phase);
+    @(posedge clk_half) disable iff (!reset_acted || scan_mode || rst_early_n !== 1'b1) half_phase);
 
   quarter_phase_at_edge : assert property (
-    @(posedge clk_quarter) disable iff (scan_mode || rst_early_n !== 1'b1) quarter_phase);
+    @(posedge clk_quarter) disable iff (!reset_acted || scan_mode || rst_early_n !== 1'b1) quarter_phase);
 
   // Every cycle with the phase high ends on that divided edge
   half_phase_has_edge : assert property (
-    @(posedge clk_fast_root)
+    @(posedge clk_fast_root) disable iff (!reset_acted)
       rst_early_n && !scan_en && half_phase |=> scan_en || $rose(divider_half_q));
 
   quarter_phase_has_edge : assert property (
-    @(posedge clk_fast_root)
+    @(posedge clk_fast_root) disable iff (!reset_acted)
       rst_early_n && !scan_en && quarter_phase |=> scan_en || $rose(divider_quarter_q));
 
   // Every early cycle is followed by its phase cycle
   half_early_leads : assert property (
-    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
+    @(posedge clk_fast_root) disable iff (!reset_acted || rst_early_n !== 1'b1 || scan_en)
       half_early |=> half_phase);
 
   quarter_early_leads : assert property (
-    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
+    @(posedge clk_fast_root) disable iff (!reset_acted || rst_early_n !== 1'b1 || scan_en)
       quarter_early |=> quarter_phase);
 
   half_early_alternates : assert property (
-    @(posedge clk_fast_root) disable iff (rst_early_n !== 1'b1 || scan_en)
+    @(posedge clk_fast_root) disable iff (!reset_acted || rst_early_n !== 1'b1 || scan_en)
       half_early == !half_phase);
 
   // Shift holds both divided clocks low
@@ -262,7 +273,7 @@ module clock_reset (
   // After every release, the first one included, both phases are high in
   // the cycle that ends on the first edge of both divided clocks
   phases_at_release : assert property (
-    @(posedge clk_fast_root) disable iff (scan_mode || scan_en)
+    @(posedge clk_fast_root) disable iff (!reset_acted || scan_mode || scan_en)
       $rose(rst_early_n) |=>
         $past(half_phase && quarter_phase) && $rose(divider_half_q) && $rose(divider_quarter_q));
 
