@@ -16,6 +16,9 @@ SIMULATE_SCRIPT = tools/simulate.sh
 TIMER_MESSAGES     = tools/timer_messages.txt
 SIMULATOR_MESSAGES = tools/simulator_messages.txt
 
+# Summary lines of the synthesis and route logs, printed after each stage
+STAGE_MESSAGES = tools/stage_messages.sh
+
 TOOL_VERSIONS  = gatesyn --version && laypnr -version && eqcheck --version && poppy --version
 
 # Settings of the layout tool's own, sourced by every layout session
