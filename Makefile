@@ -100,7 +100,7 @@ build/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS) b
 	@$$(SYNTH_VARIABLES_$(1)) SYNTH_OUT_DIR=build/$(1) SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
 	 SYNTH_GATE_EXCEPT=build/$(1)/gate_exclusions.txt SYNTH_GATE_MIN_BITS=$(GATE_MIN_BITS) \
 	    $$(call SYNTH,build/$(1)) > build/$(1)/logs/synth.log 2>&1 || (tail -20 build/$(1)/logs/synth.log; false)
-	@grep -h "FLOW-040\|SEQ-011" build/$(1)/logs/synth.log
+	@$(STAGE_MESSAGES) synth build/$(1)/logs/synth.log
 
 # Floorplan plan from the synthesized area
 build/$(1)/plan.tcl: build/$(1)/synth.v flow/$(1)/floorplan.toml flow/floorplan.py $$($(1)_DEPENDS)
@@ -141,13 +141,13 @@ build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl
                     flow/$(1)/config.mk
 	@echo "global route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
-	@grep -h "GRT-0096\|overflow" build/$(1)/logs/grt.log | tail -3
+	@$(STAGE_MESSAGES) global_route build/$(1)/logs/grt.log
 
 # Detailed route
 build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl $$($(1)_SHIFT_SDC)
 	@echo "detailed route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/detail_route.tcl > build/$(1)/logs/route.log 2>&1 || (tail -20 build/$(1)/logs/route.log; false)
-	@grep -h "DRT-0199\|violations" build/$(1)/logs/route.log | tail -2
+	@$(STAGE_MESSAGES) detail_route build/$(1)/logs/route.log
 
 # Fill, extraction and final reports
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl \
