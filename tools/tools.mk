@@ -16,6 +16,9 @@ SIMULATE_SCRIPT = tools/simulate.sh
 TIMER_MESSAGES     = tools/timer_messages.txt
 SIMULATOR_MESSAGES = tools/simulator_messages.txt
 
+# Verdict of a proof that found a difference, as its report.json gives it
+EQUIV_DIFFERENCE = NOT-EQUIVALENT
+
 # Summary lines of the synthesis and route logs, printed after each stage
 STAGE_MESSAGES = tools/stage_messages.sh
 
