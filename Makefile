@@ -351,15 +351,28 @@ SURVIVOR_BUDGET ?= 300
 SURVIVOR_PROOF   = build/nabeul_fem/mutant_equiv/$(SURVIVOR)
 SURVIVOR_REPLAY  = $(PYTHON) scripts/survivor_replay.py --patch tests/cases/mutants/$(SURVIVOR).patch \
                        --trace $(SURVIVOR_PROOF)/difference.vcd --report $(SURVIVOR_PROOF)/report.json \
-                       --cell-models $(CELL_MODELS)
+                       --verdict $(EQUIV_DIFFERENCE) --cell-models $(CELL_MODELS)
 
 $(SURVIVOR_PROOF)/difference.vcd: tests/cases/mutants/$(SURVIVOR).patch $(nabeul_fem_RTL) tools/equiv_mutant.sh \
                                   $(BANK_FILES)
 	-@$(MAKE) --no-print-directory mutant-equiv-nabeul_fem PATCH=$< EQUIV_BUDGET_S=$(SURVIVOR_BUDGET)
 	@test -f $@ || (echo "survivor replay: the proof of $(SURVIVOR) left no counterexample"; false)
 
-.PHONY: survivor-replay
-survivor-replay: $(SURVIVOR_PROOF)/difference.vcd scripts/survivor_replay.py scripts/survivor_replay_tb.sv
+# A saved report of the same proof that ran out of budget must be refused
+# before any replay
+SURVIVOR_OTHER_VERDICT = tools/log_faults/proof_budget.json
+
+.PHONY: survivor-replay check-survivor-verdict
+check-survivor-verdict:
+	@mkdir -p build/sim
+	@status=0; $(SURVIVOR_REPLAY) --report $(SURVIVOR_OTHER_VERDICT) --work build/sim/survivor_verdict \
+	    > build/sim/survivor_verdict.log || status=$$?; cat build/sim/survivor_verdict.log; \
+	    test $$status -eq 2 && grep -q "the proof ended" build/sim/survivor_verdict.log \
+	    || (echo "survivor replay: a proof with another verdict not refused"; false)
+	@echo "survivor replay: a proof with another verdict refused as expected"
+
+survivor-replay: $(SURVIVOR_PROOF)/difference.vcd scripts/survivor_replay.py scripts/survivor_replay_tb.sv \
+                 check-survivor-verdict
 	@mkdir -p build/sim
 	@$(call expect_fault,$(SURVIVOR_REPLAY) --work build/sim/survivor_fault --fault --no-bench --starts x \
 	    --extra-cycles 50 > build/sim/survivor_fault.log)

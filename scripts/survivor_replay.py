@@ -186,6 +186,7 @@ def main():
     parser = argparse.ArgumentParser(description="replay a mutant proof's counterexample on the top's RTL")
     parser.add_argument("--trace", required=True, help="the proof's trace of the difference (VCD)")
     parser.add_argument("--report", help="the proof's report.json, for its verdict")
+    parser.add_argument("--verdict", help="the verdict that the proof must have given, with --report")
     parser.add_argument("--patch", required=True, help="the mutant, as a patch of the RTL")
     parser.add_argument("--cell-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--work", required=True)
@@ -208,6 +209,14 @@ def main():
         for start in args.starts:
             if start != "x" and not start.isdigit():
                 raise CannotRun(f"start {start} is neither x nor a seed")
+        proof = ""
+        if args.verdict and not args.report:
+            raise CannotRun("--verdict needs the proof's --report")
+        if args.report:
+            report = json.load(open(require(args.report)))
+            proof = f"{report['verdict']}: {report['why']}"
+            if args.verdict and report["verdict"] != args.verdict:
+                raise CannotRun(f"the proof ended {report['verdict']}, not {args.verdict} ({report['why']})")
         os.makedirs(args.work, exist_ok=True)
         scoped, comment = read_trace(args.trace)
         lines = frame_lines(scoped)
@@ -217,10 +226,6 @@ def main():
         frame_file = os.path.join(args.work, "frames.mem")
         with open(frame_file, "w") as out:
             out.write("\n".join(lines) + "\n")
-        proof = ""
-        if args.report:
-            report = json.load(open(require(args.report)))
-            proof = f"{report['verdict']}: {report['why']}"
 
         design = json.load(open(os.path.join(ROOT, "design.json")))
         models = kit_models(args.cell_models)
