@@ -86,3 +86,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 087,2026-12-21,26367d7,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels as in run 086 with the same survivors; activity rules and log checks pass; every project check passes; exit 0 after 2249 s; DEF and SPEF equal to run 064's and GDS equal to run 086's byte for byte
 088,2026-12-21,26367d7,both,release bars,,,,,,,,signoff run --release on the build of run 087: tributary FAIL (27 passed; failed: mutants) and nabeul_fem FAIL (29 passed; failed: levels)
 089,2026-12-21,cae2b5b,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 688 s with the activity rules on the RTL and the log checks
+092,2026-12-21,3bc4739,both,survivor replay,,,,,,18827,,phase assertions held until reset has acted: make survivor-replay at e604a30 stops at start 2 (half_phase_at_edge and quarter_phase_at_edge fail at time 0); at 3bc4739 synth.v and ungated/synth.v and gate_exclusions.txt of both levels equal to run 087's (cmp); the replay runs all four starts and gives SEEN as in record 018; signoff --only design bench mutants of the top: 14 and 13 items pass; mutants 28 of 30 and 18 of 20 with run 087's draw (record 092)
+093,2026-12-21,3bc4739,both,simulation,,,,,,,,the simulator's note at fit_engine.sv:258 with and without the setting that it names: 9 testbench runs pass with record_cycles 16.000 and fft_lanes 4 both ways; activity rules on the RTL and 20 faults PASS both ways; all 198 logs equal line for line but for the note (49 of 189 and 2 of 9 without the setting; none with it); fit_engine unchanged (record 093)
+094,2026-12-21,ede9f50,nabeul_fem,survivor replay,,,,,,,,the replay requires the proof's NOT-EQUIVALENT: make check-survivor-verdict refuses the saved report of the proof at a 5 s budget (INCONCLUSIVE) with exit 2; with that verdict required the check fails; make survivor-replay passes the check and gives SEEN at starts x 1 2 3 in 122 s (record 094)
+095,2026-12-21,3e3a724,both,synthesis,,,,,,18316,,the stages' summary lines printed by tools/stage_messages.sh: the same lines as the former grep commands on run 087's synthesis and route logs of both levels; a cut log fails with exit 1 and a missing one with 2; the partition's synthesis through make prints its four notes and its netlist equals run 087's (record 095)
