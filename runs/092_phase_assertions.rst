@@ -126,7 +126,8 @@ Only the run named as the one that caught a mutant differs (reset_port
 and reset_fit here, ports and workload in run 087). The testbench's nine
 runs on the RTL and ``make activity-rules-rtl``'s runs on the RTL and its
 twenty faults were made with the change too (run 093), and all pass as
-before.
+before. The four-state reset check of the top's RTL passes, and its run
+with the reset skipped fails, as before.
 
 5 Not checked
 =============
