@@ -649,5 +649,124 @@ tests that cover them are given in the following table.
        cases, on the RTL, on both levels' synthesized and routed netlists
        and on twenty faults. Survivor 14 is caught there, and on the
        sign-off's own mutated design, but not by the sign-off's draw, which
-       stays at 25 of 30.
-     - make activity-rules, record 022 (runs 083 to 086)
+       stayed at 25 of 30. Answered at the release 1.2 sign-off: the
+       partition has a testbench of its own, which instantiates the
+       partition rules on its port nets, and the draw catches survivor 14
+       (26 of 30).
+     - make activity-rules, record 022 (runs 083 to 086); the partition's
+       testbench, record 027 (runs 091 to 095)
+
+7 Review of the release 1.2 sign-off
+====================================
+
+The plan's revision for the partition's own testbench (plan, section 14)
+was reviewed before the testbench was written, and main was reviewed once
+more at the state of run 089. The findings and the runs or tests that cover
+them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - The sign-off's gate simulation ran the locked testbench, nine runs
+       from four starts, on the partition's netlists. With the partition's
+       own testbench the top simulates the partition as RTL, so no sign-off
+       item would run those stimuli on a partition netlist.
+     - serious
+     - The partition's testbench replays every run of the locked testbench
+       on all four copies and draws idle tap words with ``$urandom``, so
+       its gate simulation carries what the locked testbench gave the
+       netlists. The record of the proof's stand-in names it.
+     - the partition's gatesim items: 12 runs on files.synth and the final
+       netlist from three random starts and all ones (run 092, and the
+       clean build of the release)
+   * - R28
+     - The top drives both partition resets together and keeps record_go
+       16 cycles away from the reset's end, so a replay never tests either
+       reset alone or an access in the first cycle after it. The
+       partition's RTL was built to take record_go in that cycle, while the
+       scheduler's comment said it would miss it.
+     - serious
+     - The interface specification, section 6.5, states what each reset
+       does alone and what the first record_go and tap_write after it do.
+       Own runs test rst_fast_n alone during a write, rst_half_n alone
+       during a transform and both first-cycle accesses. They pass on the
+       released design, so the scheduler's comment was corrected.
+     - test=own_resets and test=own_first; three planted reset faults each
+       fail them (record 027)
+   * - R29
+     - The power run's pin activity could not equal the top's cycle for
+       cycle: idle tap words are random, and a committed capture goes stale
+       when the top or a case changes. No level sets a power window.
+     - minor
+     - The replay is captured from the top's RTL runs and captured again by
+       make before the partition's sign-off, which fails on a difference.
+       The workload run replays XI from time 0 for the top's whole run, and
+       the whole run is the window. Both figures are given on one build.
+     - make partition-replay (record 026); the partition's power beside the
+       top-context figure (record 032)
+   * - R30
+     - Checking every output pin would fail gate simulation of the routed
+       netlist, where scan_out is the last register of a chain.
+     - minor
+     - scan_en and scan_in are held at 0, and scan_out is not checked. The
+       scan shift simulation covers the chains.
+     - the partition's gatesim items; make scan-shift
+   * - F20
+     - ``make survivor-replay`` stopped at seed 2, because the clock phase
+       assertions of clock_reset judged a random start at time 0, before
+       any reset.
+     - minor
+     - The phase checks are disabled until a clk_fast edge has seen the
+       early reset low, by a flag that only the assertions read. Both
+       levels' synthesized netlists are equal byte for byte to release
+       1.2's. The replay now runs all four starts and gives record 018's
+       result (survivor 26 seen in hold-timed order, exit 1).
+     - record 028 (run 096); the clean build of the release
+   * - F21
+     - The simulator notes a known fault of its own at fit_engine.sv:258,
+       under which values may differ from run to run.
+     - note
+     - The block that picks the accumulator adder's operands reads
+       registers clocked through the clock gate's table model, so the
+       order of events within one time step is open. With the setting that
+       the note names, the testbench's nine runs and the activity rules'
+       189 runs gave equal logs, so fit_engine is unchanged in this
+       release.
+     - record 029 (run 097)
+   * - F22
+     - ``make survivor-replay`` printed the proof's verdict but required
+       none.
+     - minor
+     - The replay refuses any verdict but the difference that the record
+       states before it reads the trace, and a saved report of a proof out
+       of its budget must be refused first.
+     - make check-survivor-verdict, record 030 (run 098)
+   * - F23
+     - The Makefile printed lines of the synthesis and layout logs by the
+       tools' own message codes.
+     - minor
+     - The codes moved to a script in ``tools/``, which prints the same
+       lines on run 087's logs and still fails a stage whose log lacks
+       them.
+     - record 031 (run 099)
+   * - F24
+     - The interface specification said that rst_half_n clears the window
+       sums. The moments' sums take no reset, and only record_first
+       restarts them. A scratch simulation of the partition's RTL, made
+       while section 6.5 was written, showed a record without
+       record_first after a reset adding to the sums from before it.
+     - minor
+     - The specification was corrected: the sums are left as they are, and
+       the first record after a reset must carry record_first, as the
+       top's scheduler does after every transform reset. The expected-file
+       generator refuses stimulus that breaks this rule. The design is
+       unchanged.
+     - interface specification, section 6.5; scripts/partition_expect.py
+       (record 027)

@@ -1012,3 +1012,37 @@ moment_accumulator folded into activity enables that synthesis turns into
 bank gates (section 7.5). The function is that of release 1.1. The bench of
 release 1.1 passes on the new RTL and netlists at both levels, and the
 proofs of the new RTL against release 1.1's are given in run record 021.
+
+14 Partition testbench
+======================
+
+Release 1.2's partition was tested where it stands, by the locked testbench,
+which sees only the block's ports. The rules of the partition's pins
+(interface specification, section 6.6) could not judge the partition's
+mutants there, since the sign-off's testbench may not reach inside the
+design. From the release 1.2 sign-off on, the partition has a testbench of
+its own, and the top keeps the locked testbench with its nine runs. The
+sign-off simulates the partition as RTL at the top, so the partition's
+testbench alone runs its netlists, and it carries everything that the locked
+testbench gave them.
+
+The partition's testbench instantiates ``tributary`` once and the partition
+rules on its port nets. It drives every input, holds scan_en and scan_in at
+0, and checks every output but scan_out, which the routed netlist drives
+from a chain. Every run of the locked testbench is replayed on the pins of
+each of the four copies, with record_go, its command, both resets and the
+tap writes at the cycles where the top drives them, and idle tap words drawn
+with ``$urandom``. The replay is captured from the top's RTL runs by a
+committed generator, and make captures it again before the partition's
+sign-off. Two runs of its own test each partition reset alone and the first
+accesses after it (interface specification, section 6.5). Expected bins and
+moments come from the reference model and the specification, never from a
+simulation of the design. The workload run replays the XI copy over the
+top's whole workload run and gives the partition's power, so the block's
+figure keeps its meaning. Twelve runs at most, all within 40 s, keep the
+gate-level and mutant runs short.
+
+The design is unchanged. The draw stays the sign-off's, and its bar of 26
+of 30 rests on survivor 14 and on every present catch kept: survivors 4 and
+31 change only gating, and 7 and 20 need record_go spacing that the
+interface forbids.
