@@ -128,6 +128,10 @@ held, proves equal in 7 s (run 071, the job of ``make equiv-release`` with
 ``RELEASE_1_1=7bcd6cc``). For the release RTL the locked bench at both
 levels, on the RTL and on the netlists (the sign-off's bench and gatesim
 items), and the gate activity runs stand for the proof against release 1.1.
+From the release 1.2 sign-off on, the partition's netlists are simulated by
+the partition's own testbench (record 027), which replays every run of the
+locked bench on the pins of all four copies. Its gatesim items stand for
+the proof on the partition's netlists, and the locked bench's on the top's.
 
 7 Run 072: make signoff from a clean checkout at the release commit
 ===================================================================
