@@ -575,12 +575,6 @@ the block should know at hand-off is
 listed below, and the current list is kept in the status table of
 Nabeul-FEM, section 1, and in ``signoff/pending``.
 
-- The partition's mutant draw catches 25 of 30 mutants against 26 needed,
-  so the partition's sign-off is OPEN, and the top's with it. No survivor
-  changes a port of the block (record 022). Survivor 14 changes the
-  partition's bin_data outside its bin cycles, which the activity rules of
-  section 10 catch, but the sign-off's testbench may not watch the
-  partition's pins. The testbench is that of release 1.1.
 - Flat margins are thin: +6.4 ps of setup at SS (clk_fast) and +1.9 ps of
   shift hold at FF, on the sign-off's extraction.
 - The crossing pairs lie within 91.6 ps at SS on the sign-off's extraction,
@@ -597,14 +591,24 @@ Nabeul-FEM, section 1, and in ``signoff/pending``.
   registers loaded a cycle ahead of a divided edge are stable at that edge
   is listed for a later release.
 - The survivors of this release's draws are traced one by one in record
-  022: in the partition 4, 7, 14, 20 and 31, and 91, 93 and 108 in control
-  logic; in the top 8 and 26, and 93 and 94 in control logic. The activity
-  rules catch 4, 14, 31 and 91. 7, 20, 93, 108, 8, 93 (top) and 94 need
-  inputs that the interface does not allow or change no register's value.
-  26 was replayed (record 018).
-- ``make survivor-replay`` stops at its random start of seed 2, where the
-  clock phase assertions of clock_reset fire before the first reset (run
-  081). The replay is not part of ``make signoff``.
+  022: in the partition 4, 7, 20 and 31, and 91, 93 and 108 in control
+  logic; in the top 8 and 26, and 93 and 94 in control logic. The
+  partition's own testbench catches 14, which the top's could not see
+  (record 027). The activity rules catch 4, 31 and 91. 7, 20, 93, 108, 8,
+  93 (top) and 94 need inputs that the interface does not allow or change
+  no register's value. 26 was replayed (record 018).
+- ``make survivor-replay`` runs its four starts and ends with exit 1, as
+  record 018 found: survivor 26 changes the top's behaviour in hold-timed
+  order (record 028). The replay is not part of ``make signoff``.
+- The partition's replay files hold the top's runs with the simulator's
+  seed 1. With another seed the records of the reset_fit run come two
+  cycles later (record 026). clk_half keeps running in the replay while
+  both partition resets are low, where the top's divider is stopped. With
+  the idle tap words drawn anew, this is why the partition's power figure
+  differs from the top-context one by about 0.1% (record 032).
+- A window that goes on across a partition reset is not tested: the
+  interface specification requires record_first on the first record after
+  a reset, and the window sums are left as they are (design review, F24).
 - In idle the top's tap capture loads the tap bus in every cycle
   (1.17 mW). Its word registers were not gated in this release.
 
