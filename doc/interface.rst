@@ -537,9 +537,10 @@ the clk_half edge, and holds across that edge, where the FFT samples it.
 record_go is high for one clk_half cycle, at most once every 16 clk_half
 cycles, and only for a buffer whose eight words have been written. It carries
 record_buffer, record_slot, record_set, record_first, record_last and
-record_power in the same cycle. The buffer is read completely within the 16
-clk_half cycles after record_go, plus a fixed latency, and is then free to be
-written again. The partition returns nothing about buffers.
+record_power in the same cycle, and these pins are read in no other cycle.
+Counting clk_half cycles from cycle 0, in which record_go is high, the buffer
+is read in cycles 2 to 17, and it may be written again from the first
+clk_fast cycle of cycle 18 on. The partition returns nothing about buffers.
 
 6.3 Bins and moments
 --------------------
