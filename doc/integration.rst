@@ -686,7 +686,8 @@ exercise it too, but its netlists are simulated only by its own testbench.
 The partition's testbench replays on its pins every run of the top's
 testbench, for each of the four copies, from one file a run and copy in
 ``tests/partition/replay``. The files are captured from the top's RTL runs
-(simulator seed 1) by a monitor bound to every partition's input pins,
+in the project's simulator with seed 1, not from the sign-off's own runs of
+the top, by a monitor bound to every partition's input pins,
 which samples the clk_fast pins at the partition's clk_fast edges and the
 clk_half pins at its clk_half edges, as the boundary registers do. They hold
 record_go with its command, both resets and the tap writes with their data
@@ -701,9 +702,9 @@ specification, section 6.5).
 Expected bin words and moments are written by
 ``scripts/partition_expect.py`` from the replay files alone, with the
 reference model and the latencies of the interface specification, section
-14. The testbench compares bin_valid in every clk_half cycle, and
-bin_index, bin_data and the command bits in each bin cycle, bit for bit,
-and the moments whenever they load. The partition rules of section 6.6 are
+14. The testbench compares bin_valid and the moments in every clk_half
+cycle but the first three of each reset, and bin_index, bin_data and the
+command bits in each bin cycle, bit for bit. The partition rules of section 6.6 are
 instantiated on the partition's port nets. The workload run replays the XI
 copy from time 0 for the length of the top's workload run, and gives the
 partition's power.
