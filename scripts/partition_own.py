@@ -17,6 +17,14 @@ from model import tap_words  # noqa: E402
 from replay_file import empty_replay, write_replay  # noqa: E402
 
 
+COMMAND_PINS = ("record_buffer", "record_slot", "record_set", "record_first", "record_last", "record_power")
+COMMAND_WIDTHS = (1, 2, 1, 1, 1, 1)
+
+
+def inverse(command):
+    return tuple(value ^ ((1 << width) - 1) for value, width in zip(command, COMMAND_WIDTHS))
+
+
 class Stimulus:
     """Pins of one partition, set by clk_fast cycle or by clk_half cycle.
     clk_half cycle h ends on the clk_fast edge that ends cycle 2h + parity."""
@@ -26,6 +34,7 @@ class Stimulus:
         self.fast("rst_fast_n", 0, length - 1, 1)
         self.fast("rst_half_n", 0, length - 1, 1)
         self.notes = []
+        self.commands = {}
 
     def end(self, half):
         return 2 * half + self.replay.parity
@@ -52,12 +61,32 @@ class Stimulus:
             self.replay.tap_data[cycle] = data
 
     def go(self, half, buffer, slot=0, bank_set=0, first=0, last=0, power=0):
-        """record_go for one clk_half cycle; the command pins hold after it."""
+        """record_go with its command for one clk_half cycle."""
+        command = (buffer, slot, bank_set, first, last, power)
         self.half("record_go", half, half, 1)
-        for pin, value in (("record_buffer", buffer), ("record_slot", slot), ("record_set", bank_set),
-                           ("record_first", first), ("record_last", last), ("record_power", power)):
-            self.fast(pin, self.end(half) - 1, self.replay.length - 1, value)
+        for pin, value in zip(COMMAND_PINS, command):
+            self.half(pin, half, half, value)
+        self.commands[half] = command
         return self.end(half)
+
+    def command_noise(self, rng):
+        """The command pins are read only with record_go, so every other
+        clk_half cycle carries other values: the inverse of the command next
+        to a record_go, and random values elsewhere."""
+        last_half = (self.replay.length - self.replay.parity) // 2 + 1
+        for half in range(last_half + 1):
+            if half in self.commands:
+                continue
+            if half - 1 in self.commands:
+                command = inverse(self.commands[half - 1])
+            elif half + 1 in self.commands:
+                command = inverse(self.commands[half + 1])
+            else:
+                command = tuple(rng.getrandbits(width) for width in COMMAND_WIDTHS)
+            first = max(0, self.end(half) - 1)
+            last = min(self.end(half), self.replay.length - 1)
+            for pin, value in zip(COMMAND_PINS, command):
+                self.fast(pin, first, last, value)
 
     def note(self, text):
         self.notes.append(text)
@@ -217,7 +246,107 @@ def own_first(rng):
     return stimulus
 
 
-CASES = {"own_resets": (own_resets, 1), "own_first": (own_first, 2)}
+# ----------------------------------------------------------------------
+# record_go next to and inside rst_half_n resets
+# ----------------------------------------------------------------------
+def own_go(rng):
+    stimulus = Stimulus(880, 0)
+    stimulus.half_reset(0, 7)
+    stimulus.fast_reset(0, 3)
+    stimulus.write(10, 0, random_record(rng))
+    stimulus.write(20, 1, random_record(rng))
+    cycle = stimulus.go(16, 0, slot=0, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("rst_fast_n low for 4 clk_fast cycles and rst_half_n for 8 clk_half cycles from cycle 0; "
+                  "record_go in clk_half cycle 16")
+
+    # Buffer 0 written again from the first clk_fast cycle that its read
+    # leaves free, clk_half cycle 18 after its record_go
+    stimulus.write(cycle + 35, 0, random_record(rng))
+    stimulus.note(f"buffer 0 written from cycle {cycle + 35}, the first clk_fast cycle of clk_half cycle 18 "
+                  f"after the record_go that reads it")
+
+    # Taken in the cycle before a 4-cycle reset falls, so abandoned
+    stimulus.go(100, 1, slot=1, bank_set=1, first=1, last=1, power=1)
+    stimulus.half_reset(101, 104)
+    stimulus.note("record_go in clk_half cycle 100, the cycle before rst_half_n is low in 101 to 104")
+
+    # Ignored in the first low cycle, then taken 16 cycles later
+    stimulus.half_reset(140, 143)
+    stimulus.go(140, 0, slot=2, bank_set=0, first=0, last=1, power=0)
+    stimulus.write(250, 1, random_record(rng))
+    stimulus.go(156, 1, slot=0, bank_set=1, first=1, last=1, power=0)
+    stimulus.note("record_go in clk_half cycle 140, the first of rst_half_n low in 140 to 143, and in 156")
+
+    # Ignored in the last low cycle
+    stimulus.half_reset(240, 243)
+    stimulus.go(243, 1, slot=1, bank_set=0, first=0, last=1, power=1)
+    stimulus.go(259, 0, slot=2, bank_set=1, first=1, last=1, power=1)
+    stimulus.note("record_go in clk_half cycle 243, the last of rst_half_n low in 240 to 243, and in 259")
+
+    # Ignored inside a longer reset
+    stimulus.half_reset(340, 351)
+    stimulus.go(345, 1, slot=0, bank_set=0, first=0, last=1, power=1)
+    stimulus.write(stimulus.end(259) + 35, 0, full_scale_record(rng))
+    stimulus.go(361, 0, slot=1, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("record_go in clk_half cycle 345, inside rst_half_n low in 340 to 351, and in 361")
+    end = stimulus.end(361 + 47 + 16 + 4)
+    assert end < stimulus.replay.length
+    return stimulus
+
+
+# ----------------------------------------------------------------------
+# Shortest resets and the first free write
+# ----------------------------------------------------------------------
+def own_edges(rng):
+    stimulus = Stimulus(760, 1)
+    stimulus.half_reset(0, 3)
+    stimulus.fast_reset(0, 3)
+    stimulus.write(4, 0, random_record(rng))
+    stimulus.write(20, 1, random_record(rng))
+    stimulus.note("both resets low for 4 cycles of their clocks from cycle 0; tap_write in cycle 4")
+
+    # Back to back, each buffer written again from the first clk_fast
+    # cycle of clk_half cycle 18 after the record_go that reads it
+    for index in range(4):
+        half = 16 + 16 * index
+        cycle = stimulus.go(half, index % 2, slot=index % 3, bank_set=1, first=int(index == 0),
+                            last=int(index == 3), power=int(index != 1))
+        if index < 2:
+            stimulus.write(cycle + 35, index % 2, random_record(rng))
+    stimulus.note("records in clk_half cycles 16 to 64, buffers written again from the first clk_fast cycle "
+                  "of clk_half cycle 18 after each record_go")
+
+    # rst_fast_n low for 4 cycles during words 3 to 6 of a write; word 7
+    # comes in the first cycle with rst_fast_n high
+    start = stimulus.end(64) + 40
+    stimulus.write(start, 0, random_record(rng))
+    stimulus.fast_reset(start + 3, start + 6)
+    stimulus.go(100, 0, slot=2, bank_set=0, first=1, last=1, power=1)
+    stimulus.note(f"rst_fast_n low in cycles {start + 3} to {start + 6}, words 3 to 6 of a write into buffer 0, "
+                  f"read by record_go in clk_half cycle 100")
+
+    # rst_half_n low for 4 cycles in a record's bins, and record_go in the
+    # first cycle after it
+    stimulus.go(120, 1, slot=0, bank_set=1, first=1, last=1, power=1)
+    stimulus.half_reset(170, 173)
+    stimulus.go(174, 0, slot=1, bank_set=1, first=1, last=1, power=0)
+    stimulus.note("rst_half_n low in clk_half cycles 170 to 173, in the bins of record_go 120; "
+                  "record_go in 174")
+
+    # Both resets for 4 cycles, with record_go in the cycle before
+    stimulus.go(235, 1, slot=2, bank_set=0, first=1, last=1, power=1)
+    stimulus.half_reset(236, 239)
+    stimulus.fast_reset(stimulus.end(236) - 1, stimulus.end(236) + 2)
+    stimulus.go(251, 0, slot=0, bank_set=0, first=1, last=1, power=1)
+    stimulus.note("record_go in clk_half cycle 235, the cycle before both resets are low for 4 cycles; "
+                  "record_go in 251")
+    end = stimulus.end(251 + 47 + 16 + 4)
+    assert end < stimulus.replay.length
+    return stimulus
+
+
+CASES = {"own_resets": (own_resets, 1), "own_first": (own_first, 2), "own_go": (own_go, 3),
+         "own_edges": (own_edges, 4)}
 
 
 def main():
@@ -227,7 +356,9 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     for name, (build, seed) in CASES.items():
-        stimulus = build(random.Random(seed))
+        rng = random.Random(seed)
+        stimulus = build(rng)
+        stimulus.command_noise(rng)
         path = os.path.join(arguments.out, f"{name}.hex")
         comments = [f"Generated by scripts/partition_own.py, case {name}, seed {seed}; do not edit",
                     "Replay of the partition's pins, one entry per change"]

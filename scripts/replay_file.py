@@ -125,6 +125,19 @@ def read_replay(path):
     return replay
 
 
+def replay_checksum(path):
+    """Two running sums over the 32-bit quarters of every entry word, as
+    the testbench forms them, so that a changed, lost or moved entry shows."""
+    _, words = read_words(path)
+    low = 0
+    high = 0
+    for word in words[1:]:
+        for quarter in range(4):
+            low = (low + _bits(word, 32 * quarter, 32)) & 0xFFFFFFFF
+            high = (high + low) & 0xFFFFFFFF
+    return high << 32 | low
+
+
 def entry_word(replay, cycle):
     word = cycle << 96
     for name, low, width in PINS:

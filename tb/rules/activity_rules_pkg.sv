@@ -16,7 +16,8 @@ package activity_rules_pkg;
   // ----------------------------------------------------------------------
   // Violations
   // ----------------------------------------------------------------------
-  int violations = 0;
+  int violations  = 0;
+  bit fatal_rules = 1'b1;
 
   // Only the first violations of each rule are printed, so that a fault
   // which breaks a rule in every cycle leaves a short log
@@ -32,7 +33,9 @@ package activity_rules_pkg;
     printed[rule]++;
     if (printed[rule] <= PRINTED) begin
       $display("RULE FAIL %s in %s: %s", rule, where, detail);
-      $error("activity rule %s failed", rule);
+      if (fatal_rules) begin
+        $error("activity rule %s failed", rule);
+      end
     end
   endfunction
 

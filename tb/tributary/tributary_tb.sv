@@ -14,7 +14,6 @@ module tributary_tb;
   localparam logic [3:0]  KIND_MOMENTS = 4'd2;
   localparam logic [3:0]  KIND_FREE    = 4'd3;
   localparam int          PRINTED      = 20;
-  localparam int          WATCHDOG     = 1000000;
 
   // ----------------------------------------------------------------------
   // Clocks and pins
@@ -22,6 +21,8 @@ module tributary_tb;
 
   real   period_ns = 0.888889;
   string test      = "workload";
+  string rules     = "fatal";
+  int    watchdog  = 1000000;
 
   logic clk_fast = 1'b0;
   logic clk_half = 1'b0;
@@ -107,7 +108,8 @@ module tributary_tb;
 
   string names [$];
   string folder;
-  bit    exact_length = 1'b0;
+  bit    exact_length  = 1'b0;
+  bit    command_noise = 1'b0;
 
   logic [127:0] replay   [0:MAX_ENTRIES-1];
   logic [127:0] expected [0:MAX_EXPECTED-1];
@@ -133,11 +135,14 @@ module tributary_tb;
   bit          moment_known    = 1'b0;
   logic [64:0] moment_expected = '0;
   bit          running         = 1'b0;
+  logic [6:0]  noise           = '0;
 
   function automatic void fail(string message);
+    string where;
     errors++;
+    where = (copy < names.size()) ? names[copy] : test;
     if (errors <= PRINTED) begin
-      $display("ERROR %s, cycle %0d: %s", names[copy], cycle - base, message);
+      $display("ERROR %s, cycle %0d: %s", where, cycle - base, message);
     end
   endfunction
 
@@ -146,6 +151,8 @@ module tributary_tb;
     logic [127:0] header;
     int           copy_parity;
     int           copy_length;
+    logic [31:0]  sum_low;
+    logic [31:0]  sum_high;
 
     path = {folder, "replay/", names[copy], ".hex"};
     if (names[copy].substr(0, 3) == "own_") begin
@@ -168,6 +175,16 @@ module tributary_tb;
       return 1'b0;
     end
 
+    // Two running sums over the entries' 32-bit quarters
+    sum_low  = '0;
+    sum_high = '0;
+    for (int i = 1; i <= entries; i++) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        sum_low  = sum_low + replay[i][32*quarter +: 32];
+        sum_high = sum_high + sum_low;
+      end
+    end
+
     path = {folder, "expect/", names[copy], ".hex"};
     for (int i = 0; i < MAX_EXPECTED; i++) begin
       expected[i] = '0;
@@ -179,7 +196,12 @@ module tributary_tb;
       fail($sformatf("%s does not belong to the replay (header %h)", path, header));
       return 1'b0;
     end
-    checks = int'(header[63:32]);
+    checks = int'(header[63:32]) + 1;
+    if (expected[1] !== {64'd0, sum_high, sum_low}) begin
+      fail($sformatf("%s was written from another replay (checksum %h, the replay's %h)", path,
+                     expected[1][63:0], {sum_high, sum_low}));
+      return 1'b0;
+    end
 
     // The clk_half phase runs on across copies, so a copy of the other
     // parity starts one clk_fast cycle later
@@ -191,11 +213,11 @@ module tributary_tb;
     parity       = copy_parity;
     length       = copy_length;
     entry        = 1;
-    check        = 1;
+    check        = 2;
     free_until   = 0;
     moment_known = 1'b0;
     $display("note: copy %s from cycle %0d, %0d clk_fast cycles, %0d entries, %0d expectations",
-             names[copy], base, length, entries, checks);
+             names[copy], base, length, entries, checks - 1);
     return 1'b1;
   endfunction
 
@@ -227,6 +249,15 @@ module tributary_tb;
     end
     if (!tap_write) begin
       tap_data = {$urandom, $urandom};
+    end
+
+    // The command pins are read only with record_go, so the replay of the
+    // top's runs carries random values in every other clk_half cycle
+    if (command_noise && !record_go) begin
+      if (!half_edge(local_cycle + base) || local_cycle == 0) begin
+        noise = 7'($urandom);
+      end
+      {record_power, record_last, record_first, record_set, record_slot, record_buffer} = noise;
     end
   endfunction
 
@@ -369,7 +400,21 @@ module tributary_tb;
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("rules=%s", rules));
+    void'($value$plusargs("watchdog=%d", watchdog));
     folder = "tests/partition/";
+    void'($value$plusargs("folder=%s", folder));
+
+    // A planted fault that the bench's own comparison must show runs with
+    // +rules=warn, because the rules' $error ends a run at its first
+    // violation; the run still fails on the violation count
+    if (rules == "warn") begin
+      fatal_rules = 1'b0;
+    end else if (rules != "fatal") begin
+      $display("BENCH FAIL: +rules=%s is neither fatal nor warn", rules);
+      $error("unknown rules setting");
+      $finish;
+    end
 
     if (test == "workload") begin
       names.push_back("workload.xi");
@@ -378,6 +423,12 @@ module tributary_tb;
       for (int i = 1; i < 4; i++) begin
         names.push_back({"workload.", copies[i]});
       end
+    end else if (test == "own_resets") begin
+      names.push_back("own_resets");
+      names.push_back("own_go");
+    end else if (test == "own_first") begin
+      names.push_back("own_first");
+      names.push_back("own_edges");
     end else if (test.substr(0, 3) == "own_") begin
       names.push_back(test);
     end else begin
@@ -389,6 +440,7 @@ module tributary_tb;
         end
       end
     end
+    command_noise = test != "workload" && test.substr(0, 3) != "own_";
     if (names.size() == 0) begin
       $display("BENCH FAIL: no test named %s", test);
       $error("unknown test");
@@ -424,8 +476,8 @@ module tributary_tb;
 
   always @(negedge clk_fast) begin
     cycle++;
-    if (cycle > WATCHDOG) begin
-      fail($sformatf("watchdog: no verdict after %0d clk_fast cycles", WATCHDOG));
+    if (cycle > watchdog) begin
+      fail($sformatf("watchdog: no verdict after %0d clk_fast cycles", watchdog));
       finish_run();
     end
     if (running) begin
