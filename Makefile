@@ -608,10 +608,13 @@ PARTITION_FAULTS   = $(PYTHON) scripts/partition_bench_faults.py --cell-models $
 PARTITION_MUTANTS ?= build/signoff/tributary/mutants/mutants.csv
 RELEASE_MUTANTS   ?= runs/087_tributary_mutants.csv
 
-.PHONY: partition-expect check-partition-expect check-partition-bench-faults partition-mutants
+.PHONY: partition-expect check-partition-expect check-partition-expect-faults check-partition-bench-faults \
+        partition-mutants
 partition-expect:
 	$(PYTHON) scripts/partition_own.py
-	$(PYTHON) scripts/partition_expect.py $(PARTITION_REPLAYS) --out $(PARTITION_TESTS)/expect
+	$(PYTHON) scripts/partition_bad_inputs.py
+	$(PYTHON) scripts/partition_expect.py $(PARTITION_TESTS)/replay/*.hex $(PARTITION_TESTS)/own/*.hex \
+	    --out $(PARTITION_TESTS)/expect
 
 check-partition-expect:
 	@rm -rf $(PARTITION_WORK)/fresh && mkdir -p $(PARTITION_WORK)/fresh
@@ -624,6 +627,26 @@ check-partition-expect:
 	@rc=0; diff -rq $(PARTITION_WORK)/fresh/expect $(PARTITION_WORK)/changed > /dev/null || rc=$$?; \
 	    rm -rf $(PARTITION_WORK)/changed; test $$rc -eq 1 || (echo "a changed expected file was not refused"; false)
 	@echo "partition expected files: equal to a fresh copy; a changed one refused as expected"
+
+# Every refusal of the expected-file generator, each on a small stimulus
+# file, and two files it must accept
+EXPECT_FAULTS = tests/cases/partition_expect_faults
+
+check-partition-expect-faults:
+	@rm -rf $(PARTITION_WORK)/bad && mkdir -p $(PARTITION_WORK)/bad
+	@$(PYTHON) scripts/partition_bad_inputs.py --out $(PARTITION_WORK)/bad > /dev/null
+	diff -r -x faults.txt $(PARTITION_WORK)/bad/partition_expect_faults $(EXPECT_FAULTS)
+	diff -r $(PARTITION_WORK)/bad/partition_bench_inputs tests/cases/partition_bench_inputs
+	@grep -v '^#\|^$$' $(EXPECT_FAULTS)/faults.txt | while read -r fault expected; do \
+	    log=$(PARTITION_WORK)/bad/$$fault.log; \
+	    judge="$(PYTHON) scripts/partition_expect.py $(EXPECT_FAULTS)/$$fault.hex --out $(PARTITION_WORK)/bad/out"; \
+	    if [ "$$expected" = pass ]; then $$judge > $$log || (cat $$log; false); \
+	    else $(call expect_fault,$$judge > $$log); \
+	        grep -qF "$$expected" $$log || (echo "$$fault: expected '$$expected', got: $$(tail -1 $$log)"; false); fi; \
+	    echo "partition expect: $$fault: $$(tail -1 $$log | sed 's/^partition_expect: //')"; done
+	@test $$(ls $(EXPECT_FAULTS)/*.hex | wc -l) -eq $$(grep -cv '^#\|^$$' $(EXPECT_FAULTS)/faults.txt) \
+	    || (echo "a stimulus file of $(EXPECT_FAULTS) is not listed"; false)
+	@echo "partition expect: every refusal seen, both good files accepted"
 
 # The testbench on the RTL passes every run, and each listed fault fails
 check-partition-bench-faults: THREADS = 1
@@ -640,7 +663,7 @@ signoff-tributary: partition-replay check-partition-expect
 partition-mutants:
 	@$(PYTHON) scripts/compare_mutants.py $(RELEASE_MUTANTS) $(PARTITION_MUTANTS) --must-catch 14
 
-CI_STEPS += check-partition-expect check-partition-bench-faults
+CI_STEPS += check-partition-expect check-partition-expect-faults check-partition-bench-faults
 
 # Every script that reads a simulator or timer log judges each saved log of
 # tools/log_faults with its own function: a good log must pass, and a
