@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------
 .. 027_partition_bench.rst
-.. Partition testbench of its own, runs 091 to 095
+.. Partition testbench of its own, runs 091 to 095 and 100 to 102
 .. ----------------------------------------------------------------------
 
-===============================================
-Runs 091 to 095: the partition's own testbench
-===============================================
+=============================================================
+Runs 091 to 095 and 100 to 102: the partition's own testbench
+=============================================================
 
 1 Cause
 =======
@@ -220,3 +220,279 @@ expected file to be refused, in 3.6 s (run 095).
   expected-file generator refuses as outside the interface; 4, 31, 91, 93
   and 108 change only the units' gating.
 - scan_out, which the routed netlist drives from a chain.
+
+6 Probe of the testbench, runs 100 to 102
+=========================================
+
+6.1 Findings
+------------
+
+A probe of the testbench found designs that passed all twelve runs. No
+stimulus sent record_go while rst_half_n was low, so a partition whose
+record_go overrides the reset passed. The command pins held their value
+from one record_go to the next, so a partition that samples the command,
+the buffer or the power flag a cycle late passed too. Most comparisons of
+the bench, four of the six partition rules and five refusals of the
+expected-file generator had never been seen to fail. No rst_half_n reset
+was shorter than six cycles, none came right after a record_go, and the
+branch that joins two copies of different clk_half parity never ran,
+because every replay has parity 1 and an even length. The generator's
+write refusal ended two clk_fast cycles before the end of the read that
+the interface specification, section 6.2, now gives, and an expected file
+was tied to its replay only by length and parity.
+
+Four planted faults written for the probe passed every run of the
+testbench at commit e73d0cf, as the probe said:
+
+.. code-block:: text
+
+   go_wins_reset                runs failed: 0 of 12 (none); no failing line
+   command_late                 runs failed: 0 of 12 (none); no failing line
+   buffer_late                  runs failed: 0 of 12 (none); no failing line
+   power_late                   runs failed: 0 of 12 (none); no failing line
+
+6.2 Changes
+-----------
+
+The two own runs now join two copies each: ``own_resets`` (parity 1,
+1,160 cycles) is followed by ``own_go`` (parity 0) and ``own_first``
+(parity 0, 900 cycles) by ``own_edges`` (parity 1). Both joins take the
+branch that starts the second copy one clk_fast cycle later (``copy own_go
+from cycle 1161``). The new copies hold the following cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Copy
+     - Cases
+   * - own_go
+     - record_go in the cycle before a 4-cycle rst_half_n reset falls
+       (taken, then abandoned); ignored record_go in the first low cycle,
+       in the last low cycle and inside a 12-cycle reset, each followed 16
+       cycles later by a record that is taken; a 4-cycle rst_fast_n reset;
+       a buffer write from the first clk_fast cycle of clk_half cycle 18
+       after the record_go that read it
+   * - own_edges
+     - both resets for exactly 4 cycles at the start and a tap write in the
+       first cycle after; four records back to back, each buffer written
+       again from the first clk_fast cycle of cycle 18; rst_fast_n low for
+       4 cycles in words 3 to 6 of a write; rst_half_n low for 4 cycles in
+       a record's bins, with record_go in the first cycle after it; both
+       resets for 4 cycles with record_go in the cycle before
+
+In every own copy the command pins carry the inverse of the command in
+the clk_half cycles before and after each record_go, and random values in
+every other cycle without record_go. In the replays of the top's runs the
+testbench draws random command pins in every clk_half cycle in which
+record_go is low. This departs from the top, which holds the pins from
+one record_go to the next, and is allowed because the pins are read only
+with record_go. The workload run (``test=workload``) is replayed
+unchanged, so that it still gives the partition's power.
+
+The expected-file generator refuses a tap write into a buffer from
+clk_half cycle 0 to cycle 17 of a record that reads it, and accepts one
+from the first clk_fast cycle of cycle 18. Every expected file now holds
+a second header word with two running 32-bit sums over the replay's entry
+words, and the testbench compares it with the replay it loads. With
+``+rules=warn`` the rules print their violations without ``$error``, so
+that the bench's own comparison is reached, and the run still fails on
+the violation count; without it the rules stay fatal. ``+folder`` and
+``+watchdog`` serve the bad-input cases. The fault check also showed that
+an error found after the last copy (no bin cycle judged) printed an empty
+run name, which now names the test.
+
+6.3 Seen to fail
+----------------
+
+``make check-partition-bench-faults`` takes a third column of plusargs and
+a patch ``-`` for the RTL as it is, and a text that starts with ``ERROR:``
+must begin a message of the bench's own comparison. It passed in 88 s
+(run 102). The following table gives each planted fault and the line it
+was required to print.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Patch (plusargs)
+     - Runs failed
+     - Line required
+   * - survivor 14
+     - 9 of 12
+     - RULE FAIL bin bus at rest
+   * - bin_lsb_off (warn)
+     - 12 of 12
+     - bin_data ...33 at bin_index 6, expected ...32
+   * - bin_valid_gap (warn)
+     - 12 of 12
+     - bin_valid 0 in a bin cycle, bin_index 6 due
+   * - bin_valid_gap
+     - 12 of 12
+     - RULE FAIL bin cycles
+   * - bin_valid_tail (warn)
+     - 12 of 12
+     - bin_valid 1 outside the bin cycles
+   * - bin_index_off (warn)
+     - 12 of 12
+     - bin_index 7, expected 6
+   * - bin_index_off
+     - 12 of 12
+     - RULE FAIL bin order
+   * - bin_first_lost (warn)
+     - 2 of 12
+     - bin command 10110 at bin_index 0, expected 11110
+   * - bin_first_lost
+     - 2 of 12
+     - RULE FAIL bin command
+   * - bin_command_rest
+     - 12 of 12
+     - RULE FAIL bin command at rest
+   * - moment_copy_late (warn)
+     - 12 of 12
+     - moment_dc 0 and moment_power 0, expected 6147 and 118528027
+   * - moment_copy_late
+     - 12 of 12
+     - RULE FAIL moments at rest
+   * - store_write_in_reset (warn)
+     - 2 of 12
+     - moment_dc 330 ..., expected -271 ...
+   * - first_write_dropped (warn)
+     - 2 of 12
+     - moment_dc 78 ..., expected -271 ...
+   * - first_go_dropped (warn)
+     - 1 of 12
+     - moment_dc 0 ..., expected 1600 ...
+   * - go_wins_reset (warn)
+     - 1 of 12
+     - bin_valid 1 outside the bin cycles (own_go, cycle 580)
+   * - command_late (warn)
+     - 11 of 12
+     - bin command 00110 at bin_index 0, expected 01000
+   * - buffer_late (warn)
+     - 11 of 12
+     - bin_data fee40e7fac00db at bin_index 0, expected 046ff10fdbc157
+   * - power_late (warn)
+     - 11 of 12
+     - moment_dc -9199 and moment_power 209275923, expected -9199 and
+       148561313
+
+The three faults of the command fail every run but the workload, because
+the replayed runs now carry random command pins. Fourteen bad inputs,
+written by ``scripts/partition_bad_inputs.py``, each fail one run on the
+RTL with the bench's message: a replay without its magic word, a parity
+of 2, an expected file of another length, a changed checksum, two entries
+swapped, an entry and an expectation past the copy's end, an expectation
+between clk_half edges, one of unknown kind, no moment clear after the
+reset, a run with no record (``no bin cycle was judged``), the watchdog at
+100 cycles, an unknown test and an unknown ``+rules`` value. The good case
+of the same set passes.
+
+The new target ``make check-partition-expect-faults`` regenerates the bad
+inputs, requires them equal to the committed ones, and requires the
+generator to refuse each stimulus file with its message and to accept the
+good file and one with a write in the first free clk_fast cycle. It passed
+in 5.2 s:
+
+.. code-block:: text
+
+   short_half_reset: rst_half_n is low for 3 clk_half cycles from 241
+   short_fast_reset: rst_fast_n is low for 3 clk_fast cycles up to 202
+   half_pin_mid_cycle: record_slot changes inside the clk_half cycle that ends at 121
+   unwritten_word: record_go at 73 for buffer 1, whose word 7 was never written
+   no_first: the first record after a reset, at 241, lacks record_first
+   write_in_read_first: buffer 0 is written at 44, in clk_half cycle 2 of the record taken at 41, which reads it in cycles 2 to 17
+   write_in_read_last: buffer 0 is written at 75, in clk_half cycle 17 of the record taken at 41, which reads it in cycles 2 to 17
+   go_too_close: record_go at 71, 30 clk_fast cycles after the one before
+   no_reset: rst_half_n is never low, so no output can be judged
+
+A list with a wrong expected message and a refused file listed as passing
+each failed the target. The fault check failed once on the bench itself
+(the empty run name above) before it passed.
+
+6.4 Figures
+-----------
+
+The sign-off was run with ``-j 8`` on commit 94bc351:
+
+.. code-block:: text
+
+   100  signoff run signoff/tributary.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/b2f
+   101  signoff run signoff/tributary.toml -j 8 --only gatesim --out build/signoff/b2g
+
+.. code-block:: text
+
+   100  PASS  lock         3 of 3 items passed, 0 s
+   100  PASS  design       14 of 14 items passed, 21 s
+   100  PASS  bench        16 of 16 items passed, 30 s
+   100  PASS  coverage     3 of 3 items passed, 31 s
+   100  PASS  mutants      2 of 2 items passed, 124 s
+   101  PASS  gatesim      24 of 24 items passed, 98 s
+
+   draw all      caught 25 of 30 before, 26 of 30 after
+   draw control  caught 17 of 20 before, 17 of 20 after
+   compare_mutants: PASS (every mutant caught before is caught after)
+
+The figures before and after the change are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 094
+     - Run 100
+   * - Runs
+     - 12
+     - 12
+   * - test=own_resets, clk_fast cycles, bin cycles, moment values
+     - 1,160, 229, 11
+     - 2,041, 293, 20
+   * - test=own_first, clk_fast cycles, bin cycles, moment values
+     - 900, 128, 10
+     - 1,661, 242, 18
+   * - Twelve runs in the bench item
+     - 1.9 s
+     - 1.7 s (0.03 to 0.52 s each)
+   * - Bench item
+     - 24 s
+     - 30 s
+   * - Mutants, all and control logic
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - Line and branch coverage
+     - 95.8%, 93.3%
+     - 95.8%, 93.3%
+   * - Gate simulation, 24 items
+     - 86 s (run 092)
+     - 98 s
+   * - Planted faults and bad inputs refused
+     - 6
+     - 33, and 1 good input passed
+   * - Refusals of the expected-file generator seen
+     - none
+     - 9, and 2 good files accepted
+   * - make check-partition-bench-faults
+     - 22 s
+     - 88 s
+
+The survivors are the same seven, and the new cases catch none of them.
+The four faults of the probe are not in the sign-off's draw, which
+mutates one bit of the RTL as written.
+
+6.5 Not checked
+---------------
+
+- Partition power was not measured again. The workload run and its file
+  are unchanged, so run 093's figure is expected to hold.
+- The testbench's own code has no coverage measure, so the copy join is
+  shown only by the ``from cycle 1161`` and ``from cycle 901`` notes of
+  the own runs.
+- The top's testbench still holds the command pins between record_go, as
+  the top does. The random pins are this testbench's only.
+- record_go pulses that a reset ignores are kept 16 cycles from any other,
+  so the reading of the interface specification, section 6.2, in which
+  they count towards the 16-cycle interval, is met. The generator counts
+  only records taken.
+- The rules' violations in the sign-off's own simulator stop a run at the
+  first one. ``+rules=warn`` is used only by the fault check.

@@ -96,3 +96,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 097,2026-12-21,3bc4739,both,simulation,,,,,,,,the simulator's note at fit_engine.sv:258 with and without the setting that it names: 9 testbench runs pass with record_cycles 16.000 and fft_lanes 4 both ways; activity rules on the RTL and 20 faults PASS both ways; all 198 logs equal line for line but for the note (49 of 189 and 2 of 9 without the setting; none with it); fit_engine unchanged (record 029)
 098,2026-12-21,ede9f50,nabeul_fem,survivor replay,,,,,,,,the replay requires the proof's NOT-EQUIVALENT: make check-survivor-verdict refuses the saved report of the proof at a 5 s budget (INCONCLUSIVE) with exit 2; with that verdict required the check fails; make survivor-replay passes the check and gives SEEN at starts x 1 2 3 in 122 s (record 030)
 099,2026-12-21,3e3a724,both,synthesis,,,,,,18316,,the stages' summary lines printed by tools/stage_messages.sh: the same lines as the former grep commands on run 087's synthesis and route logs of both levels; a cut log fails with exit 1 and a missing one with 2; the partition's synthesis through make prints its four notes and its netlist equals run 087's (record 031)
+100,2026-12-21,94bc351,tributary,bench,,,,,,,,signoff run --only lock design bench coverage mutants after the probe of the partition testbench: every group passes; bench item 30 s with 1.7 s of runs; lines 95.8% and branches 93.3%; mutants 26 of 30 and 17 of 20 as before; make partition-mutants: every mutant caught by release 1.2's bench is caught (record 027)
+101,2026-12-21,94bc351,tributary,gatesim,,,,,,,,signoff run --only gatesim with record_go in resets and random command pins: 24 of 24 items pass in 98 s
+102,2026-12-21,94bc351,tributary,bench faults,,,,,,,,make check-partition-bench-faults: the RTL passes 12 runs; 19 planted faults and 14 bad inputs refused and a good input passed in 88 s; four faults that passed every run at e73d0cf now fail; make check-partition-expect-faults: 9 refusals seen and 2 files accepted in 5.2 s; make check-partition-expect passes
