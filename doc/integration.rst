@@ -697,12 +697,20 @@ scan_en and scan_in at 0. clk_half keeps running where the top's divider
 is stopped, which is only while both partition resets are low. Two more
 runs test each reset alone, during a tap write and during a transform, and
 a tap_write and a record_go in the first cycle after each reset (interface
-specification, section 6.5).
+specification, section 6.5). They also send record_go inside rst_half_n
+resets (in the first, the last and a middle low cycle) and in the cycle
+before one falls, apply resets of four cycles of each clock, write a buffer
+from the first clk_fast cycle of cycle 18 after its record_go, and join
+copies of either clk_half parity. Their command pins carry other values in
+every cycle without record_go, and in the replayed runs other than the
+workload the testbench draws those pins at random, where the top holds
+them.
 
 Expected bin words and moments are written by
 ``scripts/partition_expect.py`` from the replay files alone, with the
 reference model and the latencies of the interface specification, section
-14. The testbench compares bin_valid and the moments in every clk_half
+14. Each expected file carries a checksum of its replay, which the
+testbench compares. The testbench compares bin_valid and the moments in every clk_half
 cycle but the first three of each reset, and bin_index, bin_data and the
 command bits in each bin cycle, bit for bit. The partition rules of section 6.6 are
 instantiated on the partition's port nets. The workload run replays the XI
@@ -715,6 +723,11 @@ check-partition-expect`` does the same for the expected files. After a
 change of the top or of its testbench, ``make partition-replay-update`` and
 ``make partition-expect`` rewrite them. ``make
 check-partition-bench-faults`` requires the testbench to fail on survivor
-14 and five planted faults (record 027). ``make activity-rules`` remains the
+14, on fourteen planted faults of the RTL and on fourteen bad replay and
+expected files, and to pass a good one. The faults that must show the
+testbench's own comparison run with the rules made non-fatal
+(``+rules=warn``). ``make check-partition-expect-faults`` requires the
+expected-file generator to refuse each stimulus outside the interface with
+its message (record 027). ``make activity-rules`` remains the
 check of the rules inside the units. It is a project check on the RTL and
 the netlists, not part of the sign-off.

@@ -535,12 +535,13 @@ the clk_half edge, and holds across that edge, where the FFT samples it.
 -------------------
 
 record_go is high for one clk_half cycle, at most once every 16 clk_half
-cycles, and only for a buffer whose eight words have been written. It carries
+cycles (counting one that a reset makes the partition ignore), and only for
+a buffer whose eight words have been written. It carries
 record_buffer, record_slot, record_set, record_first, record_last and
 record_power in the same cycle, and these pins are read in no other cycle.
 Counting clk_half cycles from cycle 0, in which record_go is high, the buffer
-is read in cycles 2 to 17, and it may be written again from the first
-clk_fast cycle of cycle 18 on. The partition returns nothing about buffers.
+is read in cycles 2 to 17. It is not written in cycles 0 to 17, and may be
+written again from the first clk_fast cycle of cycle 18 on. The partition returns nothing about buffers.
 
 6.3 Bins and moments
 --------------------
@@ -594,7 +595,7 @@ in which it is low at the pins.
      - A tap_write in the first clk_fast cycle in which rst_fast_n is high at
        the pins is written like any other.
    * - rst_half_n
-     - record_go is ignored. From cycle c + 3 on, bin_valid, moment_dc and
+     - record_go and its command pins are ignored. From cycle c + 3 on, bin_valid, moment_dc and
        moment_power are 0, and a record taken before cycle c gives no further
        bins and no moment copy. The window sums are left as they are. The
        record store and its writes are not affected, so a record written
