@@ -844,7 +844,7 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary partition-mutants views signoff-nabeul_fem \
-	    check-partition-bench-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
+	    check-partition-bench-faults check-partition-expect-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
 	    check-report-scripts power-report check-floorplan handoff check-log-faults
 
 # ----------------------------------------------------------------------
