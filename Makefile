@@ -839,13 +839,15 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 	    $(MAKE) --no-print-directory -s build/$*/session SCRIPT=scripts/gated_banks.tcl | grep "^gated_banks:"
 
 # ----------------------------------------------------------------------
-# Whole sign-off of every level, then the project's own checks
+# Whole sign-off of every level, then the project's own checks. The
+# partition's workload power is also taken in the top's run, beside the
+# figure of its own testbench.
 # ----------------------------------------------------------------------
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary partition-mutants views signoff-nabeul_fem \
 	    check-partition-bench-faults check-partition-expect-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
-	    check-report-scripts power-report check-floorplan handoff check-log-faults
+	    check-report-scripts power-report power-workload-tributary check-floorplan handoff check-log-faults
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top
