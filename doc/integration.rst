@@ -386,11 +386,16 @@ The block's power at the typical corner and the signed-off period is given
 in the following table for the testbench's workload (a record on every
 tributary every 16 clk_half cycles) and its idle case (reset, configuration
 and one register read, with no record), on the layouts of run 064 (commit
-c87b661). The workload figures are the sign-off's own; the idle figures come
-from the project's own power run of the same netlists and parasitics on the
-idle case's activity (``make power-report``). The top counts each partition
-with its own run and each bank with its Liberty figure and the stated 2 mW
-(section 6.4).
+c87b661, built again in run 105). The workload figures are the sign-off's
+own; the idle figures come from the project's own power run of the same
+netlists and parasitics on the idle case's activity (``make
+power-report``). The partition's workload figure comes from its own
+testbench, which replays the XI copy's pins of the top's workload run
+(section 11). In the top's run on the same build the partition draws 4.112
+mW, 0.1% less, because the replay draws its idle tap words anew and runs
+clk_half while both partition resets are low at the start. The top counts
+each partition with its own run and each bank with its Liberty figure and
+the stated 2 mW (section 6.4).
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +405,7 @@ with its own run and each bank with its Liberty figure and the stated 2 mW
      - Workload, mW
      - Idle, mW
    * - One partition
-     - 4.112
+     - 4.116
      - 1.259
    * - The top's own logic
      - 5.549
@@ -409,7 +414,7 @@ with its own run and each bank with its Liberty figure and the stated 2 mW
      - 15.808
      - 15.764
    * - Block
-     - 37.805
+     - 37.822
      - 24.548
 
 In idle the record store's read registers, the top's tap capture (which
@@ -569,11 +574,10 @@ target is met when no pair is flagged in any mode and corner.
 ==============
 
 Release 1.2 meets the power target and every target of the specification
-in the build from a clean checkout (run 064, built again in runs 072, 086
-and 087), and the sign-off command leaves one item open. What a user of
-the block should know at hand-off is
-listed below, and the current list is kept in the status table of
-Nabeul-FEM, section 1, and in ``signoff/pending``.
+in the build from a clean checkout (run 064, built again in runs 072, 086,
+087 and 105), and the sign-off command signs off both levels. What a user
+of the block should know at hand-off is listed below, and the current list
+is kept in the status table of Nabeul-FEM, section 1.
 
 - Flat margins are thin: +6.4 ps of setup at SS (clk_fast) and +1.9 ps of
   shift hold at FF, on the sign-off's extraction.

@@ -101,3 +101,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 102,2026-12-21,94bc351,tributary,bench faults,,,,,,,,make check-partition-bench-faults: the RTL passes 12 runs; 19 planted faults and 14 bad inputs refused and a good input passed in 88 s; four faults that passed every run at e73d0cf now fail; make check-partition-expect-faults: 9 refusals seen and 2 files accepted in 5.2 s; make check-partition-expect passes
 103,2026-12-21,f9efe56,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty before the record was renewed: SIGNOFF FAIL tributary on record alone (bench_cycles new; bench_fft_lanes and bench_record_cycles not measured) and nabeul_fem on levels alone; mutants 26 of 30 and 17 of 20; every project check passes; exit 2 after 2595 s; partition power 4.116 mW on its own testbench and 4.112 mW in the top's workload run (make power-workload-tributary) on this build
 104,2026-12-21,7fcbab0,both,record,,,,,,,,signoff run --record at both levels on the layouts of run 103 with the strengthened partition testbench: SIGNOFF PASS tributary (27 passed) and nabeul_fem (29 passed); tributary bench_cycles 18682 replaces bench_fft_lanes and bench_record_cycles and power_mw 4.11609 replaces 4.11194; nabeul_fem power_mw 37.8217 (record 032)
+105,2026-12-21,6469b74,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF PASS at both levels (tributary 28 passed with its own testbench: mutants 26 of 30 and 17 of 20 and every catch of run 087 kept; nabeul_fem 30 passed); every project check passes; partition power 4.116 mW on its own testbench and 4.112 mW in the top's workload run; block 37.822 mW; synth.v DEF SPEF final.v and GDS of both levels equal to run 087's; exit 0 after 3243 s (record 032)
+106,2026-12-21,6469b74,both,release bars,,,,,,,,signoff run --release on the build of run 105: SIGNOFF PASS tributary (28 passed) and SIGNOFF PASS nabeul_fem (30 passed)
+107,2026-12-21,6469b74,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 1058 s with the partition testbench's file and fault checks
