@@ -660,8 +660,8 @@ tests that cover them are given in the following table.
 ====================================
 
 The plan's revision for the partition's own testbench (plan, section 14)
-was reviewed before the testbench was written, and main was reviewed once
-more at the state of run 089. The findings and the runs or tests that cover
+was reviewed before the testbench was written, main was reviewed once more
+at the state of run 089, and the testbench was probed once it ran. The findings and the runs or tests that cover
 them are given in the following table.
 
 .. list-table::
@@ -684,8 +684,8 @@ them are given in the following table.
        its gate simulation carries what the locked testbench gave the
        netlists. The record of the proof's stand-in names it.
      - the partition's gatesim items: 12 runs on files.synth and the final
-       netlist from three random starts and all ones (run 092, and the
-       clean build of the release)
+       netlist from three random starts and all ones (runs 092, 101 and
+       105)
    * - R28
      - The top drives both partition resets together and keeps record_go
        16 cycles away from the reset's end, so a replay never tests either
@@ -698,8 +698,8 @@ them are given in the following table.
        Own runs test rst_fast_n alone during a write, rst_half_n alone
        during a transform and both first-cycle accesses. They pass on the
        released design, so the scheduler's comment was corrected.
-     - test=own_resets and test=own_first; three planted reset faults each
-       fail them (record 027)
+     - test=own_resets and test=own_first (runs 094, 100 and 105); three
+       planted reset faults each fail them (record 027)
    * - R29
      - The power run's pin activity could not equal the top's cycle for
        cycle: idle tap words are random, and a committed capture goes stale
@@ -770,3 +770,22 @@ them are given in the following table.
        unchanged.
      - interface specification, section 6.5; scripts/partition_expect.py
        (record 027)
+   * - F25
+     - A probe of the partition's testbench found designs that passed all
+       twelve runs: no stimulus sent record_go during rst_half_n, and the
+       command pins held between records, so a partition that let record_go
+       override the reset, or sampled the command a cycle late, passed.
+       Most of the testbench's comparisons and four of the six partition
+       rules had never been seen to fail, no reset was as short as the
+       specification allows, and the join of two copies of different
+       clk_half parity never ran.
+     - serious
+     - The own runs send record_go inside resets and just before one, drive
+       other values on the command pins in every cycle without record_go,
+       apply four-cycle resets and join copies of either parity. The
+       replayed runs other than the workload draw the command pins at
+       random. Every comparison, rule and refusal of the expected-file
+       generator was seen to fail on a planted fault or a bad input, and
+       the four probe designs now fail. The draw is unchanged at 26 of 30.
+     - record 027, section 6 (runs 100 to 102); make
+       check-partition-bench-faults and check-partition-expect-faults
