@@ -759,7 +759,7 @@ them are given in the following table.
    * - F24
      - The interface specification said that rst_half_n clears the window
        sums. The moments' sums take no reset, and only record_first
-       restarts them. A scratch simulation of the partition's RTL, made
+       restarts them. A scratch simulation of the partition's RTL (run 108), made
        while section 6.5 was written, showed a record without
        record_first after a reset adding to the sums from before it.
      - minor

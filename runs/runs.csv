@@ -104,3 +104,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 105,2026-12-21,6469b74,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF PASS at both levels (tributary 28 passed with its own testbench: mutants 26 of 30 and 17 of 20 and every catch of run 087 kept; nabeul_fem 30 passed); every project check passes; partition power 4.116 mW on its own testbench and 4.112 mW in the top's workload run; block 37.822 mW; synth.v DEF SPEF final.v and GDS of both levels equal to run 087's; exit 0 after 3243 s (record 032)
 106,2026-12-21,6469b74,both,release bars,,,,,,,,signoff run --release on the build of run 105: SIGNOFF PASS tributary (28 passed) and SIGNOFF PASS nabeul_fem (30 passed)
 107,2026-12-21,6469b74,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 1058 s with the partition testbench's file and fault checks
+108,2026-12-21,e604a30 with a scratch bench,tributary,simulation,,,,,,,,a scratch testbench (not committed) on the partition RTL while the interface specification's section 6.5 was written: record_go in the first clk_half cycle after rst_half_n rises taken with its bins 47 cycles later; tap_write in the first clk_fast cycle after rst_fast_n rises written and the words written while it was low ignored; moments 0 from the second cycle after rst_half_n falls; a record with record_last and no record_first after a reset added to the window sums from before it (design review F24)
