@@ -105,3 +105,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 106,2026-12-21,6469b74,both,release bars,,,,,,,,signoff run --release on the build of run 105: SIGNOFF PASS tributary (28 passed) and SIGNOFF PASS nabeul_fem (30 passed)
 107,2026-12-21,6469b74,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 1058 s with the partition testbench's file and fault checks
 108,2026-12-21,e604a30 with a scratch bench,tributary,simulation,,,,,,,,a scratch testbench (not committed) on the partition RTL while the interface specification's section 6.5 was written: record_go in the first clk_half cycle after rst_half_n rises taken with its bins 47 cycles later; tap_write in the first clk_fast cycle after rst_fast_n rises written and the words written while it was low ignored; moments 0 from the second cycle after rst_half_n falls; a record with record_last and no record_first after a reset added to the window sums from before it (design review F24)
+109,2026-12-21,6320f06,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 884 s; later commits change only documents and records
