@@ -554,7 +554,7 @@ activity-rules: activity-rules-rtl $(ACTIVITY_NETLISTS)
 # of the generator must refuse its saved bad capture, and the comparison a
 # committed file with one bit flipped.
 PARTITION_REPLAY = $(PYTHON) scripts/partition_replay.py
-REPLAY_COMMITTED = tests/partition/replay
+REPLAY_COMMITTED = tests/cases/partition/replay
 REPLAY_WORK      = build/partition_replay
 REPLAY_FAULTS    = tests/cases/replay_faults
 REPLAY_FLIPPED   = $(REPLAY_WORK)/flipped
@@ -601,7 +601,7 @@ bench-lanes2:
 # runs on the partition's pins. Its stimulus and expected files are
 # committed; a fresh copy that differs from them fails, and so must a
 # changed expected file.
-PARTITION_TESTS    = tests/partition
+PARTITION_TESTS    = tests/cases/partition
 PARTITION_WORK     = build/sim/partition
 PARTITION_REPLAYS  = $(wildcard $(PARTITION_TESTS)/replay/*.hex) $(wildcard $(PARTITION_TESTS)/own/*.hex)
 PARTITION_FAULTS   = $(PYTHON) scripts/partition_bench_faults.py --cell-models $(CELL_MODELS) --jobs 8

@@ -52,7 +52,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/partition"
+      "tests/cases/partition"
     ],
     "seconds": 1,
     "plusargs": [

@@ -689,7 +689,7 @@ exercise it too, but its netlists are simulated only by its own testbench.
 
 The partition's testbench replays on its pins every run of the top's
 testbench, for each of the four copies, from one file a run and copy in
-``tests/partition/replay``. The files are captured from the top's RTL runs
+``tests/cases/partition/replay``. The files are captured from the top's RTL runs
 in the project's simulator with seed 1, not from the sign-off's own runs of
 the top, by a monitor bound to every partition's input pins,
 which samples the clk_fast pins at the partition's clk_fast edges and the

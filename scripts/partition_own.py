@@ -351,7 +351,7 @@ CASES = {"own_resets": (own_resets, 1), "own_first": (own_first, 2), "own_go": (
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the replay files of the partition's own runs")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "partition", "own"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "partition", "own"))
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)

@@ -8,7 +8,7 @@
 Each run of the top-level testbench is simulated on the RTL with the
 capture of tb/capture bound into the four partitions, under exactly the
 plusargs that the sign-off gives the run. The capture of every copy becomes
-tests/partition/replay/CASE.COPY.hex, read with $readmemh into an array of
+tests/cases/partition/replay/CASE.COPY.hex, read with $readmemh into an array of
 128-bit words.
 
 Clock numbering

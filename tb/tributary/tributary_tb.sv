@@ -402,7 +402,7 @@ module tributary_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("rules=%s", rules));
     void'($value$plusargs("watchdog=%d", watchdog));
-    folder = "tests/partition/";
+    folder = "tests/cases/partition/";
     void'($value$plusargs("folder=%s", folder));
 
     // A planted fault that the bench's own comparison must show runs with
