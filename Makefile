@@ -676,6 +676,27 @@ check-log-faults:
 	    if [ "$$expected" = pass ]; then $$judge; else $(call expect_fault,$$judge); fi; done
 	@echo "log checks: every bad log of $(LOG_FAULTS) refused as expected"
 
+# The stage summary judges each saved stage log of tools/log_faults as
+# listed, after the listed edit: a good log must pass, and one with its
+# closing figure cut or left unmet must fail
+STAGE_CASES = $(LOG_FAULTS)/stage_cases.txt
+STAGE_WORK  = build/stage_messages
+.PHONY: check-stage-messages
+check-stage-messages:
+	@rm -rf $(STAGE_WORK) && mkdir -p $(STAGE_WORK); number=0; \
+	grep -v '^#\|^$$' $(STAGE_CASES) | while read -r stage log edit expected; do \
+	    number=$$((number + 1)); edited=$(STAGE_WORK)/$$number.$$log; \
+	    if [ "$$edit" = - ]; then cp $(LOG_FAULTS)/$$log $$edited; \
+	    else sed "$$edit" $(LOG_FAULTS)/$$log > $$edited; \
+	        cmp -s $$edited $(LOG_FAULTS)/$$log && { echo "stage summary: edit $$edit changed nothing"; exit 1; }; fi; \
+	    if [ "$$expected" = pass ]; then $(STAGE_MESSAGES) $$stage $$edited > $$edited.out 2>&1 \
+	        || { cat $$edited.out; exit 1; }; \
+	    else $(call expect_fault,$(STAGE_MESSAGES) $$stage $$edited > $$edited.out 2>&1) || exit 1; fi; \
+	    echo "stage summary: $$stage $$log $$edit: $$expected"; done
+	@echo "stage summary: every saved stage log judged as listed"
+
+CI_STEPS += check-stage-messages
+
 # ----------------------------------------------------------------------
 # Flat timing, crossings, clock insertion and utilization
 # ----------------------------------------------------------------------
@@ -847,7 +868,7 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary partition-mutants views signoff-nabeul_fem \
 	    check-partition-bench-faults check-partition-expect-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
-	    check-report-scripts power-report power-workload-tributary check-floorplan handoff check-log-faults
+	    check-report-scripts power-report power-workload-tributary check-floorplan handoff check-log-faults check-stage-messages
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top
