@@ -130,9 +130,10 @@ def _dif32(z, multiply):
     return spectrum
 
 
-def complex_fft32(z):
-    """Fixed-point 32-point DFT of complex integer pairs, as in the RTL."""
-    return _dif32(z, _fixed_rotate)
+def complex_fft32(z, multiply=_fixed_rotate):
+    """Fixed-point 32-point DFT of complex integer pairs, as in the RTL.
+    multiply(value, angle) does each twiddle rotation."""
+    return _dif32(z, multiply)
 
 
 def _pack(samples):

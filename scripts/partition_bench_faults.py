@@ -43,8 +43,8 @@ def read_faults(path):
 
 def fault_runs(runs, plusargs):
     """The bench's runs with the fault's plusargs added, or the fault's
-    own run where those name a test."""
-    if "+test=" in plusargs:
+    own run where those name a test or give a misspelt test plusarg."""
+    if "+test=" in plusargs or "+tset=" in plusargs:
         return [plusargs]
     return [f"{run} {plusargs}".strip() for run in runs]
 

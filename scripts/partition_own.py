@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -13,7 +14,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-from model import tap_words  # noqa: E402
+from model import fft, split_factor, tap_words  # noqa: E402
 from replay_file import empty_replay, write_replay  # noqa: E402
 
 
@@ -345,8 +346,111 @@ def own_edges(rng):
     return stimulus
 
 
+# ----------------------------------------------------------------------
+# Full scale, rounding ties and the longest window
+# ----------------------------------------------------------------------
+def sign_record(values):
+    return [127 if value >= 0 else -128 for value in values]
+
+
+def extreme_records():
+    """Records that take each bin's real and imaginary part, and each output
+    of the 32-point stage, to full scale with either sign."""
+    records = []
+    for k in range(1, 33):
+        for wave in (math.cos, math.sin):
+            values = [wave(2 * math.pi * k * n / 64) for n in range(64)]
+            records += [sign_record(values), sign_record([-value for value in values])]
+    for k in range(32):
+        cosine = [math.cos(2 * math.pi * k * n / 32) for n in range(32)]
+        sine = [math.sin(2 * math.pi * k * n / 32) for n in range(32)]
+        for even, odd in ((cosine, sine), ([-value for value in sine], cosine)):
+            values = [value for n in range(32) for value in (even[n], odd[n])]
+            records += [sign_record(values), sign_record([-value for value in values])]
+    return records
+
+
+def rounding_ties(samples):
+    """Rounding steps that meet an exact tie in a record, as (step, part)."""
+    ties = set()
+
+    def multiply(value, angle):
+        cosine, sine = fft.twiddle(angle)
+        if (value[0] * cosine + value[1] * sine + 8192) % 16384 == 0:
+            ties.add(("twiddle", 0))
+        if (value[1] * cosine - value[0] * sine + 8192) % 16384 == 0:
+            ties.add(("twiddle", 1))
+        return fft.rotate(value, fft.twiddle(angle))
+
+    spectrum = fft.complex_fft32([(samples[2 * n], samples[2 * n + 1]) for n in range(32)], multiply)
+    for k in range(1, 33):
+        high, low = spectrum[k % 32], spectrum[(32 - k) % 32]
+        even = (high[0] + low[0], high[1] - low[1])
+        odd = (high[0] - low[0], high[1] + low[1])
+        factor_re, factor_im = split_factor(k)
+        product = (odd[0] * factor_re - odd[1] * factor_im, odd[0] * factor_im + odd[1] * factor_re)
+        for part in range(2):
+            if (16384 * even[part] + product[part] + 16384) % 32768 == 0:
+                ties.add(("split", part))
+    return ties
+
+
+def tie_records(rng):
+    """Two random records for each rounding step and part that meet a tie."""
+    wanted = {(step, part): 2 for step in ("twiddle", "split") for part in range(2)}
+    records = []
+    while any(wanted.values()):
+        samples = random_record(rng)
+        hits = [key for key in rounding_ties(samples) if wanted[key]]
+        if hits:
+            records.append(samples)
+            for key in hits:
+                wanted[key] -= 1
+    return records
+
+
+def back_to_back(stimulus, records, window, first_go):
+    """Records at 16 clk_half cycles, in windows of the given length, each
+    buffer written again from cycle 18 of the record that read it."""
+    stimulus.write(10, 0, records[0])
+    stimulus.write(20, 1, records[1])
+    for index, samples in enumerate(records):
+        cycle = stimulus.go(first_go + 16 * index, index % 2, slot=index % 3, bank_set=(index // window) % 2,
+                            first=int(index % window == 0),
+                            last=int(index % window == window - 1 or index == len(records) - 1),
+                            power=int(index % 5 != 4))
+        if index + 2 < len(records):
+            stimulus.write(cycle + 35, index % 2, records[index + 2])
+    return stimulus.end(first_go + 16 * (len(records) - 1))
+
+
+def own_range(rng):
+    records = extreme_records() + tie_records(rng)
+    stimulus = Stimulus(2 * 16 * (len(records) + 6) + 160, 1)
+    stimulus.half_reset(0, 7)
+    stimulus.fast_reset(0, 3)
+    last = back_to_back(stimulus, records, 8, 16)
+    stimulus.note(f"{len(records)} records at full scale or with exact rounding ties, in windows of 8")
+    assert last + 2 * (47 + 16 + 4) < stimulus.replay.length
+    return stimulus
+
+
+def own_long(rng):
+    # 48 samples at -128 and 16 at 127 give s1 = -4112 and ac = 49,939,200,
+    # so 4,095 of them reach bit 25 of moment_dc and bit 37 of moment_power
+    samples = [-128] * 48 + [127] * 16
+    rng.shuffle(samples)
+    records = [samples] * 4095
+    stimulus = Stimulus(2 * 16 * (len(records) + 6) + 160, 0)
+    stimulus.half_reset(0, 7)
+    stimulus.fast_reset(0, 3)
+    back_to_back(stimulus, records, len(records), 16)
+    stimulus.note("one window of 4,095 records, the longest, with the moments near their full width")
+    return stimulus
+
+
 CASES = {"own_resets": (own_resets, 1), "own_first": (own_first, 2), "own_go": (own_go, 3),
-         "own_edges": (own_edges, 4)}
+         "own_edges": (own_edges, 4), "own_range": (own_range, 5), "own_long": (own_long, 6)}
 
 
 def main():

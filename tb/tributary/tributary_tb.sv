@@ -20,7 +20,7 @@ module tributary_tb;
   // ----------------------------------------------------------------------
 
   real   period_ns = 0.888889;
-  string test      = "workload";
+  string test      = "";
   string rules     = "fatal";
   int    watchdog  = 1000000;
 
@@ -399,11 +399,18 @@ module tributary_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    void'($value$plusargs("test=%s", test));
     void'($value$plusargs("rules=%s", rules));
     void'($value$plusargs("watchdog=%d", watchdog));
     folder = "tests/cases/partition/";
     void'($value$plusargs("folder=%s", folder));
+
+    // A run without +test is refused, so that a misspelt plusarg does not
+    // run the workload in its place
+    if (!$value$plusargs("test=%s", test)) begin
+      $display("BENCH FAIL: no +test given");
+      $error("no test named");
+      $finish;
+    end
 
     // A planted fault that the bench's own comparison must show runs with
     // +rules=warn, because the rules' $error ends a run at its first
@@ -426,9 +433,11 @@ module tributary_tb;
     end else if (test == "own_resets") begin
       names.push_back("own_resets");
       names.push_back("own_go");
+      names.push_back("own_range");
     end else if (test == "own_first") begin
       names.push_back("own_first");
       names.push_back("own_edges");
+      names.push_back("own_long");
     end else if (test.substr(0, 3) == "own_") begin
       names.push_back(test);
     end else begin
