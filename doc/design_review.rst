@@ -789,3 +789,75 @@ them are given in the following table.
        the four probe designs now fail. The draw is unchanged at 26 of 30.
      - record 027, section 6 (runs 100 to 102); make
        check-partition-bench-faults and check-partition-expect-faults
+
+8 Review before the partition testbench's lock
+==============================================
+
+The partition's testbench and its data are locked before the next release,
+so they were put in their final form first, and the testbench was probed
+once more for designs that it would let pass. The findings and the runs or
+tests that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F26
+     - The partition testbench's replay, own and expected files lay in
+       ``tests/partition``, outside ``tests/cases``, where the project keeps
+       the test inputs that it writes itself.
+     - minor
+     - The files moved to ``tests/cases/partition`` with their layout. The
+       testbench's folder, the bench data, the Makefile and the generators
+       follow, and the expected files' header lines were written again by
+       their generator. Every data word is unchanged.
+     - make partition-replay and check-partition-expect (run 112); the
+       partition's bench items with run 105's figures (run 111)
+   * - F27
+     - The README gave the top's synthesized cells as 18,819, the
+       sign-off's synth_cells, and the synthesis log gives 18,827, which
+       counts the four partitions and four banks as instances too.
+     - minor
+     - The README gives one count per level, the one that the sign-off's
+       size check judges against the limit: standard cells of the
+       synthesized netlist, buffers and ties aside (18,265 for the
+       partition and 18,805 for the top, run 105).
+     - README, section 1 (runs 105 and 115)
+   * - F28
+     - The stage summary printed the router's antenna counts, but not its
+       last violation count, which shows whether detailed routing
+       converged. After global route it printed only the congestion
+       report's heading.
+     - minor
+     - The summary prints the router's last violation count and the total
+       row of the last congestion report, and fails a stage whose log
+       lacks either or leaves violations or overflow. Saved logs of run 105
+       and their edited copies are judged by ``make check-stage-messages``,
+       which the previous summary fails.
+     - make check-stage-messages (run 113)
+   * - F29
+     - A probe of the testbench found that no run came near the datapath's
+       widths or met exact rounding ties: moment_dc used 16 of its 26 bits,
+       moment_power 32 of 39 and the bins' imaginary parts 12 of 14
+       (run 114). A
+       partition with narrower moment sums or FFT stages, or with a tie
+       rounded the other way, passed all twelve runs (seven planted
+       faults).
+     - serious
+     - The own runs go on to 264 records at full scale and with exact ties
+       in the twiddle and split rounding, and to one window of 4,095
+       records, which takes moment_dc to bit 25 and moment_power to bit 37.
+       The ten width and rounding faults fail, among 57 that the testbench
+       must refuse. The draw and coverage are unchanged.
+     - make check-partition-bench-faults; record 033 (runs 111 to 115)
+   * - F30
+     - A run without ``+test`` ran the workload, so a misspelt plusarg in
+       the bench's run list would have passed as a second workload run.
+     - minor
+     - The testbench refuses a run without ``+test``.
+     - make check-partition-bench-faults (the missing ``+test``); record 033

@@ -708,7 +708,12 @@ from the first clk_fast cycle of cycle 18 after its record_go, and join
 copies of either clk_half parity. Their command pins carry other values in
 every cycle without record_go, and in the replayed runs other than the
 workload the testbench draws those pins at random, where the top holds
-them.
+them. The same two runs go on to the datapath's limits. The first replays
+264 records in windows of eight: square waves that take the real and
+imaginary part of every bin and every output of the 32-point stage to full
+scale with both signs, and eight records that meet exact ties in the
+twiddle and split rounding. The second replays one window of 4,095 records,
+the longest, which takes moment_dc to bit 25 and moment_power to bit 37.
 
 Expected bin words and moments are written by
 ``scripts/partition_expect.py`` from the replay files alone, with the
@@ -727,8 +732,10 @@ check-partition-expect`` does the same for the expected files. After a
 change of the top or of its testbench, ``make partition-replay-update`` and
 ``make partition-expect`` rewrite them. ``make
 check-partition-bench-faults`` requires the testbench to fail on survivor
-14, on fourteen planted faults of the RTL and on fourteen bad replay and
-expected files, and to pass a good one. The faults that must show the
+14, on 37 planted faults of the RTL (among them narrower moment sums and
+FFT stages and ties rounded the other way), on eleven bad replay and
+expected files and on four bad settings (a short watchdog, an unknown or
+missing test and an unknown rules setting), and to pass a good input. The faults that must show the
 testbench's own comparison run with the rules made non-fatal
 (``+rules=warn``). ``make check-partition-expect-faults`` requires the
 expected-file generator to refuse each stimulus outside the interface with

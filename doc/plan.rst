@@ -1035,7 +1035,12 @@ tap writes at the cycles where the top drives them, and idle tap words drawn
 with ``$urandom``. The replay is captured from the top's RTL runs by a
 committed generator, and make captures it again before the partition's
 sign-off. Two runs of its own test each partition reset alone and the first
-accesses after it (interface specification, section 6.5). Expected bins and
+accesses after it (interface specification, section 6.5). The same two runs
+go on to records at full scale and with exact rounding ties, which take every
+bin and 32-point output to its full width, and to one window of 4,095
+records, which takes the moment sums to bit 25 of moment_dc and bit 37 of
+moment_power (section 8 of the interface specification gives the widths;
+no legal input sets bit 38). Expected bins and
 moments come from the reference model and the specification, never from a
 simulation of the design. The workload run replays the XI copy over the
 top's whole workload run and gives the partition's power, so the block's

@@ -54,24 +54,24 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 052,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,31.7,0.0,12.3,0,0,,,no padding beyond a 12 ps hold margin: 1140 hold buffers (85.9 um2); shift FF hold 5.6 ps and TT hold 19.1 ps against 11.7 and 23.5; set aside
 053,2026-12-20,1276ccb with flow uncommitted,nabeul_fem,final,60.4,0.0,11.9,0,0,,,as 052 at the tree and global route only: 2797 hold buffers; shift SS hold 4.9 ps; set aside
 054,2026-12-20,1276ccb with scripts uncommitted,nabeul_fem,proof and replay,,,,,,,,survivor 26's boxed counterexample replayed on the top with the partitions as RTL: no top output changes in zero-delay order; with soft_transform_early's crossing in the order that hold timing gives the mutant holds the partitions in reset and the bench fails 9 of 9 cases (record 018)
-055,2026-12-20,1276ccb with RTL uncommitted,tributary,synthesis,,,,,,17939,,record store word gates and the unit enables folded in: inferred gates without a bit limit per gate took 488 gates of 8 bits; with trees left to layout 39 gates (1769 flops on the FFT's activity gate, 32 x 56 on the reorder store); area 3538 to 3090 um2
+055,2026-12-20,1276ccb with RTL uncommitted,tributary,synthesis,,,,,,17939,,"record store word gates and the unit enables folded in: inferred gates without a bit limit per gate took 488 gates of 8 bits; with trees left to layout 39 gates (1769 flops on the FFT's activity gate, 32 x 56 on the reorder store); area 3538 to 3090 um2"
 056,2026-12-20,5ad12b5 with flow uncommitted,tributary,final,-1.5,-1.5,,0,0,,61.5,core from an estimated 3720 um2: scan crossing taps hung on gate outputs held two gates' registers 25 ps late (clk_half spread 109 ps); registers behind gates left off the taps: spread 89 ps; routed 3934 um2 at 61.5%
 057,2026-12-20,5ad12b5,tributary,final,5.5,0.0,,0,0,23032,58.4,core sized from the routed 3919 um2: die 119.34 x 59.67 um; clk_fast mean 180 ps (+36 ps for the word gates) and clk_half spread 45 ps
 058,2026-12-20,5ad12b5,nabeul_fem,final,44.9,0.0,,0,0,,60.5,first gated top: flat pass; partition pairs 111.8 and 111.1 ps (its crossing taps at +40 and -38 ps of the means routed); clk_fast skew 110 ps (a window top of 665 ps rounded to a 670 ps target)
 059,2026-12-20,7bcd6cc with flow uncommitted,both,final,-2.0,-32.3,,0,0,,,partition offsets +70 and -77 ps: pairs 97.2 and 95.3 ps the other way; bank to fit_engine pair 116.5 ps outside the ECO's reach (flops only); clk_fast skew 100.7 ps
-060,2026-12-20,7bcd6cc,both,final,7.6,0.0,26.7,0,0,,,offsets +55 and -66 ps; clk_fast window to 655 ps; ECO aims 89 ps on the flow's extraction and takes bank pairs: every pair within 88.0 ps at SS; skew 86.5/78.9/80.0 ps; flat timing, crossing, insertion and utilization pass
-061,2026-12-20,623909b,both,final,,,,0,0,,61.0,record store words as registers of their generate blocks (the sign-off's RTL reader took the array for a memory): the top moved, clk_half to clk_quarter 107.6 ps, clk_quarter skew 117.5 ps, strip 61.0%
+060,2026-12-20,7bcd6cc,both,final,7.6,0.0,26.7,0,0,,,"offsets +55 and -66 ps; clk_fast window to 655 ps; ECO aims 89 ps on the flow's extraction and takes bank pairs: every pair within 88.0 ps at SS; skew 86.5/78.9/80.0 ps; flat timing, crossing, insertion and utilization pass"
+061,2026-12-20,623909b,both,final,,,,0,0,,61.0,"record store words as registers of their generate blocks (the sign-off's RTL reader took the array for a memory): the top moved, clk_half to clk_quarter 107.6 ps, clk_quarter skew 117.5 ps, strip 61.0%"
 062,2026-12-20,623909b with flow uncommitted,nabeul_fem,final,,,,0,0,,56.1,strip sized from 3550 um2 routed and hold chains merged (909 buffers fewer at global route): clk_quarter mean 668.2 ps and clk_half to clk_quarter 104.0 ps; the ECO stalled with the late leaves at their fastest flavour
 063,2026-12-20,c87b661,nabeul_fem,final,,,,0,0,,56.1,ECO may slow an early leaf: every pair within 87.9 ps at SS on the flow's extraction; insertion 594.1/698.5/681.8 ps; skew 72.2/82.0/95.2 ps; every report passes
-064,2026-12-20,c87b661,both,make signoff,,,,0,0,,,clean checkout with build/ empty: tributary FAIL (mutants 25 of 30, record) and nabeul_fem FAIL (levels, record), every other sign-off check passes at both levels; power 4.112 and 37.805 mW; gate activity and the power grouping failed on the new gates; other project checks pass
+064,2026-12-20,c87b661,both,make signoff,,,,0,0,,,"clean checkout with build/ empty: tributary FAIL (mutants 25 of 30, record) and nabeul_fem FAIL (levels, record), every other sign-off check passes at both levels; power 4.112 and 37.805 mW; gate activity and the power grouping failed on the new gates; other project checks pass"
 065,2026-12-20,808fee4,tributary,record,34.0,0.0,19.4,0,0,23603,58.8,signoff run --record on the build of run 064 with the mutant draw listed as open: SIGNOFF OPEN (26 passed; open: mutants); power 4.112 mW
-066,2026-12-20,808fee4,nabeul_fem,record,9.8,0.0,9.8,0,0,24368,55.9,signoff run --record on the build of run 064: SIGNOFF OPEN (28 passed; open: levels, since the partition's run is open); power 37.805 mW
-067,2026-12-21,808fee4,both,release,,,,0,0,,,signoff run --release on the build of run 064: SIGNOFF FAIL at both levels (tributary 27 passed, mutants failed; nabeul_fem 29 passed, levels failed)
-068,2026-12-20,7bcd6cc,both,gate checks,,,,,,,,gate activity on the gated netlists (58 gates) in idle, workload and gaps: PASS; five planted faults refused; placed netlists equal to their RTL with hints; new RTL equal to release 1.1's (partition 545 s of 600 s, gates as enables) (record 020)
+066,2026-12-20,808fee4,nabeul_fem,record,9.8,0.0,9.8,0,0,24368,55.9,"signoff run --record on the build of run 064: SIGNOFF OPEN (28 passed; open: levels, since the partition's run is open); power 37.805 mW"
+067,2026-12-21,808fee4,both,release,,,,0,0,,,"signoff run --release on the build of run 064: SIGNOFF FAIL at both levels (tributary 27 passed, mutants failed; nabeul_fem 29 passed, levels failed)"
+068,2026-12-20,7bcd6cc,both,gate checks,,,,,,,,"gate activity on the gated netlists (58 gates) in idle, workload and gaps: PASS; five planted faults refused; placed netlists equal to their RTL with hints; new RTL equal to release 1.1's (partition 545 s of 600 s, gates as enables) (record 020)"
 069,2026-12-21,f74ebf2,both,gate checks,,,,,,,,gate activity on the placed netlists of c87b661: PASS with the same figures; survivor 31 of release 1.2's draw refused; placed netlists equal to their RTL (14 s and 10 s)
-070,2026-12-21,c1e1659,both,bench,,,,,,,,make bench-lanes2: the whole bench at P = 2 on the gated RTL passes (9 runs; record_cycles 32, fft_lanes 2)
+070,2026-12-21,c1e1659,both,bench,,,,,,,,"make bench-lanes2: the whole bench at P = 2 on the gated RTL passes (9 runs; record_cycles 32, fft_lanes 2)"
 071,2026-12-21,c1e1659,tributary,equivalence,,,,,,,,new RTL against release 1.1's with gates as enables: no answer at 600 s and 1800 s (267 and 301 points left); 7bcd6cc's job again no answer at 900 s with 8 threads (132 left); 7bcd6cc's RTL against the release RTL equal in 7 s
-072,2026-12-21,c1e1659,both,make signoff,6.4,0.0,1.9,0,0,,58.8,clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed, mutants open; nabeul_fem 29 passed, levels open); every project check passes; make exits 0 after 42 min; DEF and SPEF equal to run 064's
+072,2026-12-21,c1e1659,both,make signoff,6.4,0.0,1.9,0,0,,58.8,"clean checkout with build/ empty: SIGNOFF OPEN at both levels (tributary 27 passed, mutants open; nabeul_fem 29 passed, levels open); every project check passes; make exits 0 after 42 min; DEF and SPEF equal to run 064's"
 080,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,make check-log-faults: 43 cases on 33 saved logs for 13 judging functions; 13 good logs pass and 30 bad ones (cut short; a tool error line; a nonzero exit; empty) fail with exit 1 (record 025)
 081,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,simulation scripts with the new log checks: scan-shift and reset-xcheck and divider-copies and check-sim-faults and bench-lanes2 and gate-activity pass as before; power-idle-tributary 1.262 mW; survivor-replay cannot run at seed 2 (phase assertions of clock_reset fail at time 0 from the random start) and gives SEEN with starts x 1 3
 082,2026-12-21,95c1529 with scripts uncommitted,both,log checks,,,,,,,,timer scripts with the new log checks: flat timing and crossing and insertion and utilization reports pass with their earlier text; check-report-scripts passes; check-handoff 6 of 6 at each level with both planted faults refused; a wire estimate of the top's global route passes its log check
@@ -106,3 +106,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 107,2026-12-21,6469b74,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 1058 s with the partition testbench's file and fault checks
 108,2026-12-21,e604a30 with a scratch bench,tributary,simulation,,,,,,,,a scratch testbench (not committed) on the partition RTL while the interface specification's section 6.5 was written: record_go in the first clk_half cycle after rst_half_n rises taken with its bins 47 cycles later; tap_write in the first clk_fast cycle after rst_fast_n rises written and the words written while it was low ignored; moments 0 from the second cycle after rst_half_n falls; a record with record_last and no record_first after a reset added to the window sums from before it (design review F24)
 109,2026-12-21,6320f06,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 884 s; later commits change only documents and records
+110,2026-12-21,b20c353 with tests and documents uncommitted,both,layout,,,,0,0,18316,,"make views build/nabeul_fem/final.odb and make final-tributary final-nabeul_fem on a new machine with build/ empty: both levels to GDS from the committed flow of release 1.2 in 5 minutes; global route overflow 0 and router violations 0 at both levels; the top's final table gives clk_fast 7.3 ps, clk_half 135.9 ps and clk_quarter 188.7 ps; synthesis 18316 cells and 5123 registers in the partition as in run 105"
+111,2026-12-21,1a3c32d,tributary,function,,,,,,,,"signoff run signoff/tributary.toml --only lock design bench coverage mutants gatesim (own --out) on run 110's layouts after the partition testbench's inputs moved to tests/cases/partition: every item passes; bench 16 of 16; coverage 95.8% lines and 93.3% branches; mutants 26 of 30 and 17 of 20 (survivors 4 7 20 31 91 93 108 as in run 105); gatesim 24 of 24; bench_cycles 18682; 133 s"
+112,2026-12-21,1a3c32d,tributary,partition checks,,,,,,,,"make partition-replay (36 files equal to tests/cases/partition/replay; 33 s); check-partition-expect (own and expected files equal to fresh copies; a changed file refused); partition-mutants against run 087 with run 111's draw (every catch kept; 25 -> 26 of 30 and 17 -> 17 of 20); check-partition-bench-faults (12 runs pass on the RTL; 33 faults refused; 1 good input passes; 101 s); check-partition-expect-faults; check-partition-replay-faults (13 bad captures and a flipped bit refused); signoff lock: LOCK PASS"
+113,2026-12-21,1a3c32d,both,stage summary,,,,,,,,"make check-stage-messages: the summaries of the tributary's synthesis and route logs of run 105 pass and their 8 edited copies (violation count / end of routing / antenna counts / congestion total / cell counts cut; overflow or router violations left) fail; with the summary of b20c353 in its place the check fails at the global-route log without its total row"
+114,2026-12-21,1a3c32d with fault patches and a scratch script,tributary,testbench probe,,,,,,,,"the previous testbench's records measured by a scratch script (not committed) through the model: 2599 records reach moment_dc 16 of 26 bits, moment_power 32 of 39, the bins' imaginary parts and odd bins' real parts 12 of 14; one record with an exact tie in each of the split and twiddle real parts, none in the imaginary parts; the ten width and rounding faults of 943b6b4 on that testbench: moment_narrow split_im12 z_im13 z_re13 f_im12 split_tie and twiddle_tie_im pass all 12 runs; split_re13 split_tie_re and twiddle_tie are caught by one run each (record 033)"
+115,2026-12-21,943b6b4 with documents uncommitted,both,make signoff,6.4,0.0,1.9,0,0,,58.8,"make signoff on run 110's layouts with the final partition testbench: SIGNOFF PASS at both levels (tributary 28 passed, record 15 of 15: every recorded figure equal; mutants 26 of 30 and 17 of 20, every catch of run 087 kept; coverage 95.8% and 93.3%; gatesim 24 of 24; bench_min_cycles 10842 and bench_max_cycles 275192; nabeul_fem 30 passed, record 18 of 18; logic_cells 18265 and 18805; power 4.1161 and 37.822 mW); every project check passes, check-stage-messages and 57 partition bench faults among them; flat margins 6.4 ps setup and 1.9 ps hold as in run 105; partition power 4.112 mW in the top's workload run; exit 0 after 2867 s"
