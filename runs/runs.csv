@@ -113,3 +113,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 114,2026-12-21,1a3c32d with fault patches and a scratch script,tributary,testbench probe,,,,,,,,"the previous testbench's records measured by a scratch script (not committed) through the model: 2599 records reach moment_dc 16 of 26 bits, moment_power 32 of 39, the bins' imaginary parts and odd bins' real parts 12 of 14; one record with an exact tie in each of the split and twiddle real parts, none in the imaginary parts; the ten width and rounding faults of 943b6b4 on that testbench: moment_narrow split_im12 z_im13 z_re13 f_im12 split_tie and twiddle_tie_im pass all 12 runs; split_re13 split_tie_re and twiddle_tie are caught by one run each (record 033)"
 115,2026-12-21,943b6b4 with documents uncommitted,both,make signoff,6.4,0.0,1.9,0,0,,58.8,"make signoff on run 110's layouts with the final partition testbench: SIGNOFF PASS at both levels (tributary 28 passed, record 15 of 15: every recorded figure equal; mutants 26 of 30 and 17 of 20, every catch of run 087 kept; coverage 95.8% and 93.3%; gatesim 24 of 24; bench_min_cycles 10842 and bench_max_cycles 275192; nabeul_fem 30 passed, record 18 of 18; logic_cells 18265 and 18805; power 4.1161 and 37.822 mW); every project check passes, check-stage-messages and 57 partition bench faults among them; flat margins 6.4 ps setup and 1.9 ps hold as in run 105; partition power 4.112 mW in the top's workload run; exit 0 after 2867 s"
 116,2026-12-21,943b6b4 with documents uncommitted,both,release bars,,,,,,,,"signoff run --release on run 110's layouts: SIGNOFF PASS tributary (28 passed; 403 s) and SIGNOFF PASS nabeul_fem (30 passed; levels reads the partition's release run just made; 890 s)"
+117,2026-12-21,0d16860,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 813 s with check-stage-messages and the 57 partition bench faults; later commits change only documents and records"
