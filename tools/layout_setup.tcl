@@ -15,3 +15,8 @@ if {[info exists ::env(EXTRACTION_ESTIMATES)] && $::env(EXTRACTION_ESTIMATES) eq
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set ::estimates_from_rules 1
 }
+
+# Hold repair keeps slack in hand at ends that already meet the margin,
+# which padded thousands of ends above it. Each stage's margin is derived
+# to cover the next stage's drop, so ends that meet it get nothing.
+set ::hold_repair_options {-hold_missed_only}
