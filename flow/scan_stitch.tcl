@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
 # scan_stitch.tcl
-# Scan chains stitched by location, with lockup latches
+# Scan chains stitched by clock gate, with lockup latches
 # ----------------------------------------------------------------------
 
 # Clock root of a pin: the clock net is followed back through buffers,
-# inverters and clock gates to a port or to the cell that forms the branch,
-# such as a clock mux. Flops with the same root share a branch of the tree.
+# inverters and clock gates to a port or to the cell that forms the clock,
+# such as a clock mux. Flops with the same root need no lockup latch.
 proc scan_clock_root {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -35,20 +35,30 @@ proc scan_clock_root {iterm} {
     error "scan_clock_root: no root found behind [[$iterm getInst] getName]"
 }
 
-# Serpentine order over bands of rows, so that neighbours in a chain are
-# neighbours on the die.
-proc scan_serpentine {flops band} {
-    set keyed {}
-    foreach flop $flops {
-        set x [[$flop getBBox] xMin]
-        set row [expr {[[$flop getBBox] yMin] / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
+# Branch of a register: its clock gate, or its clock's root where the
+# register is on the free tree
+proc scan_gate_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq {} || [llength [$net getBTerms]] > 0} {
+            return {}
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [string map {\\ {}} [[$driver getInst] getName]]
+        }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+            return {}
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
     }
-    set ordered {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-        lappend ordered [lindex $entry 2]
-    }
-    return $ordered
+    return {}
 }
 
 proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {offset {}} {tail {}}} {
@@ -56,71 +66,52 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {of
     set dbu [$block getDbUnitsPerMicron]
     set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
-    # Scan flops by clock branch
-    set branches [dict create]
+    # Scan flops by clock gate and by clock group. Registers that the tree
+    # will clock on offset taps form a group of their own, so that a
+    # lockup latch stands where a chain enters or leaves them.
+    set flop_file [file rootname $list_file].flops.tsv
+    set order_file [file rootname $list_file].order.tsv
+    set out [open $flop_file w]
+    set info [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp {^SDFHx} [[$inst getMaster] getName]]} {
-            # Registers that the tree will clock on offset taps form a
-            # branch of their own, so that a lockup latch stands at each
-            # hop between them and the balanced leaves.
-            set root [scan_clock_root [$inst findITerm CLK]]
-            set name [string map {\\ {}} [$inst getName]]
-            if {[dict exists $offset $name]} {
-                append root ":offset"
-            }
-            dict lappend branches $root $inst
+        if {![regexp {^SDFHx} [[$inst getMaster] getName]]} {
+            continue
         }
-    }
-    set order {}
-    foreach root [lsort [dict keys $branches]] {
-        set flops [dict get $branches $root]
-        puts "scan_stitch: branch $root has [llength $flops] flops"
-        foreach flop [scan_serpentine $flops [expr {round(2.7 * $dbu)}]] {
-            lappend order [list $flop $root]
+        set name [string map {\\ {}} [$inst getName]]
+        set clock [scan_clock_root [$inst findITerm CLK]]
+        set gate [scan_gate_root [$inst findITerm CLK]]
+        if {[dict exists $offset $name]} {
+            set group "$clock:offset"
+            set branch $group
+            set gate {}
+        } elseif {$gate ne {}} {
+            set group $clock
+            set branch $gate
+        } else {
+            set group $clock
+            set branch $clock
         }
+        set gated [expr {$gate ne {}}]
+        lassign [$inst getLocation] x y
+        puts $out [join [list $name $branch $group $gated [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] "\t"]
+        dict set info $name [list $inst $branch $group $gated]
     }
-    set total [llength $order]
-    if {$total < $chain_count} {
-        error "scan_stitch: $total scan flops for $chain_count chains"
-    }
+    close $out
+    exec python3 $::env(FLOW_DIR)/scan_order.py --flops $flop_file --chains $chain_count \
+        --tail $tail --out $order_file >@ stdout
 
-    # With a tail branch, every chain takes an equal piece of each branch
-    # and begins and ends on the tail branch, so that its scan ports meet
-    # registers of that clock in functional mode.
-    set pieces {}
-    if {$tail ne {}} {
-        if {![dict exists $branches $tail]} {
-            error "scan_stitch: no branch $tail for the chain tails"
-        }
-        set roots [lsort [dict keys $branches]]
-        set roots [concat [lsearch -all -inline -not -exact $roots $tail] [list $tail]]
-        for {set chain 0} {$chain < $chain_count} {incr chain} {
-            dict set pieces $chain {}
-        }
-        foreach root $roots {
-            set flops [scan_serpentine [dict get $branches $root] [expr {round(2.7 * $dbu)}]]
-            set count [llength $flops]
-            for {set chain 0} {$chain < $chain_count} {incr chain} {
-                set first [expr {$chain * $count / $chain_count}]
-                set last [expr {($chain + 1) * $count / $chain_count - 1}]
-                set piece [lmap flop [lrange $flops $first $last] {list $flop $root}]
-                if {$root eq $tail} {
-                    set half [expr {[llength $piece] / 2}]
-                    dict set pieces $chain [concat [lrange $piece 0 [expr {$half - 1}]] \
-                        [dict get $pieces $chain] [lrange $piece $half end]]
-                } else {
-                    dict set pieces $chain [concat [dict get $pieces $chain] $piece]
-                }
-            }
-        }
+    set members [dict create]
+    set in [open $order_file]
+    while {[gets $in line] >= 0} {
+        lassign [split $line "\t"] chain name
+        dict lappend members $chain $name
     }
+    close $in
+    set total [dict size $info]
 
-    # Equal pieces of the order, one a chain
-    set json "{\n  \"chains\": \["
+    set json "{\n  \"tail\": \"$tail\",\n  \"chains\": \["
     set latches 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
-        set first [expr {$chain * $total / $chain_count}]
-        set last [expr {($chain + 1) * $total / $chain_count - 1}]
         set in_port [format $scan_in_format $chain]
         set out_port [format $scan_out_format $chain]
         set in_term [$block findBTerm $in_port]
@@ -128,32 +119,26 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {of
         if {$in_term eq "NULL" || $out_term eq "NULL"} {
             error "scan_stitch: port $in_port or $out_port is missing"
         }
+        set names [dict get $members $chain]
 
-        if {$tail ne {}} {
-            set members [dict get $pieces $chain]
-            set first 0
-            set last [expr {[llength $members] - 1}]
-        } else {
-            set members [lrange $order $first $last]
-        }
-
-        # The chain ends at the flop nearer its scan output port
+        # Without a tail group, the chain ends at the flop nearer its scan
+        # output port
         set port_box [$out_term getBBox]
-        set head_box [[lindex $members 0 0] getBBox]
-        set tail_box [[lindex $members end 0] getBBox]
+        set head_box [[lindex [dict get $info [lindex $names 0]] 0] getBBox]
+        set tail_box [[lindex [dict get $info [lindex $names end]] 0] getBBox]
         set head_distance [expr {abs([$head_box xMin] - [$port_box xMin]) + abs([$head_box yMin] - [$port_box yMin])}]
         set tail_distance [expr {abs([$tail_box xMin] - [$port_box xMin]) + abs([$tail_box yMin] - [$port_box yMin])}]
         if {$tail eq {} && $head_distance < $tail_distance} {
-            set members [lreverse $members]
+            set names [lreverse $names]
         }
 
         set feed [$in_term getNet]
         set previous {}
         set elements {}
-        foreach member $members {
-            lassign $member flop root
-            if {$previous ne {} && [lindex $previous 1] ne $root} {
-                # Lockup latch, open while the launching branch is low
+        foreach name $names {
+            lassign [dict get $info $name] flop branch group gated
+            if {$previous ne {} && [lindex $previous 2] ne $group} {
+                # Lockup latch, open while the launching clock is low
                 set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$latches"]
                 [$latch findITerm D] connect $feed
                 [$latch findITerm CLK] connect [[[lindex $previous 0] findITerm CLK] getNet]
@@ -162,7 +147,7 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {of
                 lassign [$flop getLocation] x y
                 $latch setLocation $x $y
                 $latch setPlacementStatus PLACED
-                lappend elements "{\"name\": \"[$latch getName]\", \"kind\": \"lockup\", \"branch\": \"[lindex $previous 1]\"}"
+                lappend elements "{\"name\": \"[$latch getName]\", \"kind\": \"lockup\", \"branch\": \"[lindex $previous 1]\", \"group\": \"[lindex $previous 2]\"}"
                 incr latches
             }
             [$flop findITerm SI] connect $feed
@@ -171,8 +156,9 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {of
                 set feed [odb::dbNet_create $block "scan_chain_[string map {\\ {} [ _ ] _ . _} [$flop getName]]"]
                 [$flop findITerm QN] connect $feed
             }
-            lappend elements "{\"name\": \"[string map {\\ {}} [$flop getName]]\", \"kind\": \"flop\", \"branch\": \"$root\"}"
-            set previous [list $flop $root]
+            set gated_word [expr {$gated ? "true" : "false"}]
+            lappend elements "{\"name\": \"$name\", \"kind\": \"flop\", \"branch\": \"$branch\", \"group\": \"$group\", \"gated\": $gated_word}"
+            set previous [list $flop $branch $group]
         }
 
         # The scan output port leaves the net of its tie cell for the last flop's
@@ -196,7 +182,7 @@ proc scan_stitch {block chain_count scan_in_format scan_out_format list_file {of
         }
 
         set separator [expr {$chain == $chain_count - 1 ? "" : ","}]
-        append json "\n    {\"scan_in\": \"$in_port\", \"scan_out\": \"$out_port\", \"length\": [expr {$last - $first + 1}],"
+        append json "\n    {\"scan_in\": \"$in_port\", \"scan_out\": \"$out_port\", \"length\": [llength $names],"
         append json "\n     \"elements\": \[\n      [join $elements ",\n      "]\n     \]}$separator"
     }
     append json "\n  \]\n}\n"
