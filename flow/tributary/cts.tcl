@@ -24,9 +24,177 @@ source $::env(FLOW_DIR)/clock_taps.tcl
 # 66 ps ahead of the clk_half mean.
 set ::tap_offsets {clk_fast 55.0 clk_half -66.0}
 
+# ----------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------
+
+# The tree builder takes a small clock gate for a leaf sink and hangs it
+# a level below the other gates, so its registers land late. Such a gate
+# moves up to the clock net of a gate on the common level, with one
+# buffer behind it where that lands nearer the other branches.
+proc gate_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {$nets ne {}} {
+        set nets [lassign $nets current]
+        foreach term [$current getITerms] {
+            if {[$term isOutputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc gate_buffer {block gate cell} {
+    set output [[$gate findITerm GCLK] getNet]
+    set name "[string map {$ {} . _ \\ {} [ _ ] _} [$gate getName]]_balance"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach term [$output getITerms] {
+        if {![$term isOutputSignal]} {
+            $term disconnect
+            $term connect $net
+        }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc gate_unbuffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach term [$output getITerms] {
+        if {![$term isOutputSignal]} {
+            $term disconnect
+            $term connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# Mean register clock arrival at SS and FF
+proc gate_means {insts clock} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set means {}
+    foreach scene {slow fast} {
+        set sum 0.0
+        foreach inst $insts {
+            with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins [$inst getName]/CLK]]
+            set at [string first $head $text]
+            if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+                error "cts: no $clock arrival at [$inst getName]/CLK"
+            }
+            set sum [expr {$sum + ($early + $late) / 2}]
+        }
+        lappend means [expr {$sum / [llength $insts]}]
+    }
+    return $means
+}
+
+proc balance_gated_branches {block clock} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set top [lindex [tap_upstream $inst] end]
+        if {[lsearch -exact [lmap term [$top getBTerms] {$term getName}] $clock] < 0} {
+            continue
+        }
+        set sinks [gate_sinks [[$inst findITerm GCLK] getNet]]
+        if {$sinks eq {}} {
+            continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        dict set gates [$inst getName] [list $inst $sinks $clock_net \
+            [tap_net_arrival $clock_net $clock] [gate_means $sinks $clock]]
+    }
+    set medians {}
+    foreach corner {0 1} {
+        set means [lsort -real [lmap {name entry} $gates {lindex $entry 4 $corner}]]
+        lappend medians [lindex $means [expr {[llength $means] / 2}]]
+    }
+    puts [format "cts: %d %s gated branches, median arrival %.1f ps SS, %.1f ps FF" [dict size $gates] $clock \
+        {*}$medians]
+
+    # Distance of a pair of means from the medians, the worse corner
+    set off_median {{means medians} {
+        tcl::mathfunc::max {*}[lmap mean $means median $medians {expr {abs($mean - $median)}}]
+    }}
+    dict for {name entry} $gates {
+        lassign $entry gate sinks clock_net gate_arrival mean
+        puts [format "cts: branch %-24s %4d registers at %.1f ps SS, %.1f ps FF" $name [llength $sinks] {*}$mean]
+        if {[apply $off_median $mean $medians] <= 5.0} {
+            continue
+        }
+
+        # Nearest gate on an earlier clock net
+        lassign [$gate getLocation] x y
+        set upper {}
+        set best 1e12
+        dict for {other candidate} $gates {
+            lassign $candidate other_gate - other_net other_arrival
+            if {$other_arrival > $gate_arrival - 10.0} {
+                continue
+            }
+            lassign [$other_gate getLocation] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set upper $other_net
+            }
+        }
+        if {$upper eq {}} {
+            puts "cts: $name lands off the median with no earlier gate level"
+            continue
+        }
+
+        # Each arrangement measured, the nearest to the median kept
+        set term [$gate findITerm CLK]
+        set results [list [list keep {} [apply $off_median $mean $medians] $mean]]
+        $term disconnect
+        $term connect $upper
+        estimate_parasitics -placement
+        set moved [gate_means $sinks $clock]
+        lappend results [list moved {} [apply $off_median $moved $medians] $moved]
+        foreach cell {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R} {
+            set buffer [gate_buffer $block $gate $cell]
+            estimate_parasitics -placement
+            set value [gate_means $sinks $clock]
+            lappend results [list moved $cell [apply $off_median $value $medians] $value]
+            gate_unbuffer $buffer
+        }
+        lassign [lindex [lsort -real -index 2 $results] 0] choice cell error value
+        if {$choice eq "keep"} {
+            $term disconnect
+            $term connect $clock_net
+        } elseif {$cell ne {}} {
+            gate_buffer $block $gate $cell
+        }
+        estimate_parasitics -placement
+        puts [format "cts: %s from %.1f/%.1f ps to %.1f/%.1f ps SS/FF (%s %s)" $name {*}$mean \
+            {*}[gate_means $sinks $clock] $choice $cell]
+    }
+}
+
 proc level_after_tree {block} {
     set ::clock_tree_built 1
     estimate_parasitics -placement
+    balance_gated_branches $block clk_half
     set crossing [offset_registers]
 
     # A register behind a clock gate is never a functional crossing, since
