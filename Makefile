@@ -50,6 +50,10 @@ build/$(1)/%: export MACRO_LIBS_SLOW = $$($(1)_MACRO_LIBS)
 build/$(1)/%: export MACRO_LIBS_FAST = $$($(1)_MACRO_LIBS_FAST)
 build/$(1)/%: export SETUP_MARGIN  = $$($(1)_SETUP_MARGIN)
 build/$(1)/%: export HOLD_MARGIN   = $$($(1)_HOLD_MARGIN)
+build/$(1)/%: export HOLD_MARGIN_CTS   = $$($(1)_HOLD_MARGIN_CTS)
+build/$(1)/%: export HOLD_MARGIN_GRT   = $$($(1)_HOLD_MARGIN_GRT)
+build/$(1)/%: export HOLD_MARGIN_ROUTE = $$($(1)_HOLD_MARGIN_ROUTE)
+build/$(1)/%: export BOUNDARY_HOLD_MARGIN = $$($(1)_BOUNDARY_HOLD_MARGIN)
 build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
 build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
@@ -118,7 +122,7 @@ build/$(1)/floorplan.odb: build/$(1)/plan.tcl tools/layout_setup.tcl flow/$(1)/c
 
 # Placement with the chains stitched
 build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floorplan.odb flow/place.tcl \
-                          flow/scan_stitch.tcl flow/report_timing.tcl
+                          flow/scan_stitch.tcl flow/scan_order.py flow/report_timing.tcl
 	@echo "placement of $(1)"
 	@$(LAYOUT) flow/place.tcl > build/$(1)/logs/place.log 2>&1 || (tail -20 build/$(1)/logs/place.log; false)
 	@grep -h "^check_\|^scan_stitch:" build/$(1)/logs/place.log
@@ -137,14 +141,14 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/rep
 	@sed '/^$$$$/q' build/$(1)/reports/cts_timing.txt
 
 # Global route and repair on its estimates
-build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/hold_chains.tcl \
+build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/hold_chains.tcl flow/report_timing.tcl \
                     flow/$(1)/config.mk
 	@echo "global route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
 	@$(STAGE_MESSAGES) global_route build/$(1)/logs/grt.log
 
 # Detailed route
-build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl $$($(1)_SHIFT_SDC)
+build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl flow/report_timing.tcl $$($(1)_SHIFT_SDC)
 	@echo "detailed route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/detail_route.tcl > build/$(1)/logs/route.log 2>&1 || (tail -20 build/$(1)/logs/route.log; false)
 	@$(STAGE_MESSAGES) detail_route build/$(1)/logs/route.log
@@ -171,7 +175,7 @@ build/$(1)/scratch/%.done: FORCE
 	@touch $$@
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) hold-buffers-$(1) check-hold-buffers-$(1) \
-        hold-paths-$(1)
+        hold-paths-$(1) hold-endpoints-$(1)
 cts-$(1):   build/$(1)/cts.odb
 grt-$(1):   build/$(1)/grt.odb
 route-$(1): build/$(1)/route.odb
@@ -179,6 +183,7 @@ final-$(1): build/$(1)/final.gds
 hold-buffers-$(1): build/$(1)/reports/hold_buffers.txt
 check-hold-buffers-$(1): build/$(1)/hold_buffers_fault
 hold-paths-$(1): build/$(1)/hold_paths
+hold-endpoints-$(1): build/$(1)/hold_endpoints
 
 # Whole sign-off run of the level
 signoff-$(1): build/$(1)/final.gds build/$(1)/final.def
@@ -224,6 +229,16 @@ build/$(1)/hold_paths: scripts/hold_buffers.py scripts/hold_buffers.tcl
 	@test -f "$$(HOLD_DB)" || (echo "hold paths: HOLD_DB must name a database from before the hold repair"; false)
 	@$(PYTHON) scripts/hold_buffers.py --timer "$(LAYOUT)" --db $$(HOLD_DB) --before-repair --worst 20 \
 	    --below $$(or $$(HOLD_BELOW),$$($(1)_HOLD_MARGIN)) --report build/$(1)/reports/hold_paths.txt
+
+# Hold slack of every endpoint at FF in both modes, on the flow's
+# extraction or another: make hold-endpoints-LEVEL [HOLD_SPEF=FILE HOLD_NAME=NAME]
+.PHONY: build/$(1)/hold_endpoints
+build/$(1)/hold_endpoints: build/$(1)/final.odb build/$(1)/final.spef scripts/hold_endpoints.tcl
+	@HOLD_SPEF=$$(or $$(HOLD_SPEF),build/$(1)/final.spef) \
+	 HOLD_ENDPOINTS=build/$(1)/reports/hold_endpoints/$$(or $$(HOLD_NAME),final).tsv START_DB=build/$(1)/final.odb \
+	 CORNERS=fast $(LAYOUT) scripts/hold_endpoints.tcl > build/$(1)/logs/hold_endpoints.log 2>&1 \
+	    || (tail -20 build/$(1)/logs/hold_endpoints.log; false)
+	@grep -h "^hold_endpoints:" build/$(1)/logs/hold_endpoints.log
 
 # Utilization of the routed layout against the planned target
 check-utilization-$(1): build/$(1)/final.def

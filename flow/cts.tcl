@@ -51,7 +51,7 @@ read_constraints
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold
+repair_hold cts
 merge_level_hold_chains
 detailed_placement
 check_placement -verbose
@@ -61,6 +61,7 @@ check_placement -verbose
 # ----------------------------------------------------------------------
 
 estimate_parasitics -placement
+report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/cts_after.tsv
 report_level_timing $::env(BUILD_DIR)/reports/cts_timing.txt
 report_level_corners $::env(BUILD_DIR)/reports/cts_timing.txt
 report_level_clocks $::env(BUILD_DIR)/reports/cts_clocks.txt

@@ -38,12 +38,17 @@ if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
     define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] -spef routed
     read_sdc_strict $::env(SHIFT_SDC)
     set_mode func
+    set ::hold_modes {func shift}
 }
 
+source $::env(FLOW_DIR)/report_timing.tcl
+report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/route_before.tsv
+
 global_route -start_incremental
-repair_hold
+repair_hold route
 set route_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $route_margin
+report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/route_after.tsv
 
 # A level whose routed wires break a slew limit, as the top's scan_en
 # tree did, has its drivers repaired once more on the extracted wires.

@@ -29,6 +29,7 @@ global_route -congestion_report_file $::env(BUILD_DIR)/reports/congestion.rpt -v
 # The repair is routed again in whole, because an incremental update
 # around the buffers that crowd the bank pins left overflow behind.
 estimate_parasitics -global_routing
+report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/grt_before.tsv
 
 # A level whose clock chains and taps were built to a budget retunes them
 # here, after the tree stage's repair and legalizing have moved them
@@ -42,7 +43,7 @@ if {[file exists $::env(BUILD_DIR)/clock_taps.tcl]} {
 }
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_hold
+repair_hold grt
 merge_level_hold_chains
 detailed_placement
 check_placement -verbose
@@ -60,6 +61,7 @@ check_antennas
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/grt_after.tsv
 report_level_timing $::env(BUILD_DIR)/reports/grt_timing.txt
 report_level_corners $::env(BUILD_DIR)/reports/grt_timing.txt
 report_level_clocks $::env(BUILD_DIR)/reports/grt_clocks.txt

@@ -58,14 +58,39 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-01
 
 set_dont_use $::env(DONT_USE)
 
-# Hold repair may take the kit's hold buffers where a level frees them,
-# since each gives several times a buffer's delay for its area
-proc repair_hold {} {
+# Hold repair to the stage's margin. It may take the kit's hold buffers
+# where a level frees them, since each gives several times a buffer's
+# delay for its area. A level whose pin paths keep a larger margin has
+# those repaired first, with the paths between registers set aside.
+set ::hold_modes {}
+set ::hold_repair_options {}
+proc repair_hold {stage} {
+    set margin $::env(HOLD_MARGIN_[string toupper $stage])
     set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
     if {$cells ne ""} {
         unset_dont_use $cells
     }
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+    set boundary [expr {[info exists ::env(BOUNDARY_HOLD_MARGIN)] ? $::env(BOUNDARY_HOLD_MARGIN) : ""}]
+    if {$boundary ne "" && $boundary > $margin} {
+        set modes [expr {$::hold_modes eq {} ? {{}} : $::hold_modes}]
+        foreach mode $modes {
+            if {$mode ne {}} {
+                set_mode $mode
+            }
+            set_false_path -hold -from [all_registers] -to [all_registers]
+        }
+        repair_timing -hold -hold_margin $boundary {*}$::hold_repair_options
+        foreach mode $modes {
+            if {$mode ne {}} {
+                set_mode $mode
+            }
+            unset_path_exceptions -hold -from [all_registers] -to [all_registers]
+        }
+        if {$::hold_modes ne {}} {
+            set_mode [lindex $::hold_modes 0]
+        }
+    }
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     if {$cells ne ""} {
         set_dont_use $cells
     }

@@ -21,6 +21,9 @@ nabeul_fem_PARTITION_CLOCKS = build/tributary/reports/final_clocks.txt
 # Repair margins in ps, global route capacity cuts
 nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
+nabeul_fem_HOLD_MARGIN_CTS         = 5
+nabeul_fem_HOLD_MARGIN_GRT         = 5
+nabeul_fem_HOLD_MARGIN_ROUTE       = 5
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5

@@ -17,8 +17,19 @@ tributary_MACRO_GDS       =
 tributary_MACRO_BLACK_BOXES =
 tributary_SHIFT_SDC       = constraints/tributary.shift.sdc
 
-# Repair margins in ps, global route capacity cuts
+# Repair margins in ps, global route capacity cuts. Each hold margin is
+# the worst drop of one endpoint's slack from the stage's repair to the
+# next stage, or to sign-off's extraction for the last repair. Paths from
+# and to the pins keep release 1.2's 20 ps.
 tributary_SETUP_MARGIN            = 15
 tributary_HOLD_MARGIN             = 20
-tributary_ROUTE_ADJUSTMENT        = 0.2
+tributary_HOLD_MARGIN_CTS         = 19
+tributary_HOLD_MARGIN_GRT         = 19
+tributary_HOLD_MARGIN_ROUTE       = 10
+tributary_BOUNDARY_HOLD_MARGIN    = 20
+tributary_ROUTE_ADJUSTMENT        = 0.15
 tributary_ROUTE_ADJUSTMENT_BOTTOM = 0.5
+
+# Timing gives scan_en no slew while case analysis holds it, so its tree
+# is repaired once more on the extracted wires with the enable freed
+tributary_ROUTE_SLEW_MARGIN       = 5
