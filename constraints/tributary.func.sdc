@@ -102,14 +102,15 @@ set_input_delay {*}$fast_reference -min 40  [get_ports rst_fast_n]
 # ----------------------------------------------------------------------
 
 # The chains stay connected in functional mode: scan_in reaches the first
-# SI pins and scan_out follows a functional register, so both are timed on
-# clk_fast. The top passes them straight to its north edge, up to about
-# 250 um away, so the outside share is the top's 200 ps plus about 400 ps
-# of buffered wire, 600 ps in all, leaving 262 ps inside.
-set_input_delay  {*}$fast_reference -max 600 [get_ports scan_in*]
-set_input_delay  {*}$fast_reference -min 40  [get_ports scan_in*]
-set_output_delay {*}$fast_reference -max 600 [get_ports scan_out*]
-set_output_delay {*}$fast_reference -min 0   [get_ports scan_out*]
+# SI pins and scan_out follows a functional register. Every chain begins
+# and ends on the clk_half free tree, beside the east pins, so both are
+# timed on clk_half. The top passes them straight to its north edge, up to
+# about 250 um away, so the outside share is the top's 200 ps plus about
+# 400 ps of buffered wire, 600 ps in all.
+set_input_delay  {*}$half_reference -max 600 [get_ports scan_in*]
+set_input_delay  {*}$half_reference -min 40  [get_ports scan_in*]
+set_output_delay {*}$half_reference -max 600 [get_ports scan_out*]
+set_output_delay {*}$half_reference -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------
 # Record store to FFT crossing, clk_fast to clk_half

@@ -14,6 +14,9 @@ read_sdc $::env(EXCLUSION_SDC)
 set search {-path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint}
 
 proc register_of {pin} {
+    if {[get_property $pin is_port]} {
+        return {}
+    }
     set cell [$pin instance]
     if {[string match *DF* [get_full_name [get_property $cell liberty_cell]]]} {
         return [get_full_name $cell]
