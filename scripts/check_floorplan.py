@@ -394,6 +394,29 @@ def rule_chains(report, config, design, chains, targets, outputs):
 
     port_net = {plain(name): pin["net"] for name, pin in design["pins"].items()}
 
+    # Clock of a register as the stitch names it: the first clock gate
+    # behind its clock pin, and the root, a port or the cell that forms
+    # the branch, such as a clock mux
+    port_nets = {net for net, connections in design["nets"].items()
+                 if any(inst == "PIN" for inst, pin in connections)}
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        gate = None
+        for _ in range(64):
+            driver = driver_of.get(net)
+            if net is None or net in port_nets or driver is None:
+                return gate, net
+            master = masters[driver]
+            if re.match(r"(BUF|HB|INV|CKINV)", master):
+                net = net_of.get((driver, "A"))
+            elif master.startswith("ICG"):
+                gate = gate or driver
+                net = net_of.get((driver, "CLK"))
+            else:
+                return gate, driver
+        return gate, None
+
     flops = {plain(n) for n, c in design["components"].items() if c["master"].startswith("SDFH")}
     seen = set()
     for index, chain in enumerate(listed):
@@ -404,41 +427,262 @@ def rule_chains(report, config, design, chains, targets, outputs):
         if chain["scan_in"] != scan["scan_in"] % index or chain["scan_out"] != scan["scan_out"] % index:
             problems.append(f"chain {index} on {chain['scan_in']} and {chain['scan_out']}")
         previous_net = port_net.get(chain["scan_in"])
-        previous_branch = None
         for element in elements:
             name = element["name"]
             if any(matches(name, pattern) for pattern in scan["synchronizers"]):
                 problems.append(f"chain {index} holds synchronizer {name}")
+            if name not in masters:
+                problems.append(f"chain {index} lists {name}, which is not placed")
+                continue
+
+            # Branch and group as laid out. Offset taps are the tree's
+            # choice, so only the root of an offset group can be checked.
+            gate, root = clock_of(name)
+            group = element.get("group", "")
+            offset = group.endswith(":offset")
+            if group != root + (":offset" if offset else ""):
+                problems.append(f"{name} listed in group {group or 'none'}, clocked from {root}")
+            if element["kind"] == "flop":
+                branch = group if offset else gate or root
+                if element.get("branch") != branch or element.get("gated") != (branch == gate):
+                    problems.append(f"{name} listed on branch {element.get('branch')}, laid out on {branch}")
+
             if element["kind"] == "flop":
                 if name in seen:
                     problems.append(f"{name} in two chains")
                 seen.add(name)
-                if previous_branch is not None and element["branch"] != previous_branch:
-                    problems.append(f"chain {index} changes branch at {name} without a lockup latch")
                 if source(net_of.get((name, "SI"))) != source(previous_net):
                     problems.append(f"chain {index} is broken at {name}")
                 previous_net = net_of.get((name, "QN"))
-                previous_branch = element["branch"]
             else:
                 if source(net_of.get((name, "D"))) != source(previous_net):
                     problems.append(f"chain {index} is broken at {name}")
                 previous_net = net_of.get((name, "Q"))
-                previous_branch = None
         if source(port_net.get(chain["scan_out"])) != source(previous_net):
             problems.append(f"chain {index} does not reach {chain['scan_out']}")
     left_out = flops - seen
     if left_out:
         problems.append(f"{len(left_out)} scan flops in no chain, such as {sorted(left_out)[0]}")
     report.check("chains", not problems,
-                 f"{len(listed)} chains of up to {max(c['length'] for c in listed)} flops" if not problems
+                 f"{len(listed)} chains of up to {max(c['length'] for c in listed)} flops, "
+                 f"each on its laid-out clock branch" if not problems
                  else "; ".join(problems[:10]))
+
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+ORDER_RULES = ["scan_lockups", "scan_latch_cap", "scan_gates", "scan_groups", "scan_gate_links", "scan_lengths"]
+
+
+def read_order(config, chains):
+    """Each chain's registers in order, with the lockups before each, or the
+    faults that keep the list from being read."""
+    problems = []
+    scan = config["scan"]
+    for key in ("tail", "max_latches", "chains"):
+        if key not in scan:
+            problems.append(f"the floorplan settings give no [scan] {key}")
+    if not isinstance(chains, dict) or not isinstance(chains.get("chains"), list) or "tail" not in chains:
+        return None, problems + ["the list lacks its chains or its tail"]
+    if chains["tail"] != scan.get("tail"):
+        problems.append(f"tail {chains['tail']!r} differs from the floorplan's {scan.get('tail')!r}")
+    if len(chains["chains"]) != scan.get("chains"):
+        problems.append(f"{len(chains['chains'])} chains, wanted {scan.get('chains')}")
+
+    order = []
+    kinds = {}
+    seen = set()
+    for index, chain in enumerate(chains["chains"]):
+        flops = []
+        lockups = [[]]
+        for number, element in enumerate(chain.get("elements") or []):
+            where = f"chain {index} element {number}"
+            fields = ("name", "kind", "branch", "group") + (("gated",) if element.get("kind") == "flop" else ())
+            missing = [key for key in fields if key not in element]
+            if missing:
+                problems.append(f"{where} has no {' '.join(missing)}")
+                continue
+            name = element["name"]
+            if element["kind"] == "lockup":
+                # A lockup is clocked from the register that launches into it
+                if flops and (element["group"], element["branch"]) != (flops[-1]["group"], flops[-1]["branch"]):
+                    problems.append(f"lockup {name} listed on {element['branch']}, after a register of "
+                                    f"{flops[-1]['branch']}")
+                lockups[-1].append(name)
+                continue
+            if element["kind"] != "flop" or not isinstance(element["gated"], bool):
+                problems.append(f"{where} ({name}) is of kind {element['kind']}, gated {element['gated']}")
+                continue
+            if name in seen:
+                problems.append(f"{name} in two places")
+            seen.add(name)
+
+            # A branch belongs to one group. A free tree or offset tap is its
+            # own group, and a clock gate sits on the free tree of its clock.
+            kind = (element["group"], element["gated"])
+            if kinds.setdefault(element["branch"], kind) != kind:
+                problems.append(f"{name} on branch {element['branch']} in group {element['group']}, "
+                                f"gated {element['gated']}, unlike the branch's other registers")
+            if element["gated"] == (element["branch"] == element["group"]) \
+                    or element["gated"] and element["group"].endswith(":offset"):
+                problems.append(f"{name} on branch {element['branch']} in group {element['group']}, "
+                                f"gated {element['gated']}")
+            flops.append(element)
+            lockups.append([])
+        if not flops:
+            problems.append(f"chain {index} holds no registers")
+        elif chain.get("length") != len(flops):
+            problems.append(f"chain {index} gives length {chain.get('length')} for {len(flops)} registers")
+        order.append({"flops": flops, "lockups": lockups})
+    return (None if problems else order), problems
+
+
+def runs(keys, ring):
+    """Runs of equal keys, as (key, length). On a ring the last run and the
+    first are one."""
+    found = []
+    for key in keys:
+        if found and found[-1][0] == key:
+            found[-1][1] += 1
+        else:
+            found.append([key, 1])
+    if ring and len(found) > 1 and found[0][0] == found[-1][0]:
+        found[0][1] += found.pop()[1]
+    return [tuple(run) for run in found]
+
+
+def rule_order(report, config, chains, rules):
+    order, problems = read_order(config, chains)
+    if order is None:
+        for rule in rules:
+            report.check(rule, False, "chain list: " + "; ".join(problems[:10]))
+        return
+    scan = config["scan"]
+    tail = scan["tail"]
+    count = len(order)
+    registers = [f for chain in order for f in chain["flops"]]
+    target = -(-len(registers) // count)
+
+    # With a tail group each chain begins and ends on it, so its runs are
+    # read around the ring
+    ring = bool(tail)
+
+    # Lockups, one at each change of group
+    if "scan_lockups" in rules:
+        wrong = []
+        changes = 0
+        for index, chain in enumerate(order):
+            flops, lockups = chain["flops"], chain["lockups"]
+            for name in lockups[0] + lockups[-1]:
+                wrong.append(f"chain {index}: lockup {name} next to a scan port")
+            for before, after, between in zip(flops, flops[1:], lockups[1:-1]):
+                if before["group"] != after["group"]:
+                    changes += 1
+                    if len(between) != 1:
+                        wrong.append(f"chain {index}: {len(between) or 'no'} lockups between {before['name']} "
+                                     f"({before['group']}) and {after['name']} ({after['group']})")
+                elif between:
+                    wrong.append(f"chain {index}: lockup {' '.join(between)} between {before['name']} and "
+                                 f"{after['name']}, both of {before['group']}")
+        report.check("scan_lockups", not wrong, f"a lockup at each of {changes} changes of group, none elsewhere"
+                     if not wrong else f"{len(wrong)} misplaced: " + "; ".join(wrong[:5]))
+
+    # Lockup count
+    if "scan_latch_cap" in rules:
+        latches = sum(len(names) for chain in order for names in chain["lockups"])
+        cap = scan["max_latches"]
+        report.check("scan_latch_cap", latches <= cap,
+                     f"{latches} lockups (cap {cap})" if latches <= cap
+                     else f"{latches} lockups, over the cap of {cap}")
+
+    # Gates whole on one chain, or one run a chain where too large for one
+    branches = {}
+    for index, chain in enumerate(order):
+        for branch, length in runs([f["branch"] for f in chain["flops"]], ring):
+            branches.setdefault(branch, []).append((index, length))
+    gates = {f["branch"] for f in registers if f["gated"]}
+    sizes = {gate: sum(length for index, length in branches[gate]) for gate in gates}
+    by_size = sorted(gates, key=lambda g: (-sizes[g], g))
+    split = [gate for gate in by_size if sizes[gate] > target]
+    if "scan_gates" in rules:
+        spread = []
+        repeated = []
+        for gate in by_size:
+            placed = [index for index, length in branches[gate]]
+            held = sorted(set(placed))
+            if sizes[gate] <= target and len(held) > 1:
+                spread.append(f"gate {gate} ({sizes[gate]} registers) on chains {' '.join(map(str, held))}")
+            for index in held:
+                if placed.count(index) > 1:
+                    repeated.append(f"gate {gate} ({sizes[gate]} registers) in {placed.count(index)} runs "
+                                    f"of chain {index}")
+        above = ", ".join(f"{gate} {sizes[gate]} on {len({i for i, n in branches[gate]})} chains"
+                          for gate in split)
+        summary = (f"{len(gates)} gates, {len(split)} above the target of {target} registers"
+                   + (f": {above}" if split else ""))
+        wrong = spread + repeated
+        report.check("scan_gates", not wrong, summary if not wrong
+                     else f"{len(spread)} gates on more than one chain, {len(repeated)} repeated runs: "
+                     + "; ".join(wrong[:5]) + f" ({summary})")
+
+    # One run of each group a chain, the tail at both ends
+    if "scan_groups" in rules:
+        wrong = []
+        spans = []
+        for index, chain in enumerate(order):
+            flops = chain["flops"]
+            found = runs([f["group"] for f in flops], ring)
+            spans.append(len(found))
+            for group in sorted({group for group, length in found}):
+                number = sum(1 for g, length in found if g == group)
+                if number > 1:
+                    wrong.append(f"chain {index} holds {number} runs of {group}")
+            if tail and flops[0]["group"] != tail:
+                wrong.append(f"chain {index} begins on {flops[0]['group']}, not on the tail group {tail}")
+            if tail and flops[-1]["group"] != tail:
+                wrong.append(f"chain {index} ends on {flops[-1]['group']}, not on the tail group {tail}")
+        summary = f"{min(spans)}" + (f" to {max(spans)}" if max(spans) > min(spans) else "") \
+            + " group runs a chain, none repeated"
+        if tail:
+            summary += f", every chain begins and ends on {tail}"
+        report.check("scan_groups", not wrong, summary if not wrong else "; ".join(wrong[:5]))
+
+    # Scan links between two gates, and between any two branches
+    if "scan_gate_links" in rules:
+        gate_links = 0
+        branch_links = 0
+        for chain in order:
+            for before, after in zip(chain["flops"], chain["flops"][1:]):
+                if before["branch"] != after["branch"]:
+                    branch_links += 1
+                    gate_links += before["gated"] and after["gated"]
+        bound = len(gates) + count
+        figures = f"bound {bound}: {len(gates)} gates and {count} chains"
+        report.check("scan_gate_links", gate_links <= bound,
+                     f"{gate_links} gate links ({figures}), {branch_links} links between branches"
+                     if gate_links <= bound
+                     else f"{gate_links} gate links, over the {figures} ({branch_links} links between branches)")
+
+    # Lengths within the largest whole gate, else within one register
+    if "scan_lengths" in rules:
+        lengths = [len(chain["flops"]) for chain in order]
+        whole = [gate for gate in by_size if sizes[gate] <= target]
+        largest = whole[0] if whole else None
+        bound = sizes[largest] if largest else 1
+        spread = max(lengths) - min(lengths)
+        figures = (f"{count} chains of {min(lengths)} to {max(lengths)} registers, spread {spread} "
+                   f"(bound {bound}" + (f", gate {largest})" if largest else ")"))
+        report.check("scan_lengths", spread <= bound,
+                     figures if spread <= bound else f"spread over the bound: {figures}")
 
 
 # ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
-RULES = ["die", "utilization", "keepouts", "regions", "pins", "macros", "layers", "chains"]
+RULES = ["die", "utilization", "keepouts", "regions", "pins", "macros", "layers", "chains"] + ORDER_RULES
 TRACK_PITCH = 0.048
 
 
@@ -456,30 +700,44 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets")
     parser.add_argument("--config", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", help="placed layout, which every rule but the chain order needs")
     parser.add_argument("--plan")
     parser.add_argument("--chains")
     parser.add_argument("--lef", nargs="*", default=[])
-    parser.add_argument("--only", nargs="*", choices=RULES, default=RULES)
+    parser.add_argument("--only", nargs="*", choices=RULES + ["chain_order"], default=RULES,
+                        help="rules to run; chain_order stands for the rules that read the chain list alone")
     parser.add_argument("--routed", action="store_true",
                         help="the DEF is the routed layout, on which utilization is a target")
     parser.add_argument("--pending", help="list of open items; a listed miss is reported as open")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some rule fails, for a known bad input")
     args = parser.parse_args()
+    rules = []
+    for rule in args.only:
+        rules += ORDER_RULES if rule == "chain_order" else [rule]
 
     with open(args.config, "rb") as file:
         config = tomllib.load(file)
     targets = TARGETS[config["kind"]]
-    design = read_def(args.def_file)
+    design = read_def(args.def_file) if args.def_file else None
     plan = json.load(open(args.plan)) if args.plan else None
     chains = json.load(open(args.chains)) if args.chains else None
     sizes, classes, outputs = read_lef_sizes(args.lef)
 
     report = Report()
-    for rule in args.only:
+    ordered = [rule for rule in rules if rule in ORDER_RULES]
+    if ordered and chains is None:
+        for rule in ordered:
+            report.check(rule, False, "no chain list given")
+    elif ordered:
+        rule_order(report, config, chains, ordered)
+    for rule in rules:
         needs_plan = rule in ("die", "utilization", "keepouts", "regions", "macros")
-        if design["die"] is None:
+        if rule in ORDER_RULES:
+            continue
+        elif design is None:
+            report.check(rule, False, "no DEF given")
+        elif design["die"] is None:
             report.check(rule, False, "the DEF has no die area")
         elif needs_plan and plan is None:
             report.check(rule, False, "no plan given")
@@ -505,7 +763,7 @@ def main():
     # A miss listed in the pending file stays printed, as open; a listed
     # rule that passes must have its row removed
     pending = read_pending(args.pending)
-    listed = {f"floorplan_{config['top']}_{rule}" for rule in RULES} & pending
+    listed = {f"floorplan_{config['top']}_{rule}" for rule in rules} & pending
     failures = []
     opened = 0
     for line in report.failures:
@@ -523,7 +781,7 @@ def main():
         failures.append(key)
     failed = bool(failures)
     if args.expect_fail:
-        print(f"{args.def_file}: " + ("rejected as expected" if failed else "NOT rejected"))
+        print(f"{args.def_file or args.chains}: " + ("rejected as expected" if failed else "NOT rejected"))
         return 0 if failed else 1
     print(f"{config['top']}: {len(report.passes)} passed, {opened} open, {len(failures)} failed")
     return 1 if failed else 0
