@@ -497,7 +497,8 @@ def read_order(config, chains):
     for index, chain in enumerate(chains["chains"]):
         flops = []
         lockups = [[]]
-        for number, element in enumerate(chain.get("elements") or []):
+        elements = chain.get("elements") or []
+        for number, element in enumerate(elements):
             where = f"chain {index} element {number}"
             fields = ("name", "kind", "branch", "group") + (("gated",) if element.get("kind") == "flop" else ())
             missing = [key for key in fields if key not in element]
@@ -533,10 +534,15 @@ def read_order(config, chains):
             lockups.append([])
         if not flops:
             problems.append(f"chain {index} holds no registers")
-        elif chain.get("length") != len(flops):
-            problems.append(f"chain {index} gives length {chain.get('length')} for {len(flops)} registers")
+        registers = sum(1 for element in elements if element.get("kind") == "flop")
+        if chain.get("length") != registers:
+            problems.append(f"chain {index} gives length {chain.get('length')} for {registers} registers")
         order.append({"flops": flops, "lockups": lockups})
     return (None if problems else order), problems
+
+
+def listed(faults):
+    return "; ".join(faults[:5]) + (f"; and {len(faults) - 5} more" if len(faults) > 5 else "")
 
 
 def runs(keys, ring):
@@ -581,13 +587,14 @@ def rule_order(report, config, chains, rules):
                 if before["group"] != after["group"]:
                     changes += 1
                     if len(between) != 1:
-                        wrong.append(f"chain {index}: {len(between) or 'no'} lockups between {before['name']} "
-                                     f"({before['group']}) and {after['name']} ({after['group']})")
+                        found = f"{len(between)} lockups" if between else "no lockup"
+                        wrong.append(f"chain {index}: {found} between {before['name']} ({before['group']}) "
+                                     f"and {after['name']} ({after['group']})")
                 elif between:
                     wrong.append(f"chain {index}: lockup {' '.join(between)} between {before['name']} and "
                                  f"{after['name']}, both of {before['group']}")
         report.check("scan_lockups", not wrong, f"a lockup at each of {changes} changes of group, none elsewhere"
-                     if not wrong else f"{len(wrong)} misplaced: " + "; ".join(wrong[:5]))
+                     if not wrong else listed(wrong))
 
     # Lockup count
     if "scan_latch_cap" in rules:
@@ -623,9 +630,8 @@ def rule_order(report, config, chains, rules):
         summary = (f"{len(gates)} gates, {len(split)} above the target of {target} registers"
                    + (f": {above}" if split else ""))
         wrong = spread + repeated
-        report.check("scan_gates", not wrong, summary if not wrong
-                     else f"{len(spread)} gates on more than one chain, {len(repeated)} repeated runs: "
-                     + "; ".join(wrong[:5]) + f" ({summary})")
+        report.check("scan_gates", not wrong, summary if not wrong else
+                     f"split gates {len(spread)}, repeated runs {len(repeated)}: {listed(wrong)} ({summary})")
 
     # One run of each group a chain, the tail at both ends
     if "scan_groups" in rules:
@@ -647,7 +653,7 @@ def rule_order(report, config, chains, rules):
             + " group runs a chain, none repeated"
         if tail:
             summary += f", every chain begins and ends on {tail}"
-        report.check("scan_groups", not wrong, summary if not wrong else "; ".join(wrong[:5]))
+        report.check("scan_groups", not wrong, summary if not wrong else listed(wrong))
 
     # Scan links between two gates, and between any two branches
     if "scan_gate_links" in rules:
