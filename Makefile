@@ -260,10 +260,32 @@ build/tributary/tributary_ff.lib: build/tributary/final.odb build/tributary/fina
 # Checks
 # ----------------------------------------------------------------------
 
-# The rule check must also reject a known bad input
-check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+# The rule check must also reject known bad inputs
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level)) check-scan-faults
 	@$(PYTHON) scripts/check_floorplan.py --config flow/tributary/floorplan.toml \
 	    --def tests/cases/tributary_pin_east.def --only pins --expect-fail
+
+# The chain order rules pass the level's own chain list and refuse each
+# bad list drawn from it, each for its own reason
+SCAN_FAULTS = build/$*/scan_faults
+.PHONY: check-scan-faults
+check-scan-faults: $(foreach level,$(LEVELS),check-scan-faults-$(level))
+
+check-scan-faults-%: build/%/place.def scripts/scan_chain_faults.py scripts/check_floorplan.py
+	@rm -rf $(SCAN_FAULTS) && mkdir -p $(SCAN_FAULTS)
+	@$(PYTHON) scripts/check_floorplan.py --config flow/$*/floorplan.toml --chains build/$*/scan_chains.json \
+	    --only chain_order > $(SCAN_FAULTS)/good.log || (cat $(SCAN_FAULTS)/good.log; false)
+	@$(PYTHON) scripts/scan_chain_faults.py --config flow/$*/floorplan.toml --chains build/$*/scan_chains.json \
+	    --out $(SCAN_FAULTS) > /dev/null
+	@while IFS=$$'\t' read -r fault rule expected; do \
+	    log=$(SCAN_FAULTS)/$$fault.log; \
+	    $(call expect_fault,$(PYTHON) scripts/check_floorplan.py --config flow/$*/floorplan.toml \
+	        --chains $(SCAN_FAULTS)/$$fault.json --only chain_order > $$log); \
+	    grep -F "FAIL  $$rule:" $$log | grep -F -- "$$expected" > /dev/null \
+	        || (echo "scan faults: $*: $$fault: expected $$rule: $$expected"; cat $$log; false); \
+	    echo "scan faults: $*: $$fault: $$(grep -F "FAIL  $$rule:" $$log | cut -c7-)"; \
+	done < $(SCAN_FAULTS)/faults.txt
+	@echo "scan faults: $*: $$(wc -l < $(SCAN_FAULTS)/faults.txt) bad lists refused as expected"
 
 # The flow's own checks refuse planted faults, on the top's floorplan
 check-flow-faults: build/nabeul_fem/floorplan.odb tests/cases/flow_faults.tcl flow/checks.tcl
