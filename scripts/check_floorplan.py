@@ -446,8 +446,6 @@ def rule_chains(report, config, design, chains, targets, outputs):
                 branch = group if offset else gate or root
                 if element.get("branch") != branch or element.get("gated") != (branch == gate):
                     problems.append(f"{name} listed on branch {element.get('branch')}, laid out on {branch}")
-
-            if element["kind"] == "flop":
                 if name in seen:
                     problems.append(f"{name} in two chains")
                 seen.add(name)
