@@ -38,9 +38,9 @@ TARGETS = {
 TOLERANCE = 0.005
 
 # The planned utilization is a target on the routed layout, met within
-# three points either way. Before routing it is a ceiling only, since the
+# one point either way. Before routing it is a ceiling only, since the
 # tree and repair add cells.
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.01
 
 
 # ----------------------------------------------------------------------
