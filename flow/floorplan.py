@@ -270,7 +270,7 @@ def plan_top(config, by_module, macros, gates):
     # The strip's own logic, at its routed size where one is given
     routed = config.get("routed_cell_area")
     scale = routed / netlist_area if routed else growth
-    strip_logic = east_area * scale
+    strip_logic = config.get("routed_strip_area", east_area * scale)
 
     # Partition stack, XI at the north, as tall as the core
     count = len(config["partitions"])
