@@ -13,6 +13,7 @@ include flow/platform.mk
 include flow/tributary/config.mk
 include flow/nabeul_fem/config.mk
 include macros/fakeram7_2p_64x64/views.mk
+include flow/stamps.mk
 
 LEVELS  = tributary nabeul_fem
 PYTHON ?= python3
@@ -77,24 +78,33 @@ place-$(1):     build/$(1)/place.odb
 # the second build.
 SYNTH_VARIABLES_$(1) = SYNTH_TOP=$$($(1)_TOP) SYNTH_SOURCES="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
 	 SYNTH_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS)" \
-	 SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$(THREADS) SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
+	 SYNTH_DONT_USE="$(DONT_USE)" SYNTH_THREADS=$$(THREADS) SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
 	 SYNTH_INCLUDE_DIRS="$$(sort $$(dir $$($(1)_RTL)))"
 
-build/$(1)/ungated/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS)
+SYNTH_FILES_$(1)    = $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl
+SYNTH_SETTINGS_$(1) = SYNTH SYNTH_VARIABLES_$(1) SYNTH_PARAMETERS
+
+build/$(1)/stamps/synth_ungated.hash: STAMP_FILES    = $$(SYNTH_FILES_$(1))
+build/$(1)/stamps/synth_ungated.hash: STAMP_SETTINGS = $$(SYNTH_SETTINGS_$(1))
+build/$(1)/ungated/synth.v: build/$(1)/stamps/synth_ungated.hash $$($(1)_DEPENDS)
 	@mkdir -p build/$(1)/logs build/$(1)/ungated
 	@echo "synthesis of $(1) without inferred clock gates"
 	@$$(SYNTH_VARIABLES_$(1)) SYNTH_OUT_DIR=build/$(1)/ungated \
 	    $$(call SYNTH,build/$(1)/ungated) > build/$(1)/logs/synth_ungated.log 2>&1 \
 	    || (tail -20 build/$(1)/logs/synth_ungated.log; false)
 
-build/$(1)/gate_exclusions.txt: build/$(1)/ungated/synth.v scripts/gate_exclusions.tcl $$($(1)_SDC)
+build/$(1)/stamps/gate_exclusions.hash: STAMP_FILES    = scripts/gate_exclusions.tcl $$($(1)_SDC)
+build/$(1)/stamps/gate_exclusions.hash: STAMP_SETTINGS = LAYOUT SLOW_LIBS MACRO_LIBS TOP FLOW_SDC
+build/$(1)/gate_exclusions.txt: build/$(1)/ungated/synth.v build/$(1)/stamps/gate_exclusions.hash
 	@EXCLUSION_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" EXCLUSION_NETLIST=$$< EXCLUSION_TOP=$$($(1)_TOP) \
 	 EXCLUSION_SDC=$$($(1)_SDC) EXCLUSION_OUT=$$@ \
 	    $(LAYOUT) scripts/gate_exclusions.tcl > build/$(1)/logs/gate_exclusions.log 2>&1 \
 	    || (tail -20 build/$(1)/logs/gate_exclusions.log; false)
 	@grep -h "^gate exclusions:" build/$(1)/logs/gate_exclusions.log
 
-build/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS) build/$(1)/gate_exclusions.txt
+build/$(1)/stamps/synth.hash: STAMP_FILES    = $$(SYNTH_FILES_$(1))
+build/$(1)/stamps/synth.hash: STAMP_SETTINGS = $$(SYNTH_SETTINGS_$(1)) CLOCK_GATE GATE_MIN_BITS
+build/$(1)/synth.v: build/$(1)/stamps/synth.hash $$($(1)_DEPENDS) build/$(1)/gate_exclusions.txt
 	@mkdir -p build/$(1)/logs
 	@echo "synthesis of $(1)"
 	@$$(SYNTH_VARIABLES_$(1)) SYNTH_OUT_DIR=build/$(1) SYNTH_CLOCK_GATE=$(CLOCK_GATE) \
@@ -103,31 +113,39 @@ build/$(1)/synth.v: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $$($(1)_DEPENDS) b
 	@$(STAGE_MESSAGES) synth build/$(1)/logs/synth.log
 
 # Floorplan plan from the synthesized area
-build/$(1)/plan.tcl: build/$(1)/synth.v flow/$(1)/floorplan.toml flow/floorplan.py $$($(1)_DEPENDS)
+build/$(1)/stamps/plan.hash: STAMP_FILES    = flow/$(1)/floorplan.toml flow/floorplan.py
+build/$(1)/stamps/plan.hash: STAMP_SETTINGS = PYTHON SLOW_LIBS MACRO_LEFS
+build/$(1)/plan.tcl: build/$(1)/synth.v build/$(1)/stamps/plan.hash $$($(1)_DEPENDS)
 	@$(PYTHON) flow/floorplan.py --config flow/$(1)/floorplan.toml --netlist $$< \
 	    --lib $(SLOW_LIBS) --lef $$($(1)_MACRO_LEFS) --tcl $$@ --json build/$(1)/plan.json \
 	    | tee build/$(1)/logs/plan.log
 
 # Floorplan, scan swap, pins, taps and grid
-build/$(1)/floorplan.odb: build/$(1)/plan.tcl tools/layout_setup.tcl flow/$(1)/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/read_design.tcl \
-                          flow/checks.tcl flow/$(1)/pdn.tcl
+build/$(1)/stamps/floorplan.hash: STAMP_FILES    = flow/floorplan.tcl flow/scan_swap.tcl flow/$(1)/pdn.tcl $$(LAYOUT_FILES)
+build/$(1)/stamps/floorplan.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) NETLIST MACRO_LEFS
+build/$(1)/floorplan.odb: build/$(1)/plan.tcl build/$(1)/stamps/floorplan.hash
 	@mkdir -p build/$(1)/reports
 	@echo "floorplan of $(1)"
 	@$(LAYOUT) flow/floorplan.tcl > build/$(1)/logs/floorplan.log 2>&1 || (tail -20 build/$(1)/logs/floorplan.log; false)
 	@grep -h "^floorplan:\|^scan_swap:" build/$(1)/logs/floorplan.log
 
 # Placement with the chains stitched
-build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floorplan.odb flow/place.tcl \
-                          flow/scan_stitch.tcl flow/report_timing.tcl
+build/$(1)/stamps/place.hash: STAMP_FILES    = flow/place.tcl flow/scan_stitch.tcl flow/clock_taps.tcl \
+                                               flow/report_timing.tcl $$(LAYOUT_FILES)
+build/$(1)/stamps/place.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) PLACE_DENSITY
+build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floorplan.odb build/$(1)/stamps/place.hash
 	@echo "placement of $(1)"
 	@$(LAYOUT) flow/place.tcl > build/$(1)/logs/place.log 2>&1 || (tail -20 build/$(1)/logs/place.log; false)
 	@grep -h "^check_\|^scan_stitch:" build/$(1)/logs/place.log
 	@sed '/^$$$$/q' build/$(1)/reports/place_timing.txt
 
 # Clock tree and repair at the slow and fast corners
-build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl flow/clock_taps.tcl \
-                    flow/hold_chains.tcl \
-                    $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl) $$($(1)_PARTITION_CLOCKS)
+build/$(1)/stamps/cts.hash: STAMP_FILES    = flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl flow/clock_taps.tcl \
+                                             flow/hold_chains.tcl $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl) \
+                                             $$(if $$(wildcard flow/$(1)/cts_shift.tcl),$$($(1)_SHIFT_SDC)) $$(LAYOUT_FILES)
+build/$(1)/stamps/cts.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) $$(HOLD_SETTINGS) PARTITION_CLOCKS \
+                                             $$(if $$(wildcard flow/$(1)/cts_shift.tcl),SHIFT_SDC)
+build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/stamps/cts.hash $$($(1)_PARTITION_CLOCKS)
 	@echo "clock tree of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/cts.tcl > build/$(1)/logs/cts.log 2>&1 || (tail -20 build/$(1)/logs/cts.log; false)
 	@if [ -f flow/$(1)/cts_shift.tcl ]; then \
@@ -137,27 +155,38 @@ build/$(1)/cts.odb: build/$(1)/place.odb flow/cts.tcl flow/$(1)/cts.tcl flow/rep
 	@sed '/^$$$$/q' build/$(1)/reports/cts_timing.txt
 
 # Global route and repair on its estimates
-build/$(1)/grt.odb: build/$(1)/cts.odb flow/global_route.tcl flow/clock_taps.tcl flow/hold_chains.tcl \
-                    flow/$(1)/config.mk
+build/$(1)/stamps/grt.hash: STAMP_FILES    = flow/global_route.tcl flow/report_timing.tcl flow/clock_taps.tcl \
+                                             flow/hold_chains.tcl $$(LAYOUT_FILES)
+build/$(1)/stamps/grt.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) $$(HOLD_SETTINGS) ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_BOTTOM
+build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.hash
 	@echo "global route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/global_route.tcl > build/$(1)/logs/grt.log 2>&1 || (tail -20 build/$(1)/logs/grt.log; false)
 	@$(STAGE_MESSAGES) global_route build/$(1)/logs/grt.log
 
 # Detailed route
-build/$(1)/route.odb: build/$(1)/grt.odb flow/detail_route.tcl $$($(1)_SHIFT_SDC)
+build/$(1)/stamps/route.hash: STAMP_FILES    = flow/detail_route.tcl $$($(1)_SHIFT_SDC) $$(LAYOUT_FILES)
+build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
+                                               ROUTE_SLEW_MARGIN
+build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.hash
 	@echo "detailed route of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/detail_route.tcl > build/$(1)/logs/route.log 2>&1 || (tail -20 build/$(1)/logs/route.log; false)
 	@$(STAGE_MESSAGES) detail_route build/$(1)/logs/route.log
 
 # Fill, extraction and final reports
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb flow/final.tcl \
-                          $$(wildcard flow/$(1)/eco.tcl)
+build/$(1)/stamps/final.hash: STAMP_FILES    = flow/final.tcl flow/report_timing.tcl $$(wildcard flow/$(1)/eco.tcl) \
+                                               $$(LAYOUT_FILES)
+build/$(1)/stamps/final.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb \
+                          build/$(1)/stamps/final.hash
 	@echo "final layout of $(1)"
 	@CORNERS="slow fast" $(LAYOUT) flow/final.tcl > build/$(1)/logs/final.log 2>&1 || (tail -20 build/$(1)/logs/final.log; false)
 	@cat build/$(1)/reports/final_timing.txt | sed '/^$$$$/q'
 
 # GDS with the cells' and blocks' layouts
-build/$(1)/final.gds: build/$(1)/final.def flow/gds.py $$($(1)_MACRO_GDS)
+build/$(1)/stamps/gds.hash: STAMP_FILES    = flow/gds.py
+build/$(1)/stamps/gds.hash: STAMP_SETTINGS = PYTHON_EXE PLATFORM_DIR TOP TECH_LEF CELL_LEFS MACRO_LEFS CELL_GDS \
+                                             $(1)_MACRO_GDS $(1)_MACRO_BLACK_BOXES
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/stamps/gds.hash $$($(1)_MACRO_GDS)
 	@$$(PYTHON_EXE) flow/gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $$($(1)_TOP) \
 	    --lef $(TECH_LEF) $(CELL_LEFS) $$($(1)_MACRO_LEFS) \
 	    --gds $(CELL_GDS) $$($(1)_MACRO_GDS) --black-box $$($(1)_MACRO_BLACK_BOXES) --out $$@ > build/$(1)/logs/gds.log 2>&1 || (tail -20 build/$(1)/logs/gds.log; false)
@@ -240,19 +269,22 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Each corner's view is written in a session of its own, from the routed
 # and extracted partition
+build/%/stamps/views.hash: STAMP_FILES    = flow/abstract.tcl $(LAYOUT_FILES)
+build/%/stamps/views.hash: STAMP_SETTINGS = $(LAYOUT_SETTINGS) TYPICAL_LIBS BANK_VIEWS
+
 build/tributary/tributary.lef build/tributary/tributary_ss.lib &: build/tributary/final.odb \
-                          build/tributary/final.spef flow/abstract.tcl
+                          build/tributary/final.spef build/tributary/stamps/views.hash
 	@VIEW_CORNER=ss $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ss.log 2>&1
 
 # The partition's clock report is written with its final layout
 build/tributary/reports/final_clocks.txt: build/tributary/final.odb
 	@test -f $@
 
-build/tributary/tributary_tt.lib: build/tributary/final.odb build/tributary/final.spef flow/abstract.tcl
+build/tributary/tributary_tt.lib: build/tributary/final.odb build/tributary/final.spef build/tributary/stamps/views.hash
 	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" CORNER_MACRO_LIBS= \
 	    $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_tt.log 2>&1
 
-build/tributary/tributary_ff.lib: build/tributary/final.odb build/tributary/final.spef flow/abstract.tcl
+build/tributary/tributary_ff.lib: build/tributary/final.odb build/tributary/final.spef build/tributary/stamps/views.hash
 	@VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" CORNER_MACRO_LIBS= \
 	    $(LAYOUT) flow/abstract.tcl > build/tributary/logs/abstract_ff.log 2>&1
 
@@ -877,17 +909,19 @@ signoff:
 # corner a session as for the partition; GDS, netlist, parasitics and the
 # constraints of both modes are gathered beside them.
 build/nabeul_fem/nabeul_fem.lef build/nabeul_fem/nabeul_fem_ss.lib &: build/nabeul_fem/final.odb \
-                          build/nabeul_fem/final.spef flow/abstract.tcl
+                          build/nabeul_fem/final.spef build/nabeul_fem/stamps/views.hash
 	@VIEW_CORNER=ss $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_ss.log 2>&1 \
 	    || (tail -20 build/nabeul_fem/logs/abstract_ss.log; false)
 
-build/nabeul_fem/nabeul_fem_tt.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef flow/abstract.tcl
+build/nabeul_fem/nabeul_fem_tt.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef \
+                                    build/nabeul_fem/stamps/views.hash
 	@VIEW_CORNER=tt CORNER_LIBS="$(TYPICAL_LIBS)" \
 	 CORNER_MACRO_LIBS="build/tributary/tributary_tt.lib $(BANK_VIEWS)/fakeram7_2p_64x64_tt.lib" \
 	    $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_tt.log 2>&1 \
 	    || (tail -20 build/nabeul_fem/logs/abstract_tt.log; false)
 
-build/nabeul_fem/nabeul_fem_ff.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef flow/abstract.tcl
+build/nabeul_fem/nabeul_fem_ff.lib: build/nabeul_fem/final.odb build/nabeul_fem/final.spef \
+                                    build/nabeul_fem/stamps/views.hash
 	@VIEW_CORNER=ff CORNER_LIBS="$(FAST_LIBS)" \
 	 CORNER_MACRO_LIBS="build/tributary/tributary_ff.lib $(BANK_VIEWS)/fakeram7_2p_64x64_ff.lib" \
 	    $(LAYOUT) flow/abstract.tcl > build/nabeul_fem/logs/abstract_ff.log 2>&1 \
