@@ -305,6 +305,21 @@ check-flow-faults: build/nabeul_fem/floorplan.odb tests/cases/flow_faults.tcl fl
 	    || (tail -20 build/nabeul_fem/logs/flow_faults.log; false)
 	@grep -h "refused" build/nabeul_fem/logs/flow_faults.log
 
+# Stage stamps on a copy of the partition's plan stage. Touched sources
+# must redo nothing, and a changed line or setting must redo the plan. A
+# stamp blind to content and one written on every call must fail.
+STAMP_CHECK = PYTHON=$(PYTHON) scripts/check_stamps.sh
+STAMP_WORK  = build/stamps_check
+
+.PHONY: check-stamps
+check-stamps: build/tributary/plan.tcl scripts/check_stamps.sh scripts/stage_stamp.py
+	@$(STAMP_CHECK) $(STAMP_WORK)/good
+	@$(call expect_fault,$(STAMP_CHECK) $(STAMP_WORK)/names --fault names > $(STAMP_WORK)/names.log)
+	@echo "stage stamps: content ignored: $$(tail -1 $(STAMP_WORK)/names.log)"
+	@$(call expect_fault,$(STAMP_CHECK) $(STAMP_WORK)/always --fault always > $(STAMP_WORK)/always.log)
+	@echo "stage stamps: written on every call: $$(tail -1 $(STAMP_WORK)/always.log)"
+	@echo "stage stamps: both faulty stamps refused as expected"
+
 # Function checks of each level, each in its own output folder
 signoff-function: $(foreach level,$(LEVELS),signoff-function-$(level))
 
