@@ -861,3 +861,30 @@ tests that cover them are given in the following table.
      - minor
      - The testbench refuses a run without ``+test``.
      - make check-partition-bench-faults (the missing ``+test``); record 033
+
+9 Review of the build
+=====================
+
+The build was reviewed for a checkout laid anew beside a kept ``build/``.
+The finding and the check that covers it are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - F31
+     - Make compared dates alone. On a new checkout beside a kept
+       ``build/`` every source file was newer than the outputs, so every
+       stage of both levels ran again, and a setting given on make's
+       command line, such as a margin, ran nothing again.
+     - minor
+     - Each stage depends on a stamp that holds the hash of every source
+       file it reads and the value of every setting, thread counts aside,
+       and on the earlier stages' outputs. The stamp is written only when
+       it changes.
+     - make check-stamps; record 034 (runs 118 to 120)

@@ -114,3 +114,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 115,2026-12-21,943b6b4 with documents uncommitted,both,make signoff,6.4,0.0,1.9,0,0,,58.8,"make signoff on run 110's layouts with the final partition testbench: SIGNOFF PASS at both levels (tributary 28 passed, record 15 of 15: every recorded figure equal; mutants 26 of 30 and 17 of 20, every catch of run 087 kept; coverage 95.8% and 93.3%; gatesim 24 of 24; bench_min_cycles 10842 and bench_max_cycles 275192; nabeul_fem 30 passed, record 18 of 18; logic_cells 18265 and 18805; power 4.1161 and 37.822 mW); every project check passes, check-stage-messages and 57 partition bench faults among them; flat margins 6.4 ps setup and 1.9 ps hold as in run 105; partition power 4.112 mW in the top's workload run; exit 0 after 2867 s"
 116,2026-12-21,943b6b4 with documents uncommitted,both,release bars,,,,,,,,"signoff run --release on run 110's layouts: SIGNOFF PASS tributary (28 passed; 403 s) and SIGNOFF PASS nabeul_fem (30 passed; levels reads the partition's release run just made; 890 s)"
 117,2026-12-21,0d16860,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 813 s with check-stage-messages and the 57 partition bench faults; later commits change only documents and records"
+118,2026-12-21,e1d9172 with the stamps uncommitted,tributary,thread counts,,,,,,,,"synthesis of both builds at 2, 4 and 8 threads and floorplan to GDS at 2 and 8 threads against a build at 4: every netlist, database, DEF, SPEF (date line aside) and GDS equal byte for byte; floorplan to GDS 91 s at 2 threads, 76 s at 4 and 57 s at 8 (record 034)"
+119,2026-12-21,0dfd217,tributary,stage stamps,9.2,0.0,,0,0,,,"make THREADS=4 final-tributary on a copy of a kept partition build: the first run wrote the stamps and redid every stage once in 114 s with the same final timing; a fresh clone beside that build has nothing to do (make -q exit 0; 2.4 s) where e1d9172 lists every stage from synthesis to GDS; touched detail_route.tcl, real_fft.sv and the constraints redo nothing (2.1 s); a comment line in flow/final.tcl redoes the final layout and GDS (23.0 s), a margin on the command line the detailed route, final layout and GDS (38.3 s), each then nothing; make -q passes at 2, 4 and 8 threads (record 034)"
+120,2026-12-21,0dfd217,tributary,stamp check,,,,,,,,"make check-stamps passes in 39 s: on a copy with the partition's synthesis, touched sources keep the plan and its stamp, and a line added to flow/floorplan.py or PYTHON changed on the command line redoes the plan once; a stamp that hashes names in place of content fails at the added line and one written on every call at the touched sources, exit 1 each (record 034)"
