@@ -226,7 +226,8 @@ def cell_area(design, sizes, classes, boxes=None):
     area = 0.0
     for component in design["components"].values():
         master = component["master"]
-        if classes.get(master) not in ("CORE", None) or master not in sizes:
+        kind = classes.get(master) or "CORE"
+        if not kind.startswith("CORE") or kind == "CORE SPACER" or master not in sizes:
             continue
         if boxes is not None and not any(inside(component["at"], box) for box in boxes):
             continue

@@ -20,7 +20,7 @@ PARTITION = "tributary"
 COPIES = {PARTITION: 4, TOP: 1}
 UTILIZATION_TARGET = 0.58
 # The floorplan aims at the target on the routed layout, within this tolerance
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.01
 SLVT_TARGET = 0.32
 
 # Fill and decaps are left out of both figures, taps only out of the cell count

@@ -21,9 +21,14 @@ nabeul_fem_PARTITION_CLOCKS = build/tributary/reports/final_clocks.txt
 # Repair margins in ps, global route capacity cuts
 nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
-nabeul_fem_HOLD_MARGIN_CTS         = 5
-nabeul_fem_HOLD_MARGIN_GRT         = 5
-nabeul_fem_HOLD_MARGIN_ROUTE       = 5
+
+# Hold margins from the measured drops between register ends, as in the
+# partition. The port paths take the same margins: their drop up to 38 ps
+# in shift is the route session's reference with both corners loaded, and
+# a margin of 39 ps padded the tap inputs past their setup budget.
+nabeul_fem_HOLD_MARGIN_CTS         = 13
+nabeul_fem_HOLD_MARGIN_GRT         = 22
+nabeul_fem_HOLD_MARGIN_ROUTE       = 14
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5
