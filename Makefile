@@ -54,7 +54,10 @@ build/$(1)/%: export HOLD_MARGIN   = $$($(1)_HOLD_MARGIN)
 build/$(1)/%: export HOLD_MARGIN_CTS   = $$($(1)_HOLD_MARGIN_CTS)
 build/$(1)/%: export HOLD_MARGIN_GRT   = $$($(1)_HOLD_MARGIN_GRT)
 build/$(1)/%: export HOLD_MARGIN_ROUTE = $$($(1)_HOLD_MARGIN_ROUTE)
-build/$(1)/%: export BOUNDARY_HOLD_MARGIN = $$($(1)_BOUNDARY_HOLD_MARGIN)
+build/$(1)/%: export BOUNDARY_HOLD_MARGIN_CTS   = $$($(1)_BOUNDARY_HOLD_MARGIN_CTS)
+build/$(1)/%: export BOUNDARY_HOLD_MARGIN_GRT   = $$($(1)_BOUNDARY_HOLD_MARGIN_GRT)
+build/$(1)/%: export BOUNDARY_HOLD_MARGIN_ROUTE = $$($(1)_BOUNDARY_HOLD_MARGIN_ROUTE)
+build/$(1)/%: export BOUNDARY_CROSSINGS = $$($(1)_BOUNDARY_CROSSINGS)
 build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
 build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
@@ -169,7 +172,7 @@ build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.hash
 
 # Detailed route
 build/$(1)/stamps/route.hash: STAMP_FILES    = flow/detail_route.tcl flow/report_timing.tcl $$($(1)_SHIFT_SDC) $$(LAYOUT_FILES)
-build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
+build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN_ROUTE BOUNDARY_CROSSINGS HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
                                                ROUTE_SLEW_MARGIN
 build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.hash
 	@echo "detailed route of $(1)"
@@ -259,13 +262,14 @@ build/$(1)/hold_paths: scripts/hold_buffers.py scripts/hold_buffers.tcl
 	@$(PYTHON) scripts/hold_buffers.py --timer "$(LAYOUT)" --db $$(HOLD_DB) --before-repair --worst 20 \
 	    --below $$(or $$(HOLD_BELOW),$$($(1)_HOLD_MARGIN)) --report build/$(1)/reports/hold_paths.txt
 
-# Hold slack of every endpoint at FF in both modes, on the flow's
-# extraction or another: make hold-endpoints-LEVEL [HOLD_SPEF=FILE HOLD_NAME=NAME]
+# Hold slack of every endpoint in both modes at one corner, on the flow's
+# extraction or another, as sign-off times each corner in a session of its
+# own: make hold-endpoints-LEVEL [HOLD_CORNER=slow|fast HOLD_SPEF=FILE HOLD_NAME=NAME]
 .PHONY: build/$(1)/hold_endpoints
 build/$(1)/hold_endpoints: build/$(1)/final.odb build/$(1)/final.spef scripts/hold_endpoints.tcl
 	@HOLD_SPEF=$$(or $$(HOLD_SPEF),build/$(1)/final.spef) \
 	 HOLD_ENDPOINTS=build/$(1)/reports/hold_endpoints/$$(or $$(HOLD_NAME),final).tsv START_DB=build/$(1)/final.odb \
-	 CORNERS=fast $(LAYOUT) scripts/hold_endpoints.tcl > build/$(1)/logs/hold_endpoints.log 2>&1 \
+	 CORNERS=$$(or $$(HOLD_CORNER),fast) $(LAYOUT) scripts/hold_endpoints.tcl > build/$(1)/logs/hold_endpoints.log 2>&1 \
 	    || (tail -20 build/$(1)/logs/hold_endpoints.log; false)
 	@grep -h "^hold_endpoints:" build/$(1)/logs/hold_endpoints.log
 

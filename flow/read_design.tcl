@@ -61,30 +61,66 @@ set_dont_use $::env(DONT_USE)
 # Hold repair to the stage's margin. It may take the kit's hold buffers
 # where a level frees them, since each gives several times a buffer's
 # delay for its area. A level whose pin paths keep a larger margin has
-# those repaired first, with the paths between registers set aside.
+# those repaired first, with the paths between registers set aside. A
+# partition's paths from and to its crossing registers and lockup latches
+# count with its pin paths, since the top sets the skew between its two
+# clock pins and neither level times them whole.
 set ::hold_modes {}
 set ::hold_repair_options {}
+
+proc hold_inner_registers {} {
+    set guarded {}
+    if {[info exists ::env(BOUNDARY_CROSSINGS)] && $::env(BOUNDARY_CROSSINGS) eq "1"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[string match scan_lockup_* $name]} {
+                dict set guarded $name 1
+                continue
+            }
+            set clock [$inst findITerm CLK]
+            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+                continue
+            }
+            foreach term [[$clock getNet] getITerms] {
+                if {[$term isOutputSignal] && [string match crossing_tap_* [[$term getInst] getName]]} {
+                    dict set guarded $name 1
+                }
+            }
+        }
+    }
+    set inner {}
+    foreach register [all_registers] {
+        if {![dict exists $guarded [get_full_name $register]]} {
+            lappend inner $register
+        }
+    }
+    puts "repair_hold: [dict size $guarded] crossing registers and latches repaired with the pin paths"
+    return $inner
+}
+
 proc repair_hold {stage} {
     set margin $::env(HOLD_MARGIN_[string toupper $stage])
     set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
     if {$cells ne ""} {
         unset_dont_use $cells
     }
-    set boundary [expr {[info exists ::env(BOUNDARY_HOLD_MARGIN)] ? $::env(BOUNDARY_HOLD_MARGIN) : ""}]
+    set name BOUNDARY_HOLD_MARGIN_[string toupper $stage]
+    set boundary [expr {[info exists ::env($name)] ? $::env($name) : ""}]
     if {$boundary ne "" && $boundary > $margin} {
         set modes [expr {$::hold_modes eq {} ? {{}} : $::hold_modes}]
+        set inner [hold_inner_registers]
         foreach mode $modes {
             if {$mode ne {}} {
                 set_mode $mode
             }
-            set_false_path -hold -from [all_registers] -to [all_registers]
+            set_false_path -hold -from $inner -to $inner
         }
         repair_timing -hold -hold_margin $boundary {*}$::hold_repair_options
         foreach mode $modes {
             if {$mode ne {}} {
                 set_mode $mode
             }
-            unset_path_exceptions -hold -from [all_registers] -to [all_registers]
+            unset_path_exceptions -hold -from $inner -to $inner
         }
         if {$::hold_modes ne {}} {
             set_mode [lindex $::hold_modes 0]

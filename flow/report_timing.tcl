@@ -76,17 +76,14 @@ proc report_level_clocks {file} {
     puts [exec cat $file]
 }
 
-# Hold slack of every endpoint at the fast corner of each loaded mode,
-# with its start and clocks, for the repair margin measurements
+# Hold slack of every endpoint in each loaded scene, with its start and
+# clocks, for the repair margin measurements
 proc report_hold_endpoints {file} {
     file mkdir [file dirname $file]
     set out [open $file w]
     puts $out [join {scene endpoint startpoint launch capture slack_ps} \t]
     foreach scene [sta::scenes] {
         set name [$scene name]
-        if {![string match *fast $name]} {
-            continue
-        }
         set paths [find_timing_paths -path_delay min -scene $name -group_path_count 1000000 \
             -endpoint_path_count 1 -unique_paths_to_endpoint]
         foreach path $paths {

@@ -212,7 +212,7 @@ def classify(cell, scenes):
     if path["launch"] == "-" or path["capture"] == "-":
         return f"path {path['start']} to {path['end']} has no clock at one end"
     for gate, kind, pin in [(path["start_gate"], start, path["start"]), (path["end_gate"], end, path["end"])]:
-        if gate == "-" and kind != "port":
+        if gate == "-" and kind not in ("port", "partition"):
             return f"no clock pin of the path's clock found at {pin}"
         if gate not in ("-", "free") and gate_kind(gate) is None:
             return f"{gate} above {pin} is neither an inferred gate nor a clock_gate wrapper's cell"

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # hold_endpoints.tcl
-# Hold slack of every endpoint of a routed level at FF
+# Hold slack of every endpoint of a routed level
 # ----------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -20,7 +20,12 @@ if {[info exists ::env(SHIFT_SDC)] && $::env(SHIFT_SDC) ne {}} {
     read_constraints
     read_spef -name extracted $spef
     set_mode shift
-    define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] -spef extracted
+    if {"slow" in $::env(CORNERS)} {
+        define_scene shift_slow -mode shift -liberty [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS_SLOW)] -spef extracted
+    }
+    if {"fast" in $::env(CORNERS)} {
+        define_scene shift_fast -mode shift -liberty [concat $::env(FAST_LIBS) $::env(MACRO_LIBS_FAST)] -spef extracted
+    }
     read_sdc_strict $::env(SHIFT_SDC)
     set_mode func
 }

@@ -43,7 +43,8 @@ def read_endpoints(path):
             except (TypeError, ValueError):
                 sys.exit(f"hold_margins: {path}: unreadable slack in {row}")
             mode = "shift" if row["scene"].startswith("shift") else "func"
-            table[(mode, plain(row["endpoint"]))] = (plain(row["startpoint"]), row["launch"], row["capture"], slack)
+            corner = "SS" if row["scene"].endswith("slow") else "FF"
+            table[(f"{mode} {corner}", plain(row["endpoint"]))] = (plain(row["startpoint"]), row["launch"], row["capture"], slack)
     if not table:
         sys.exit(f"hold_margins: {path} lists no endpoint")
     return table
@@ -83,8 +84,8 @@ def main():
     parser.add_argument("--dir", required=True, help="folder of the endpoint tables")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--steps", nargs="*", default=[step[0] for step in STEPS])
-    parser.add_argument("--near", type=float, default=60.0,
-                        help="also give the worst drop over ends whose earlier slack is under this, in ps")
+    parser.add_argument("--near", type=float, default=30.0,
+                        help="window in ps: the margins take the drops of ends whose earlier slack is under it")
     parser.add_argument("--out", help="table as reStructuredText")
     args = parser.parse_args()
 
@@ -100,10 +101,18 @@ def main():
         if not common:
             sys.exit(f"hold_margins: {before} and {after} share no endpoint")
         worst = {}
+        margins = {"register": 0.0, "pin": 0.0}
+        above = math.inf
         for key in common:
             start, launch, capture, slack = first[key]
             drop = slack - second[key][3]
-            group = (key[0], endpoint_class(key[1], start, launch, capture, branches))
+            kind = endpoint_class(key[1], start, launch, capture, branches)
+            group = (key[0], kind)
+            if slack < args.near:
+                side = "pin" if kind == "boundary" else "register"
+                margins[side] = max(margins[side], drop)
+            else:
+                above = min(above, second[key][3])
             entry = worst.setdefault(group, {"count": 0, "drop": -math.inf, "end": "", "near": -math.inf})
             entry["count"] += 1
             if drop > entry["drop"]:
@@ -114,7 +123,10 @@ def main():
             rows.append((name, mode, kind, entry["count"], entry["drop"], entry["near"], entry["end"]))
         margin = max(entry["drop"] for entry in worst.values())
         print(f"hold_margins: {name}: {len(common)} endpoints from {before} to {after}, "
-              f"worst drop {margin:.2f} ps, margin {max(0, math.ceil(margin))} ps")
+              f"worst drop {margin:.2f} ps; under {args.near:g} ps the worst drop is "
+              f"{margins['register']:.2f} ps at register ends (margin {math.ceil(margins['register'])} ps) and "
+              f"{margins['pin']:.2f} ps at pin ends (margin {math.ceil(margins['pin'])} ps); "
+              f"ends above {args.near:g} ps keep at least {above:.2f} ps")
 
     header = ("stage", "mode", "class", "ends", "worst_drop_ps", f"drop_under_{args.near:g}ps", "worst_end")
     for row in [header] + [(r[0], r[1], r[2], r[3], f"{r[4]:.2f}",

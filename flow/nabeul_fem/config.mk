@@ -22,13 +22,19 @@ nabeul_fem_PARTITION_CLOCKS = build/tributary/reports/final_clocks.txt
 nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
 
-# Hold margins from the measured drops between register ends, as in the
-# partition. The port paths take the same margins: their drop up to 38 ps
-# in shift is the route session's reference with both corners loaded, and
-# a margin of 39 ps padded the tap inputs past their setup budget.
-nabeul_fem_HOLD_MARGIN_CTS         = 13
-nabeul_fem_HOLD_MARGIN_GRT         = 22
-nabeul_fem_HOLD_MARGIN_ROUTE       = 14
+# Hold margins from the measured drops, as in the partition. The paths
+# from and to the pins, the partitions' included, drop most at global
+# route and take a margin of their own there. In shift the port budgets
+# count from the scan_clk register nearest the mean arrival, which falls
+# in a gap between the branches, so that a session with both corners
+# loaded times the ports against another register than sign-off: a tap
+# input repaired to 11 ps missed by 5.9 ps at SS. The pins take 20 ps at
+# detailed route.
+nabeul_fem_HOLD_MARGIN_CTS            = 10
+nabeul_fem_HOLD_MARGIN_GRT            = 6
+nabeul_fem_HOLD_MARGIN_ROUTE          = 11
+nabeul_fem_BOUNDARY_HOLD_MARGIN_GRT   = 22
+nabeul_fem_BOUNDARY_HOLD_MARGIN_ROUTE = 20
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
 nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5

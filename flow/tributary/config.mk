@@ -18,15 +18,18 @@ tributary_MACRO_BLACK_BOXES =
 tributary_SHIFT_SDC       = constraints/tributary.shift.sdc
 
 # Repair margins in ps, global route capacity cuts. Each hold margin is
-# the worst drop of one endpoint's slack from the stage's repair to the
-# next stage, or to sign-off's extraction for the last repair. Paths from
-# and to the pins keep release 1.2's 20 ps.
-tributary_SETUP_MARGIN            = 15
-tributary_HOLD_MARGIN             = 20
-tributary_HOLD_MARGIN_CTS         = 19
-tributary_HOLD_MARGIN_GRT         = 19
-tributary_HOLD_MARGIN_ROUTE       = 10
-tributary_BOUNDARY_HOLD_MARGIN    = 20
+# the worst drop of an end's slack from the stage's repair to the next
+# stage, or to sign-off's extraction for the last repair, over the ends
+# left under 30 ps. Paths from and to the pins keep release 1.2's 20 ps.
+tributary_SETUP_MARGIN                = 15
+tributary_HOLD_MARGIN                 = 20
+tributary_HOLD_MARGIN_CTS             = 7
+tributary_HOLD_MARGIN_GRT             = 14
+tributary_HOLD_MARGIN_ROUTE           = 3
+tributary_BOUNDARY_HOLD_MARGIN_CTS    = 20
+tributary_BOUNDARY_HOLD_MARGIN_GRT    = 20
+tributary_BOUNDARY_HOLD_MARGIN_ROUTE  = 20
+tributary_BOUNDARY_CROSSINGS          = 1
 tributary_ROUTE_ADJUSTMENT        = 0.15
 tributary_ROUTE_ADJUSTMENT_BOTTOM = 0.5
 
