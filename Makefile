@@ -57,7 +57,11 @@ build/$(1)/%: export HOLD_MARGIN_ROUTE = $$($(1)_HOLD_MARGIN_ROUTE)
 build/$(1)/%: export BOUNDARY_HOLD_MARGIN_CTS   = $$($(1)_BOUNDARY_HOLD_MARGIN_CTS)
 build/$(1)/%: export BOUNDARY_HOLD_MARGIN_GRT   = $$($(1)_BOUNDARY_HOLD_MARGIN_GRT)
 build/$(1)/%: export BOUNDARY_HOLD_MARGIN_ROUTE = $$($(1)_BOUNDARY_HOLD_MARGIN_ROUTE)
-build/$(1)/%: export BOUNDARY_CROSSINGS = $$($(1)_BOUNDARY_CROSSINGS)
+build/$(1)/%: export CROSSING_HOLD_MARGIN_CTS   = $$($(1)_CROSSING_HOLD_MARGIN_CTS)
+build/$(1)/%: export BLOCK_HOLD_MARGIN_GRT   = $$($(1)_BLOCK_HOLD_MARGIN_GRT)
+build/$(1)/%: export BLOCK_HOLD_MARGIN_ROUTE = $$($(1)_BLOCK_HOLD_MARGIN_ROUTE)
+build/$(1)/%: export CROSSING_HOLD_MARGIN_GRT   = $$($(1)_CROSSING_HOLD_MARGIN_GRT)
+build/$(1)/%: export CROSSING_HOLD_MARGIN_ROUTE = $$($(1)_CROSSING_HOLD_MARGIN_ROUTE)
 build/$(1)/%: export ROUTE_ADJUSTMENT        = $$($(1)_ROUTE_ADJUSTMENT)
 build/$(1)/%: export ROUTE_ADJUSTMENT_BOTTOM = $$($(1)_ROUTE_ADJUSTMENT_BOTTOM)
 build/$(1)/%: export SHIFT_SDC     = $$($(1)_SHIFT_SDC)
@@ -172,7 +176,7 @@ build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.hash
 
 # Detailed route
 build/$(1)/stamps/route.hash: STAMP_FILES    = flow/detail_route.tcl flow/report_timing.tcl $$($(1)_SHIFT_SDC) $$(LAYOUT_FILES)
-build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN_ROUTE BOUNDARY_CROSSINGS HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
+build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN_ROUTE CROSSING_HOLD_MARGIN_ROUTE BLOCK_HOLD_MARGIN_ROUTE HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
                                                ROUTE_SLEW_MARGIN
 build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.hash
 	@echo "detailed route of $(1)"

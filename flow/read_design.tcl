@@ -61,41 +61,61 @@ set_dont_use $::env(DONT_USE)
 # Hold repair to the stage's margin. It may take the kit's hold buffers
 # where a level frees them, since each gives several times a buffer's
 # delay for its area. A level whose pin paths keep a larger margin has
-# those repaired first, with the paths between registers set aside. A
-# partition's paths from and to its crossing registers and lockup latches
-# count with its pin paths, since the top sets the skew between its two
-# clock pins and neither level times them whole.
+# those repaired first, with the paths between registers set aside; the
+# pins of hardened blocks and banks may take a margin of their own. A
+# partition's paths
+# from and to its crossing registers and lockup latches may take a margin
+# of their own, since the top sets the skew between its two clock pins
+# and neither level times them whole.
 set ::hold_modes {}
 set ::hold_repair_options {}
 
-proc hold_inner_registers {} {
-    set guarded {}
-    if {[info exists ::env(BOUNDARY_CROSSINGS)] && $::env(BOUNDARY_CROSSINGS) eq "1"} {
-        foreach inst [[ord::get_db_block] getInsts] {
-            set name [$inst getName]
-            if {[string match scan_lockup_* $name]} {
-                dict set guarded $name 1
-                continue
-            }
-            set clock [$inst findITerm CLK]
-            if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-                continue
-            }
-            foreach term [[$clock getNet] getITerms] {
-                if {[$term isOutputSignal] && [string match crossing_tap_* [[$term getInst] getName]]} {
-                    dict set guarded $name 1
-                }
+# Crossing registers and lockup latches of a partition, whose paths take
+# a margin of their own where a level names one
+proc hold_crossing_registers {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[string match scan_lockup_* $name]} {
+            dict set found $name 1
+            continue
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+            continue
+        }
+        foreach term [[$clock getNet] getITerms] {
+            if {[$term isOutputSignal] && [string match crossing_tap_* [[$term getInst] getName]]} {
+                dict set found $name 1
             }
         }
     }
-    set inner {}
-    foreach register [all_registers] {
-        if {![dict exists $guarded [get_full_name $register]]} {
-            lappend inner $register
+    return $found
+}
+
+# One repair pass at a margin, with the given register paths set aside
+proc repair_hold_pass {margin aside} {
+    set modes [expr {$::hold_modes eq {} ? {{}} : $::hold_modes}]
+    foreach mode $modes {
+        if {$mode ne {}} {
+            set_mode $mode
+        }
+        foreach {from to} $aside {
+            set_false_path -hold -from $from -to $to
         }
     }
-    puts "repair_hold: [dict size $guarded] crossing registers and latches repaired with the pin paths"
-    return $inner
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
+    foreach mode $modes {
+        if {$mode ne {}} {
+            set_mode $mode
+        }
+        foreach {from to} $aside {
+            unset_path_exceptions -hold -from $from -to $to
+        }
+    }
+    if {$::hold_modes ne {}} {
+        set_mode [lindex $::hold_modes 0]
+    }
 }
 
 proc repair_hold {stage} {
@@ -104,27 +124,41 @@ proc repair_hold {stage} {
     if {$cells ne ""} {
         unset_dont_use $cells
     }
-    set name BOUNDARY_HOLD_MARGIN_[string toupper $stage]
-    set boundary [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    set upper [string toupper $stage]
+    set boundary [expr {[info exists ::env(BOUNDARY_HOLD_MARGIN_$upper)] ? $::env(BOUNDARY_HOLD_MARGIN_$upper) : ""}]
+    set crossing [expr {[info exists ::env(CROSSING_HOLD_MARGIN_$upper)] ? $::env(CROSSING_HOLD_MARGIN_$upper) : ""}]
+    if {$crossing ne "" && $crossing > $margin} {
+        set guarded [hold_crossing_registers]
+        set inner {}
+        set matched 0
+        foreach register [all_registers] {
+            if {[dict exists $guarded [string map {\\ {}} [get_full_name $register]]]} {
+                incr matched
+            } else {
+                lappend inner $register
+            }
+        }
+        if {$matched != [dict size $guarded]} {
+            error "repair_hold: $matched of [dict size $guarded] crossing registers and latches found by the timer"
+        }
+        puts "repair_hold: $matched crossing registers and lockup latches at $crossing ps"
+        repair_hold_pass $crossing [list $inner $inner [all_inputs] [all_registers] [all_registers] [all_outputs]]
+    }
+    set block [expr {[info exists ::env(BLOCK_HOLD_MARGIN_$upper)] ? $::env(BLOCK_HOLD_MARGIN_$upper) : ""}]
+    if {$block ne "" && $block > $margin} {
+        set blocks {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                dict set blocks [string map {\\ {}} [$inst getName]] 1
+            }
+        }
+        set registers [lmap register [all_registers] {
+            expr {[dict exists $blocks [string map {\\ {}} [get_full_name $register]]] ? [continue] : $register}
+        }]
+        repair_hold_pass $block [list $registers $registers [all_inputs] [all_registers] [all_registers] [all_outputs]]
+    }
     if {$boundary ne "" && $boundary > $margin} {
-        set modes [expr {$::hold_modes eq {} ? {{}} : $::hold_modes}]
-        set inner [hold_inner_registers]
-        foreach mode $modes {
-            if {$mode ne {}} {
-                set_mode $mode
-            }
-            set_false_path -hold -from $inner -to $inner
-        }
-        repair_timing -hold -hold_margin $boundary {*}$::hold_repair_options
-        foreach mode $modes {
-            if {$mode ne {}} {
-                set_mode $mode
-            }
-            unset_path_exceptions -hold -from $inner -to $inner
-        }
-        if {$::hold_modes ne {}} {
-            set_mode [lindex $::hold_modes 0]
-        }
+        repair_hold_pass $boundary [list [all_registers] [all_registers]]
     }
     repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     if {$cells ne ""} {

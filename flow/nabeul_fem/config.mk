@@ -23,20 +23,29 @@ nabeul_fem_SETUP_MARGIN            = 15
 nabeul_fem_HOLD_MARGIN             = 5
 
 # Hold margins from the measured drops, as in the partition. The paths
-# from and to the pins, the partitions' included, drop most at global
-# route and take a margin of their own there. In shift the port budgets
-# count from the scan_clk register nearest the mean arrival, which falls
-# in a gap between the branches, so that a session with both corners
-# loaded times the ports against another register than sign-off: a tap
-# input repaired to 11 ps missed by 5.9 ps at SS. The pins take 20 ps at
-# detailed route.
+# from and to the ports and to the pins of the partitions and banks drop
+# most at global route and take margins of their own there and at
+# detailed route. In shift the port budgets count from the scan_clk
+# register nearest the mean, which lies in a gap between the branches, so
+# that a session with both corners loaded times the ports against another
+# register than sign-off: a tap input repaired to 11 ps missed by 5.9 ps
+# at SS, and one repaired to 20 ps by 6.2 ps in the flat check. A
+# partition's bin output into cross_power lost 17.6 ps from the flow's
+# extraction to sign-off's.
 nabeul_fem_HOLD_MARGIN_CTS            = 10
 nabeul_fem_HOLD_MARGIN_GRT            = 6
 nabeul_fem_HOLD_MARGIN_ROUTE          = 11
 nabeul_fem_BOUNDARY_HOLD_MARGIN_GRT   = 22
-nabeul_fem_BOUNDARY_HOLD_MARGIN_ROUTE = 20
+nabeul_fem_BOUNDARY_HOLD_MARGIN_ROUTE = 28
+nabeul_fem_BLOCK_HOLD_MARGIN_GRT      = 22
+nabeul_fem_BLOCK_HOLD_MARGIN_ROUTE    = 23
+
+# Crossing registers and lockup latches at detailed route: in shift a
+# crossing from the strip's clk_fast to a clk_quarter offset tap lost
+# 16.7 ps from the route's estimate to sign-off at FF
+nabeul_fem_CROSSING_HOLD_MARGIN_ROUTE = 18
 nabeul_fem_ROUTE_ADJUSTMENT        = 0.0
-nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.2
+nabeul_fem_ROUTE_ADJUSTMENT_BOTTOM = 0.1
 nabeul_fem_ROUTE_SLEW_MARGIN       = 5
 nabeul_fem_ROUTE_SETUP_MARGIN      = 10
 

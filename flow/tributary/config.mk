@@ -29,7 +29,14 @@ tributary_HOLD_MARGIN_ROUTE           = 3
 tributary_BOUNDARY_HOLD_MARGIN_CTS    = 20
 tributary_BOUNDARY_HOLD_MARGIN_GRT    = 20
 tributary_BOUNDARY_HOLD_MARGIN_ROUTE  = 20
-tributary_BOUNDARY_CROSSINGS          = 1
+
+# Paths from and to the crossing registers and lockup latches: the top
+# brings the partition's clk_half registers to the clk_fast ones, while the
+# partition's own constraints see its two pins together, so a crossing
+# repaired to 20 ps alone fell to -17.6 ps flat in shift at SS (run 134)
+tributary_CROSSING_HOLD_MARGIN_CTS    = 40
+tributary_CROSSING_HOLD_MARGIN_GRT    = 40
+tributary_CROSSING_HOLD_MARGIN_ROUTE  = 40
 tributary_ROUTE_ADJUSTMENT        = 0.15
 tributary_ROUTE_ADJUSTMENT_BOTTOM = 0.5
 
