@@ -862,11 +862,73 @@ tests that cover them are given in the following table.
      - The testbench refuses a run without ``+test``.
      - make check-partition-bench-faults (the missing ``+test``); record 033
 
-9 Review of the build
-=====================
+9 Review of the plan's revision for release 1.3
+===============================================
 
-The build was reviewed for a checkout laid anew beside a kept ``build/``.
-The finding and the check that covers it are given in the following table.
+The findings on section 15 of the plan (scan chains that follow the clock
+gates, derived hold margins and the outlines), their fixes and the runs or
+checks that cover them are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - About 2,100 buffers leave each partition and about 1,650 the top's
+       strip, so at unchanged outlines the partition falls to about 56%
+       and the strip to about 55%, and the recovery gives back no silicon.
+     - serious
+     - Each level's core is derived from its routed cell area over 0.58
+       once the stitch and margins are settled; each level lands within one
+       point of 58%, and the die areas are given against release 1.2's.
+     - the utilization check on the routed layouts and the utilization
+       report (plan, section 15.4; record 038)
+   * - R32
+     - Margins read from a stage's slack against the sign-off's on a
+       netlist that gained buffers later read a padded end's loss as a
+       gain, and lowering the partition's 20 ps removes padding that its
+       pin paths may lean on, which neither level's sign-off times whole.
+     - serious
+     - Each stage's drop is measured end by end on one netlist, by class,
+       and the margin is the worst drop of an end left within 30 ps; the
+       partition's pin paths keep 20 ps, and its crossing registers take
+       40 ps once the flat check showed that they lean on it too.
+     - the margin table (plan, section 15.2; record 036); flat hold at FF
+       and SS in both modes; sign-off hold at both levels
+   * - R33
+     - A cap of 1,400 hold buffers a partition is four times the
+       diagnosis's 400, and the top's estimate left out release 1.1's run
+       051.
+     - serious
+     - Partition cap 800, top cap 1,650, and a structural cap on the
+       stitch: links between two gates at most the gates plus the chains
+       at each level.
+     - the floorplan and scan check's gate links (record 035); make
+       hold-buffers-LEVEL (record 038)
+   * - R34
+     - A stitch that hands out gates with a centroid tour that ignores
+       clocks gives every chain a piece of the clk_fast record store and a
+       latch at each clk_half gate among its words; the top has no latch
+       cap, and chains may differ by 64 registers for no reason.
+     - minor
+     - Branches grouped by clock and offset tap, one run of each group in a
+       chain, latches only at a group change, the record store's words on
+       as few chains as the length allows, and the top's latches capped at
+       release 1.2's seven.
+     - the floorplan and scan check's runs, latch counts and lengths, and
+       make check-scan-faults (record 035); the scan shift simulation at
+       both levels
+
+10 Findings of the release 1.3 runs
+===================================
+
+The findings that release 1.3's runs and builds gave, and the checks that
+cover them, are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -888,3 +950,53 @@ The finding and the check that covers it are given in the following table.
        and on the earlier stages' outputs. The stamp is written only when
        it changes.
      - make check-stamps; record 034 (runs 118 to 120)
+   * - F32
+     - The plan takes 64 registers for the largest gate. Three gates hold
+       more than a chain: real_fft's in the partition (1,769), fit_engine's
+       (878 on its tree) and cross_power's (740) at the top, so they cannot
+       be whole on one chain.
+     - minor
+     - A gate larger than a chain spans chains with one run in each; every
+       other gate is whole on one chain. The check names such gates.
+     - the floorplan and scan check (record 035)
+   * - F33
+     - With clk_fast as the partition's tail group, every chain ended on
+       the tap registers of the west edge, which the placer drew to the
+       east scan pins; their port skew reached 62 ps at SS.
+     - serious
+     - The chains begin and end on the clk_half free tree beside the east
+       pins, as the plan has it, and the scan ports are timed on clk_half
+       in func mode.
+     - the sign-off's clocks check, run 124 on (record 035)
+   * - F34
+     - Margins taken over every end follow ends far above any margin and
+       gave the top 2,745 hold buffers, 1,116 of them on scan links whose
+       drops stay under 9 ps.
+     - serious
+     - Each margin is the worst drop of an end left within 30 ps, and the
+       derivation prints the least slack that the ends above keep, which
+       must stay positive.
+     - scripts/hold_margins.py on each final layout (record 036)
+   * - F35
+     - A partition's crossings hang on two clock pins whose skew the top
+       sets; timed alone, its clk_half registers land 85 ps after its
+       clk_fast ones at SS, in the block together. A crossing repaired to
+       20 ps alone fell to -17.6 ps in the flat shift check.
+     - serious
+     - The partition's crossing registers and lockup latches take 40 ps;
+       the top's ports and block pins take their own margins.
+     - flat timing in both modes at SS, TT and FF (record 036)
+   * - F36
+     - The timer counts the partitions and banks among the registers, so a
+       pass that set register paths aside left their pins out: a
+       partition's bin output into cross_power missed hold by 6.6 ps at FF.
+     - minor
+     - The pin passes name the blocks' pins explicitly.
+     - the top's sign-off hold (record 036)
+   * - F37
+     - Global route left one gcell edge over its adjusted capacity at low
+       usage (the partition's M4 at 37%, the top's M2 at 6%).
+     - minor
+     - The capacity cuts fall to 0.15 (partition, M2 to M5) and 0.1 (top,
+       M2), and each stage still requires no overflow.
+     - the stage summary of every run (record 038)

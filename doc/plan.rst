@@ -731,10 +731,11 @@ specification, section 6.6.
 The partition is a 2:1 rectangle lying wide, sized so that its routed cells
 fill 58% of its core. Its core area is the routed cell area over 0.58,
 rounded down to whole rows. With the clock gates of release 1.2 the routed
-cells fell from 4,119 to 3,919 um2, which gives a die of 119.34 x 59.67 um
-(7,121 um2) with 1.08 um edge margins. The routed partition fills 58.8% of
-its core (run 064), within the 3 points that the floorplan check allows
-around the target.
+cells fell from 4,119 to 3,919 um2, which gave a die of 119.34 x 59.67 um
+(7,121 um2) with 1.08 um edge margins. Release 1.3's stitch and hold
+margins left 3,653 um2, which gives a die of 115.02 x 57.51 um (6,615 um2,
+section 15.4). The routed partition fills 58.5% of its core (run 141),
+within the one point that the floorplan check allows around the target.
 
 Its clock and tap pins (72) are on the west side and its reset, record, bin,
 moment and scan pins (159) on the east side, all on M4. The partition routes
@@ -769,10 +770,12 @@ column. This gave a strip 23.54 um wide and a die of 158.868 x 280.800 um
 56.9% full (run 028). With the divider copy and its carry registers the
 synthesized netlist grew, and the strip was 23.65 um wide: a die of
 158.976 x 280.800 um (44,640 um2), the routed strip 59.8% full (run 045).
-With the smaller partitions of release 1.2 the strip is sized from the
+With the smaller partitions of release 1.2 the strip was sized from the
 top's routed logic with the gates in (3,550 um2): a die of 158.166 x
-275.400 um (43,559 um2), the routed strip 55.9% full (run 064), and global
-routing has no overflow.
+275.400 um (43,559 um2), the routed strip 55.9% full (run 064). From
+release 1.3 on the strip is sized from its own routed cell area with its
+taps (3,023 um2): a die of 153.09 x 266.76 um (40,838 um2), the routed
+strip 58.6% full (run 141), and global routing has no overflow.
 
 8.3 Banks
 ---------
@@ -864,12 +867,14 @@ about 1,000 flops, so a level can hold up to 8,000 scan flops, and a full
 shift takes 1,000 scan_clk cycles (4 us). The partition has 5,122 scan flops,
 about 640 a chain, and the synthesized top 3,321, about 415 a chain.
 
-Flops are swapped to scan flops after the floorplan and chains are stitched
-by location after the first global placement, each chain kept on one clock
-branch as far as possible. A lockup latch is placed where a chain passes from
-one clock branch to another. scan_en is buffered as a tree. A project script
-shifts a pattern through every chain in simulation, and a short four-state
-simulation checks that no control output is unknown after reset.
+Flops are swapped to scan flops after the floorplan, and chains are stitched
+after the first global placement. From release 1.3 on, the chains follow the
+clock gates (section 15.1): each gate's registers stay together, a chain
+holds one run of each clock group, and a lockup latch stands only where a
+chain changes clock or enters or leaves an offset tap. scan_en is buffered
+as a tree. A project script shifts a pattern through every chain in
+simulation, and a short four-state simulation checks that no control output
+is unknown after reset.
 
 12 Sizes
 ========
@@ -1051,3 +1056,127 @@ The design is unchanged. The draw stays the sign-off's, and its bar of 26
 of 30 rests on survivor 14 and on every present catch kept: survivors 4 and
 31 change only gating, and 7 and 20 need record_go spacing that the
 interface forbids.
+
+15 Release 1.3: hold repair and area recovery
+=============================================
+
+Release 1.2 carried 17,340 hold buffers: 3,508 in each partition and 3,308
+in the top. Release 1.3 removes their two causes, the scan stitch and the
+repair margins, and gives the freed area back by shrinking both outlines to
+58%. The RTL is unchanged, so the locked testbenches judge it as before.
+
+15.1 Scan chains
+----------------
+
+Each clock gate's registers form a branch of their own, the registers on a
+clock's free tree another, and the registers bound for offset taps keep one
+branch for each clock. Branches are grouped by clock and offset tap. The
+stitch orders the groups, the tail group first and each clock's offset group
+ahead of the clock's own, tours a group's gates by their centroids, orders
+each gate's registers by the row serpentine and cuts the sequence into eight
+chains of equal length. A gate that does not fit the room left in a chain
+goes whole to the next one, and the group's free-tree registers fill the
+room. A lockup latch stands only where a chain changes group.
+
+The partition's chains begin and end on the clk_half free tree, whose
+record, bin and moment registers stand beside its east pins, and its scan
+ports are timed on clk_half in func mode. With clk_fast as the tail the
+chains ended on the tap registers of the west edge, which the placer drew
+east, and their port skew reached 62 ps at SS (run 123). The top keeps no
+tail group, and its chain counts, ports and lengths are unchanged.
+
+Three gates hold more registers than a chain, against the 64 that the
+revision assumed: real_fft's gate in the partition (1,769) and the gates of
+fit_engine (878 registers on its tree, with 488 more on offset taps) and
+cross_power (740) at the top. Each spans three chains, one run in each.
+Every other gate is whole on one chain. The floorplan and scan check holds
+both levels to the rules in the following table.
+
+=============================================  ===============  ===============
+Rule                                           Partition        Top
+=============================================  ===============  ===============
+lockup latches, at most                        48               7
+links between two gates, at most               gates + chains   gates + chains
+runs of one group in a chain                   1                1
+chain ends on the tail group                   clk_half         no tail
+chain lengths differ by at most                66 (largest      32
+                                               whole gate)
+=============================================  ===============  ===============
+
+15.2 Hold repair margins
+------------------------
+
+A repair margin covers the drop between the slack that a repair stage sees
+and the slack that the next stage sees before its own repair, and for the
+last repair the drop to the sign-off's extraction. The drops are measured
+end by end on one netlist at FF and SS in both modes, and each margin is
+the worst drop of an end whose slack after the stage is under 30 ps. Ends
+above 30 ps drop further (a shift output at the top by 38 ps, from 56 to
+18 ps), but none fell under zero in any run measured, and a margin taken
+over them (22 ps at the top's global route) put 1,116 buffers on scan links
+whose own drops stay under 9 ps (record 036). The repair pads an end only
+up to its stage's margin, never beyond it.
+
+Paths that neither level times whole take margins of their own, repaired
+first with the other register paths set aside. The partition's pin paths
+keep release 1.2's 20 ps, and its crossing registers and lockup latches take
+40 ps, because the top brings the partition's clk_half registers to its
+clk_fast ones in both modes, while the partition's own constraints see its
+two pins at once: a crossing from a clk_half offset tap to a clk_fast one
+comes 85 ps nearer its hold limit at SS in the block than alone, and one
+repaired to 20 ps alone fell to -17.6 ps in the flat shift check. The top's
+pin paths, the pins of its partitions and banks included, take 22 ps at
+global route and 20 ps at detailed route, because its shift port budgets
+count from the scan_clk register nearest the mean, which a session with
+both corners loaded picks differently from the sign-off (a tap input
+repaired to 11 ps missed by 5.9 ps at SS).
+
+The margins and the drops that set them are given in the following table,
+in ps, from run 126 for the partition and run 128 for the top (pin margins
+from runs 132 and 135).
+
+==========  =========  ================  ==========  ===========  ==========
+Level       Stage      Worst drop under  Register    Pin margin   Crossing
+                       30 ps, register   margin                   margin
+                       and pin ends
+==========  =========  ================  ==========  ===========  ==========
+tributary   tree       6.3, 12.1         7           20           40
+tributary   global     13.3, 1.1         14          20           40
+tributary   detailed   2.5, 0.7          3           20           40
+nabeul_fem  tree       9.8, 0.0          10          \-           \-
+nabeul_fem  global     5.1, 21.7         6           22           \-
+nabeul_fem  detailed   10.0, 8.3         11          20           \-
+==========  =========  ================  ==========  ===========  ==========
+
+15.3 Gated branches
+-------------------
+
+The tree builder takes a small clock gate for a leaf sink and hangs it one
+level below the other gates, so its registers land late. After the tree is
+built, every gated branch of clk_half in the partition is measured at SS and
+FF against the median of the gated branches. A branch more than 5 ps off has
+its gate moved to the clock net of the nearest gate on the common level,
+with one buffer behind it where that lands nearer the median. In release
+1.2 the dc_sum bank landed 10.5 ps after the median at FF. In release 1.3
+the tree moved the dc_sum and power_sum gates (from 307.4 and 314.0 ps to
+295.9 and 303.6 ps at SS, median 301.8 ps), and the routed gated branches of
+clk_half lie within 161.0 to 168.1 ps at FF, dc_sum at 163.1 ps (run 126).
+
+15.4 Outlines
+-------------
+
+With the stitch and margins settled at release 1.2's outlines, the
+partition routed at 3,653 um2 of cell area, 54.2% of its core (run 125).
+Its core is derived afresh as a 2:1 rectangle of 3,653 / 0.58 = 6,298 um2,
+on the row and site grid, which gives a die of 115.02 x 57.51 um
+(6,615 um2, against 7,121 um2 in release 1.2). The stack keeps its
+channels of 9.99 um, and the top's core shrinks with it to 264.6 um in
+height.
+
+The top's strip is sized from its own routed cell area with its taps, as
+the floorplan check counts it: 3,023 um2 in run 128, against 3,177 um2 in
+release 1.2, over 0.58 and beside the bank column. This gives a die of
+153.09 x 266.76 um (40,838 um2, against 43,559 um2). The floorplan scripts
+find every object by query and take every size from these two figures, and
+the top's trunk, divider copies and trees are rebuilt from the partition's
+new views at each run.

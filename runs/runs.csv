@@ -117,3 +117,24 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 118,2026-12-21,e1d9172 with the stamps uncommitted,tributary,thread counts,,,,,,,,"synthesis of both builds at 2, 4 and 8 threads and floorplan to GDS at 2 and 8 threads against a build at 4: every netlist, database, DEF, SPEF (date line aside) and GDS equal byte for byte; floorplan to GDS 91 s at 2 threads, 76 s at 4 and 57 s at 8 (record 034)"
 119,2026-12-21,0dfd217,tributary,stage stamps,9.2,0.0,,0,0,,,"make THREADS=4 final-tributary on a copy of a kept partition build: the first run wrote the stamps and redid every stage once in 114 s with the same final timing; a fresh clone beside that build has nothing to do (make -q exit 0; 2.4 s) where e1d9172 lists every stage from synthesis to GDS; touched detail_route.tcl, real_fft.sv and the constraints redo nothing (2.1 s); a comment line in flow/final.tcl redoes the final layout and GDS (23.0 s), a margin on the command line the detailed route, final layout and GDS (38.3 s), each then nothing; make -q passes at 2, 4 and 8 threads (record 034)"
 120,2026-12-21,0dfd217,tributary,stamp check,,,,,,,,"make check-stamps passes in 39 s: on a copy with the partition's synthesis, touched sources keep the plan and its stamp, and a line added to flow/floorplan.py or PYTHON changed on the command line redoes the plan once; a stamp that hashes names in place of content fails at the added line and one written on every call at the touched sources, exit 1 each (record 034)"
+121,2026-12-21,e1d9172 with the stitch uncommitted,tributary,final,5.5,0.0,21.1,0,0,,,stitch by clock gate with clk_fast as the tail group; repair margins 20 ps with the tool's padding; 16 lockup latches (record 035)
+122,2026-12-21,21b74ad with flow uncommitted,tributary,final,5.6,0.0,,0,0,,,"no padding beyond the margin, pin paths first; one M4 gcell over at a capacity cut of 0.2 (37% usage), routed at 0.15; 650 hold buffers; drops measured end by end, worst 18.3, 18.5 and 9.6 ps over every end (record 036)"
+123,2026-12-21,21b74ad with flow uncommitted,tributary,final,6.0,0.0,12.0,0,0,,,"margins 19, 19 and 10 ps: 520 hold buffers; sign-off timing fails port skew at SS, tap_data_q[7] 62 ps off the mean, the chain ends drawn east (record 035)"
+124,2026-12-21,067b2ab with flow uncommitted,tributary,final,135.8,0.0,15.2,0,0,,,"chains begin and end on the clk_half free tree, scan ports on clk_half: 6 lockup latches, 47 links between two gates; 513 hold buffers; sign-off timing fails slew on 57 SE pins at SS (record 035)"
+125,2026-12-21,067b2ab,tributary,final,130.8,0.0,13.0,0,0,,54.2,"scan_en tree repaired on extracted wires: sign-off timing passes (setup +130.8, hold +13.0 ps); routed cell area 3,653 um2 on release 1.2's core (record 038)"
+126,2026-12-21,57728f8,tributary,final,126.2,0.0,16.7,0,0,,58.5,"core from 3,653 um2 over 0.58: die 115.02 x 57.51 um; 448 hold buffers; sign-off timing passes; dc_sum and power_sum gates moved to the common gate level (records 037, 038)"
+127,2026-12-21,21b74ad with flow uncommitted,nabeul_fem,final,45.2,0.0,,0,0,,,"new stitch with run 122's partition views: 7 lockup latches, 1 link between two gates"
+128,2026-12-21,57728f8,nabeul_fem,final,58.0,0.0,-2.7,0,0,,52.4,"run 126's views, margin 5 ps without padding: 965 hold buffers; sign-off timing misses shift hold by 2.7 ps (fit_engine.records[11], a 9.6 ps drop from the route's estimate); strip 2,956 um2 at 52.4%; drops measured (record 036)"
+129,2026-12-21,81f9055 with flow uncommitted,nabeul_fem,final,-0.9,-0.9,29.7,0,0,,,"margins 13, 22 and 14 ps over every end and 39 ps on pin paths, strip 5,098 um2: tap inputs padded past their setup budget; set aside (record 036)"
+130,2026-12-21,771490f,nabeul_fem,final,10.9,0.0,14.6,0,0,,59.2,"margins 13, 22 and 14 ps over every end, strip 5,213 um2 from 3,023 um2 with taps: 2,745 hold buffers, 1,116 on scan links; set aside (record 036)"
+131,2026-12-21,771490f with flow uncommitted,tributary,final,120.1,0.0,10.4,0,0,,58.5,"margins from the ends within 30 ps (7, 14 and 3 ps), pins 20 ps: 112 hold buffers; sign-off timing passes (record 036)"
+132,2026-12-21,771490f with flow uncommitted,nabeul_fem,final,51.3,0.0,-5.9,0,0,,58.2,"margins 10, 6 and 11 ps, pins 22 ps at global route: 1,215 hold buffers; sign-off timing misses shift hold at SS by 5.9 ps on 29 tap inputs (record 036)"
+133,2026-12-21,771490f with flow uncommitted,nabeul_fem,final,51.4,0.0,5.4,0,0,,58.3,"pins 20 ps at detailed route: 1,270 hold buffers; sign-off timing passes; flat timing misses shift hold by 16.8 ps at SS inside a partition (read_count to read_data, a clk_half to clk_fast crossing) (record 036)"
+134,2026-12-21,10e7c1f,both,final,0.7,0.0,6.0,0,0,,,the partition's crossing registers and latches with its pin paths at 20 ps: sign-off timing passes at both levels; flat shift hold -17.6 ps at SS; top setup +0.7 ps on tap inputs (record 036)
+135,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,0.6,0.0,6.2,0,0,,,"shift bypass balanced on the partitions' pins: partition crossings pass flat, but the flat mean moves and the top's scan_out misses shift hold by 18.4 ps at FF; set aside"
+136,2026-12-21,10e7c1f with flow uncommitted,both,final,24.6,0.0,-6.6,0,0,,58.7,"partition crossings and latches at 40 ps: 277 hold buffers, sign-off timing passes (+115.7, +12.4 ps); top: one M2 gcell over at 0.2, routed at 0.15; top misses hold by 6.6 ps at FF on partition bin outputs into cross_power (record 036)"
+137,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,global route,,,,1,,,,the blocks' pins in the pin pass: one M2 gcell edge over its adjusted capacity at 6% usage; stopped
+138,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,51.9,0.0,-5.7,0,0,,,M2 capacity cut 0.1: sign-off timing misses shift hold by 5.7 ps at FF on a strip crossing into a clk_quarter offset tap; flat shift hold -6.2 ps at SS on tap inputs (record 036)
+139,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,29.6,0.0,2.7,0,0,,58.8,"ports and block pins 30 ps and crossings 18 ps at detailed route: sign-off timing and flat timing pass; 2,275 hold buffers (record 036)"
+140,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,13.7,0.0,2.7,0,0,,,"ports 28 ps, block pins 20 ps: 1,832 hold buffers; flat shift hold -0.7 ps at FF on a bin output into cross_power (record 036)"
+141,2026-12-21,0e568d4,both,final,13.6,0.0,2.9,0,0,,58.6,"block pins 23 ps: sign-off timing passes at both levels (partition +115.7 and +12.4 ps), flat timing passes in both modes at SS, TT and FF; hold buffers 277 in the partition and 1,924 at the top (records 036, 038)"
