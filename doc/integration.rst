@@ -34,13 +34,14 @@ The outline of the current layout is given in the following table.
    * - Item
      - Size
    * - Die
-     - 158.976 x 280.800 um (44,640 um2), with 1.08 um core margins
+     - 153.09 x 266.76 um (40,838 um2), with 1.08 um core margins
    * - Partition
-     - 122.04 x 61.02 um each, with channels of 9.99 um between them
+     - 115.02 x 57.51 um each (6,615 um2), with channels of 10.03 um
+       between them
    * - West channel
      - 10.04 um from the core edge to the partitions
    * - East strip
-     - 23.54 um wide, the full core height
+     - 24.79 um wide, the full core height
    * - Bank
      - 12.0 x 21.6 um each, in R0, with a 1.08 um halo
    * - Signal routing
@@ -123,7 +124,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 045, on the sign-off extraction of
+from the clock insertion report of run 143, on the sign-off extraction of
 both levels (``make clock-insertion``,
 ``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
 clk_fast pin. Each arrival is taken midway between early and late, and the
@@ -141,28 +142,35 @@ four divider flops and the lockup latches are not counted.
      - Skew
    * - clk_fast
      - 595
-     - 594.9
-     - 587.0
-     - 674.5
-     - 87.5
+     - 589.8
+     - 579.4
+     - 650.4
+     - 71.0
    * - clk_half
      - 710
-     - 704.2
-     - 639.5
-     - 726.7
-     - 87.2
+     - 701.2
+     - 644.4
+     - 721.1
+     - 76.7
    * - clk_quarter
      - 710
-     - 680.5
-     - 615.3
-     - 705.5
-     - 90.2
+     - 675.8
+     - 625.3
+     - 721.5
+     - 96.2
    * - clk_fast port registers
      - 595
-     - 592.9
-     - 587.5
-     - 603.4
-     - 15.9
+     - 592.8
+     - 589.5
+     - 601.6
+     - 12.1
+
+The partition's own insertion at SS on the flow's extraction is 199.2 ps on
+clk_fast and 284.5 ps on clk_half from its pins (release 1.2: 181.5 and
+286.9 ps). The top's trunks read it from the partition's clock report, so
+an integrator who feeds the partitions' pins directly must use these
+figures. The pin positions are those of the hand-off LEF views of release
+1.3 (``make handoff``).
 
 3 Port budgets
 ==============
@@ -573,17 +581,18 @@ target is met when no pair is flagged in any mode and corner.
 9 Known misses
 ==============
 
-Release 1.2 meets the power target and every target of the specification
-in the build from a clean checkout (run 064, built again in runs 072, 086,
-087 and 105), and the sign-off command signs off both levels. What a user
-of the block should know at hand-off is listed below, and the current list
-is kept in the status table of Nabeul-FEM, section 1.
+Release 1.3 meets the power target and every target of the specification
+but the crossing pairs at SS, and the sign-off command signs off both
+levels (runs 142 and 143). What a user of the block should know at
+hand-off is listed below, and the current list is kept in the status table
+of Nabeul-FEM, section 1.
 
-- Flat margins are thin: +6.4 ps of setup at SS (clk_fast) and +1.9 ps of
-  shift hold at FF, on the sign-off's extraction.
-- The crossing pairs lie within 91.6 ps at SS on the sign-off's extraction,
-  partly through the clock ECO of the final stage. A change of placement
-  moves the pairs by about 10 ps. clk_quarter's skew is 95.6 ps.
+- Four crossing pairs of the strip lie 107.9 to 116.5 ps apart at SS on the
+  sign-off's extraction, above the specification's 100 ps, with every slack
+  positive; TT and FF stay within 80.4 ps. clk_quarter's skew is 96.2 ps.
+- The flat hold margin is thin: +3.1 ps of shift hold at SS, on the
+  sign-off's extraction. Flat setup is +18.3 ps at SS.
+- The top carries 1,924 hold buffers, above release 1.3's cap of 1,650.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 6.4).
 - Survivor 26 of the top's draw (soft_transform_early stored inverted) is

@@ -1180,3 +1180,27 @@ release 1.2, over 0.58 and beside the bank column. This gives a die of
 find every object by query and take every size from these two figures, and
 the top's trunk, divider copies and trees are rebuilt from the partition's
 new views at each run.
+
+15.5 Results
+------------
+
+Release 1.3's figures are given in the following table against release
+1.2's, from run 141's layouts and their sign-off runs 142 and 143.
+
+==============================  ===============  ===============  ============
+Figure                          Release 1.2      Release 1.3      Target
+==============================  ===============  ===============  ============
+hold buffers, each partition    3,508            277              800
+hold buffers, top               3,308            1,924            1,650, open
+lockup latches                  32 and 7         6 and 7          48 and 7
+partition die, um2              7,121            6,615            below 7,500
+top die, um2                    43,559           40,838           below 48,000
+routed utilization              58.8%, 55.9%     58.7%, 58.6%     58% +/- 1
+crossing pairs at SS, ps        74.2 to 91.6     77.8 to 116.5    95, open
+flat setup, flat hold, ps       +6.4, +1.9       +18.3, +3.1      positive
+block power at the workload     37.822 mW        37.514 mW        37.822 mW
+==============================  ===============  ===============  ============
+
+The crossing pairs rose because the strip's trunks land 10 to 18 ps off
+their targets in the smaller outline, and the clock ECO closes only part of
+it (record 038).

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. 038_release_1_3.rst
-.. Outlines and closure of release 1.3, runs 125 to 146
+.. Outlines and closure of release 1.3, runs 125 to 145
 .. ----------------------------------------------------------------------
 
 =====================================================
-Runs 125 to 146: outlines and closure of release 1.3
+Runs 125 to 145: outlines and closure of release 1.3
 =====================================================
 
 1 Outlines
@@ -38,7 +38,33 @@ carries the change. No violation was left for an ECO stage: the final
 layouts of run 141 pass the sign-off's timing at both levels and the flat
 check.
 
-3 Results
+3 Crossing pairs
+================
+
+The crossing report on the sign-off's extraction of runs 142 and 143 flags
+four of the six clock pairs of the strip at SS, as given below, with every
+slack positive and TT and FF within 80.4 ps. Release 1.2 stood at 74.2 to
+91.6 ps.
+
+.. code-block:: text
+
+   clk_fast     clk_quarter   151   235.7   24.5   -116.5  difference
+   clk_half     clk_quarter   485   505.5   68.7    113.7  difference
+   clk_quarter  clk_fast      145   100.1  146.4    107.9  difference
+   clk_quarter  clk_half       53  1151.8   51.5   -110.1  difference
+
+The strip's trunks land off their targets after the outlines shrank: at
+global route the strip's clk_half trunk stands at 715.5 ps against 705,
+its clk_quarter trunk at 708.3 against 690, fit_engine's gate chain at
+676.7 against 690 (one more stage is 49 ps later) and the divider copy's
+trunk at 234.9 against 250 ps. The clock ECO, which swaps leaf buffers to
+faster or slower flavours, took the largest difference on the flow's
+extraction from 126.5 to 118.4 ps, against an aim of 89 ps. Two attempts
+were made: trunk last cells in the L flavour as well (run 144, stopped at
+an M2 overflow), and the same with twelve ECO rounds (run 145, 118.8 to
+112.8 ps). Neither reached 100 ps, and the pairs stay open.
+
+4 Results
 =========
 
 The figures of release 1.3 are given in the following table against
@@ -68,9 +94,10 @@ flat hold, worst, ps                +1.9 (shift,    +3.1 (shift,
                                     FF)             SS)
 ==================================  ==============  ==============
 
-4 Not checked
+5 Not checked
 =============
 
-The top's hold buffer cap of 1,650 is not met (section 4 of record 036).
+The top's hold buffer cap of 1,650 is not met (section 4 of record 036),
+and four crossing pairs of the strip lie above 100 ps at SS (section 3).
 The partition's clock insertion change was carried by the top's own
 scripts; the divider copies were not re-derived by hand.

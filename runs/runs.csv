@@ -138,3 +138,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 139,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,29.6,0.0,2.7,0,0,,58.8,"ports and block pins 30 ps and crossings 18 ps at detailed route: sign-off timing and flat timing pass; 2,275 hold buffers (record 036)"
 140,2026-12-21,10e7c1f with flow uncommitted,nabeul_fem,final,13.7,0.0,2.7,0,0,,,"ports 28 ps, block pins 20 ps: 1,832 hold buffers; flat shift hold -0.7 ps at FF on a bin output into cross_power (record 036)"
 141,2026-12-21,0e568d4,both,final,13.6,0.0,2.9,0,0,,58.6,"block pins 23 ps: sign-off timing passes at both levels (partition +115.7 and +12.4 ps), flat timing passes in both modes at SS, TT and FF; hold buffers 277 in the partition and 1,924 at the top (records 036, 038)"
+142,2026-12-21,0e568d4,tributary,sign-off,115.7,0.0,12.4,0,0,18265,58.7,"signoff run --record on run 141's layout: SIGNOFF PASS (27 checks); power 4.032 mW, die 6,614.8 um2, mutants 26 of 30 and 17 of 20, coverage 95.8% and 93.3%"
+143,2026-12-21,0e568d4,nabeul_fem,sign-off,13.6,0.0,2.9,0,0,18783,,"signoff run --record: SIGNOFF PASS (29 checks); power 37.514 mW, die 40,838 um2, IR drop 1.46%; make reports: flat timing passes (setup +18.3, hold +3.1 ps), clock insertion passes, crossing report flags four strip pairs at SS (107.9 to 116.5 ps against 100)"
+144,2026-12-21,0e568d4 with flow uncommitted,nabeul_fem,global route,,,,1,,,,crossing pairs: trunks' last cells may take the L flavour; the strip's clk_half and clk_quarter trunks land within 6 ps of 705 and 690 ps at the tree stage; one M2 gcell edge over at 0.1; stopped (record 038)
+145,2026-12-21,0e568d4 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"as 144 with the M2 cut at 0.05 and twelve clock ECO rounds: largest crossing difference at SS on the flow's extraction 118.8 ps before the ECO and 112.8 ps after, aim 89 ps; fit_engine's gate chain still lands 12.8 ps early; set aside (record 038)"
