@@ -54,6 +54,7 @@ INSERTED = [
     ("clock tree", "trunks, spines and roots", re.compile(r"trunk_[\w$]+|clk_(fast|half|quarter)_\w+|[\w$]+_root")),
     ("clock tree", "bank clock chains", re.compile(r"\w+_clock(_extra)?_\d+")),
     ("clock tree", "shift delay buffers", re.compile(r"scan_clk_delay\d*")),
+    ("clock tree", "gate balance buffers", re.compile(r"\w+_balance")),
     ("hold buffers", "hold repair", re.compile(r"hold\d+")),
     ("repair buffers", "port buffers", re.compile(r"(input|output)\d+")),
     ("repair buffers", "slew and load repair", re.compile(r"load_slew\d+")),
