@@ -216,8 +216,9 @@ def gate_links(chains, bound):
 
 def gate_two_runs(chains, target):
     """The last register of a gate run and the free-tree register after it
-    change places. A gate too large for one chain is taken first, since it
-    may span chains but not hold two runs in one."""
+    change places, or the first one and the free-tree register before it.
+    A gate too large for one chain is taken first, since it may span
+    chains but not hold two runs in one."""
     sizes = {}
     for chain in chains:
         for flop in chain["flops"]:
@@ -226,14 +227,18 @@ def gate_two_runs(chains, target):
     for index, chain in enumerate(chains):
         flops = chain["flops"]
         for gate, first, last in gate_runs(flops):
-            if last - first >= 2 and last + 1 < len(flops) and free(flops[last + 1]) \
+            if last - first < 2:
+                continue
+            if last + 1 < len(flops) and free(flops[last + 1]) \
                     and flops[last + 1]["group"] == flops[last]["group"]:
-                candidates.append((sizes[gate] <= target, index, gate, last))
+                candidates.append((sizes[gate] <= target, index, gate, last, last + 1))
+            if first > 0 and free(flops[first - 1]) and flops[first - 1]["group"] == flops[first]["group"]:
+                candidates.append((sizes[gate] <= target, index, gate, first, first - 1))
     if not candidates:
-        fail("no gate run is followed by a free-tree register of its group")
-    small, index, gate, last = min(candidates)
+        fail("no gate run borders a free-tree register of its group")
+    small, index, gate, inner, outer = min(candidates)
     flops = chains[index]["flops"]
-    flops[last], flops[last + 1] = flops[last + 1], flops[last]
+    flops[inner], flops[outer] = flops[outer], flops[inner]
     return "scan_gates", f"gate {gate} ({sizes[gate]} registers) in 2 runs of chain {index}"
 
 
