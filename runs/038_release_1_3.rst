@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. 038_release_1_3.rst
-.. Outlines and closure of release 1.3, runs 125 to 145
+.. Outlines and closure of release 1.3, runs 125 to 150
 .. ----------------------------------------------------------------------
 
 =====================================================
-Runs 125 to 145: outlines and closure of release 1.3
+Runs 125 to 150: outlines and closure of release 1.3
 =====================================================
 
 1 Outlines
@@ -94,7 +94,22 @@ flat hold, worst, ps                +1.9 (shift,    +3.1 (shift,
                                     FF)             SS)
 ==================================  ==============  ==============
 
-5 Not checked
+5 Release runs
+==============
+
+``make signoff`` from a clean checkout of commit 4652ddd with ``build/``
+empty (run 146) built both levels to GDS in 49 minutes and gave SIGNOFF
+PASS at both levels, every recorded figure found again. It ended with
+exit 2 on four checks: the crossing report (section 3), the power report,
+which could not class the partition's gate balance buffers (mended in
+commit e62f2cf), the partition's workload power table, emptied by the
+release run started alongside, and the top's scan faults, whose drawing
+found no gate run followed by a free-tree register (mended in commit
+fb2bf98). The three mended checks pass on the same build (run 149). The
+release bars pass at both levels (runs 147 and 148), and the test command
+passes on a fresh clone of commit 9e11890 (run 150).
+
+6 Not checked
 =============
 
 The top's hold buffer cap of 1,650 is not met (section 4 of record 036),

@@ -142,3 +142,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 143,2026-12-21,0e568d4,nabeul_fem,sign-off,13.6,0.0,2.9,0,0,18783,,"signoff run --record: SIGNOFF PASS (29 checks); power 37.514 mW, die 40,838 um2, IR drop 1.46%; make reports: flat timing passes (setup +18.3, hold +3.1 ps), clock insertion passes, crossing report flags four strip pairs at SS (107.9 to 116.5 ps against 100)"
 144,2026-12-21,0e568d4 with flow uncommitted,nabeul_fem,global route,,,,1,,,,crossing pairs: trunks' last cells may take the L flavour; the strip's clk_half and clk_quarter trunks land within 6 ps of 705 and 690 ps at the tree stage; one M2 gcell edge over at 0.1; stopped (record 038)
 145,2026-12-21,0e568d4 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"as 144 with the M2 cut at 0.05 and twelve clock ECO rounds: largest crossing difference at SS on the flow's extraction 118.8 ps before the ECO and 112.8 ps after, aim 89 ps; fit_engine's gate chain still lands 12.8 ps early; set aside (record 038)"
+146,2026-12-21,4652ddd,both,make signoff,,,,0,0,,,"make signoff from a clean checkout with build/ empty in 49 min: every level built to GDS; SIGNOFF PASS tributary (28 checks) and nabeul_fem (30), every recorded figure found again; exit 2 on four checks: the crossing report (four strip pairs at SS above 100 ps, open), the power report (the partition's gate balance buffers unclassed, fixed in e62f2cf and passing on the same build), the partition's workload power table (emptied by run 147 started alongside) and the top's scan faults (fault drawing, fixed in fb2bf98 and passing on the same build) (record 038)"
+147,2026-12-21,4652ddd,tributary,release,,,,,,,,signoff run --release on run 146's build: SIGNOFF PASS tributary (28 checks)
+148,2026-12-21,4652ddd,nabeul_fem,release,,,,,,,,"signoff run --release on run 146's build, the levels check reading run 147: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending holding the project's row for the top's hold buffers"
+149,2026-12-21,9e11890,both,project checks,,,,,,,,"on run 146's build after git pull: make power-workload-tributary (4.028 mW, every instance classed), make power-report and make check-floorplan (both levels' floorplan and chain rules, 10 and 9 bad chain lists refused) pass; make reports still fails on the four crossing pairs"
+150,2026-12-21,9e11890,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 1,153 s"
