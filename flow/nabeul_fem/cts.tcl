@@ -7,6 +7,24 @@ set cts_extra_args {}
 source $::env(LEVEL_DIR)/clock_head.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
 
+# The top's chains, tap groups and area roots are built in the low
+# threshold flavour, the middle one of the kit's three, so that the clock
+# ECO on the routed wires can move each of them either way by a swap of
+# flavour: a BUFx4 stage takes about 41 ps at SS in the regular flavour,
+# 32 in the low and 27 in the super-low one. The global route stage reads
+# these settings back from the saved chains.
+set ::tap_cell_settings {
+    set ::tap_stage_delay 32.0
+    set ::tap_last_delay  36.0
+    set ::tap_stage_cell  BUFx4_ASAP7_75t_L
+    set ::tap_last_cell   BUFx8_ASAP7_75t_L
+    set ::tap_chain_last_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set ::tap_group_last_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+}
+eval $::tap_cell_settings
+set ::area_root_cell BUFx12_ASAP7_75t_L
+
 # ----------------------------------------------------------------------
 # Insertion budget
 # ----------------------------------------------------------------------
@@ -121,7 +139,7 @@ set point_x [expr {round($point_x * $dbu)}]
 set point_y [expr {round($point_y * $dbu)}]
 
 proc area_root {block name source terms x y} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_R] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::area_root_cell] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -570,5 +588,9 @@ proc level_after_tree {block} {
     estimate_parasitics -placement
     tap_retune $block
     tap_save $::env(BUILD_DIR)/clock_taps.tcl
+    set out [open $::env(BUILD_DIR)/clock_taps.tcl a]
+    puts $out "# Cells and stage delays of the top's chains and groups"
+    puts $out [list eval $::tap_cell_settings]
+    close $out
     set ::clock_tree_built 0
 }

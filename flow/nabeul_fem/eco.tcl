@@ -122,8 +122,185 @@ proc eco_slower {master} {
     eco_flavour $master {_SL _L _L _R}
 }
 
+# ----------------------------------------------------------------------
+# Chains and tap groups landed on the routed wires
+# ----------------------------------------------------------------------
+
+# The tree stage builds every clock chain and tap group to its target on
+# the placement estimate, and global route retunes them on the same
+# estimate. On the routed and extracted wires of run 141 they lay up to
+# 15 ps away: the strip's clk_quarter trunk and its taps 12 to 20 ps late,
+# fit_engine's gate 13 ps early, where a stage is 40 to 49 ps and two
+# crossing registers of the strip may lie about 37 ps apart. Each chain and
+# group is therefore measured again here, upstream ones first since they
+# carry those hung below them, and its own cells, with any buffer that
+# feeds it alone, are swapped to other threshold flavours of the same
+# footprint one at a time, each time the swap that lands its measure
+# nearest the target, until it lies within the tolerance. A chain or
+# group whose landing takes a worst slack of either corner below the floor
+# (or below its value before, where that is lower) is put back.
+set ::eco_land_tolerance 3.0
+set ::eco_land_cells     6
+set ::eco_land_steps     8
+set ::eco_land_floor     2.0
+
+# Cells of a chain or group, named after it, from the driver of one of its
+# loads upwards, upstream first; then the buffers above that drive only
+# the first of them
+proc eco_item_cells {name term} {
+    set prefix ${name}_
+    set cells {}
+    set net [$term getNet]
+    while {1} {
+        set driver [tap_driver $net]
+        if {$driver eq {}} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string equal -length [string length $prefix] $prefix [$inst getName]]} {
+            break
+        }
+        set cells [linsert $cells 0 $inst]
+        set net [[$inst findITerm A] getNet]
+    }
+    if {$cells eq {}} {
+        return {}
+    }
+    for {set depth 0} {$depth < 2} {incr depth} {
+        set loads 0
+        foreach other [$net getITerms] {
+            if {![$other isOutputSignal]} {
+                incr loads
+            }
+        }
+        set driver [tap_driver $net]
+        if {$loads != 1 || $driver eq {} || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set cells [linsert $cells 0 [$driver getInst]]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $cells
+}
+
+proc eco_flavours_of {master} {
+    foreach flavour $::eco_flavours {
+        if {[string match *_ASAP7_75t$flavour $master]} {
+            set base [string range $master 0 end-[string length $flavour]]
+            set others {}
+            foreach other $::eco_flavours {
+                if {$other ne $flavour && [[ord::get_db] findMaster $base$other] ne "NULL"} {
+                    lappend others $base$other
+                }
+            }
+            return $others
+        }
+    }
+    return {}
+}
+
+# Worst setup and hold slack of each corner, in ps
+proc eco_worst {} {
+    set worst {}
+    foreach scene [sta::scenes] {
+        foreach check {max min} {
+            lappend worst [sta::time_sta_ui [sta::worst_slack_scene $scene $check]]
+        }
+    }
+    return $worst
+}
+
+proc eco_land_item {name cells measure target} {
+    set db [ord::get_db]
+    set first [{*}$measure]
+    set value $first
+    set swaps {}
+    set candidates [lrange $cells end-[expr {$::eco_land_cells - 1}] end]
+    for {set step 0} {$step < $::eco_land_steps && abs($value - $target) > $::eco_land_tolerance} {incr step} {
+        set best {}
+        foreach cell $candidates {
+            set master [[$cell getMaster] getName]
+            foreach other [eco_flavours_of $master] {
+                $cell swapMaster [$db findMaster $other]
+                set trial [{*}$measure]
+                $cell swapMaster [$db findMaster $master]
+                set error [expr {abs($trial - $target)}]
+                if {$best eq {} || $error < [lindex $best 0]} {
+                    set best [list $error $cell $master $other $trial]
+                }
+            }
+        }
+        if {$best eq {} || [lindex $best 0] > abs($value - $target) - 0.3} {
+            break
+        }
+        lassign $best - cell master other value
+        $cell swapMaster [$db findMaster $other]
+        lappend swaps [list $cell $master $other]
+    }
+    return [list $first $value $swaps]
+}
+
+proc eco_land {block} {
+    source $::env(FLOW_DIR)/clock_taps.tcl
+    source $::env(BUILD_DIR)/clock_taps.tcl
+    set db [ord::get_db]
+
+    # Items as {arrival-at-source name cells measure target}
+    set items {}
+    foreach name [array names ::tap_chains] {
+        lassign $::tap_chains($name) source terms target clock measure
+        set cells [eco_item_cells $name [lindex $terms 0]]
+        if {$cells eq {}} {
+            error "eco: the chain $name has no cells left"
+        }
+        set start [tap_net_arrival [[[lindex $cells 0] findITerm A] getNet] $clock]
+        lappend items [list $start $name $cells $measure $target]
+    }
+    foreach name [array names ::tap_groups] {
+        lassign $::tap_groups($name) source insts clock target
+        set cells [eco_item_cells $name [[lindex $insts 0] findITerm CLK]]
+        if {$cells eq {}} {
+            error "eco: the tap group $name has no cells left"
+        }
+        set start [tap_net_arrival [[[lindex $cells 0] findITerm A] getNet] $clock]
+        lappend items [list $start $name $cells [list tap_mean $insts $clock] $target]
+    }
+
+    set count 0
+    foreach item [lsort -real -index 0 $items] {
+        lassign $item start name cells measure target
+        set before [eco_worst]
+        lassign [eco_land_item $name $cells $measure $target] first value swaps
+        if {$swaps eq {}} {
+            puts [format "eco_land: %-40s %.1f ps (target %.1f), kept" $name $first $target]
+            continue
+        }
+        set after [eco_worst]
+        set fine 1
+        foreach old $before new $after {
+            if {$new < min($old, $::eco_land_floor)} {
+                set fine 0
+            }
+        }
+        if {!$fine} {
+            foreach swap [lreverse $swaps] {
+                lassign $swap cell master other
+                $cell swapMaster [$db findMaster $master]
+            }
+            puts [format "eco_land: %-40s %.1f ps (target %.1f), %.1f ps put back: worst slacks %s against %s" \
+                $name $first $target $value $after $before]
+            continue
+        }
+        incr count [llength $swaps]
+        puts [format "eco_land: %-40s %.1f ps (target %.1f), now %.1f ps: %s" $name $first $target $value \
+            [join [lmap swap $swaps {string cat [[lindex $swap 0] getName] " " [lindex $swap 2]}] ", "]]
+    }
+    puts "eco_land: $count cells swapped"
+}
+
 proc level_eco {block} {
     set db [ord::get_db]
+    eco_land $block
     set crossings [eco_crossings]
     set start [eco_largest $crossings]
     set swapped {}
