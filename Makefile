@@ -152,7 +152,7 @@ build/$(1)/place.odb build/$(1)/place.def build/$(1)/place.v &: build/$(1)/floor
 
 # Clock tree and repair at the slow and fast corners
 build/$(1)/stamps/cts.hash: STAMP_FILES    = flow/cts.tcl flow/$(1)/cts.tcl flow/report_timing.tcl flow/clock_taps.tcl \
-                                             flow/hold_chains.tcl $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl) \
+                                             flow/hold_chains.tcl $$(wildcard flow/$(1)/cts_shift.tcl flow/$(1)/clock_head.tcl flow/$(1)/tap_cells.tcl) \
                                              $$(if $$(wildcard flow/$(1)/cts_shift.tcl),$$($(1)_SHIFT_SDC)) $$(LAYOUT_FILES)
 build/$(1)/stamps/cts.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) $$(HOLD_SETTINGS) PARTITION_CLOCKS \
                                              $$(if $$(wildcard flow/$(1)/cts_shift.tcl),SHIFT_SDC)
@@ -167,7 +167,7 @@ build/$(1)/cts.odb: build/$(1)/place.odb build/$(1)/stamps/cts.hash $$($(1)_PART
 
 # Global route and repair on its estimates
 build/$(1)/stamps/grt.hash: STAMP_FILES    = flow/global_route.tcl flow/report_timing.tcl flow/clock_taps.tcl \
-                                             flow/hold_chains.tcl $$(LAYOUT_FILES)
+                                             flow/hold_chains.tcl $$(wildcard flow/$(1)/tap_cells.tcl) $$(LAYOUT_FILES)
 build/$(1)/stamps/grt.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) $$(HOLD_SETTINGS) ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_BOTTOM
 build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.hash
 	@echo "global route of $(1)"
@@ -184,7 +184,7 @@ build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.hash
 	@$(STAGE_MESSAGES) detail_route build/$(1)/logs/route.log
 
 # Fill, extraction and final reports
-build/$(1)/stamps/final.hash: STAMP_FILES    = flow/final.tcl flow/report_timing.tcl $$(wildcard flow/$(1)/eco.tcl) \
+build/$(1)/stamps/final.hash: STAMP_FILES    = flow/final.tcl flow/report_timing.tcl $$(wildcard flow/$(1)/eco.tcl flow/$(1)/tap_cells.tcl) \
                                                $$(LAYOUT_FILES)
 build/$(1)/stamps/final.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS)
 build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef &: build/$(1)/route.odb \

@@ -7,23 +7,7 @@ set cts_extra_args {}
 source $::env(LEVEL_DIR)/clock_head.tcl
 source $::env(FLOW_DIR)/clock_taps.tcl
 
-# The top's chains, tap groups and area roots are built in the low
-# threshold flavour, the middle one of the kit's three, so that the clock
-# ECO on the routed wires can move each of them either way by a swap of
-# flavour: a BUFx4 stage takes about 41 ps at SS in the regular flavour,
-# 32 in the low and 27 in the super-low one. The global route stage reads
-# these settings back from the saved chains.
-set ::tap_cell_settings {
-    set ::tap_stage_delay 32.0
-    set ::tap_last_delay  36.0
-    set ::tap_stage_cell  BUFx4_ASAP7_75t_L
-    set ::tap_last_cell   BUFx8_ASAP7_75t_L
-    set ::tap_chain_last_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-                                BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set ::tap_group_last_cells {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-}
-eval $::tap_cell_settings
-set ::area_root_cell BUFx12_ASAP7_75t_L
+source $::env(LEVEL_DIR)/tap_cells.tcl
 
 # ----------------------------------------------------------------------
 # Insertion budget
@@ -138,8 +122,8 @@ lassign $plan_clock_point point_x point_y
 set point_x [expr {round($point_x * $dbu)}]
 set point_y [expr {round($point_y * $dbu)}]
 
-proc area_root {block name source terms x y} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::area_root_cell] $name]
+proc area_root {block name source terms x y clock} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [area_root_cell $clock]] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -195,7 +179,7 @@ foreach {clock mux origin} $roots {
             [lmap term [lrange $west 0 9] {[$term getInst] getName}]"
     }
     if {$west ne {}} {
-        set net [area_root $block ${clock}_west_root $root $west $point_x $point_y]
+        set net [area_root $block ${clock}_west_root $root $west $point_x $point_y $clock]
         dict set ::area_nets $clock west $net
         lappend tree_nets $net
     }
@@ -204,10 +188,10 @@ foreach {clock mux origin} $roots {
     # at the clock point; the copy's clocks start at the strip's entry.
     set entry $root
     if {$origin eq "west" && ($strip ne {} || $gates ne {} || $copies ne {})} {
-        set entry [area_root $block ${clock}_strip_entry $root {} $point_x $point_y]
+        set entry [area_root $block ${clock}_strip_entry $root {} $point_x $point_y $clock]
     }
     if {$strip ne {}} {
-        set net [area_root $block ${clock}_strip_root $entry $strip $strip_x $point_y]
+        set net [area_root $block ${clock}_strip_root $entry $strip $strip_x $point_y $clock]
         dict set ::area_nets $clock strip $net
         lappend tree_nets $net
     }
@@ -228,7 +212,7 @@ foreach {clock mux origin} $roots {
     foreach term $gates {
         set gate [$term getInst]
         set name [string map {. _} [$gate getName]]
-        set net [area_root $block ${name}_root $entry [list $term] $strip_x $point_y]
+        set net [area_root $block ${name}_root $entry [list $term] $strip_x $point_y $clock]
         lappend ::gate_nets [list $clock $net $gate]
         lappend tree_nets [[$gate findITerm GCLK] getNet]
     }
@@ -244,8 +228,10 @@ if {[llength $::copy_terms] != 2} {
 if {$::common_trunk_stages > 0} {
     set fast_mux_net [[[$block findInst u_clock_reset.u_fast_mux.u_cell] findITerm Y] getNet]
     set loads [lmap term [$fast_mux_net getITerms] {expr {[$term isOutputSignal] ? [continue] : $term}}]
+    tap_cells_regular
     lassign [tap_chain $block clk_fast_trunk $fast_mux_net $loads [expr {$::common_trunk_stages - 1}] \
         BUFx12_ASAP7_75t_R] built ::fast_trunk_end
+    tap_cells_tunable
 }
 
 # Nets behind clock gates get trees only when named
@@ -590,7 +576,7 @@ proc level_after_tree {block} {
     tap_save $::env(BUILD_DIR)/clock_taps.tcl
     set out [open $::env(BUILD_DIR)/clock_taps.tcl a]
     puts $out "# Cells and stage delays of the top's chains and groups"
-    puts $out [list eval $::tap_cell_settings]
+    puts $out {source $::env(LEVEL_DIR)/tap_cells.tcl}
     close $out
     set ::clock_tree_built 0
 }

@@ -12,10 +12,11 @@
 # registers that the buffer clocks.
 
 # The aim is 95 ps on the sign-off's extraction. The flow's own extraction
-# reads the pairs about 6 ps lower (97.5 against 91.6 ps on the worst pair
-# of release 1.1), so the ECO aims 6 ps below.
-set ::eco_aim_ps    89.0
-set ::eco_rounds    4
+# reads the pairs up to 8.4 ps lower (97.3 against 88.9 ps on the stream
+# input's pair in run 153; 97.5 against 91.6 ps in release 1.1), so the ECO
+# aims 10 ps below.
+set ::eco_aim_ps    85.0
+set ::eco_rounds    8
 set ::eco_flavours  {_R _L _SL}
 
 # Early and late clock arrival of a register clock pin at SS
@@ -248,6 +249,10 @@ proc eco_land {block} {
     # Items as {arrival-at-source name cells measure target}
     set items {}
     foreach name [array names ::tap_chains] {
+        # The partitions' pin chains stay as built (tap_cells.tcl)
+        if {[string match trunk_partition_* $name]} {
+            continue
+        }
         lassign $::tap_chains($name) source terms target clock measure
         set cells [eco_item_cells $name [lindex $terms 0]]
         if {$cells eq {}} {
