@@ -616,7 +616,8 @@ clk_fast pin, with the arrival that the tree stage of run 064 built.
        own
 
 A chain stage (BUFx4) gives about 40 ps and the last cell about 45 ps, so a
-chain of n stages adds about 40n + 45 ps. A clock gate (ICGx1) takes 29 to
+chain of n stages adds about 40n + 45 ps; in the low flavour, which the
+divided clocks' chains take at the top (section 7.3), about 32 and 36 ps. A clock gate (ICGx1) takes 29 to
 39 ps at SS from its clock pin to its gated clock with the tree below it
 (54 gates of the partition, run 064). In the partition each gate stands in
 the balanced tree in place of a leaf-level buffer, and the tree builder
@@ -671,17 +672,29 @@ with its partners. A register within 8 ps of its target stays on its tree.
 Where a group's target lies between two stage counts, the retune keeps the
 closer one, and the stage ahead of its last cell is sized for the rest.
 
-A tap group lands within about half a stage of its target, which is close
-to the 37 ps that a strip pair may take. The final stage therefore times
-every register and bank pair between two clocks at SS on the extracted top
-and, for each pair above 89 ps, swaps the clock buffer that drives the
-later register's leaf to the next faster threshold flavour of the same
-footprint, or, where that one is at the fastest, the earlier register's
-leaf buffer to the next slower one, keeping a swap only where the largest
-difference falls (``flow/nabeul_fem/eco.tcl``). The routing and the
-parasitics stand. The aim is 95 ps on the sign-off's extraction, which
-reads the pairs within 5 ps of the flow's (record 019), so the ECO aims
-6 ps below it.
+A tap group lands within about half a stage of its target on the
+placement estimate, and the routed wires move chains and groups by up to
+20 ps more, against the 37 ps that a strip pair may take. The final stage
+of the top therefore first lands every chain and tap group on the routed,
+extracted wires: upstream ones first, each of its own cells (and a buffer
+that feeds it alone) is swapped to another threshold flavour of the same
+footprint, one at a time, until its measure lies within 3 ps of its target,
+and a landing that takes a worst slack below 2 ps is put back. Regular
+cells can only be made faster, so the divided clocks' chains (their gates'
+and the banks' too) and their area roots are built of the low flavour, the
+middle one, and tap groups take low cells for their last cell and the stage
+ahead of it; the clk_fast chains, the partitions' pin chains and the common
+trunk stay regular, since low cells balanced at SS arrive later at FF than
+the regular trees beside them (``flow/nabeul_fem/tap_cells.tcl``, record
+039). It then times every register and bank pair between two clocks at SS
+and, for each pair above 85 ps, swaps the clock buffer that drives the
+later register's leaf to the next faster flavour, or, where that one is at
+the fastest, the earlier register's leaf buffer to the next slower one,
+keeping a swap only where the largest difference falls
+(``flow/nabeul_fem/eco.tcl``). The routing and the parasitics stand. The
+aim is 95 ps on the sign-off's extraction, which read the strip's pairs up
+to 8.4 ps higher than the flow's (run 153), so the ECO aims 10 ps below
+it.
 
 7.4 Shift
 ---------
@@ -775,7 +788,7 @@ top's routed logic with the gates in (3,550 um2): a die of 158.166 x
 275.400 um (43,559 um2), the routed strip 55.9% full (run 064). From
 release 1.3 on the strip is sized from its own routed cell area with its
 taps (3,023 um2): a die of 153.09 x 266.76 um (40,838 um2), the routed
-strip 58.6% full (run 141), and global routing has no overflow.
+strip 58.8% full (run 155), and global routing has no overflow.
 
 8.3 Banks
 ---------
@@ -1185,22 +1198,28 @@ new views at each run.
 ------------
 
 Release 1.3's figures are given in the following table against release
-1.2's, from run 141's layouts and their sign-off runs 142 and 143.
+1.2's, from the partition's layout of run 141 (sign-off run 142) and the
+top's of run 155 (sign-off run 156).
 
 ==============================  ===============  ===============  ============
 Figure                          Release 1.2      Release 1.3      Target
 ==============================  ===============  ===============  ============
 hold buffers, each partition    3,508            277              800
-hold buffers, top               3,308            1,924            1,650, open
+hold buffers, top               3,308            1,719            1,650, open
 lockup latches                  32 and 7         6 and 7          48 and 7
 partition die, um2              7,121            6,615            below 7,500
 top die, um2                    43,559           40,838           below 48,000
-routed utilization              58.8%, 55.9%     58.7%, 58.6%     58% +/- 1
-crossing pairs at SS, ps        74.2 to 91.6     77.8 to 116.5    95, open
-flat setup, flat hold, ps       +6.4, +1.9       +18.3, +3.1      positive
-block power at the workload     37.822 mW        37.514 mW        37.822 mW
+routed utilization              58.8%, 55.9%     58.7%, 58.8%     58% +/- 1
+crossing pairs at SS, ps        74.2 to 91.6     77.2 to 90.4     95
+flat setup, flat hold, ps       +6.4, +1.9       +7.4, +3.4       positive
+block power at the workload     37.822 mW        37.374 mW        37.822 mW
 ==============================  ===============  ===============  ============
 
-The crossing pairs rose because the strip's trunks land 10 to 18 ps off
-their targets in the smaller outline, and the clock ECO closes only part of
-it (record 038).
+In run 141 the crossing pairs rose to 116.5 ps, as the strip's chains and
+taps landed 10 to 20 ps off their targets on the routed wires of the
+smaller outline (record 038). The final stage now lands each chain and group
+on the routed wires (section 7.3, record 039), and the top's figures above
+are those of run 155 with its sign-off run 156, beside the partition's of
+run 141. The flat setup margin of +7.4 ps lies on the tap_hold output path,
+which took a hold buffer of 59 ps from the port paths' hold margin in run
+155.

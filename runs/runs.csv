@@ -147,3 +147,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 148,2026-12-21,4652ddd,nabeul_fem,release,,,,,,,,"signoff run --release on run 146's build, the levels check reading run 147: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending holding the project's row for the top's hold buffers"
 149,2026-12-21,9e11890,both,project checks,,,,,,,,"on run 146's build after git pull: make power-workload-tributary (4.028 mW, every instance classed), make power-report and make check-floorplan (both levels' floorplan and chain rules, 10 and 9 bad chain lists refused) pass; make reports still fails on the four crossing pairs"
 150,2026-12-21,9e11890,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 1,153 s"
+151,2026-12-21,5b19627 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"landing ECO on run 146's routed top (regular chains): chains and groups measured on the flow's extraction and swapped to other flavours; largest crossing difference at SS 126.5 ps before, 112.2 ps after the landing and 104.0 ps after the pair ECO; fit_engine's gate 20 ps early and four banks 10 to 16 ps early could not be slowed (record 039)"
+152,2026-12-21,4f18b85,nabeul_fem,final,10.2,0.0,6.4,0,0,,58.8,"chains, groups and area roots of the low flavour, landed on the routed wires: flow 93.2 ps before and 91.6 ps after the pair ECO; SIGNOFF PASS (30 checks); crossing report SS within 97.3 ps; flat shift hold -0.9 ps at TT and -6.5 ps at FF inside a partition; power 37.815 mW; 277 tap cells; 1,811 hold buffers (record 039)"
+153,2026-12-21,4f18b85 with flow uncommitted,nabeul_fem,final,0.0,0.0,6.7,0,0,,,"as 152 with the partitions' pin chains and the common trunk regular: flow 90.4 and 88.9 ps; SIGNOFF PASS (30 checks) with setup +0.004 ps; crossing report SS within 97.3 ps; flat input hold -2.7 ps at FF (cfg_data to the stream input); power 37.874 mW; 1,950 hold buffers (record 039)"
+154,2026-12-21,4f18b85 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"regular stages with low last cells everywhere: flow 108.3 ps, the pair ECO finds no swap; the strip's clk_quarter trunk landed 9 ps late by its one low cell and took two tap groups on its output net 24 ps late (record 039)"
+155,2026-12-21,420a8de,nabeul_fem,final,15.1,0.0,3.1,0,0,,58.8,"divided chains low, tap groups with low last cells, clk_fast and pin chains regular, landed on the routed wires: flow 93.3 ps before and 86.9 ps after the pair ECO; SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.4 ps (TT within 67.1, FF within 53.9), flat setup +7.4 ps (tap_hold output, func SS), flat hold +3.4 ps (shift FF), clk_quarter skew 93.6 ps; power 37.374 mW; 117 tap cells; 1,719 hold buffers (record 039)"
+156,2026-12-21,420a8de,nabeul_fem,sign-off,15.1,0.0,3.1,0,0,18797,,"signoff run --record on run 155's layout: SIGNOFF PASS (29 checks, record written); power 37.374 mW, cell area 3,311.7 um2 (record 039)"
