@@ -69,6 +69,7 @@ build/$(1)/%: export ROUTE_SLEW_MARGIN = $$($(1)_ROUTE_SLEW_MARGIN)
 build/$(1)/%: export PARTITION_CLOCKS  = $$($(1)_PARTITION_CLOCKS)
 build/$(1)/%: export HOLD_CELLS        = $$($(1)_HOLD_CELLS)
 build/$(1)/%: export HOLD_CHAINS       = $$($(1)_HOLD_CHAINS)
+build/$(1)/%: export HOLD_TRIM         = $$($(1)_HOLD_TRIM)
 build/$(1)/%: export NOISE_CURES       = $$($(1)_NOISE_CURES)
 build/$(1)/%: export ROUTE_SETUP_MARGIN = $$($(1)_ROUTE_SETUP_MARGIN)
 build/$(1)/%: export EXTRACTION_ESTIMATES = $$($(1)_EXTRACTION_ESTIMATES)
@@ -175,8 +176,8 @@ build/$(1)/grt.odb: build/$(1)/cts.odb build/$(1)/stamps/grt.hash
 	@$(STAGE_MESSAGES) global_route build/$(1)/logs/grt.log
 
 # Detailed route
-build/$(1)/stamps/route.hash: STAMP_FILES    = flow/detail_route.tcl flow/report_timing.tcl $$($(1)_SHIFT_SDC) $$(LAYOUT_FILES)
-build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN_ROUTE CROSSING_HOLD_MARGIN_ROUTE BLOCK_HOLD_MARGIN_ROUTE HOLD_CELLS SHIFT_SDC ROUTE_SETUP_MARGIN \
+build/$(1)/stamps/route.hash: STAMP_FILES    = flow/detail_route.tcl flow/report_timing.tcl flow/hold_trim.tcl flow/hold_chains.tcl $$($(1)_SHIFT_SDC) $$(LAYOUT_FILES)
+build/$(1)/stamps/route.hash: STAMP_SETTINGS = $$(LAYOUT_SETTINGS) HOLD_MARGIN HOLD_MARGIN_ROUTE BOUNDARY_HOLD_MARGIN_ROUTE CROSSING_HOLD_MARGIN_ROUTE BLOCK_HOLD_MARGIN_ROUTE HOLD_CELLS HOLD_TRIM SHIFT_SDC ROUTE_SETUP_MARGIN \
                                                ROUTE_SLEW_MARGIN
 build/$(1)/route.odb: build/$(1)/grt.odb build/$(1)/stamps/route.hash
 	@echo "detailed route of $(1)"

@@ -48,6 +48,25 @@ global_route -start_incremental
 repair_hold route
 set route_margin [expr {[info exists ::env(ROUTE_SETUP_MARGIN)] && $::env(ROUTE_SETUP_MARGIN) ne "" ? $::env(ROUTE_SETUP_MARGIN) : 0}]
 repair_timing -setup -setup_margin $route_margin
+
+# A level may take out the repair buffers that this repair's margins leave
+# to spare, and replace chains of them by fewer cells (hold_trim.tcl)
+if {[info exists ::env(HOLD_TRIM)] && $::env(HOLD_TRIM) eq "1"} {
+    source $::env(FLOW_DIR)/hold_chains.tcl
+    source $::env(FLOW_DIR)/hold_trim.tcl
+    set margins {}
+    foreach {class name} {port BOUNDARY_HOLD_MARGIN_ROUTE block BLOCK_HOLD_MARGIN_ROUTE
+                          crossing CROSSING_HOLD_MARGIN_ROUTE other HOLD_MARGIN_ROUTE} {
+        set value $::env(HOLD_MARGIN_ROUTE)
+        if {[info exists ::env($name)] && $::env($name) ne "" && $::env($name) > $value} {
+            set value $::env($name)
+        }
+        dict set margins $class $value
+    }
+    puts "hold_trim: margins $margins"
+    hold_trim $margins
+    hold_trim_chains $margins $::env(HOLD_CELLS) $route_margin
+}
 report_hold_endpoints $::env(BUILD_DIR)/reports/hold_endpoints/route_after.tsv
 
 # A level whose routed wires break a slew limit, as the top's scan_en

@@ -58,6 +58,11 @@ nabeul_fem_HOLD_CELLS = HB*xp67_ASAP7_75t_R
 # stands on the stage's estimates
 nabeul_fem_HOLD_CHAINS = merge
 
+# After the repair on the extracted wires, repair buffers whose paths all
+# keep that repair's class margins without them are taken out, and chains
+# of them are replaced by fewer cells on the same rule (flow/hold_trim.tcl)
+nabeul_fem_HOLD_TRIM = 1
+
 # Sign-off times no coupling, so the router's cures for nets that
 # neighbours throw (3,400 buffers on nets into and over the partitions)
 # are left out
