@@ -211,7 +211,7 @@ build/$(1)/scratch/%.done: FORCE
 	    || (tail -20 build/$(1)/scratch/$$*.log; false)
 	@touch $$@
 
-.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) hold-buffers-$(1) check-hold-buffers-$(1) \
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) signoff-$(1) equiv-final-$(1) hold-buffers-$(1) check-hold-buffers-$(1) \
         hold-paths-$(1) hold-endpoints-$(1)
 cts-$(1):   build/$(1)/cts.odb
 grt-$(1):   build/$(1)/grt.odb
@@ -233,6 +233,17 @@ equiv-$(1): build/$(1)/place.v
 	    $(EQUIV) $(1) $$($(1)_TOP) build/$(1)/place.v build/$(1)/hints "$$($(1)_CLOCKS)" \
 	    "$$($(1)_BLACKBOXES)" $$($(1)_RTL) > build/$(1)/logs/equiv.log 2>&1 || (tail -20 build/$(1)/logs/equiv.log; false)
 	@tail -1 build/$(1)/logs/equiv.log
+
+# Routed netlist against the RTL. The sign-off's own equivalence check
+# leaves some compare points of the top to random simulation (it names
+# them in a note); this proof covers the routed netlist whole, with
+# scan_en held at 0 and the partitions and banks compared at their pins.
+equiv-final-$(1): build/$(1)/final.v
+	@echo "equivalence of $(1)'s routed netlist"
+	@EQUIV_LIBS="$(SLOW_LIBS) $$($(1)_MACRO_LIBS)" THREADS=$(THREADS) EQUIV_WORK=build/$(1)/equiv_final \
+	    $(EQUIV) $(1) $$($(1)_TOP) build/$(1)/final.v build/$(1)/hints "$$($(1)_CLOCKS)" \
+	    "$$($(1)_BLACKBOXES)" $$($(1)_RTL) > build/$(1)/logs/equiv_final.log 2>&1 || (tail -20 build/$(1)/logs/equiv_final.log; false)
+	@tail -1 build/$(1)/logs/equiv_final.log
 
 # Constraints and taps of the placed level
 early-$(1): build/$(1)/place.def
@@ -961,7 +972,8 @@ gated-banks-%: build/%/final.odb scripts/gated_banks.tcl
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tributary partition-mutants views signoff-nabeul_fem \
 	    check-partition-bench-faults check-partition-expect-faults check-partition-replay-faults scan-shift reset-xcheck divider-copies check-sim-faults gate-activity activity-rules reports \
-	    check-report-scripts power-report power-workload-tributary check-floorplan handoff check-log-faults check-stage-messages
+	    check-report-scripts power-report power-workload-tributary check-floorplan handoff check-log-faults check-stage-messages \
+	    equiv-final-nabeul_fem
 
 # ----------------------------------------------------------------------
 # Hand-off views of the top

@@ -909,7 +909,7 @@ checks that cover them are given in the following table.
        stitch: links between two gates at most the gates plus the chains
        at each level.
      - the floorplan and scan check's gate links (record 035); make
-       hold-buffers-LEVEL (record 038)
+       hold-buffers-LEVEL (records 038 and 040)
    * - R34
      - A stitch that hands out gates with a centroid tour that ignores
        clocks gives every chain a piece of the clk_fast record store and a
@@ -1000,3 +1000,29 @@ cover them, are given in the following table.
      - The capacity cuts fall to 0.15 (partition, M2 to M5) and 0.1 (top,
        M2), and each stage still requires no overflow.
      - the stage summary of every run (record 038)
+   * - F38
+     - The top's clock chains and tap groups were built to their targets on
+       the placement estimate, and the routed wires moved them by up to
+       20 ps, where a chain's stage is 40 to 49 ps: four strip crossing
+       pairs reached 107.9 to 116.5 ps at SS. Chains of the low threshold
+       flavour, tried so that they could be moved either way, arrive later
+       at FF against regular trees when balanced at SS, which broke flat
+       hold inside a partition and at the stream input (runs 152 and 153).
+     - serious
+     - The final stage lands every chain and tap group on the routed
+       wires by flavour swaps before the pair ECO. The divided clocks'
+       chains are built low, tap groups take low last cells, and the
+       clk_fast chains, the partitions' pin chains and the common trunk
+       stay regular.
+     - the crossing report and flat timing (record 039, runs 151 to 156)
+   * - F39
+     - The top's hold buffers stayed above the cap of 1,650 after three
+       sets of margins: the tree and global route stages' buffers left
+       paths well above the last repair's margins, and 1,719 buffers stood
+       in 1,480 chains.
+     - moderate
+     - After the repair on the extracted wires, repair buffers whose paths
+       all keep the last repair's class margins without them are taken
+       out, and chains are replaced by fewer cells on the same rule.
+     - make hold-buffers-nabeul_fem, the sign-off's hold and flat timing
+       (record 040, runs 157 and 158)

@@ -124,7 +124,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 143, on the sign-off extraction of
+from the clock insertion report of run 157, on the sign-off extraction of
 both levels (``make clock-insertion``,
 ``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
 clk_fast pin. Each arrival is taken midway between early and late, and the
@@ -142,22 +142,22 @@ four divider flops and the lockup latches are not counted.
      - Skew
    * - clk_fast
      - 595
-     - 589.8
-     - 579.4
-     - 650.4
-     - 71.0
+     - 591.0
+     - 579.7
+     - 658.0
+     - 78.3
    * - clk_half
      - 710
-     - 701.2
-     - 644.4
-     - 721.1
-     - 76.7
+     - 704.0
+     - 647.0
+     - 723.9
+     - 77.0
    * - clk_quarter
      - 710
-     - 675.8
-     - 625.3
-     - 721.5
-     - 96.2
+     - 692.6
+     - 624.7
+     - 718.4
+     - 93.7
    * - clk_fast port registers
      - 595
      - 592.8
@@ -581,18 +581,19 @@ target is met when no pair is flagged in any mode and corner.
 9 Known misses
 ==============
 
-Release 1.3 meets the power target and every target of the specification
-but the crossing pairs at SS, and the sign-off command signs off both
-levels (runs 142 and 143). What a user of the block should know at
-hand-off is listed below, and the current list is kept in the status table
-of Nabeul-FEM, section 1.
+Release 1.3 meets the power target and every target of the specification,
+and the sign-off command signs off both levels (runs 142 and 158). What a
+user of the block should know at hand-off is listed below, and the current
+list is kept in the status table of Nabeul-FEM, section 1.
 
-- Four crossing pairs of the strip lie 107.9 to 116.5 ps apart at SS on the
-  sign-off's extraction, above the specification's 100 ps, with every slack
-  positive; TT and FF stay within 80.4 ps. clk_quarter's skew is 96.2 ps.
-- The flat hold margin is thin: +3.1 ps of shift hold at SS, on the
-  sign-off's extraction. Flat setup is +18.3 ps at SS.
-- The top carries 1,924 hold buffers, above release 1.3's cap of 1,650.
+- The crossing pairs lie 77.2 to 90.5 ps apart at SS on the sign-off's
+  extraction, within release 1.3's aim of 95 ps; the largest, between the
+  stream input's clk_fast and clk_quarter registers, rests on the clock ECO
+  of the top's final stage, and the flow's own extraction reads the strip's
+  pairs up to 8.4 ps lower than the sign-off's (record 039). clk_quarter's
+  skew is 93.7 ps of the 100 allowed.
+- The flat hold margin is thin: +3.2 ps of shift hold at FF, on the
+  sign-off's extraction. Flat setup is +27.9 ps at SS.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 6.4).
 - Survivor 26 of the top's draw (soft_transform_early stored inverted) is

@@ -788,7 +788,7 @@ top's routed logic with the gates in (3,550 um2): a die of 158.166 x
 275.400 um (43,559 um2), the routed strip 55.9% full (run 064). From
 release 1.3 on the strip is sized from its own routed cell area with its
 taps (3,023 um2): a die of 153.09 x 266.76 um (40,838 um2), the routed
-strip 58.8% full (run 155), and global routing has no overflow.
+strip 58.3% full (run 157), and global routing has no overflow.
 
 8.3 Banks
 ---------
@@ -1139,10 +1139,25 @@ two pins at once: a crossing from a clk_half offset tap to a clk_fast one
 comes 85 ps nearer its hold limit at SS in the block than alone, and one
 repaired to 20 ps alone fell to -17.6 ps in the flat shift check. The top's
 pin paths, the pins of its partitions and banks included, take 22 ps at
-global route and 20 ps at detailed route, because its shift port budgets
-count from the scan_clk register nearest the mean, which a session with
-both corners loaded picks differently from the sign-off (a tap input
-repaired to 11 ps missed by 5.9 ps at SS).
+global route; at detailed route the ports' paths take 28 ps, the
+partitions' and banks' pins 23 ps and its crossing registers and lockup
+latches 18 ps, because its shift port budgets count from the scan_clk
+register nearest the mean, which a session with both corners loaded picks
+differently from the sign-off (a tap input repaired to 11 ps missed by
+5.9 ps at SS), and a partition's bin output lost 17.6 ps from the flow's
+extraction to the sign-off's (record 036).
+
+Each stage pads to its own margin, and the later stages move the clocks
+and wires under the padding, so the buffers of the tree and global route
+stages can leave a path well above the margins of the last repair; a path
+padded at two stages also ends behind a chain of two cells. At the top,
+after the repair on the extracted wires, each repair buffer is therefore
+timed in every scene for the worst path to each of up to 200 endpoints
+through it, and taken out where every such path keeps, less the buffer's
+own delay, the last repair's margin of its class plus 1 ps; chains of two
+or more are then replaced by fewer hold cells on the same rule, with setup
+kept (``flow/hold_trim.tcl``). In run 157 this took out 25 buffers and 173
+more from 172 chains, 1,719 to 1,521 (record 040).
 
 The margins and the drops that set them are given in the following table,
 in ps, from run 126 for the partition and run 128 for the top (pin margins
@@ -1158,7 +1173,8 @@ tributary   global     13.3, 1.1         14          20           40
 tributary   detailed   2.5, 0.7          3           20           40
 nabeul_fem  tree       9.8, 0.0          10          \-           \-
 nabeul_fem  global     5.1, 21.7         6           22           \-
-nabeul_fem  detailed   10.0, 8.3         11          20           \-
+nabeul_fem  detailed   10.0, 8.3         11          28 ports,    18
+                                                     23 blocks
 ==========  =========  ================  ==========  ===========  ==========
 
 15.3 Gated branches
@@ -1199,27 +1215,26 @@ new views at each run.
 
 Release 1.3's figures are given in the following table against release
 1.2's, from the partition's layout of run 141 (sign-off run 142) and the
-top's of run 155 (sign-off run 156).
+top's of run 157 (sign-off run 158).
 
 ==============================  ===============  ===============  ============
 Figure                          Release 1.2      Release 1.3      Target
 ==============================  ===============  ===============  ============
 hold buffers, each partition    3,508            277              800
-hold buffers, top               3,308            1,719            1,650, open
+hold buffers, top               3,308            1,521            1,650
 lockup latches                  32 and 7         6 and 7          48 and 7
 partition die, um2              7,121            6,615            below 7,500
 top die, um2                    43,559           40,838           below 48,000
-routed utilization              58.8%, 55.9%     58.7%, 58.8%     58% +/- 1
-crossing pairs at SS, ps        74.2 to 91.6     77.2 to 90.4     95
-flat setup, flat hold, ps       +6.4, +1.9       +7.4, +3.4       positive
-block power at the workload     37.822 mW        37.374 mW        37.822 mW
+routed utilization              58.8%, 55.9%     58.7%, 58.3%     58% +/- 1
+crossing pairs at SS, ps        74.2 to 91.6     77.2 to 90.5     95
+flat setup, flat hold, ps       +6.4, +1.9       +27.9, +3.2      positive
+block power at the workload     37.822 mW        37.366 mW        37.822 mW
 ==============================  ===============  ===============  ============
 
 In run 141 the crossing pairs rose to 116.5 ps, as the strip's chains and
 taps landed 10 to 20 ps off their targets on the routed wires of the
 smaller outline (record 038). The final stage now lands each chain and group
-on the routed wires (section 7.3, record 039), and the top's figures above
-are those of run 155 with its sign-off run 156, beside the partition's of
-run 141. The flat setup margin of +7.4 ps lies on the tap_hold output path,
-which took a hold buffer of 59 ps from the port paths' hold margin in run
-155.
+on the routed wires (section 7.3, record 039), and takes out the repair
+buffers that the last repair's margins spare (section 15.2, record 040).
+The top's figures above are those of run 157 with its sign-off run 158,
+beside the partition's of run 141 with its sign-off run 142.

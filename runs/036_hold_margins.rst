@@ -103,7 +103,10 @@ above its cap of 1,650 hold buffers: 744 of run 139's 2,275 served paths
 from a partition's pins and 437 paths from the ports, which the pin
 margins pad in both modes and at both corners, while its scan links took
 120. The attempts that kept every hold slack positive (runs 139 and 141)
-both carry more than 1,650 buffers, so the cap is listed as open.
+both carry more than 1,650 buffers, so the cap was listed as open. Runs
+155 and 157 took the count to 1,719 and then 1,521, under the cap, by
+landing the clock chains (record 039) and by taking out the buffers that
+the last repair's margins spare (record 040).
 
 5 Not checked
 =============

@@ -62,7 +62,8 @@ faster or slower flavours, took the largest difference on the flow's
 extraction from 126.5 to 118.4 ps, against an aim of 89 ps. Two attempts
 were made: trunk last cells in the L flavour as well (run 144, stopped at
 an M2 overflow), and the same with twelve ECO rounds (run 145, 118.8 to
-112.8 ps). Neither reached 100 ps, and the pairs stay open.
+112.8 ps). Neither reached 100 ps, and the pairs stayed open; records 039 and 040
+close them and the top's hold buffer cap (runs 151 to 158).
 
 4 Results
 =========

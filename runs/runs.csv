@@ -153,3 +153,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 154,2026-12-21,4f18b85 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"regular stages with low last cells everywhere: flow 108.3 ps, the pair ECO finds no swap; the strip's clk_quarter trunk landed 9 ps late by its one low cell and took two tap groups on its output net 24 ps late (record 039)"
 155,2026-12-21,420a8de,nabeul_fem,final,15.1,0.0,3.1,0,0,,58.8,"divided chains low, tap groups with low last cells, clk_fast and pin chains regular, landed on the routed wires: flow 93.3 ps before and 86.9 ps after the pair ECO; SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.4 ps (TT within 67.1, FF within 53.9), flat setup +7.4 ps (tap_hold output, func SS), flat hold +3.4 ps (shift FF), clk_quarter skew 93.6 ps; power 37.374 mW; 117 tap cells; 1,719 hold buffers (record 039)"
 156,2026-12-21,420a8de,nabeul_fem,sign-off,15.1,0.0,3.1,0,0,18797,,"signoff run --record on run 155's layout: SIGNOFF PASS (29 checks, record written); power 37.374 mW, cell area 3,311.7 um2 (record 039)"
+157,2026-12-21,7589e31,nabeul_fem,final,15.1,0.0,2.8,0,0,,58.3,"repair buffers that the last repair's class margins spare taken out (25) and chains replaced by fewer cells (173 fewer): 1,521 hold buffers (cap 1,650); SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.5 ps, flat setup +27.9 ps, flat hold +3.2 ps (shift FF); power 37.366 mW (record 040)"
+158,2026-12-21,7589e31,nabeul_fem,sign-off,15.1,0.0,2.8,0,0,18797,,"signoff run --record on run 157's layout: SIGNOFF PASS (29 checks, record written); power 37.366 mW, cell area 3,302.4 um2; the equivalence checker proves run 157's routed netlist equal to the RTL with scan_en at 0 (make equiv-final-nabeul_fem), where the sign-off's equiv item leaves 444 of 11,510 compare points to random simulation (record 040)"

@@ -1,20 +1,20 @@
 name,figure,value
 nabeul_fem,bench_fft_lanes,4
 nabeul_fem,bench_record_cycles,16
-nabeul_fem,cell_area_um2,3311.73
+nabeul_fem,cell_area_um2,3302.44
 nabeul_fem,core_area_um2,39936.1
 nabeul_fem,die_area_um2,40838.3
 nabeul_fem,excepted_endpoints,40
 nabeul_fem,exceptions,8
-nabeul_fem,hold_slack_ns,0.003059
+nabeul_fem,hold_slack_ns,0.002827
 nabeul_fem,max_delays_ns,0.8
 nabeul_fem,period_ns,0.888889
-nabeul_fem,power_mw,37.3735
+nabeul_fem,power_mw,37.366
 nabeul_fem,record_samples,64
-nabeul_fem,setup_slack_ns,0.015118
+nabeul_fem,setup_slack_ns,0.015073
 nabeul_fem,synth_cells,18797
 nabeul_fem,timed_endpoints,15863
-nabeul_fem,wire_length_um,202986
+nabeul_fem,wire_length_um,202871
 tributary,bench_cycles,18682
 tributary,cell_area_um2,3642.71
 tributary,core_area_um2,6246.8
