@@ -155,3 +155,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 156,2026-12-21,420a8de,nabeul_fem,sign-off,15.1,0.0,3.1,0,0,18797,,"signoff run --record on run 155's layout: SIGNOFF PASS (29 checks, record written); power 37.374 mW, cell area 3,311.7 um2 (record 039)"
 157,2026-12-21,7589e31,nabeul_fem,final,15.1,0.0,2.8,0,0,,58.3,"repair buffers that the last repair's class margins spare taken out (25) and chains replaced by fewer cells (173 fewer): 1,521 hold buffers (cap 1,650); SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.5 ps, flat setup +27.9 ps, flat hold +3.2 ps (shift FF); power 37.366 mW (record 040)"
 158,2026-12-21,7589e31,nabeul_fem,sign-off,15.1,0.0,2.8,0,0,18797,,"signoff run --record on run 157's layout: SIGNOFF PASS (29 checks, record written); power 37.366 mW, cell area 3,302.4 um2; the equivalence checker proves run 157's routed netlist equal to the RTL with scan_en at 0 (make equiv-final-nabeul_fem), where the sign-off's equiv item leaves 444 of 11,510 compare points to random simulation (record 040)"
+159,2026-12-21,72b01ba,both,make signoff,,,,0,0,,,"make signoff from a clean checkout with build/ empty in 37 min: both levels built to GDS, DEF, GDS and SPEF equal byte for byte to runs 141 (partition) and 157 (top); SIGNOFF PASS tributary (28 checks) and nabeul_fem (30), every recorded figure found again; every project check passes, make equiv-final-nabeul_fem included; idle power: partition 1.231 mW, block 24.330 mW"
+160,2026-12-21,72b01ba,tributary,release,,,,,,,,signoff run --release on run 159's build: SIGNOFF PASS tributary (28 checks)
+161,2026-12-21,72b01ba,nabeul_fem,release,,,,,,,,"signoff run --release on run 159's build, the levels check reading run 160: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending empty"
