@@ -158,3 +158,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 159,2026-12-21,72b01ba,both,make signoff,,,,0,0,,,"make signoff from a clean checkout with build/ empty in 37 min: both levels built to GDS, DEF, GDS and SPEF equal byte for byte to runs 141 (partition) and 157 (top); SIGNOFF PASS tributary (28 checks) and nabeul_fem (30), every recorded figure found again; every project check passes, make equiv-final-nabeul_fem included; idle power: partition 1.231 mW, block 24.330 mW"
 160,2026-12-21,72b01ba,tributary,release,,,,,,,,signoff run --release on run 159's build: SIGNOFF PASS tributary (28 checks)
 161,2026-12-21,72b01ba,nabeul_fem,release,,,,,,,,"signoff run --release on run 159's build, the levels check reading run 160: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending empty"
+162,2026-12-21,57d276f,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 655 s"
