@@ -234,9 +234,9 @@ equiv-$(1): build/$(1)/place.v
 	    "$$($(1)_BLACKBOXES)" $$($(1)_RTL) > build/$(1)/logs/equiv.log 2>&1 || (tail -20 build/$(1)/logs/equiv.log; false)
 	@tail -1 build/$(1)/logs/equiv.log
 
-# Routed netlist against the RTL. The sign-off's own equivalence check
-# leaves some compare points of the top to random simulation (it names
-# them in a note); this proof covers the routed netlist whole, with
+# Routed netlist against the RTL. The sign-off's own match of the final
+# netlist to the RTL leaves some compare points of the top to random
+# simulation (it names them in a note); this proof covers them, with
 # scan_en held at 0 and the partitions and banks compared at their pins.
 equiv-final-$(1): build/$(1)/final.v
 	@echo "equivalence of $(1)'s routed netlist"

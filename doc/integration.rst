@@ -124,7 +124,7 @@ section 3 count from that time. The Liberty views carry the block's
 insertion in their port arcs at each corner.
 
 The following table gives the insertion and skew as built. The figures come
-from the clock insertion report of run 157, on the sign-off extraction of
+from the clock insertion report of run 159, on the sign-off extraction of
 both levels (``make clock-insertion``,
 ``build/reports/clock_insertion.txt``), func mode at SS, in ps from the
 clk_fast pin. Each arrival is taken midway between early and late, and the
@@ -142,16 +142,16 @@ four divider flops and the lockup latches are not counted.
      - Skew
    * - clk_fast
      - 595
-     - 591.0
-     - 579.7
+     - 589.5
+     - 579.0
      - 658.0
-     - 78.3
+     - 79.0
    * - clk_half
      - 710
-     - 704.0
-     - 647.0
+     - 702.0
+     - 645.5
      - 723.9
-     - 77.0
+     - 78.4
    * - clk_quarter
      - 710
      - 692.6
@@ -593,7 +593,8 @@ list is kept in the status table of Nabeul-FEM, section 1.
   pairs up to 8.4 ps lower than the sign-off's (record 039). clk_quarter's
   skew is 93.7 ps of the 100 allowed.
 - The flat hold margin is thin: +3.2 ps of shift hold at FF, on the
-  sign-off's extraction. Flat setup is +27.9 ps at SS.
+  sign-off's extraction. Flat setup is +7.4 ps at SS, on the tap_hold
+  output.
 - Timing and power through the banks rest on the generated bank views and
   are estimates (section 6.4).
 - Survivor 26 of the top's draw (soft_transform_early stored inverted) is

@@ -1227,7 +1227,7 @@ partition die, um2              7,121            6,615            below 7,500
 top die, um2                    43,559           40,838           below 48,000
 routed utilization              58.8%, 55.9%     58.7%, 58.3%     58% +/- 1
 crossing pairs at SS, ps        74.2 to 91.6     77.2 to 90.5     95
-flat setup, flat hold, ps       +6.4, +1.9       +27.9, +3.2      positive
+flat setup, flat hold, ps       +6.4, +1.9       +7.4, +3.2       positive
 block power at the workload     37.822 mW        37.366 mW        37.822 mW
 ==============================  ===============  ===============  ============
 
@@ -1237,4 +1237,7 @@ smaller outline (record 038). The final stage now lands each chain and group
 on the routed wires (section 7.3, record 039), and takes out the repair
 buffers that the last repair's margins spare (section 15.2, record 040).
 The top's figures above are those of run 157 with its sign-off run 158,
-beside the partition's of run 141 with its sign-off run 142.
+beside the partition's of run 141 with its sign-off run 142, and the flat
+and crossing figures those of the release build (run 159). The flat setup
+margin of +7.4 ps lies on the tap_hold output path, which carries a hold
+cell of 59 ps from the port paths' margin.

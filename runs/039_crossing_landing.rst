@@ -67,7 +67,12 @@ sign-off's extraction read the stream input's pair 8.4 ps higher in run 153.
 ======
 
 Figures on the flow's extraction are the final stage's; sign-off figures are
-those of ``signoff run`` on the level and of ``make reports``.
+those of ``signoff run`` on the level and of ``make reports``. In runs 152
+to 155 ``make reports`` read the top on the sign-off's extraction and the
+partition on its own final extraction, as the report headers say, since
+the working build held no sign-off parasitics of the partition; the
+release build (run 159, record 040) reads both on the sign-off's and gives
+the same crossing pairs within 0.4 ps.
 
 ===  ==================================  =============  ==============  ========================
 Run  Cells of chains and groups          Flow, ps       Crossing        Other findings
@@ -120,7 +125,8 @@ output net, 24 ps late, which their own cells brought back only to 14 ps.
 
 The figures of run 155's top against run 141's, with the partition's layout
 of run 141 unchanged, are given below. Sign-off figures are from the
-``--record`` run 156 on run 155's layout.
+``--record`` run 156 on run 155's layout, and the flat and crossing figures
+of run 155 read the partition on its own final extraction (section 3).
 
 ====================================  ============  ============
 Figure                                Run 141       Run 155

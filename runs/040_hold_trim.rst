@@ -56,9 +56,11 @@ route and detailed route.
 =========
 
 Run 157 took out 25 buffers and replaced 172 of 200 chains by fewer cells,
-173 buffers fewer. Figures are the sign-off's (run 158, ``--record``) and
-those of ``make reports`` and ``make hold-buffers-nabeul_fem`` on run 157's
-layout, against run 155's.
+173 buffers fewer. Figures are the sign-off's (run 158, ``--record``), those
+of ``make hold-buffers-nabeul_fem`` on run 157's layout, and the flat and
+crossing figures of the release build (run 159), whose layouts equal run
+157's and which reads both levels on the sign-off's extraction, against run
+155's (which read the partition on its own final extraction, record 039).
 
 ==================================  ============  ============
 Figure                              Run 155       Run 157
@@ -68,7 +70,7 @@ in chains of two or more            440           126
 hold buffer area, um2               128.989       119.702
 sign-off setup, top, ps             +15.1         +15.1
 sign-off hold, top, ps              +3.1          +2.8
-flat setup, worst, ps               +7.4          +27.9
+flat setup, worst, ps               +7.4          +7.4
 flat hold, worst, ps                +3.4 (shift,  +3.2 (shift,
                                     FF)           FF)
 crossing pairs at SS, ps            77.2 - 90.4   77.2 - 90.5
@@ -76,9 +78,12 @@ block power at the workload, mW     37.374        37.366
 strip utilization, routed           58.8%         58.3%
 ==================================  ============  ============
 
-The flat setup margin rose because the 59 ps hold cell on the tap_hold
-output path of run 155 was among those taken out. The cap of 1,650 is met,
-and the project's row for it has left ``signoff/pending``.
+The worst flat setup path is still the tap_hold output from
+``u_record_scheduler.u_capture.tap_hold``, whose 59 ps hold cell (HB2xp67)
+the trim kept, as its port path needs the boundary margin. With the
+partition read on its own final extraction, as in the working build, the
+same layout read +27.9 ps, so that figure is not used. The cap of 1,650 is
+met, and the project's row for it has left ``signoff/pending``.
 
 4 Not checked
 =============
@@ -90,3 +95,55 @@ makes, and the merged wire is not extracted until the final stage; the
 sign-off's and the flat check's slacks above are what confirm the result.
 The trim runs at the top only; the partition's 277 buffers were left as
 they were.
+
+5 Excerpts of the release build
+===============================
+
+From ``make signoff`` on a clean checkout of commit 72b01ba (run 159),
+whose layouts equal runs 141 and 157 byte for byte. The sign-off's
+closing lines:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       13 of 13 items passed
+   SIGNOFF PASS tributary: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        3 of 3 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 444 of 11510 compare points rest on 20000 random cycles
+   figures: ... power_mw=37.366 setup_slack_ns=0.015073 hold_slack_ns=0.002827 ...
+   SIGNOFF PASS nabeul_fem: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The crossing report (``build/reports/crossing_report.txt``), func at SS:
+
+.. code-block:: text
+
+   launch       capture      endpoints  setup_ps  hold_ps  arrival_diff_ps  flag
+   clk_fast     clk_half           174     170.1     25.1            -80.8  ok
+   clk_fast     clk_quarter        151     216.9     47.1            -88.6  ok
+   clk_half     clk_fast           175      25.4    119.6             77.2  ok
+   clk_half     clk_quarter        485     511.0     66.2             90.5  ok
+   clk_quarter  clk_fast           145      35.6    181.5             84.9  ok
+   clk_quarter  clk_half            53    1131.9     61.4            -83.3  ok
+   crossing report: PASS, 0 flags in 6 modes and corners
+
+The clock insertion report, func at SS, in ps from the clk_fast pin:
+
+.. code-block:: text
+
+   sinks                     count   mean  target       min    max  skew  result
+   clk_fast                   5368  589.5  565.2-624.8  579.0  658.0  79.0  pass
+   clk_half                  17113  702.0  674.5-745.5  645.5  723.9  78.4  pass
+   clk_quarter                1605  692.6  674.5-745.5  624.7  718.4  93.7  pass
+   clk_fast port registers     336  594.6  565.2-624.8  591.0  605.1  14.1  pass
+
+The equivalence checker on the top's routed netlist (``make
+equiv-final-nabeul_fem``):
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0;
+   ... boxes, compared at their pins alone: 8

@@ -151,11 +151,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 152,2026-12-21,4f18b85,nabeul_fem,final,10.2,0.0,6.4,0,0,,58.8,"chains, groups and area roots of the low flavour, landed on the routed wires: flow 93.2 ps before and 91.6 ps after the pair ECO; SIGNOFF PASS (30 checks); crossing report SS within 97.3 ps; flat shift hold -0.9 ps at TT and -6.5 ps at FF inside a partition; power 37.815 mW; 277 tap cells; 1,811 hold buffers (record 039)"
 153,2026-12-21,4f18b85 with flow uncommitted,nabeul_fem,final,0.0,0.0,6.7,0,0,,,"as 152 with the partitions' pin chains and the common trunk regular: flow 90.4 and 88.9 ps; SIGNOFF PASS (30 checks) with setup +0.004 ps; crossing report SS within 97.3 ps; flat input hold -2.7 ps at FF (cfg_data to the stream input); power 37.874 mW; 1,950 hold buffers (record 039)"
 154,2026-12-21,4f18b85 with flow uncommitted,nabeul_fem,final,,,,0,0,,,"regular stages with low last cells everywhere: flow 108.3 ps, the pair ECO finds no swap; the strip's clk_quarter trunk landed 9 ps late by its one low cell and took two tap groups on its output net 24 ps late (record 039)"
-155,2026-12-21,420a8de,nabeul_fem,final,15.1,0.0,3.1,0,0,,58.8,"divided chains low, tap groups with low last cells, clk_fast and pin chains regular, landed on the routed wires: flow 93.3 ps before and 86.9 ps after the pair ECO; SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.4 ps (TT within 67.1, FF within 53.9), flat setup +7.4 ps (tap_hold output, func SS), flat hold +3.4 ps (shift FF), clk_quarter skew 93.6 ps; power 37.374 mW; 117 tap cells; 1,719 hold buffers (record 039)"
+155,2026-12-21,420a8de,nabeul_fem,final,15.1,0.0,3.1,0,0,,58.8,"divided chains low, tap groups with low last cells, clk_fast and pin chains regular, landed on the routed wires: flow 93.3 ps before and 86.9 ps after the pair ECO; SIGNOFF PASS (30 checks); make reports with the partition on its own final extraction passes: crossing pairs at SS 77.2 to 90.4 ps (TT within 67.1, FF within 53.9), flat setup +7.4 ps (tap_hold output, func SS), flat hold +3.4 ps (shift FF), clk_quarter skew 93.6 ps; power 37.374 mW; 117 tap cells; 1,719 hold buffers (record 039)"
 156,2026-12-21,420a8de,nabeul_fem,sign-off,15.1,0.0,3.1,0,0,18797,,"signoff run --record on run 155's layout: SIGNOFF PASS (29 checks, record written); power 37.374 mW, cell area 3,311.7 um2 (record 039)"
-157,2026-12-21,7589e31,nabeul_fem,final,15.1,0.0,2.8,0,0,,58.3,"repair buffers that the last repair's class margins spare taken out (25) and chains replaced by fewer cells (173 fewer): 1,521 hold buffers (cap 1,650); SIGNOFF PASS (30 checks); make reports passes: crossing pairs at SS 77.2 to 90.5 ps, flat setup +27.9 ps, flat hold +3.2 ps (shift FF); power 37.366 mW (record 040)"
-158,2026-12-21,7589e31,nabeul_fem,sign-off,15.1,0.0,2.8,0,0,18797,,"signoff run --record on run 157's layout: SIGNOFF PASS (29 checks, record written); power 37.366 mW, cell area 3,302.4 um2; the equivalence checker proves run 157's routed netlist equal to the RTL with scan_en at 0 (make equiv-final-nabeul_fem), where the sign-off's equiv item leaves 444 of 11,510 compare points to random simulation (record 040)"
-159,2026-12-21,72b01ba,both,make signoff,,,,0,0,,,"make signoff from a clean checkout with build/ empty in 37 min: both levels built to GDS, DEF, GDS and SPEF equal byte for byte to runs 141 (partition) and 157 (top); SIGNOFF PASS tributary (28 checks) and nabeul_fem (30), every recorded figure found again; every project check passes, make equiv-final-nabeul_fem included; idle power: partition 1.231 mW, block 24.330 mW"
+157,2026-12-21,7589e31,nabeul_fem,final,15.1,0.0,2.8,0,0,,58.3,"repair buffers that the last repair's class margins spare taken out (25) and chains replaced by fewer cells (173 fewer): 1,521 hold buffers (cap 1,650); SIGNOFF PASS (30 checks); make reports with the partition on its own final extraction passes: crossing pairs at SS 77.2 to 90.5 ps, flat setup +27.9 ps (+7.4 ps on both sign-off extractions, run 159), flat hold +3.2 ps (shift FF); power 37.366 mW (record 040)"
+158,2026-12-21,7589e31,nabeul_fem,sign-off,15.1,0.0,2.8,0,0,18797,,"signoff run --record on run 157's layout: SIGNOFF PASS (29 checks, record written); power 37.366 mW, cell area 3,302.4 um2; the equivalence checker proves run 157's routed netlist equal to the RTL with scan_en at 0 (make equiv-final-nabeul_fem), where the sign-off's rtl item leaves 444 of 11,510 compare points to random simulation (record 040)"
+159,2026-12-21,72b01ba,both,make signoff,,,,0,0,,,"make signoff from a clean checkout with build/ empty in 37 min: both levels built to GDS, DEF, GDS and SPEF equal byte for byte to runs 141 (partition) and 157 (top); SIGNOFF PASS tributary (28 checks) and nabeul_fem (30), every recorded figure found again; every project check passes, make equiv-final-nabeul_fem included; make reports on both sign-off extractions: crossing pairs at SS 77.2 to 90.5 ps (TT within 67.1, FF within 53.9), flat setup +7.4 ps (tap_hold output, func SS), flat hold +3.2 ps (shift FF), skew 79.0, 78.4 and 93.7 ps; idle power: partition 1.231 mW, block 24.330 mW"
 160,2026-12-21,72b01ba,tributary,release,,,,,,,,signoff run --release on run 159's build: SIGNOFF PASS tributary (28 checks)
 161,2026-12-21,72b01ba,nabeul_fem,release,,,,,,,,"signoff run --release on run 159's build, the levels check reading run 160: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending empty"
 162,2026-12-21,57d276f,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 655 s"
