@@ -159,3 +159,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 160,2026-12-21,72b01ba,tributary,release,,,,,,,,signoff run --release on run 159's build: SIGNOFF PASS tributary (28 checks)
 161,2026-12-21,72b01ba,nabeul_fem,release,,,,,,,,"signoff run --release on run 159's build, the levels check reading run 160: SIGNOFF PASS nabeul_fem (30 checks), with signoff/pending empty"
 162,2026-12-21,57d276f,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 655 s"
+163,2026-12-22,6469b74,both,make signoff,,,,0,0,,,"release 1.2 from a clean checkout with build/ empty in 34 min: both levels built to GDS and every project check passes; exit 2 on the sign-off alone: SIGNOFF FAIL tributary (27 passed, failed: lock) and nabeul_fem (28 passed, failed: lock, levels), since 87 of the 128 files locked today (the partition testbench's, locked after release 1.2) are missing or changed in that checkout"
