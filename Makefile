@@ -843,15 +843,28 @@ utilization-report: $(BANK_FILES)
 	    $(addprefix --stage ,$(LAYOUT_STAGES))
 
 # Each report refuses a known bad input: a cut clock period, a corrupted
-# partition SPEF, late clocks and a crowded partition
+# partition SPEF, late clocks and a crowded partition. The crossing report
+# also refuses ideal clocks (the placed database of each level, which has no
+# tree) and, at the top, crossings between the two clock regions (a west
+# channel that also takes the fit engine, whose registers then lie on the
+# other divider from the strip's units that feed it), each for its own flag.
 REFUSED = build/reports/checks
 check-report-scripts: $(BANK_FILES)
 	@$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
 	    --sdc func=tests/cases/cut_period.func.sdc --work $(REFUSED)/cut_period \
 	    --report checks/flat_timing_cut_period.txt | tail -1
-	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func --corners SS --expect-fail --expect-flag setup \
 	    --sdc func=tests/cases/cut_period.func.sdc --work $(REFUSED)/cut_period_crossings \
 	    --report checks/crossing_report_cut_period.txt | tail -1
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
+	    --expect-flag "not measured on ideal clocks" --stage nabeul_fem=place --work $(REFUSED)/ideal_crossings \
+	    --report checks/crossing_report_ideal.txt | tail -1
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --level tributary --modes func --corners SS --expect-fail \
+	    --expect-flag "not measured on ideal clocks" --stage tributary=place --work $(REFUSED)/ideal_crossings_tributary \
+	    --report checks/crossing_report_ideal_tributary.txt | tail -1
+	@$(PYTHON) scripts/crossing_report.py $(FLAT_ARGS) --modes func --corners SS --expect-fail \
+	    --expect-flag "in two regions" --floorplan tests/cases/west_fit_engine.floorplan.toml \
+	    --work $(REFUSED)/region_crossings --report checks/crossing_report_two_regions.txt | tail -1
 	@mkdir -p $(REFUSED); status=0; $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --modes func --corners SS \
 	    --spef tributary=tests/cases/corrupt_partition.spef --work $(REFUSED)/corrupt_spef \
 	    --report checks/flat_timing_corrupt_spef.txt > /dev/null 2> $(REFUSED)/corrupt_spef.log || status=$$?; \

@@ -562,8 +562,10 @@ given in the following table.
      - the largest clock arrival difference of either sign, launching
        register's latency less capturing register's, as the check times it
    * - flag
-     - ok, or what failed: a negative slack, a difference over 100 ps, or a
-       pair without paths or without a check
+     - ok, or what failed: a negative slack, a difference over 100 ps, a
+       pair without paths or without a check, a pair with endpoints but no
+       measured difference, or endpoints whose two ends lie in two clock
+       regions
 
 The arrival difference takes late launch and early capture for setup and the
 reverse for hold, with the derates on the paths that are not common and the
@@ -573,7 +575,8 @@ the difference. Below each table the largest difference of each pair is
 given with both latencies, the credit and its start and end points, and then
 each pair's register endpoints by the regions of their two ends (west:
 partitions and west channel; strip), with up to five endpoints named whose
-ends lie in two regions. In shift
+ends lie in two regions. A func section on ideal clocks (a layout without a
+clock tree) is flagged as a whole, since it measures no difference. In shift
 only scan_clk is timed, so the shift sections state that there is no clock
 pair. The last line gives PASS or FAIL and the number of flags, and the
 target is met when no pair is flagged in any mode and corner.

@@ -6,6 +6,7 @@
 
 import itertools
 import tomllib
+from pathlib import Path
 
 import flat_session as flat
 
@@ -68,9 +69,9 @@ def read_crossings(folder, clocks):
 # Regions
 # ----------------------------------------------------------------------
 
-def west_modules():
+def west_modules(path=None):
     """Modules of the top's west channel, as its floorplan settings name them."""
-    path = flat.ROOT / "flow" / flat.TOP / "floorplan.toml"
+    path = Path(path) if path else flat.ROOT / "flow" / flat.TOP / "floorplan.toml"
     if not path.is_file():
         flat.fail(f"{flat.shown(path)} is missing, so the regions of the path ends are unknown")
     modules = tomllib.loads(path.read_text()).get("west_modules")
@@ -143,6 +144,8 @@ def flags_of(summary):
     flags = []
     if summary["endpoints"] == 0:
         flags.append("no paths")
+    elif summary["difference"] is None:
+        flags.append("difference not measured")
     for check in ("setup", "hold"):
         if summary[check] is None and summary["endpoints"]:
             flags.append(f"no {check} check")
@@ -165,6 +168,10 @@ def main():
     parser.add_argument("--report", default=None, help="default crossing_report.txt, with the level for the partition")
     parser.add_argument("--expect-fail", action="store_true",
                         help="pass only if some pair is flagged, for a known bad input")
+    parser.add_argument("--expect-flag", default=None,
+                        help="with --expect-fail, pass only if a flag holds this text")
+    parser.add_argument("--floorplan", default=None,
+                        help="the top's floorplan settings that name its west channel (default flow/TOP/floorplan.toml)")
     args = parser.parse_args()
     setup = flat.settings(args, "crossing_report")
     level = setup["level"]
@@ -187,14 +194,18 @@ def main():
               "reconvergence credit on those that are. The largest difference of either sign is given.",
               "Paths from a port or a lockup latch count for slack but have no launching register",
               "edge, so they are left out of the difference. A pair is flagged when a slack is",
-              f"negative or the difference exceeds {LIMIT_PS:.0f} ps in size."]
+              f"negative, the difference exceeds {LIMIT_PS:.0f} ps in size, or the pair has endpoints but no",
+              "measured difference. A mode and corner with two or more clocks is flagged when its clocks",
+              "are ideal. At the top, a pair is also flagged when a register endpoint's launching and",
+              "capturing registers lie in two clock regions."]
 
     flagged = []
     sections = []
-    west = west_modules() if level == flat.TOP else None
+    west = west_modules(args.floorplan) if level == flat.TOP else None
+    propagated = all(layout["tree"] for layout in found.values())
     for mode in args.modes:
         for corner in args.corners:
-            folder = flat.run(setup, found, mode, corner, ["crossings"])
+            folder = flat.run(setup, found, mode, corner, ["crossings"], propagate=propagated)
             clocks = read_clocks(folder)
             ends = read_crossings(folder, clocks)
             lines += ["", f"{mode} at {corner}", ""]
@@ -207,9 +218,15 @@ def main():
 
             table = []
             details = []
+            regions = []
             for launch, capture in itertools.permutations(clocks, 2):
                 summary = summarize(ends, launch, capture)
                 flags = flags_of(summary)
+                if west is not None:
+                    pair_lines, split = region_lines(ends, launch, capture, west)
+                    regions += ["  " + line for line in pair_lines]
+                    if split:
+                        flags.append(f"{split} endpoints in two regions")
                 table.append([launch, capture, summary["endpoints"], shown_ps(summary["setup"]),
                               shown_ps(summary["hold"]), shown_ps(summary["difference"]),
                               ", ".join(flags) or "ok"])
@@ -228,10 +245,8 @@ def main():
             if west is not None:
                 lines += ["", "Register endpoints by the regions of launch and capture (west: partitions "
                           "and west channel on clock_reset's divider; strip: the strip's divider copy):"]
-                for launch, capture in itertools.permutations(clocks, 2):
-                    pair_lines, _ = region_lines(ends, launch, capture, west)
-                    lines += ["  " + line for line in pair_lines]
-            else:
+                lines += regions
+            if not propagated:
                 lines += ["", "Clocks are ideal, so no arrival difference is measured."]
                 flagged.append(f"{mode} {corner}: arrival differences not measured on ideal clocks")
 
@@ -249,8 +264,10 @@ def main():
     print(f"written to {flat.shown(path)}")
 
     if args.expect_fail:
-        print("crossing report: " + ("rejected as expected" if flagged else "NOT rejected"))
-        return 0 if flagged else flat.MISSED
+        wanted = [item for item in flagged if args.expect_flag is None or args.expect_flag in item]
+        reason = f" for '{args.expect_flag}'" if args.expect_flag else ""
+        print("crossing report: " + (f"rejected{reason} as expected" if wanted else f"NOT rejected{reason}"))
+        return 0 if wanted else flat.MISSED
     return flat.MISSED if flagged else 0
 
 
