@@ -276,15 +276,16 @@ the synchronizers are held released, so rst_n has no effect.
 The block has 40 scan chains at its pins, eight of the top's own and eight
 for each partition, assigned to scan_in and scan_out as in Nabeul-FEM ports,
 registers and arithmetic, section 3. Every register is a scan flop except the
-two counter flops, the two divider flops and the flops of the reset
-synchronizers. Chains are stitched by location after the first placement, and
+two counter flops, the four divider flops (two in each divider copy) and the
+flops of the reset synchronizers. Chains are stitched by location after the
+first placement, and
 a lockup latch (DLLx1_ASAP7_75t_R, open while its clock is low) is placed
 wherever a chain passes from one clock branch to another. The partitions'
-chains begin and end on clk_fast registers.
+chains begin and end on clk_half registers.
 
-The chains of the current layout are given in the following table, counted
-from the chain lists that placement writes for each level
-(``scan_chains.json``).
+The chains of release 1.3 are given in the following table, counted from the
+chain lists that placement writes for each level (``scan_chains.json``) in
+the release build (run 164).
 
 .. list-table::
    :header-rows: 1
@@ -297,19 +298,19 @@ from the chain lists that placement writes for each level
      - Lockup latches
    * - [7:0]
      - nabeul_fem
-     - 414 to 415
-     - 3,315
-     - 4
+     - 447 to 448
+     - 3,582
+     - 7
    * - [15:8], [23:16], [31:24], [39:32]
      - each tributary
-     - 638 to 641
+     - 640 to 641
      - 5,123
-     - 32
+     - 6
    * - [39:0]
      - block
      - 641 at most
-     - 23,807
-     - 132
+     - 24,074
+     - 31
 
 Shift runs on scan_clk at 250 MHz (4,000 ps in the shift constraints), so a
 full load of the longest chain takes 641 cycles, 2.56 us. In shift the

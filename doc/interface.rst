@@ -242,19 +242,22 @@ following holds:
 
 A record-start in cycle c is accepted exactly when tap_hold is low in cycle c
 and no record-start was accepted in cycle c-1 or c-2. Every other record-start
-is ignored and counts in STATUS.dropped. A record-start while tap_hold is high,
+is ignored and counts in STATUS.dropped. Record-starts before cfg_ready first
+rises after rst_n may go uncounted. A record-start while tap_hold is high,
 or inside the three-cycle answer to an accepted record-start, is therefore
 ignored and counted.
 
 When a record-start in cycle c is accepted, tap_hold is high in cycle c+3 at
 the latest and stays high at least through cycle c+7, which carries the last
-word of the record. It falls when the capture is over and a buffer is free,
-and it rises again in the same way after the record-start that takes the last
-free buffer. A DSP that starts records only while tap_hold is low never loses
-a record.
+word of the record. It falls in cycle c + 11 at the earliest, three cycles
+after the capture, once a buffer is free, and it rises again in the same way
+after the record-start that takes the last free buffer. A DSP that starts
+records only while tap_hold is low never loses a record.
 
 A CONTROL write that clears run or applies a capture or transform reset takes
-effect at a cycle that the DSP cannot see in advance. A record-start in the
+effect at a cycle that the DSP cannot see in advance: tap_hold is high within
+20 clk_fast cycles after the WRITE's last word is taken, or after the last word
+of an earlier READ's answer, whichever is later. A record-start in the
 three cycles before tap_hold rises for one of these reasons is either accepted
 or ignored and counted. An accepted one is captured whole after a run change,
 and it is treated as a record in capture by a reset (section 13).
@@ -268,8 +271,8 @@ and it is treated as a record in capture by a reset (section 13).
 Captured records are transformed in the order of their record-starts, in all
 four partitions at once. The FFT takes one record every 16 clk_half cycles
 (64/P with P = 4 samples a cycle), which is one record every 32 clk_fast
-cycles. The two buffers let the DSP deliver two records back to back, after
-which tap_hold follows the FFT rate.
+cycles. The two buffers let the DSP start a second record 11 cycles after the
+first, after which tap_hold follows the FFT rate.
 
 5.2 Pair slots
 --------------
@@ -307,7 +310,8 @@ the same records.
 -----------
 
 A window is N consecutive transformed records, where N is WINDOW.records and
-values below 3 act as 3. A window opens with its first record. The window
+values below 3 act as 3. A window opens when its first record is
+transformed. The window
 parameters (N, product shift, threshold shift and CONTROL.calibration) are
 sampled when the window opens and hold for the whole window. A write to them
 while a window is open applies from the next window.
@@ -534,14 +538,15 @@ the clk_half edge, and holds across that edge, where the FFT samples it.
 6.2 Record commands
 -------------------
 
-record_go is high for one clk_half cycle, at most once every 16 clk_half
-cycles (counting one that a reset makes the partition ignore), and only for
+record_go is high for one clk_half cycle, at most once every 64/P clk_half
+cycles (16 at four lanes, 32 at two; counting one that a reset makes the
+partition ignore), and only for
 a buffer whose eight words have been written. It carries
 record_buffer, record_slot, record_set, record_first, record_last and
 record_power in the same cycle, and these pins are read in no other cycle.
 Counting clk_half cycles from cycle 0, in which record_go is high, the buffer
-is read in cycles 2 to 17. It is not written in cycles 0 to 17, and may be
-written again from the first clk_fast cycle of cycle 18 on. The partition returns nothing about buffers.
+is read in cycles 2 to 17 at both lane counts. It is not written in cycles 0
+to 17, and may be written again from the first clk_fast cycle of cycle 18 on. The partition returns nothing about buffers.
 
 6.3 Bins and moments
 --------------------
@@ -597,7 +602,9 @@ in which it is low at the pins.
    * - rst_half_n
      - record_go and its command pins are ignored. From cycle c + 3 on, bin_valid, moment_dc and
        moment_power are 0, and a record taken before cycle c gives no further
-       bins and no moment copy. The window sums are left as they are. The
+       bins and no moment copy. Bins and a moment copy that fall due in
+       cycles c to c + 2 may still appear. The window sums are left as they
+       are. The
        record store and its writes are not affected, so a record written
        before or during the reset can be transformed after it.
      - A record_go in the first clk_half cycle in which rst_half_n is high at
@@ -1117,7 +1124,7 @@ The WINDOW fields are given in the following table.
    * - [11:0]
      - records
      - 3
-     - records per window N, values below 3 act as 3
+     - records per window N, values below 3 act as 3; reads back as written
    * - [19:16]
      - product_shift
      - 0
@@ -1138,7 +1145,8 @@ The STATUS fields are given in the following table.
      - Meaning
    * - [15:0]
      - dropped
-     - ignored record-starts, saturating at 65535, cleared only by rst_n
+     - ignored record-starts, saturating at 65535, cleared only by rst_n; a
+       READ whose last word is taken after an ignored record-start counts it
    * - [23:16]
      - bad_packets
      - dropped configuration packets, saturating at 255, cleared only by rst_n
@@ -1258,7 +1266,8 @@ given in the following table.
      - a bank word of the window saturated
    * - [6]
      - abort
-     - the fit path was reset during this report (section 13)
+     - the fit path was reset before this report left the report builder
+       (section 13.2)
    * - [7]
      - calibration
      - the window was a calibration window
@@ -1310,9 +1319,10 @@ the following table.
      - No effect on the packet. The decoder and the registers take rst_n
        only, and the rest of the packet is executed in order.
    * - Fit reset during a window report or a read answer
-     - A window report is finished, its remaining payload words are 0 and
-       its status word is abort alone (section 13.2). A read answer is
-       finished normally.
+     - A window report is finished. Its words still in the report builder
+       are 0 and its status word is abort alone; a report that has wholly
+       left the report builder is sent whole and true (section 13.2). A read
+       answer is finished normally.
    * - Report back-pressure (rpt_ready low)
      - The word on rpt_data waits unchanged. The fit engine keeps its set, the
        last record of the next window waits, and tap_hold rises once the
@@ -1355,6 +1365,7 @@ within four clk_fast cycles after rst_n falls, with clk_fast running.
 ------------
 
 The effect of each reset applied alone is given in the following table.
+Resets applied together give each item the outcome of one of them.
 
 .. list-table::
    :header-rows: 1
@@ -1404,7 +1415,8 @@ The effect of each reset applied alone is given in the following table.
      - cut off, rpt_valid falls
      - sent
      - sent
-     - finished with zero words and abort status
+     - finished: words still in the report builder are 0 and the status
+       word is abort alone; sent whole and true once it has left the builder
    * - Read answer and configuration packet
      - lost
      - unaffected
@@ -1417,9 +1429,10 @@ The effect of each reset applied alone is given in the following table.
      - unchanged
 
 A window report that a fit reset reaches while it is being sent keeps its
-framing. Every payload word is either its true value or, from some word on,
-0, and the status word is then 0x00000040 (abort alone). A word already
-offered on rpt_data is never withdrawn by a soft reset.
+framing. The fit reset zeroes only the words still in the report builder and
+then makes the status word 0x00000040 (abort alone). A report that has wholly
+left the builder is sent whole and true, with its true status word. A word
+already offered on rpt_data is never withdrawn by a soft reset.
 
 Buffers and sets change hands by levels, and each reset clears only its own
 side. After a capture reset a buffer that the transform path is reading stays

@@ -25,11 +25,14 @@ set ::common_trunk_stages 2
 # arrival. From the copy's clock pins to its divided roots (flop, inverter,
 # buffer, bypass mux and root buffer) measured 172 ps at SS, and the
 # strip's clk_half tree with its crossing taps 190 to 235 ps below its
-# root, so the copy stands at 705 - 172 - 235 = 300 ps, and 30 ps earlier
-# so that the trees behind the clock gates of cross_power and fit_engine,
-# which have no chain to shorten, land within their windows. The strip's
-# clk_fast tree below that point is then 325 ps deep against 435 ps for the
-# divided trees with the divider.
+# root, so the copy can stand no later than 705 - 172 - 235 = 298 ps,
+# about 300 ps. It stands 50 ps earlier. The first 30 ps (270 ps, record
+# 014) let the trees behind the clock gates of cross_power and fit_engine,
+# which have no chain to shorten, land within their windows; the further
+# 20 ps came in run 040 together with other tree changes, and no run has
+# measured their gain alone (record 015). The strip's clk_fast tree below
+# that point is then 595 - 250 = 345 ps deep against 705 - 250 = 455 ps
+# for the divided trees with the divider.
 set ::budget_copy 250.0
 
 # clk_quarter has no partition registers, and lands earlier so that its
