@@ -256,7 +256,7 @@ records only while tap_hold is low never loses a record.
 
 A CONTROL write that clears run or applies a capture or transform reset takes
 effect at a cycle that the DSP cannot see in advance: tap_hold is high within
-20 clk_fast cycles after the WRITE's last word is taken, or after the last word
+23 clk_fast cycles after the WRITE's last word is taken, or after the last word
 of an earlier READ's answer, whichever is later. A record-start in the
 three cycles before tap_hold rises for one of these reasons is either accepted
 or ignored and counted. An accepted one is captured whole after a run change,
