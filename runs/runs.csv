@@ -164,3 +164,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 165,2026-12-22,230aa36,both,crossing report,,,,,,,,"the crossing report before (7afb7c0) and after its fix on run 164's layouts: top release layout PASS both (77.2 to 90.5 ps at SS, TT within 67.1, FF within 53.9, no endpoint in two regions); partition alone FAIL before (flagged as ideal on built trees), PASS after (65.9 ps at SS); planted ideal clocks at the top PASS before, refused after; planted crossings between regions (481 and 30 endpoints) PASS before, refused after (record 041)"
 166,2026-12-22,0708503,both,make signoff,,,,0,0,,,"make signoff in run 164's build after the crossing report fix and the specification corrections: the top rebuilt from its tree stage (cts.tcl comment), DEF, GDS, SPEF and netlist equal byte for byte to run 164's; SIGNOFF PASS both levels, every project check passes, the four planted crossing report inputs refused for their own flags; 32 min (record 041)"
 167,2026-12-22,3742de5,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 609 s"
+168,2026-12-22,fa23d95,both,make signoff,,,,0,0,,,"release 1.3 from a clean clone with build/ empty on a new machine in 37 min: SIGNOFF PASS tributary (28 checks, record 15 of 15) and nabeul_fem (30, record 18 of 18), every project check passes; final DEF, GDS, SPEF and netlist hashes in record 042"
+169,2026-12-22,63875fb,both,make signoff,,,,0,0,,,"make signoff in run 168's build after the specification's tap_hold bound (section 4.2) changed to 23 clk_fast cycles: no stage redone, final files equal byte for byte to run 168's, SIGNOFF PASS both levels, every project check passes, 30 min (record 042)"
