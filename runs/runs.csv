@@ -166,3 +166,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,utilization
 167,2026-12-22,3742de5,both,CI,,,,,,,,".ci/run on a fresh clone with an empty HOME: make ci passes in 609 s"
 168,2026-12-22,fa23d95,both,make signoff,,,,0,0,,,"release 1.3 from a clean clone with build/ empty on a new machine in 37 min: SIGNOFF PASS tributary (28 checks, record 15 of 15) and nabeul_fem (30, record 18 of 18), every project check passes; final DEF, GDS, SPEF and netlist hashes in record 042"
 169,2026-12-22,63875fb,both,make signoff,,,,0,0,,,"make signoff in run 168's build after the specification's tap_hold bound (section 4.2) changed to 23 clk_fast cycles: no stage redone, final files equal byte for byte to run 168's, SIGNOFF PASS both levels, every project check passes, 30 min (record 042)"
+170,2026-12-22,c24854d,both,CI,,,,,,,,.ci/run on a fresh clone with an empty HOME: make ci passes in 668 s
